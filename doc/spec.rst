@@ -1,0 +1,536 @@
+Dervock-NTW specification
+=========================
+
+Dervock-NTW is the NVMe/TCP host write engine of one 200GbE port of a storage-offload adapter. Host software puts
+64-byte submission entries (SQEs) in a submission queue (SQ) in host memory and rings a doorbell. The engine reads
+each SQE over AXI, sends it to the target as a CapsuleCmd PDU with a header digest, and sends the write data either
+inside the capsule or, once the target asks for it with an R2T, as H2CData PDUs with a CRC32C data digest. The PDUs
+leave on a 256-bit stream to the adapter's TCP engine, which owns the TCP connections and grants the engine window
+credit per connection. The adapter has two engines, one per port.
+
+The engine is one hardened block, ``dervock_ntw``, on ASAP7, with a 1.125 GHz core clock and three more
+asynchronous clocks. This document states what the engine does at its ports and how its units work together, with
+the sizes and margins derived. :doc:`interface` lists every port and register with the rules a testbench needs.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+A write travels through the engine in this order.
+
+1. A doorbell (host_clk) gives a connection's new SQ tail. It crosses into the core through the doorbell FIFO.
+2. The capsule builder reads the SQE from the SQ on AXI ID 1, checks its command slot, decides whether the data
+   goes in the capsule, writes the command's slot record and queues a capsule job on its connection.
+3. The issue scheduler grants one connection at a time, round robin, when the connection's window covers its next
+   whole PDU. The read sequencer turns the granted PDU into host reads on AXI ID 0: for a capsule, the SQE once
+   more and then its in-capsule data; for an H2CData PDU, its data.
+4. The read tracker records each read, and when its beats come back through the landing FIFO it steers them to
+   the PDU assembler (ID 0) or to the capsule builder and segment walker (ID 1).
+5. The PDU assembler builds the header, realigns the data to the PDU's data offset, adds both digests and writes
+   256-bit beats into the PDU FIFO, which the net side drains onto the PDU stream.
+6. For a write whose data is not in the capsule, the target sends R2T headers on the R2T port. The R2T intake
+   checks each against its slot and queues an H2C job. The segment walker keeps the next data blocks of each
+   command at hand, reading chained SGL lists from host memory one step ahead, in the way the OpenDMA
+   Scatter/Gather Engine Specification (section 3.2, SG-FE-04) fetches the next descriptor of its chain while the
+   current one is processed.
+
+The engine never writes host memory. Completions come back to host software through the TCP engine and are not
+seen here.
+
+Clocks, modes and resets
+------------------------
+
+==========  =========  ==================  ==========================================================
+clock       period     source              contents
+==========  =========  ==================  ==========================================================
+core_clk    0.888 ns   chip PLL            every unit, the contexts, landing FIFO read, PDU FIFO write
+host_clk    1.000 ns   PCIe controller     AXI read master, doorbells, landing FIFO write
+net_clk     1.250 ns   TCP engine          PDU stream, R2T and credit intake, PDU FIFO read
+reg_clk     5.000 ns   management          register port
+scan_clk    10.00 ns   tester              every flop, in scan shift only
+==========  =========  ==================  ==========================================================
+
+The four functional clocks are mutually asynchronous. There are two modes. In ``func``, test_mode is 0. In
+``shift``, test_mode and scan_en are 1, and each functional clock is replaced by scan_clk in its clock mux
+(``ntw_clock_mux``) beside its own clock port. The design is fully scanned, with eight chains. Clock gates
+(``ntw_clock_gate``) take scan_en as their test enable.
+
+Each domain has an active-low reset port (core_rst_n, host_rst_n, net_rst_n, reg_rst_n). A port is synchronized by
+two flops in its own domain (``ntw_reset_sync``) and also into every domain that shares a crossing with it: core
+into host, net and reg, and host, net and reg into core. Every flop has a synchronous reset or none, because the
+kit's scan flops have no asynchronous reset, so a reset takes effect only while its clock runs. A reset must stay
+asserted for at least 8 cycles of the slowest clock among the domains that share a crossing with its own (40 ns
+for core_rst_n, because of reg_clk). What each reset does alone is in `Resets of one domain`_.
+
+Host data structures
+--------------------
+
+Submission queue
+~~~~~~~~~~~~~~~~
+
+Each connection has one SQ, a ring of SQ_ENTRIES 64-byte SQEs at a 64-byte-aligned host address SQ_BASE, both
+set in the connection context. A doorbell sets the connection's tail. The engine keeps three indices per
+connection: the tail, the fetch index (next SQE to read) and the head (SQEs whose capsules have left the engine
+and whose SQE memory software may reuse). All three are 0 after a connection is enabled. Software reads the head
+from CONN_SQ_HEAD and must not write an SQE between head and tail.
+
+Fields of the SQE that the engine reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ===========  ===============================================================================
+bytes      field        use
+=========  ===========  ===============================================================================
+2 to 3     CID          command identifier; CID[7:0] selects the command slot
+16 to 19   DATA_LENGTH  total data bytes of the command, 0 for a command without data, below 2^24
+20 to 23   (MPTR high)  must be zero
+24 to 39   SGL1         the host's description of the data: a Data Block, Segment or Last Segment descriptor
+=========  ===========  ===============================================================================
+
+NVMe over Fabrics reserves the metadata pointer (MPTR, bytes 16 to 23) of an SQE, so the engine takes the command's
+total data length from its low dword and sends the field as zero. The engine does not decode the opcode. Every SQE
+is sent as a capsule, and the data, if any, is sent from host to target. Read commands must not be posted.
+
+SGL descriptors
+~~~~~~~~~~~~~~~
+
+A descriptor is 16 bytes: address (bytes 0 to 7), length (bytes 8 to 11) and identifier (byte 15, type in bits 7
+to 4). The engine accepts type 0 (Data Block), type 2 (Segment) and type 3 (Last Segment). A Segment or Last
+Segment descriptor points to a list of descriptors, 16-byte aligned, whose length is a multiple of 16 and at most
+4096 bytes (256 descriptors). A Segment descriptor may only be the last entry of a list and then points to the
+next list. A Last Segment descriptor points to a list of Data Block descriptors only. The data of a command is the
+concatenation of its data blocks in list order, and its first DATA_LENGTH bytes are sent.
+
+The following are SGL errors: another type, a Data Block of length 0, a list length that is 0, not a multiple of
+16, or above 4096, a list address not 16-byte aligned, a Segment descriptor that is not the last of its list, a
+Segment descriptor inside a Last Segment's list, and data blocks that end before DATA_LENGTH.
+
+PDU formats
+-----------
+
+All multi-byte fields are little endian. Byte 0 of a PDU is byte 0 of a stream beat, and a beat carries bytes in
+ascending order from bit 0 (byte k of a beat is bits 8k+7 to 8k).
+
+Common header
+~~~~~~~~~~~~~
+
+=====  ========  ============================================================================
+byte   field     value
+=====  ========  ============================================================================
+0      PDU-Type  0x04 CapsuleCmd, 0x06 H2CData
+1      FLAGS     bit 0 HDGSTF, bit 1 DDGSTF, bit 2 LAST_PDU (H2CData only)
+2      HLEN      72 (CapsuleCmd), 24 (H2CData)
+3      PDO       data offset, 0 when the PDU carries no data
+4-7    PLEN      total PDU length in bytes, digests and padding included
+=====  ========  ============================================================================
+
+HDGSTF is the connection's header digest enable. DDGSTF is the connection's data digest enable on a PDU that
+carries data, and 0 on a capsule without data.
+
+Lengths and offsets
+~~~~~~~~~~~~~~~~~~~
+
+With HD = 4 when the header digest is enabled (else 0), DD = 4 likewise for the data digest, and the data alignment
+A = 4 (CPDA + 1) bytes, a PDU with data has
+
+* PDO = HLEN + HD rounded up to a multiple of A,
+* PLEN = PDO + data bytes + DD,
+
+and a capsule without data has PDO = 0 and PLEN = 72 + HD. The bytes between HLEN + HD and PDO are zero. The
+header digest is the CRC32C of bytes 0 to HLEN - 1 and sits at byte HLEN. The data digest is the CRC32C of the data
+bytes alone and sits right after them. CRC32C is the Castagnoli CRC (reflected polynomial 0x82F63B78, initial value
+and final XOR 0xFFFFFFFF), stored little endian.
+
+Examples with both digests on: an H2CData PDU of 4096 bytes with CPDA 0 has PDO 28 and PLEN 4128 (129 beats). With
+CPDA 23, A is 96, PDO is 96 and PLEN 4196 (132 beats, see `Sizes and margins`_). A capsule with 4096 bytes of data
+and CPDA 0 has PDO 76 and PLEN 4176. A capsule without data has PLEN 76.
+
+CapsuleCmd
+~~~~~~~~~~
+
+Bytes 8 to 71 are the SQE as read from the SQ, with two fields replaced. MPTR (SQE bytes 16 to 23) is sent as zero.
+SGL1 (SQE bytes 24 to 39) is replaced by a descriptor with address 0, length DATA_LENGTH and identifier 0x01 (Data
+Block, offset) when the data is in the capsule, or identifier 0x5A (Transport SGL Data Block, transport specific)
+otherwise, also for DATA_LENGTH 0. The in-capsule data follows at PDO.
+
+A write carries its data in the capsule when DATA_LENGTH is at least 1 and at most the connection's in-capsule size
+(ICD_SIZE) and its SGL1 gives the data in at most two data blocks that are known when the SQE is parsed: SGL1 is a
+Data Block, or a Last Segment descriptor of 16 or 32 bytes whose list the capsule builder reads at once. Any other
+write goes without data and waits for R2Ts. The reason is that the data of one PDU must be read back to back, and a
+capsule cannot be cut, so a capsule whose blocks were still being fetched would hold the read sequencer, and every
+other connection, for a whole host latency.
+
+H2CData
+~~~~~~~
+
+========  ========  =============================================================
+bytes     field     value
+========  ========  =============================================================
+8-9       CCCID     the command's CID
+10-11     TTAG      the R2T's transfer tag
+12-15     DATAO     offset of this PDU's data within the command's data
+16-19     DATAL     data bytes in this PDU
+20-23     reserved  zero
+========  ========  =============================================================
+
+LAST_PDU is set on the PDU that ends the R2T's range.
+
+R2T
+~~~
+
+net_r2t_data holds bytes 8 to 23 of the R2T PDU as they are on the wire: CCCID in bits 15 to 0, TTAG in 31 to 16,
+R2TO in 63 to 32, R2TL in 95 to 64 and the reserved word in 127 to 96. net_r2t_conn names the connection.
+
+Connection configuration
+------------------------
+
+The connection context memory (64 x 256, ``ntw_sram_64x256``) holds one word per connection, written and read by
+software through the register window of :doc:`interface`. The engine reads SQ_BASE, SQ_ENTRIES and ICD_SIZE from it
+for every SQE fetch. MAXH2CDATA, CPDA and the digest enables are copied into flops when the connection is enabled,
+because the scheduler needs them for every connection in every cycle.
+
+===============  =====  ==============================================================================
+field            bits   meaning
+===============  =====  ==============================================================================
+SQ_BASE          63:0   SQ address, 64-byte aligned (bits 5 to 0 are ignored)
+SQ_ENTRIES       79:64  number of SQ entries minus one (1 to 65535)
+MAXH2CDATA       119:96 largest H2CData data length, 4096 to 131072, a multiple of 4
+ICD_SIZE         151:128 in-capsule data size in bytes, 0 to 16 MiB - 1 (0: never in capsule)
+HDGST_ENABLE     160    header digests on
+DDGST_ENABLE     161    data digests on
+CPDA             166:162 data alignment code, 0 to 31
+===============  =====  ==============================================================================
+
+The other bits are stored and read back, and are not used. Software writes a context only while the connection is
+disabled. A write to an enabled connection's context is stored, and whether SQE fetches already under way use the
+old or the new SQ fields is not defined. The flop copy is refreshed only at the next enable.
+
+Window credit
+~~~~~~~~~~~~~
+
+The engine keeps a window of 24 bits per connection, the bytes of PDU stream that the TCP engine will take for the
+connection. A credit on the credit port adds its bytes, saturating at 2^24 - 1. The grant of a PDU subtracts its
+whole PLEN in the same cycle. A credit and a grant on one connection in one cycle both count. A connection is
+granted a PDU only when its window is at least the PDU's PLEN, so the window never goes below zero.
+
+The TCP engine must be able to give each connection a window of at least the larger of
+
+* the largest capsule: 72 + HD, or with in-capsule data the capsule PDO + ICD_SIZE + DD, and
+* the largest H2CData PDU: the H2CData PDO + MAXH2CDATA + DD.
+
+With a smaller window a connection can reach a PDU that is never granted, and it then stops. For MAXH2CDATA 4096,
+ICD_SIZE 4096, CPDA 0 and both digests, the largest capsule is 4176 bytes and the largest H2CData PDU is 4128 bytes,
+so the window must reach 4176 bytes. For MAXH2CDATA 131072 and CPDA 31 it must reach 128 + 131072 + 4 = 131204 bytes.
+
+Command slots
+-------------
+
+The engine holds up to 256 commands, one per slot, and the slot is CID[7:0]. Host software must allocate CIDs so
+that no two outstanding commands on any connections share CID[7:0]. A command is outstanding from its SQE until its
+slot is free again.
+
+Slot states
+~~~~~~~~~~~
+
+=========  ===============================================================================================
+state      meaning
+=========  ===============================================================================================
+FREE       no command
+CAPSULE    the capsule job is queued or being issued
+WAIT       the capsule has been issued and the command waits for an R2T
+ACTIVE     an R2T has been accepted and its H2C job is queued or being issued
+FAILED     an SGL error or a descriptor read error was found; R2Ts for the slot are dropped
+=========  ===============================================================================================
+
+A slot becomes CAPSULE when its SQE is set up. It is freed when the capsule is issued, for a command without data
+or with its data in the capsule. Otherwise it becomes WAIT. An accepted R2T makes it ACTIVE. When the last PDU of
+an R2T is issued, the slot becomes FREE if the R2T's range ended at DATA_LENGTH, and WAIT otherwise.
+
+When the capsule builder parses an SQE whose slot is not FREE, it waits on that SQE, and sets CID_WAIT in
+ERROR_STATUS while it waits. Every other connection's SQEs wait behind it, because the builder handles SQEs in
+the order they arrive.
+
+Releasing a slot
+~~~~~~~~~~~~~~~~
+
+A target can fail a write early, without asking for all its data. Its slot would then stay in WAIT for ever. Host
+software, having seen the command's completion, writes the slot number to SLOT_RELEASE. A slot in WAIT or FAILED
+is freed at once. A slot in ACTIVE is freed when its H2C job next reaches the head of its connection's job list,
+without further PDUs. A slot in CAPSULE is freed when its capsule is issued. A release of a FREE slot does
+nothing. PDUs already granted are sent in full, because their reads are tracked by the PDU, not by the slot.
+SLOT_BUSY shows which slots are not FREE.
+
+Slot record
+~~~~~~~~~~~
+
+Each slot has a 384-bit record spread over three 256 x 128 memories at the slot's address: the command context
+(``u_command_context``) and the two inline segment memories (``u_inline_a``, ``u_inline_b``). The three are always
+read and written together. The record holds:
+
+* state, connection, CID[15:8], DATA_LENGTH, whether the data is in the capsule, and a release request;
+* while CAPSULE, the SQE's host address (bits 63 to 6); after that, in the same bits, the R2T's TTAG, next offset
+  and end offset;
+* the current data block and the next one, each with host address, length and a valid bit, and the data offset of
+  the current block's first byte;
+* the list pointer: the host address of the next descriptor to read, the descriptors left in the current list, and
+  whether the list is the last.
+
+The exact packing is in ``ntw_pkg``.
+
+Units
+-----
+
+Capsule builder
+~~~~~~~~~~~~~~~
+
+The builder keeps each connection's tail, fetch index and head in flops. A doorbell for an enabled connection sets
+its tail. A doorbell for a disabled connection is accepted and discarded. The builder picks, round robin, an enabled
+connection whose fetch index differs from its tail, reads its SQ fields from the connection context, and issues a
+64-byte control read at SQ_BASE + 64 x fetch index on ID 1. It then advances the fetch index, wrapping after
+SQ_ENTRIES. It holds up to eight SQE reads at once, each with its own 64-byte SQE buffer.
+
+SQEs are parsed in the order they return. For each, the builder checks the slot, decides whether the data goes in
+the capsule, reads a Last Segment list of 16 or 32 bytes for an in-capsule write, and then writes the slot record
+(setup) and queues a capsule job at the tail of the connection's job list. An SGL1 of Segment or Last Segment type
+for a write without in-capsule data is written as the list pointer, and the segment walker starts reading the list
+at once, so that the first blocks are at hand when the first R2T comes.
+
+The head of a connection advances by one when the assembler has taken the SQE bytes of its capsule (the second read
+of the SQE), so software never overwrites an SQE that the engine has still to read.
+
+An SQE read that returns SLVERR or DECERR disables its connection, sets SQE_READ_ERROR and records the connection in
+ERROR_CONNECTION. The connection's fetch index is set back to the failed entry, and SQEs of that connection already
+in flight behind it are dropped when they return.
+
+Segment walker
+~~~~~~~~~~~~~~
+
+A slot's record holds two data blocks. When a block is used up, or the slot is set up with a list, the walker reads
+as many descriptors as there are empty blocks and as the list still holds, one or two, in one control read of 16 or
+32 bytes. A returned Data Block descriptor fills the next empty block. A Segment or Last Segment descriptor as the
+last entry of a list becomes the new list pointer, and the walker reads again if a block is still empty. Each slot
+has at most one walker read in flight. A descriptor read that returns SLVERR or DECERR, or an SGL error, puts the
+slot in FAILED and sets DESCRIPTOR_READ_ERROR or SGL_ERROR.
+
+R2T intake
+~~~~~~~~~~
+
+An R2T is accepted when all of these hold, and is otherwise dropped, counted in BAD_R2T_COUNT and flagged in
+ERROR_STATUS:
+
+* the slot CCCID[7:0] is in WAIT,
+* net_r2t_conn is the slot's connection and CCCID[15:8] is the slot's CID[15:8],
+* R2TL is at least 1 and R2TO + R2TL is at most DATA_LENGTH,
+* R2TO is not below the data offset of the slot's current block.
+
+An R2T for a slot in ACTIVE is therefore dropped. The engine supports one outstanding R2T per command, which the
+host software states to the target as MAXR2T = 0 in its connection setup. An accepted R2T records TTAG and its
+range in the record, makes the slot ACTIVE and queues an H2C job at the tail of the connection's job list. Data
+blocks that lie wholly before R2TO are dropped as the job is planned, and the walker reads on.
+
+Issue scheduler
+~~~~~~~~~~~~~~~
+
+Each connection has a job list, a FIFO of slots linked through a 256-entry next table, with a head and a tail. A
+capsule job and an H2C job are entries of the same list, and at most one job per slot is in a list at any time.
+The head job of each connection has a plan: the kind, the PLEN and the data range of its next PDU, and whether the
+plan is ready.
+
+A capsule plan is ready at once. An H2C plan starts at the R2T's next offset, and its data length is the smallest of
+MAXH2CDATA, the bytes left in the R2T, and the bytes up to the end of the last known block. The plan is ready when
+that range lies in the current and next blocks and either the next block is known or the range ends inside the
+current block, or the list has no more descriptors. An H2C PDU therefore ends at MAXH2CDATA, at the end of the R2T,
+or at the end of the next block. When the blocks do not reach the R2T's next offset, the plan waits for the walker.
+
+A connection is eligible when it is enabled, its head plan is ready and its window is at least the plan's PLEN. The
+grant picks the eligible connection next after the last winner, round robin over 64, and clears the winner's
+ready bit in the same cycle, so the next cycle's grant never picks it on a stale plan. The window is reduced by the
+PLEN in that cycle too.
+
+Read sequencer
+~~~~~~~~~~~~~~
+
+The sequencer reads the granted slot's record, writes the PDU job for the assembler, and issues the PDU's reads
+back to back on ID 0, one per cycle. A capsule's first read is its SQE (64 bytes). Each read carries at most 1024
+bytes of one data block, and unless it reaches the end of its block or of the PDU's data, it ends at a 32-byte
+aligned host address. A read therefore touches at most 33 beats, and consecutive reads of one block never share a
+beat. The sequencer then writes the record back: the R2T's next offset moves on, used-up blocks are dropped, the
+slot changes state as above, and the job leaves the list or keeps the head with the plan of its next PDU. The host
+port splits a read that crosses a 4 KiB boundary into two bursts.
+
+Read tracker
+~~~~~~~~~~~~
+
+Data reads take an entry of the data tracker (READ_TRACKER_DEPTH entries, 32 by default) and control reads an
+entry of the control queue (32). A read is issued only when its queue has an entry free. Each queue is in issue
+order, because the host returns each ID in order. Returning beats are steered by their ID: ID 0 to the assembler,
+with the valid byte range of each beat, and ID 1 to the builder or walker that issued the read. An entry is freed
+when the last beat of its read has been steered. Every consumer reserves room for its read's data before the read
+is issued, so only the assembler, when the PDU FIFO is full, can make the landing FIFO wait.
+
+PDU assembler
+~~~~~~~~~~~~~
+
+The assembler takes PDU jobs in grant order and data beats in the same order, and writes one 32-byte beat per
+cycle into the PDU FIFO, every beat full except the last of a PDU. It builds the common header and the H2CData
+header from the job, and the capsule header from the SQE bytes of the capsule's first read with MPTR and SGL1
+replaced. It computes the header digest, pads to PDO, realigns the data to follow PDO whatever the host address
+alignment, and computes and appends the data digest.
+
+A data beat that returns with SLVERR or DECERR is taken as zeros. The PDU is still sent to its PLEN, with the
+bitwise inverse of its data digest (or, without a data digest, as it is) and net_pdu_error on its last beat, and
+DATA_READ_ERROR is set. The same happens to a PDU whose data will never come because of a host reset.
+
+Crossings
+~~~~~~~~~
+
+==================  ================  =========  =====================================================
+crossing            direction         storage    contents
+==================  ================  =========  =====================================================
+AR FIFO             core to host      8 flops    ID, address, bytes
+landing FIFO        host to core      128 beats  four 128 x 64 two-clock memories, ID, RRESP, RLAST
+doorbell FIFO       host to core      4 flops    connection, tail
+PDU FIFO            core to net       64 beats   four 64 x 64 two-clock memories, bytes, last, connection, error
+R2T FIFO            net to core       4 flops    connection, header
+credit FIFO         net to core       4 flops    connection, bytes
+register handshake  reg to core       toggles    request and acknowledge with held fields
+==================  ================  =========  =====================================================
+
+The FIFOs pass Gray-coded pointers through two-flop synchronizers, and the sidebands beside the memories are read
+only after the write pointer that covers them has been synchronized. The landing FIFO holds 4 KiB, and the host
+port holds host_axi_rready low when it is full.
+
+Core pipeline
+-------------
+
+The slot record memories have one port, shared by the operations below. The table's arbiter starts at most one
+operation per cycle, in this priority order: issue (sequencer), R2T (intake), fill (walker), plan (scheduler), setup
+(builder), release (registers). Each operation reads the record in its first cycle and, if it changes it, writes it
+back in its third. An operation on a slot waits while another operation on the same slot is in its second or third
+cycle, and an operation that writes holds the port in its third cycle, so no other operation may start then. These
+are the only stalls. There is no bypass of record data between operations.
+
+An R2T whose range starts in the slot's current or next block, on a connection whose job list is empty, reaches the
+AR FIFO in 8 core cycles when the connection's window covers the PDU, the data tracker has a free entry and no other
+grant is waiting:
+
+=====  ==============================================================================================
+cycle  step
+=====  ==============================================================================================
+0      the R2T leaves the R2T FIFO; the intake's operation reads the record
+1      the record is registered
+2      the R2T is checked and the first plan computed; the record is written back; the job and plan go to
+       the scheduler
+3      the job enters the empty list, and its plan takes part in this cycle's grant (the one bypass); the
+       grant clears the plan's ready bit and reduces the window
+4      the sequencer's issue operation reads the record
+5      the record is registered
+6      the first read is computed and handed to the tracker; the record is written back
+7      the tracker takes an entry and writes the read into the AR FIFO
+=====  ==============================================================================================
+
+A job that joins a list that is not empty waits for the plan operation when it reaches the head.
+
+The window update is ``window + credit - granted PLEN`` in one cycle for each connection, with the credit taken
+from the credit FIFO at most once per cycle. Eligibility reads the window register, so a credit counts from the
+next cycle.
+
+Resets of one domain
+--------------------
+
+While a reset is asserted in a domain or its copy in a neighbour, the crossings between them are held empty on
+both sides, and no port whose logic is in reset accepts a transfer (host_db_ready, net_r2t_ready, net_win_ready
+low, reg_ack not given).
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Every core flop is reset. Every connection is disabled, every window is zero, every slot is free and every register
+reads its reset value, except the memories: the connection contexts keep their contents, so the configuration
+survives, but a connection must be enabled again. The host side stops issuing reads, keeps host_axi_rready high and
+discards returning beats until every burst it had issued has returned its last beat. The net side finishes a PDU
+that had started on the stream: it sends zero bytes to the PDU's PLEN, with the inverted data digest of the bytes
+it sent when DDGSTF is set, and net_pdu_error on the last beat. The next PDU on the stream starts with a new header.
+Software re-enables a connection only after the TCP engine has restarted it, and the TCP engine's first credit then
+sets the window. A doorbell or credit for a disabled connection is accepted, the doorbell is discarded and the
+credit is added to the window.
+
+Host reset alone
+~~~~~~~~~~~~~~~~
+
+The host domain is reset, so every read in flight is lost. While the core sees the host reset it aborts all work:
+the tracker is emptied, every slot is freed, every job list and SQE buffer is emptied, every connection is disabled
+and every window is zero. Credits taken meanwhile are discarded, and enable commands are ignored. PDUs already
+granted are still sent to their PLEN, with zero data for the beats that will never come, an inverted data digest
+and net_pdu_error. HOST_RESET_ABORT is set in ERROR_STATUS. The connection contexts, the counters and the other
+registers keep their values.
+
+Net reset alone
+~~~~~~~~~~~~~~~
+
+The net domain is reset and the PDU FIFO, the R2T FIFO and the credit FIFO are emptied. While the core sees the net
+reset it aborts all work as for a host reset, and also drops every PDU that was granted or half written, since its
+connection is gone. Reads still in flight return into the landing FIFO and are discarded by the tracker's
+abort. NET_RESET_ABORT is set in ERROR_STATUS.
+
+Reg reset alone
+~~~~~~~~~~~~~~~
+
+The register port is reset and an access in flight is dropped without acknowledge. The core keeps its registers.
+The reg side starts afresh with the next reg_req.
+
+Sizes and margins
+-----------------
+
+Throughput. The PDU stream moves 32 bytes per net_clk cycle, 25.6 GB/s at 800 MHz, which is the rate that the
+workload must sustain. The core moves 32 bytes per cycle at 1.125 GHz (36 GB/s) and the host port 32 bytes per
+host_clk cycle (32 GB/s), so both have 40% and 25% in hand for headers, partial beats and control reads.
+
+Beats of a 4 KiB H2CData PDU. With CPDA 0 and both digests, PDO is 28 and PLEN 4128, so the PDU is 129 beats. Its
+data in one block at any host alignment touches at most 129 32-byte words, because each read ends at a 32-byte
+aligned address unless it ends its block. The assembler takes one landing beat and writes one PDU beat per cycle,
+with at most two cycles between PDUs, so the PDU leaves the assembler within 131 cycles. With CPDA of 23 or more,
+PDO is 96 or 128, and the PDU takes 132 or 133 beats.
+
+Read tracker depth. At 25.6 GB/s and 1 us of host latency, 25,600 bytes are in flight. A data read carries up to
+1024 bytes, and with 1 KiB blocks at any alignment one read covers one block, so 32 entries hold 32 KiB and cover
+the latency with 25% to spare. With 1 KiB blocks that are not 32-byte aligned, each block still needs one read,
+because a read may start anywhere and touch 33 beats. A 4 KiB block is read as four or five reads. Control reads
+use their own queue.
+
+Control queue. Each command needs one SQE read and, with a list, one descriptor read for every two blocks. At full
+rate with 1 KiB blocks, 25 blocks pass per microsecond, about 13 descriptor reads, plus the SQE reads, so 32 entries
+leave room. Eight SQE buffers allow eight commands per microsecond of host latency.
+
+Landing FIFO. 128 beats (4 KiB) absorb the host's burst of one read while the assembler waits for the PDU FIFO.
+
+PDU FIFO. 64 beats (2 KiB) absorb the difference between the core and net rates and the synchronizer delay.
+
+Slots and window. Each command's slot is held from its SQE until its data has been issued. At 25.6 GB/s with 8 KiB
+writes, 3.2 commands complete per microsecond, so 256 slots cover target round trips of up to about 80 us.
+
+Floorplan and clocking
+----------------------
+
+Data enters at the north (host AXI), crosses the top of the block and leaves at the east (PDU stream). Control
+enters at the east (R2T and credits) and runs through the centre. The four 128 x 64 landing FIFO memories stand
+along the north edge near the host pins, the four 64 x 64 PDU FIFO memories on the east edge, the three 256 x 128
+slot memories on the south edge from x of 48 um, and the 64 x 256 connection context on the west edge above the
+keep-out. The outline is a 1.4:1 rectangle sized for 54% utilization, counted as synthesized cell area plus macro
+area over the core area less the keep-out. The keep-out at the south-west corner, a fifth of the width by a quarter
+of the height, takes no cells, pins or routing. Macros are R0 or MY, with their pins facing the logic that uses
+them, and keep channels of at least 15 um.
+
+Each clock mux stands beside its own clock port. scan_clk is buffered to the four muxes with matched delay. The
+core tree is rooted at the die centre. All four trees are built to one insertion target of about 250 ps at SS, so
+that in shift the domains are nearly aligned. The SRAM clock pins are tapped about 40 ps early on their register
+trees, which absorbs the macros' 50 ps hold requirement. The two-clock memories take their write and read clocks
+from different trees.
+
+The power grid has M1 and M2 followpins, M5 and M6 straps, and M7 straps that are the block's supply pins, with M5
+straps over the macros to reach their M4 pins. Signals route on M1 to M7. Static IR drop stays within 3% per rail
+with 3 mW per SRAM.
+
+The implementation figures (cell count, die size, slack) are in the README and in runs/.

@@ -1,0 +1,236 @@
+// Dervock-NTW shared sizes, codes and unit interfaces
+package ntw_pkg;
+
+  // sizes
+  localparam int CONNECTIONS = 64;
+  localparam int SLOTS = 256;
+  localparam int BEAT_BYTES = 32;
+  localparam int LENGTH_WIDTH = 24;
+  localparam int WINDOW_WIDTH = 24;
+  localparam int SCAN_CHAINS = 8;
+  localparam int CONTROL_QUEUE_DEPTH = 32;
+  localparam int LANDING_DEPTH = 128;
+  localparam int PDU_FIFO_DEPTH = 64;
+
+  // AXI read IDs
+  localparam logic ID_DATA = 1'b0;
+  localparam logic ID_CONTROL = 1'b1;
+
+  // AXI response codes
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+
+  // NVMe/TCP PDU types and header lengths
+  localparam logic [7:0] PDU_CAPSULE_CMD = 8'h04;
+  localparam logic [7:0] PDU_H2C_DATA = 8'h06;
+  localparam logic [7:0] HLEN_CAPSULE_CMD = 8'd72;
+  localparam logic [7:0] HLEN_H2C_DATA = 8'd24;
+
+  // common header flags
+  localparam int FLAG_HDGSTF = 0;
+  localparam int FLAG_DDGSTF = 1;
+  localparam int FLAG_LAST_PDU = 2;
+
+  // SGL descriptor identifiers, type in [7:4], subtype in [3:0]
+  localparam logic [3:0] SGL_DATA_BLOCK = 4'h0;
+  localparam logic [3:0] SGL_SEGMENT = 4'h2;
+  localparam logic [3:0] SGL_LAST_SEGMENT = 4'h3;
+  localparam logic [7:0] SGL_ID_IN_CAPSULE = 8'h01;
+  localparam logic [7:0] SGL_ID_TRANSPORT = 8'h5A;
+
+  // read request from a core unit to the tracker
+  typedef struct packed {
+    logic [63:0] address;
+    logic [10:0] bytes;
+  } read_request_t;
+
+  // one entry of the AR FIFO (core to host)
+  typedef struct packed {
+    logic        id;
+    logic [63:0] address;
+    logic [10:0] bytes;
+  } ar_entry_t;
+
+  // one entry of the landing FIFO (host to core)
+  typedef struct packed {
+    logic         id;
+    logic [255:0] data;
+    logic [1:0]   response;
+    logic         last;
+  } landing_beat_t;
+
+  // control read consumers
+  typedef enum logic {
+    CONSUMER_BUILDER = 1'b0,
+    CONSUMER_WALKER = 1'b1
+  } consumer_t;
+
+  // control read request (SQE or descriptor list), at most 64 bytes in one 64-byte block
+  typedef struct packed {
+    consumer_t   consumer;
+    logic [7:0]  tag;
+    logic [63:0] address;
+    logic [6:0]  bytes;
+  } control_request_t;
+
+  // control read beat back to its consumer
+  typedef struct packed {
+    consumer_t    consumer;
+    logic [7:0]   tag;
+    logic [255:0] data;
+    logic [4:0]   first_byte;
+    logic         first;
+    logic         last;
+    logic         error;
+  } control_beat_t;
+
+  // data read issued by the read sequencer
+  typedef struct packed {
+    logic [63:0] address;
+    logic [10:0] bytes;
+    logic        pdu_last;
+  } data_request_t;
+
+  // data beat to the assembler, bytes [first_byte, first_byte + valid_bytes) are valid
+  typedef struct packed {
+    logic [255:0] data;
+    logic [4:0]   first_byte;
+    logic [5:0]   valid_bytes;
+    logic         read_last;
+    logic         pdu_last;
+    logic         error;
+  } data_beat_t;
+
+  typedef enum logic {
+    PDU_KIND_CAPSULE = 1'b0,
+    PDU_KIND_H2C = 1'b1
+  } pdu_kind_t;
+
+  // PDU job from the scheduler to the assembler, in grant order
+  typedef struct packed {
+    pdu_kind_t                 kind;
+    logic [5:0]                connection;
+    logic                      header_digest;
+    logic                      data_digest;
+    logic [7:0]                data_offset;
+    logic [LENGTH_WIDTH-1:0]   pdu_length;
+    logic [LENGTH_WIDTH-1:0]   data_length;
+    logic                      has_reads;
+    logic [15:0]               command_id;
+    logic                      in_capsule;
+    logic [LENGTH_WIDTH-1:0]   command_length;
+    logic [15:0]               transfer_tag;
+    logic [LENGTH_WIDTH-1:0]   transfer_offset;
+    logic                      last_pdu;
+  } pdu_job_t;
+
+  // beat into the PDU FIFO and out on the PDU stream
+  typedef struct packed {
+    logic [255:0] data;
+    logic [5:0]   bytes;
+    logic         last;
+    logic [5:0]   connection;
+    logic         error;
+  } pdu_beat_t;
+
+  typedef struct packed {
+    logic [5:0]  connection;
+    logic [15:0] tail;
+  } doorbell_t;
+
+  typedef struct packed {
+    logic [5:0]   connection;
+    logic [127:0] header;
+  } r2t_t;
+
+  typedef struct packed {
+    logic [5:0]  connection;
+    logic [19:0] bytes;
+  } credit_t;
+
+  // command slot record, 384 bits over the command context and both inline segment memories
+  typedef enum logic [2:0] {
+    SLOT_FREE = 3'd0,
+    SLOT_CAPSULE = 3'd1,
+    SLOT_WAIT = 3'd2,
+    SLOT_ACTIVE = 3'd3,
+    SLOT_FAILED = 3'd4
+  } slot_state_t;
+
+  typedef struct packed {
+    logic                    valid;
+    logic [63:0]             address;
+    logic [LENGTH_WIDTH-1:0] length;
+  } data_block_t;
+
+  typedef struct packed {
+    logic [59:0] address;
+    logic [8:0]  count;
+    logic        last;
+  } list_pointer_t;
+
+  typedef struct packed {
+    logic [15:0]             tag;
+    logic [LENGTH_WIDTH-1:0] next_offset;
+    logic [LENGTH_WIDTH-1:0] end_offset;
+  } transfer_t;
+
+  typedef struct packed {
+    slot_state_t             state;
+    logic                    release_request;
+    logic [5:0]              connection;
+    logic [7:0]              command_id_high;
+    logic [LENGTH_WIDTH-1:0] data_length;
+    logic                    in_capsule;
+    logic [63:0]             sqe_or_transfer;
+    logic [LENGTH_WIDTH-1:0] current_offset;
+    logic                    current_select;
+    data_block_t [1:0]       block;
+    list_pointer_t           list;
+  } slot_record_t;
+
+  // setup of a slot by the capsule builder; the table sets the slot busy when it accepts this
+  typedef struct packed {
+    logic [7:0]   slot;
+    slot_record_t record;
+  } setup_request_t;
+
+  // walker asks what to fetch for a slot
+  typedef struct packed {
+    logic [7:0] slot;
+  } walk_request_t;
+
+  // table answers a walk request: read count descriptors (0, 1 or 2) at address
+  typedef struct packed {
+    logic [7:0]  slot;
+    logic [63:0] address;
+    logic [1:0]  count;
+  } walk_response_t;
+
+  // descriptors returned for a slot, in list order
+  typedef struct packed {
+    logic [7:0]       slot;
+    logic [1:0]       count;
+    logic [1:0][127:0] descriptor;
+    logic             error;
+  } fill_request_t;
+
+  // connection fields that the scheduler keeps in flops, loaded at enable
+  typedef struct packed {
+    logic [LENGTH_WIDTH-1:0] max_h2c_data;
+    logic [4:0]              cpda;
+    logic                    header_digest;
+    logic                    data_digest;
+  } connection_config_t;
+
+  // connection context word fields
+  localparam int CONTEXT_SQ_BASE_LSB = 0;
+  localparam int CONTEXT_SQ_ENTRIES_LSB = 64;
+  localparam int CONTEXT_MAX_H2C_LSB = 96;
+  localparam int CONTEXT_ICD_SIZE_LSB = 128;
+  localparam int CONTEXT_HDGST_BIT = 160;
+  localparam int CONTEXT_DDGST_BIT = 161;
+  localparam int CONTEXT_CPDA_LSB = 162;
+
+endpackage
