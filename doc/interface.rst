@@ -26,7 +26,7 @@ host_axi_arburst       out  2      always INCR (2'b01)
 host_axi_arcache       out  4      always 4'b0011
 host_axi_arprot        out  3      always 3'b000
 host_axi_rvalid        in   1
-host_axi_rready        out  1      low only while the landing FIFO is full
+host_axi_rready        out  1      low when the landing FIFO has no room left, and in host reset
 host_axi_rid           in   1
 host_axi_rdata         in   256
 host_axi_rresp         in   2      OKAY, or SLVERR/DECERR to report a failed beat

@@ -347,7 +347,8 @@ or at the end of the next block. When the blocks do not reach the R2T's next off
 A connection is eligible when it is enabled, its head plan is ready and its window is at least the plan's PLEN. The
 grant picks the eligible connection next after the last winner, round robin over 64, and clears the winner's
 ready bit in the same cycle, so the next cycle's grant never picks it on a stale plan. The window is reduced by the
-PLEN in that cycle too.
+PLEN in that cycle too. A grant is made only when the read sequencer can take a new PDU and the assembler's job
+queue has room.
 
 Read sequencer
 ~~~~~~~~~~~~~~
@@ -395,7 +396,7 @@ doorbell FIFO       host to core      4 flops    connection, tail
 PDU FIFO            core to net       64 beats   four 64 x 64 two-clock memories, bytes, last, connection, error
 R2T FIFO            net to core       4 flops    connection, header
 credit FIFO         net to core       4 flops    connection, bytes
-register handshake  reg to core       toggles    request and acknowledge with held fields
+register handshake  reg to core       levels     request and acknowledge with held fields
 ==================  ================  =========  =====================================================
 
 The FIFOs pass Gray-coded pointers through two-flop synchronizers, and the sidebands beside the memories are read
@@ -406,8 +407,8 @@ Core pipeline
 -------------
 
 The slot record memories have one port, shared by the operations below. The table's arbiter starts at most one
-operation per cycle, in this priority order: issue (sequencer), R2T (intake), fill (walker), plan (scheduler), setup
-(builder), release (registers). Each operation reads the record in its first cycle and, if it changes it, writes it
+operation per cycle, in this priority order: issue (sequencer), R2T (intake), fill (walker), walk (walker), plan (scheduler),
+setup (builder), release (registers). Each operation reads the record in its first cycle and, if it changes it, writes it
 back in its third. An operation on a slot waits while another operation on the same slot is in its second or third
 cycle, and an operation that writes holds the port in its third cycle, so no other operation may start then. These
 are the only stalls. There is no bypass of record data between operations.

@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second
+set of cases was raised later against the plan. Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Test names are bench runs (plusargs of ``ntw_tb``) unless
+marked as a flow run or script. The status column says whether that test has been run on the current design and
+with what result; rows that rest on later stages say so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 19 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - R1
+     - Descriptor and SQE reads shared the 32 tracker entries, so 1 KiB blocks reached 63% to 84% of line rate.
+     - serious
+     - Data reads use ID 0 and the data tracker alone; SQE and descriptor reads use ID 1 and a 32-entry control
+       queue. One descriptor read refills both inline blocks of a slot.
+     - workload (FIGURE net_rate_pct, peak tracker occupancy by kind from TRACKER_STATUS)
+     - pending
+   * - R2
+     - A 4 KiB block at an address ending in 0x010 cut into 1024-byte reads needed 132 landing beats.
+     - serious
+     - A read ends at a 32-byte aligned address unless it ends its block or the PDU's data, so consecutive reads
+       never share a beat and a 4 KiB block needs at most 129 beats.
+     - rate at block offsets 0, 4, 0x10, 0x1F (FIGURE h2c_pdu_cycles)
+     - pending
+   * - R3
+     - A capsule whose in-capsule data spans more than two blocks could not be cut and hung its connection.
+     - serious
+     - Data goes in the capsule only when it lies in at most two blocks known at parse time (a Data Block SGL1 or
+       a Last Segment list of 16 or 32 bytes). Longer lists go by R2T, so no capsule ever holds the sequencer.
+       This replaces the plan's fix (a capsule granted alone that holds the sequencer), see case 5 below.
+     - review cases, in-capsule sizes 4 and 8 KiB over lists of 1 KiB blocks
+     - pending
+   * - R4
+     - With MAXH2CDATA 128 KiB and 64 KiB of credit a connection's next PDU was never covered.
+     - serious
+     - The specification states the minimum window per connection and what a smaller pool does.
+     - review cases, pool exactly the minimum with 128 KiB writes and a completion watchdog
+     - pending
+   * - R5
+     - A capsule without data had no host read, so its window charge never landed and the connection hung.
+     - serious
+     - Every PDU reserves its whole PLEN at its grant. A capsule always reads its SQE again, so no PDU is
+       without reads.
+     - review cases, 228 bytes of credit and four capsules without data, exactly three leave
+     - pending
+   * - R6
+     - A host reset with 20 reads outstanding left stale tracker entries that took the next SQE's beats.
+     - serious
+     - Each reset is synchronized into every neighbouring domain, and a crossing is held empty on both sides while
+       either copy is asserted. A host reset aborts all core work.
+     - resets (host reset with reads outstanding, access in the first cycle after); signoff crossings
+     - pending
+   * - R7
+     - A core reset at beat 50 of 129 emptied the PDU FIFO, so the PDU ended early and the target lost framing.
+     - serious
+     - The net side finishes a started PDU to its PLEN with zero fill, an inverted DDGST and net_pdu_error.
+     - resets (core reset at beat 50, doorbell in the first cycle after)
+     - pending
+   * - R8
+     - A core reset cleared credit already given to an idle connection, which then hung.
+     - serious
+     - A core reset disables every connection and zeroes every window. Software re-enables a connection after
+       the TCP engine restarts it, and its first credit sets the window.
+     - resets (core reset in the workload, restart sequence, doorbell on every connection after release)
+     - pending
+   * - R9
+     - Central clock muxes pushed net_clk insertion to about 377 ps.
+     - serious
+     - Each mux beside its own port, scan_clk buffered to the four muxes, core tree rooted at the centre.
+     - flow run after clock tree synthesis with the project's insertion script
+     - not built yet (clock tree stage)
+   * - R10
+     - The locked ceiling of 100,000 cells lets a far larger netlist pass.
+     - none
+     - No change, the figure is a ceiling. READ_TRACKER_DEPTH is set to come nearest 50,000 cells.
+     - synthesis cell count in runs/
+     - pending
+   * - R11
+     - With scan_en held at 1 the flow saw no clock through the ICGs, so gated chain hops got no hold repair.
+     - serious
+     - The flow's constraints leave scan_en free. Only sign-off's shift mode sets it by case analysis.
+     - flow check_setup in shift shows no unclocked register; sign-off shift hold at FF
+     - not built yet (clock tree stage)
+   * - R12
+     - CPDA of 23 or more adds beats to a 4 KiB PDU.
+     - minor
+     - The 131-cycle figure is for CPDA 0. The specification gives the beat count for other values.
+     - rate at CPDA 0
+     - pending
+   * - R13
+     - The first floorplan drawing showed the 84 um macros as a strip.
+     - minor
+     - Drawing and text corrected.
+     - floorplan check script on the first placement
+     - pending
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 19 10
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 1
+     - A listed write's total length was unknown when its capsule was built, and SGL1 went out as a host list
+       descriptor.
+     - serious
+     - Host software puts DATA_LENGTH in SQE bytes 16 to 19 (the MPTR field, reserved in NVMe over Fabrics). The
+       builder replaces SGL1 by an in-capsule (0x01) or transport (0x5A) descriptor of that length and zeroes MPTR.
+     - review cases, three 1 KiB blocks with ICD_SIZE 4096
+     - pending
+   * - 2
+     - A write that the target fails early never freed its slot.
+     - serious
+     - SLOT_RELEASE frees a slot once its queued work has drained. SLOT_BUSY shows the slots.
+     - review cases, early failure then reuse of the CID
+     - pending
+   * - 3
+     - The plan's minimum window (MAXH2CDATA + 36) was below the largest capsule and the largest H2CData PDU at
+       high CPDA.
+     - serious
+     - The specification's minimum is the larger of the largest capsule and the largest H2CData PDU.
+     - review cases, window exactly the minimum with ICD_SIZE 4096
+     - pending
+   * - 4
+     - Shift hold on clock-gated flops was not timed with scan_en held at 1, and no pass condition covered hold at TT.
+     - serious
+     - The flow leaves scan_en free. A project script times hold on the routed, extracted design at SS, TT and FF
+       with 5% OCV and scan_en free, and fails if a scan flop has no clock.
+     - own hold script after routing
+     - not built yet (routing stage)
+   * - 5
+     - A capsule with more than two blocks held the sequencer for a host latency, cutting the rate to 4.1 GB/s.
+     - serious
+     - Such writes go without in-capsule data and are sent by R2T (see R3), so the sequencer never waits.
+     - review cases, 4 KiB writes over four 1 KiB blocks with ICD_SIZE 4096
+     - pending
+   * - 6
+     - 1 KiB blocks 512 bytes past a 1 KiB boundary took two tracker entries each.
+     - serious
+     - A read may start anywhere in a block and carry up to 1024 bytes, so each 1 KiB block takes one entry.
+     - workload with such blocks
+     - pending

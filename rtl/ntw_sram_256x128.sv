@@ -1,0 +1,20 @@
+// Single-port SRAM, 256 words of 128 bits; read data follows one cycle after the read
+module ntw_sram_256x128 (
+  input  logic         clock,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 memory (
+    .clk    (clock),
+    .ce_in  (enable),
+    .we_in  (write),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
