@@ -233,4 +233,7 @@ package ntw_pkg;
   localparam int CONTEXT_DDGST_BIT = 161;
   localparam int CONTEXT_CPDA_LSB = 162;
 
+  // SQE buffers of the capsule builder
+  localparam int SQE_BUFFERS = 8;
+
 endpackage
