@@ -128,7 +128,7 @@ address  name                type  fields
 0x040    CONTEXT_DATA0..7    RW    the 256-bit context word, bits 31:0 at 0x040 up to 255:224 at 0x05C
 0x060    ENABLED_LOW         RO    enabled bits of connections 31 to 0
 0x064    ENABLED_HIGH        RO    enabled bits of connections 63 to 32
-0x080    SLOT_RELEASE        WO    [7:0] slot to release
+0x080    SLOT_RELEASE        WO    [7:0] slot to release; acknowledged once the release has reached the slot
 0x0A0    SLOT_BUSY0..7       RO    busy bits of slots 31:0 at 0x0A0 up to 255:224 at 0x0BC
 0x0C0    ERROR_STATUS        W1C   [0] DATA_READ_ERROR, [1] SQE_READ_ERROR, [2] DESCRIPTOR_READ_ERROR,
                                    [3] BAD_R2T, [4] SGL_ERROR, [5] HOST_RESET_ABORT, [6] NET_RESET_ABORT;
@@ -194,4 +194,7 @@ Integration requirements
   all connections, put the data length in SQE bytes 16 to 19, and post no read commands.
 * The host interconnect must accept host_axi_rready held low while the landing FIFO is full, and return each ID in
   order.
+* The TCP engine must pass an R2T to the engine before it passes any later PDU of the same connection to host
+  software.
+* Host software posts the next SQE of a released slot only after the SLOT_RELEASE write has been acknowledged.
 * Every reset pulse must last at least 40 ns, with all clocks running.

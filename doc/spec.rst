@@ -257,10 +257,21 @@ Releasing a slot
 
 A target can fail a write early, without asking for all its data. Its slot would then stay in WAIT for ever. Host
 software, having seen the command's completion, writes the slot number to SLOT_RELEASE. A slot in WAIT or FAILED
-is freed at once. A slot in ACTIVE is freed when its H2C job next reaches the head of its connection's job list,
-without further PDUs. A slot in CAPSULE is freed when its capsule is issued. A release of a FREE slot does
-nothing. PDUs already granted are sent in full, because their reads are tracked by the PDU, not by the slot.
-SLOT_BUSY shows which slots are not FREE.
+is freed at once, unless its job is still in a list or a descriptor read for it is in flight; it is then freed
+when the job leaves the list or the read returns. A slot in ACTIVE is freed when its H2C job next reaches the head
+of its connection's job list, without further PDUs, and the release clears the ready bit of that job's plan, so no
+PDU is granted after the release has been written. A slot in CAPSULE is freed when its capsule is issued. A
+release of a FREE slot does nothing. PDUs already granted are sent in full, because their reads are tracked by the
+PDU, not by the slot. An R2T for a slot with a release request is dropped. SLOT_BUSY shows which slots are not
+FREE.
+
+The register write to SLOT_RELEASE is acknowledged only after the release operation has read the slot. Software
+posts the slot's next SQE only after that acknowledge, so a release can never hit the next command of the slot.
+
+An R2T that the target sent before failing a command can still be on its way when software reuses the CID. The
+capsule builder therefore sets up a slot only when the core side of the R2T FIFO is empty, and the TCP engine must
+pass an R2T to the engine before it passes any later PDU of the same connection to host software. The stale R2T is
+then checked while the slot is FREE or before the new capsule has left, and is dropped.
 
 Slot record
 ~~~~~~~~~~~
@@ -339,10 +350,16 @@ The head job of each connection has a plan: the kind, the PLEN and the data rang
 plan is ready.
 
 A capsule plan is ready at once. An H2C plan starts at the R2T's next offset, and its data length is the smallest of
-MAXH2CDATA, the bytes left in the R2T, and the bytes up to the end of the last known block. The plan is ready when
-that range lies in the current and next blocks and either the next block is known or the range ends inside the
-current block, or the list has no more descriptors. An H2C PDU therefore ends at MAXH2CDATA, at the end of the R2T,
-or at the end of the next block. When the blocks do not reach the R2T's next offset, the plan waits for the walker.
+MAXH2CDATA, the bytes left in the R2T, and the bytes up to the end of the last known block. The plan is ready as
+soon as its first byte lies in a known block (the current or the next). An H2C PDU therefore ends at MAXH2CDATA, at
+the end of the R2T, or at the end of the known blocks. When the blocks do not reach the R2T's next offset, the plan
+waits for the walker, and a fill that adds blocks to such a job makes the scheduler plan it again. A plan never
+waits for a block beyond its first byte, so an R2T that starts in a known block is not delayed by a descriptor
+read.
+
+The H2C job of a FAILED slot leaves its list at the head without a PDU. The capsule job of a FAILED slot is still
+issued, without data, so that every SQE becomes a capsule and the SQ head moves on. The target's R2Ts for the
+command are then dropped, and the command ends by the target's time-out and a SLOT_RELEASE.
 
 A connection is eligible when it is enabled, its head plan is ready and its window is at least the plan's PLEN. The
 grant picks the eligible connection next after the last winner, round robin over 64, and clears the winner's
@@ -410,8 +427,13 @@ The slot record memories have one port, shared by the operations below. The tabl
 operation per cycle, in this priority order: issue (sequencer), R2T (intake), fill (walker), walk (walker), plan (scheduler),
 setup (builder), release (registers). Each operation reads the record in its first cycle and, if it changes it, writes it
 back in its third. An operation on a slot waits while another operation on the same slot is in its second or third
-cycle, and an operation that writes holds the port in its third cycle, so no other operation may start then. These
-are the only stalls. There is no bypass of record data between operations.
+cycle, and an operation that writes holds the port in its third cycle, so no other operation may start then. A fill
+does not start on a slot whose head plan is ready, or granted and not yet issued, because it would delay the issue.
+The arbiter passes over a request that waits and starts the next one in priority. These are the only stalls. There
+is no bypass of record data between operations.
+
+At most one grant waits for its issue operation, and no connection is granted while one waits. The bypass into
+the grant applies only to a list that was empty at the start of the cycle.
 
 An R2T whose range starts in the slot's current or next block, on a connection whose job list is empty, reaches the
 AR FIFO in 8 core cycles when the connection's window covers the PDU, the data tracker has a free entry and no other
