@@ -71,8 +71,9 @@ First review
    * - R8
      - A core reset cleared credit already given to an idle connection, which then hung.
      - serious
-     - A core reset disables every connection and zeroes every window. Software re-enables a connection after
-       the TCP engine restarts it, and its first credit sets the window.
+     - A core reset disables every connection and zeroes every window. Software enables a connection, which
+       zeroes its window, and then has the TCP engine restart it, whose first credit sets the window. Credits for
+       a disabled connection are discarded, so late credit from before the reset never adds to the new window.
      - resets (core reset in the workload, restart sequence, doorbell on every connection after release)
      - pending
    * - R9

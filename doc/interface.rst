@@ -147,13 +147,14 @@ Connection commands
 
 CONN_COMMAND acts on the connection in CONN_SELECT. Read copies the context word into CONTEXT_DATA0..7. Write
 copies CONTEXT_DATA0..7 into the context word. Enable sets the connection's tail, fetch index and head to 0, copies
-MAXH2CDATA, CPDA and the digest enables into the scheduler, and enables the connection. Disable stops SQE fetches
+MAXH2CDATA, CPDA and the digest enables into the scheduler, sets the window to zero, and enables the connection. Disable stops SQE fetches
 and grants for the connection. Its queued jobs, slots and window stay, and its PDUs already granted are sent. A
 command is done when CONN_COMMAND reads 0. A write to CONN_COMMAND while a command is busy is ignored. An enable
 command is ignored while the core sees a host or net reset.
 
 A typical bring-up of a connection: write CONTEXT_DATA0..7, write CONN_SELECT, write CONN_COMMAND = 2, poll it to 0,
-write CONN_COMMAND = 3, poll it to 0, then ring doorbells. The TCP engine's credits may come at any time.
+write CONN_COMMAND = 3, poll it to 0, then have the TCP engine start the connection and ring doorbells. Credits
+that arrive before the enable are discarded.
 
 Where requests meet
 -------------------
@@ -177,7 +178,7 @@ builder reads the context                       frees at least every other cycle
                                                 context is stored, and whether reads already under way used the old or
                                                 new SQ fields is free
 a doorbell for a disabled connection            accepted and discarded
-a credit for a disabled connection              added to the window
+a credit for a disabled connection              accepted and discarded
 CONN_COMMAND enable on an enabled connection    the SQ indices are reset; software must not do this with SQEs
                                                 outstanding
 two SQEs with the same CID[7:0]                 the second waits until the first's slot is free (CID_WAIT is set)

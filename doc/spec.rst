@@ -213,7 +213,9 @@ Window credit
 The engine keeps a window of 24 bits per connection, the bytes of PDU stream that the TCP engine will take for the
 connection. A credit on the credit port adds its bytes, saturating at 2^24 - 1. The grant of a PDU subtracts its
 whole PLEN in the same cycle. A credit and a grant on one connection in one cycle both count. A connection is
-granted a PDU only when its window is at least the PDU's PLEN, so the window never goes below zero.
+granted a PDU only when its window is at least the PDU's PLEN, so the window never goes below zero. Enabling a
+connection sets its window to zero, and a credit for a disabled connection is discarded, so credit that the TCP
+engine returns for PDUs of an earlier life of the connection never adds to the new one.
 
 The TCP engine must be able to give each connection a window of at least the larger of
 
@@ -476,9 +478,9 @@ survives, but a connection must be enabled again. The host side stops issuing re
 discards returning beats until every burst it had issued has returned its last beat. The net side finishes a PDU
 that had started on the stream: it sends zero bytes to the PDU's PLEN, with the inverted data digest of the bytes
 it sent when DDGSTF is set, and net_pdu_error on the last beat. The next PDU on the stream starts with a new header.
-Software re-enables a connection only after the TCP engine has restarted it, and the TCP engine's first credit then
-sets the window. A doorbell or credit for a disabled connection is accepted, the doorbell is discarded and the
-credit is added to the window.
+Software enables a connection again (which zeroes its window) and then has the TCP engine restart it, and the TCP
+engine's first credit then sets the window. A doorbell or credit for a disabled connection is accepted and
+discarded.
 
 Host reset alone
 ~~~~~~~~~~~~~~~~

@@ -65,7 +65,8 @@ module ntw_regs
 
   // slot release to the table
   output logic                     release_valid,
-  output logic [7:0]               release_slot
+  output logic [7:0]               release_slot,
+  input  logic                     release_done
 );
 
   // word addresses (byte address bits 9 to 2)
@@ -326,6 +327,20 @@ module ntw_regs
     end
   end
 
+  // The SLOT_RELEASE write is acknowledged only once the table has read the slot, so software never posts the
+  // slot's next SQE ahead of its release. An abort empties the table, which then never answers.
+  logic release_waiting;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      release_waiting <= 1'b0;
+    end else if (write_to(ADDRESS_SLOT_RELEASE)) begin
+      release_waiting <= 1'b1;
+    end else if (release_done || abort) begin
+      release_waiting <= 1'b0;
+    end
+  end
+
   // ---------------------------------------------------------------------------------------------------------------
   // events, registered once
 
@@ -476,7 +491,7 @@ module ntw_regs
       access_done <= 1'b0;
       access_read_data <= '0;
     end else begin
-      access_done <= request_valid;
+      access_done <= (request_valid && !write_to(ADDRESS_SLOT_RELEASE)) || (release_waiting && (release_done || abort));
       access_read_data <= (request_valid && !request_write) ? read_value : 32'd0;
     end
   end

@@ -58,6 +58,19 @@ module tb_regs;
   logic table_sgl_error;
   logic release_valid;
   logic [7:0] release_slot;
+  logic release_done;
+  logic [2:0] release_delay;
+
+  // table stand-in: answers a release three cycles after it is asked
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      release_delay <= '0;
+    end else begin
+      release_delay <= {release_delay[1:0], release_valid};
+    end
+  end
+
+  assign release_done = release_delay[2];
 
   ntw_regs #(.READ_TRACKER_DEPTH(32)) dut (
     .clock(clock),
@@ -102,7 +115,8 @@ module tb_regs;
     .builder_sgl_error(builder_sgl_error),
     .table_sgl_error(table_sgl_error),
     .release_valid(release_valid),
-    .release_slot(release_slot)
+    .release_slot(release_slot),
+    .release_done(release_done)
   );
 
   int errors = 0;
