@@ -1,0 +1,14 @@
+# Global placement
+
+source [pwd]/flow/common.tcl
+source $root/flow/settings/place.tcl
+read_stage $flow_dir/2_2_pdn.odb SS
+read_constraints
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
+
+save_stage 3_1_global_place

@@ -1,0 +1,226 @@
+"""Scan: swap flops for scan twins and stitch chains by clock domain and location."""
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+from itertools import permutations
+
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+import odb
+from common import FLOW_DIR, Settings, clock_domains, fail, load, master_name, synchronizer_first_stages, tcl
+
+tech, design = load(db_file=f"{FLOW_DIR}/3_1_global_place.odb", libs_corner="SS")
+settings = Settings(design, "place")
+block = design.getBlock()
+db = tech.getDB()
+dbu = block.getDbUnitsPerMicron()
+
+FLOP = re.compile(r"DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$")
+
+
+
+domain_of = clock_domains(block)
+
+flops = [inst for inst in block.getInsts() if FLOP.match(master_name(inst))]
+if not flops:
+    fail("no DFFHQN flop to swap")
+others = sorted({master_name(inst) for inst in block.getInsts()
+                 if inst.getMaster().isSequential() and not FLOP.match(master_name(inst))
+                 and not master_name(inst).startswith("ICG") and not inst.getMaster().isBlock()})
+if others:
+    fail(f"sequential cells without a scan twin: {', '.join(others)}")
+for inst in flops:
+    if (inst.getName(), "CLK") not in domain_of:
+        fail(f"flop {inst.getName()} is clocked by no functional clock")
+
+
+first_stages = synchronizer_first_stages(block, domain_of)
+print(f"{len(flops)} flops, {len(first_stages)} synchronizer first stages")
+
+# Swap each DFFHQNxN for SDFHxN of the same Vt, keeping the instance name
+swapped = []
+for inst in flops:
+    size, vt = FLOP.match(master_name(inst)).groups()
+    twin = db.findMaster(f"SDFHx{size}_ASAP7_75t_{vt}")
+    if twin is None:
+        fail(f"no scan twin SDFHx{size}_ASAP7_75t_{vt}")
+    name = inst.getName()
+    connections = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms() if iterm.getNet()}
+    x, y = inst.getLocation()
+    orient = inst.getOrient()
+    odb.dbInst_destroy(inst)
+    scan = odb.dbInst_create(block, twin, name)
+    for pin, net in connections.items():
+        scan.findITerm(pin).connect(net)
+    scan.setOrient(orient)
+    scan.setLocation(x, y)
+    scan.setPlacementStatus("PLACED")
+    swapped.append(scan)
+print(f"swapped {len(swapped)} flops for SDFH")
+
+scan_enable = block.findBTerm("scan_en")
+if scan_enable is None or scan_enable.getNet() is None:
+    fail("scan_en port missing or unconnected")
+for inst in swapped:
+    inst.findITerm("SE").connect(scan_enable.getNet())
+
+# Chains: each holds one domain, or two joined through one lockup latch.
+# Within a domain the flops run in a serpentine over horizontal bands, so each
+# chain covers one compact region.
+chain_count = int(settings.scan_chains)
+by_domain = defaultdict(list)
+for inst in swapped:
+    by_domain[domain_of[(inst.getName(), "CLK")]].append(inst)
+total = len(swapped)
+lengths = [total // chain_count + (1 if index < total % chain_count else 0) for index in range(chain_count)]
+band = settings.real("scan_band_height") * dbu
+
+
+def domain(inst):
+    return domain_of[(inst.getName(), "CLK")]
+
+
+def serpentine(insts):
+    def key(inst):
+        x, y = inst.getLocation()
+        row = int(y // band)
+        return (row, x if row % 2 == 0 else -x)
+    return sorted(insts, key=key)
+
+
+def crossings(chain):
+    return sum(1 for a, b in zip(chain, chain[1:]) if domain(a) != domain(b))
+
+
+def end_to_end(order):
+    """Domains laid end to end, then cut into the chain lengths."""
+    sequence = [inst for name in order for inst in serpentine(by_domain[name])]
+    chains, start = [], 0
+    for length in lengths:
+        chains.append(sequence[start:start + length])
+        start += length
+    return chains
+
+
+def around_largest():
+    """Every smaller domain fills whole chains, and its remainder shares a chain
+    with the largest domain's flops nearest to it."""
+    largest = max(by_domain, key=lambda name: len(by_domain[name]))
+    pool = list(by_domain[largest])
+    chains, slots = [], list(lengths)
+    for name in sorted(by_domain, key=lambda name: -len(by_domain[name])):
+        if name == largest:
+            continue
+        rest = serpentine(by_domain[name])
+        while rest and slots and len(rest) >= slots[0]:
+            chains.append(rest[:slots[0]])
+            rest = rest[slots.pop(0):]
+        if rest:
+            if not slots:
+                return None
+            need = slots.pop(0) - len(rest)
+            cx = sum(inst.getLocation()[0] for inst in rest) / len(rest)
+            cy = sum(inst.getLocation()[1] for inst in rest) / len(rest)
+            pool.sort(key=lambda inst: math.hypot(inst.getLocation()[0] - cx, inst.getLocation()[1] - cy))
+            if need > len(pool):
+                return None
+            chains.append(rest + serpentine(pool[:need]))
+            pool = pool[need:]
+    pool = serpentine(pool)
+    for length in slots:
+        chains.append(pool[:length])
+        pool = pool[length:]
+    return chains
+
+
+candidates = [end_to_end(order) for order in permutations(sorted(by_domain))]
+candidates.append(around_largest())
+candidates = [chains for chains in candidates
+              if chains and all(chains) and max(crossings(chain) for chain in chains) <= 1]
+if not candidates:
+    fail("no arrangement gives chains with at most one domain crossing each")
+chains = min(candidates, key=lambda chains: sum(crossings(chain) for chain in chains))
+order = sorted(by_domain, key=lambda name: -len(by_domain[name]))
+print(f"{sum(crossings(chain) for chain in chains)} lockup crossings")
+
+# No chain ends, or enters a lockup latch, on a synchronizer's first stage
+for chain in chains:
+    for index in range(len(chain)):
+        last = index == len(chain) - 1
+        leaving = not last and domain(chain[index]) != domain(chain[index + 1])
+        if (last or leaving) and chain[index].getName() in first_stages:
+            segment = [j for j in range(index, -1, -1) if domain(chain[j]) == domain(chain[index])]
+            swap = next((j for j in segment if chain[j].getName() not in first_stages), None)
+            if swap is None:
+                fail(f"a chain segment of {chain[index].getName()} holds only synchronizer first stages")
+            chain[index], chain[swap] = chain[swap], chain[index]
+
+longest, shortest = max(map(len, chains)), min(map(len, chains))
+if (longest - shortest) > longest * float(settings.scan_balance_pct) / 100:
+    fail(f"chains unbalanced: {shortest} to {longest} flops")
+
+# Stitch: scan_in -> SI ... QN -> SI ... QN -> scan_out. SDFH has only QN, so
+# the shifted data inverts at every flop.
+lockup_master = db.findMaster(settings.scan_lockup_cell)
+report = []
+for index, chain in enumerate(chains):
+    scan_in = block.findBTerm(f"scan_in[{index}]")
+    scan_out = block.findBTerm(f"scan_out[{index}]")
+    if scan_in is None or scan_out is None:
+        fail(f"scan_in[{index}] or scan_out[{index}] missing")
+    net = scan_in.getNet() or odb.dbNet_create(block, f"scan_in[{index}]")
+    if scan_in.getNet() is None:
+        scan_in.connect(net)
+    elements = []
+    for position, inst in enumerate(chain):
+        if position and domain(inst) != domain(chain[position - 1]):
+            # Lockup latch, open while the launching clock is low, so the next
+            # domain captures the value that the last flop held
+            previous = chain[position - 1]
+            latch = odb.dbInst_create(block, lockup_master, f"scan_lockup_{index}")
+            latch.findITerm("CLK").connect(previous.findITerm("CLK").getNet())
+            latch.findITerm("D").connect(net)
+            net = odb.dbNet_create(block, f"scan_lockup_{index}_q")
+            latch.findITerm("Q").connect(net)
+            latch.setLocation(*previous.getLocation())
+            latch.setPlacementStatus("PLACED")
+            elements.append((latch.getName(), "lockup"))
+        inst.findITerm("SI").connect(net)
+        output = inst.findITerm("QN")
+        if output.getNet() is None:
+            output.connect(odb.dbNet_create(block, f"{inst.getName()}_scan_qn"))
+        net = output.getNet()
+        elements.append((inst.getName(), domain(inst)))
+
+    # scan_out is tied low in the RTL until now
+    tie_net = scan_out.getNet()
+    if tie_net is not None:
+        scan_out.disconnect()
+        if tie_net.getITermCount() == 1 and tie_net.getBTermCount() == 0:
+            driver = tie_net.getFirstOutput()
+            if driver is not None and driver.getInst().getMaster().getName().startswith("TIE"):
+                odb.dbInst_destroy(driver.getInst())
+            odb.dbNet_destroy(tie_net)
+    scan_out.connect(net)
+    domains = list(dict.fromkeys(kind for _, kind in elements if kind != "lockup"))
+    report.append((index, elements, domains))
+
+chain_file = f"{FLOW_DIR}/scan_chains.txt"
+with open(chain_file + ".tmp", "w") as out:
+    for index, elements, domains in report:
+        flops_in_chain = sum(1 for _, kind in elements if kind != "lockup")
+        out.write(f"chain {index} scan_in[{index}] scan_out[{index}] flops {flops_in_chain} domains {','.join(domains)}\n")
+        for name, kind in elements:
+            out.write(f"  {kind} {name}\n")
+os.replace(chain_file + ".tmp", chain_file)
+for index, elements, domains in report:
+    print(f"chain {index}: {sum(1 for _, kind in elements if kind != 'lockup')} flops, {'+'.join(domains)}")
+
+# Legalize, so that the lockup latches and the larger scan flops sit on rows
+# for the landing checks; placement repair legalizes again later
+tcl(design, "global_connect")
+tcl(design, f"set_placement_padding -global -left {settings.place_padding} -right {settings.place_padding}")
+tcl(design, "detailed_placement")
+tcl(design, "check_placement")
+design.writeDb(f"{FLOW_DIR}/3_2_scan.odb.tmp")

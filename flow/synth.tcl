@@ -1,0 +1,93 @@
+# Synthesis: SystemVerilog to ASAP7 cells at SS, macros as black boxes
+
+yosys -import
+set root [pwd]
+source $root/flow/settings/platform.tcl
+source $root/flow/settings/synth.tcl
+
+set out_dir $::env(FLOW_DIR)
+set top $::env(DESIGN_TOP)
+set rtl_files $::env(RTL_FILES)
+
+# Liberty, unpacked once by make, LVT first
+set libs [glob -nocomplain $out_dir/lib/SS/*.lib]
+set libs [lsort -command {apply {{a b} {
+  set rank {LVT 0 RVT 1 SLVT 2}
+  regexp {_(S?L?R?VT)_} $a -> va
+  regexp {_(S?L?R?VT)_} $b -> vb
+  expr {[dict get $rank $va] - [dict get $rank $vb]}
+}}} $libs]
+if {[llength $libs] != 15} {
+  error "expected 15 SS Liberty files under $out_dir/lib/SS, found [llength $libs]"
+}
+
+set lib_args {}
+foreach lib $libs {
+  lappend lib_args -liberty $lib
+}
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+
+foreach lib $libs {
+  read_liberty -lib $lib
+}
+foreach lib $macro_libs {
+  read_liberty -lib $lib
+}
+
+# Kit cells and macros instantiated in the RTL stay black boxes
+set blackbox_args {}
+foreach name $macro_names {
+  lappend blackbox_args --blackboxed-module $name
+}
+read_slang -D SYNTHESIS --ignore-assertions --top $top \
+  {*}$blackbox_args -j $synth_threads {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $top
+
+# Coarse synthesis, flat, without the generic ABC pass
+synth -top $top -flatten -noabc -run :fine
+opt -purge
+synth -top $top -flatten -noabc -run fine:
+
+# Registers are named after their output wires, so that equivalence and the
+# scan step can find them
+chformal -remove
+delete t:\$print
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+if {$synth_adder_map ne ""} {
+  extract_fa
+  techmap -map $synth_adder_map
+  techmap
+  opt -fast -purge
+}
+
+# Flops come from the first (LVT) Liberty
+dfflibmap -liberty [lindex $libs [lsearch -glob $libs *SEQ_LVT*]] {*}$dont_use_args
+opt
+
+setundef -zero
+
+# ABC maps against every Vt for the core clock's period
+set constraint_file $out_dir/abc.constr
+set channel [open $constraint_file w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $channel "set_load 3.898"
+close $channel
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
+  -constr $constraint_file -D $synth_period
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+tee -o $out_dir/reports/synth_check.txt check
+tee -o $out_dir/reports/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v.tmp
