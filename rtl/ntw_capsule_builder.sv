@@ -286,8 +286,12 @@ module ntw_capsule_builder
 
   // SQ indices, one clock gate per register of each connection; an abort leaves them as they are
   logic [15:0] error_position;
+  logic [15:0] fetch_write;
 
   assign error_position = buffer_position[completion_buffer];
+
+  // One write value serves every fetch index, because a hand-off waits out a cycle with an SQE read error.
+  assign fetch_write = error_now ? error_position : fetch_next;
 
   for (genvar c = 0; c < CONNECTIONS; c++) begin : g_connection
     logic clear;
@@ -344,13 +348,7 @@ module ntw_capsule_builder
     end
 
     always_ff @(posedge fetch_clock) begin
-      if (clear) begin
-        fetch_value <= 16'd0;
-      end else if (error_here) begin
-        fetch_value <= error_position;
-      end else begin
-        fetch_value <= fetch_next;
-      end
+      fetch_value <= clear ? 16'd0 : fetch_write;
     end
 
     always_ff @(posedge head_clock) begin
@@ -509,11 +507,6 @@ module ntw_capsule_builder
       end
       fetch_connection <= '0;
       fetch_position <= '0;
-      fetch_base <= '0;
-      fetch_entries <= '0;
-      fetch_icd_size <= '0;
-      fetch_address <= '0;
-      fetch_next <= '0;
     end else begin
       if (fetch_state == FETCH_GROUP) begin
         fetch_group <= group_choice;
@@ -532,18 +525,47 @@ module ntw_capsule_builder
       if (fetch_state == FETCH_CHECK) begin
         fetch_position <= fetch_read;
       end
+    end
+  end
 
-      // context word straight from the memory, registered before any arithmetic
-      if (fetch_state == FETCH_DATA) begin
-        fetch_base <= context_read_data[CONTEXT_SQ_BASE_LSB + 6 +: 58];
-        fetch_entries <= context_read_data[CONTEXT_SQ_ENTRIES_LSB +: 16];
-        fetch_icd_size <= context_read_data[CONTEXT_ICD_SIZE_LSB +: 24];
-      end
+  // context word straight from the memory, registered before any arithmetic
+  logic fetch_context_clock;
+  logic fetch_address_clock;
 
-      if (fetch_state == FETCH_ADDRESS) begin
-        fetch_address <= fetch_base + 58'(fetch_position);
-        fetch_next <= (fetch_position >= fetch_entries) ? 16'd0 : fetch_position + 16'd1;
-      end
+  ntw_clock_gate u_fetch_context_gate (
+    .clock(clock),
+    .enable(reset || fetch_state == FETCH_DATA),
+    .test_enable(scan_enable),
+    .gated_clock(fetch_context_clock)
+  );
+
+  always_ff @(posedge fetch_context_clock) begin
+    if (reset) begin
+      fetch_base <= '0;
+      fetch_entries <= '0;
+      fetch_icd_size <= '0;
+    end else begin
+      fetch_base <= context_read_data[CONTEXT_SQ_BASE_LSB + 6 +: 58];
+      fetch_entries <= context_read_data[CONTEXT_SQ_ENTRIES_LSB +: 16];
+      fetch_icd_size <= context_read_data[CONTEXT_ICD_SIZE_LSB +: 24];
+    end
+  end
+
+  // SQE address and the next fetch index
+  ntw_clock_gate u_fetch_address_gate (
+    .clock(clock),
+    .enable(reset || fetch_state == FETCH_ADDRESS),
+    .test_enable(scan_enable),
+    .gated_clock(fetch_address_clock)
+  );
+
+  always_ff @(posedge fetch_address_clock) begin
+    if (reset) begin
+      fetch_address <= '0;
+      fetch_next <= '0;
+    end else begin
+      fetch_address <= fetch_base + 58'(fetch_position);
+      fetch_next <= (fetch_position >= fetch_entries) ? 16'd0 : fetch_position + 16'd1;
     end
   end
 
@@ -555,7 +577,7 @@ module ntw_capsule_builder
 
   logic output_free;
   assign output_free = !control_request_valid || control_request_ready;
-  assign fetch_handoff = fetch_state == FETCH_ISSUE && !fetch_cancel_now && output_free && !list_request_valid;
+  assign fetch_handoff = fetch_state == FETCH_ISSUE && !fetch_cancel_now && output_free && !list_request_valid && !error_now;
 
   always_ff @(posedge clock) begin
     if (reset || abort) begin
@@ -798,7 +820,16 @@ module ntw_capsule_builder
   end
 
   // SQE fields of the popped buffer
-  always_ff @(posedge clock) begin
+  logic parse_clock;
+
+  ntw_clock_gate u_parse_gate (
+    .clock(clock),
+    .enable(reset || queue_pop),
+    .test_enable(scan_enable),
+    .gated_clock(parse_clock)
+  );
+
+  always_ff @(posedge parse_clock) begin
     if (reset) begin
       parse_command_id <= '0;
       parse_data_length <= '0;
@@ -806,7 +837,7 @@ module ntw_capsule_builder
       parse_connection <= '0;
       parse_address <= '0;
       parse_icd_size <= '0;
-    end else if (queue_pop) begin
+    end else begin
       parse_command_id <= buffer_command_id[queue_entry[queue_read]];
       parse_data_length <= buffer_data_length[queue_entry[queue_read]];
       parse_sgl <= {buffer_sgl_high[queue_entry[queue_read]], buffer_sgl_low[queue_entry[queue_read]]};
@@ -838,7 +869,16 @@ module ntw_capsule_builder
   assign decode_short_list = decode_last_segment && (sgl_length == 32'd16 || sgl_length == 32'd32);
   assign read_list_decode = decode_has_data && !decode_sgl_bad && decode_fits && decode_short_list;
 
-  always_ff @(posedge clock) begin
+  logic decode_clock;
+
+  ntw_clock_gate u_decode_gate (
+    .clock(clock),
+    .enable(reset || parse_state == PARSE_DECODE),
+    .test_enable(scan_enable),
+    .gated_clock(decode_clock)
+  );
+
+  always_ff @(posedge decode_clock) begin
     if (reset) begin
       has_data <= 1'b0;
       fits <= 1'b0;
@@ -849,8 +889,7 @@ module ntw_capsule_builder
       list_two <= 1'b0;
       list_split <= 1'b0;
       list_second_block <= '0;
-      sgl_bad <= 1'b0;
-    end else if (parse_state == PARSE_DECODE) begin
+    end else begin
       has_data <= decode_has_data;
       fits <= decode_fits;
       is_data_block <= decode_data_block;
@@ -862,6 +901,13 @@ module ntw_capsule_builder
       // a 32-byte list at offset 48 of its 64-byte block is read as two 16-byte reads
       list_split <= sgl_length == 32'd32 && sgl_address[5:4] == 2'b11;
       list_second_block <= sgl_address[63:6] + 58'd1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      sgl_bad <= 1'b0;
+    end else if (parse_state == PARSE_DECODE) begin
       sgl_bad <= decode_sgl_bad;
     end else if (parse_state == PARSE_LIST_CHECK) begin
       sgl_bad <= !list_read_failed && (list_entry_bad || list_sum < {1'b0, parse_data_length});

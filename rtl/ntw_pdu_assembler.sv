@@ -3,7 +3,8 @@
 // A front stage turns each job into items (header, SQE beats, zero padding, data beats) and tracks how
 // full the beat under assembly is. The realigner places the items back to back, the digest stages fold
 // every beat into the header and data CRC32C registers, and the last stage writes both digests into
-// their lanes. The whole pipeline advances together and stops only when the PDU FIFO is full.
+// their lanes. The whole pipeline advances together and stops only when the PDU FIFO is full, so its
+// payload registers sit on one gated clock that runs only when it advances.
 module ntw_pdu_assembler
   import ntw_pkg::*;
   import ntw_crc32c_pkg::*;
@@ -12,6 +13,7 @@ module ntw_pdu_assembler
   input  logic       reset,
   input  logic       abort_host,
   input  logic       abort_net,
+  input  logic       scan_enable,
 
   input  logic       job_valid,
   output logic       job_ready,
@@ -64,6 +66,15 @@ module ntw_pdu_assembler
 
   assign advance = !output_valid || pdu_ready;
   assign flush = reset || abort_net;
+
+  logic pipeline_clock;
+
+  ntw_clock_gate u_pipeline_gate (
+    .clock       (clock),
+    .enable      (advance),
+    .test_enable (scan_enable),
+    .gated_clock (pipeline_clock)
+  );
 
   // ---------------------------------------------------------------------------------------------
   // job queue
@@ -122,11 +133,27 @@ module ntw_pdu_assembler
     end
   end
 
+  // job entries, one clock gate each
+  for (genvar entry = 0; entry < JOB_QUEUE_DEPTH; entry++) begin : g_job_entry
+    logic        entry_clock;
+    queued_job_t entry_job;
+
+    ntw_clock_gate u_entry_gate (
+      .clock       (clock),
+      .enable      (job_push && (job_write_pointer == ($clog2(JOB_QUEUE_DEPTH))'(entry))),
+      .test_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_job <= incoming_job;
+    end
+
+    assign job_queue[entry] = entry_job;
+  end
+
   // a host abort marks every queued job: its data will never come
   always_ff @(posedge clock) begin
-    if (job_push) begin
-      job_queue[job_write_pointer] <= incoming_job;
-    end
     for (int entry = 0; entry < JOB_QUEUE_DEPTH; entry++) begin
       if (abort_host) begin
         job_starved[entry] <= 1'b1;
@@ -458,7 +485,6 @@ module ntw_pdu_assembler
       last_pending <= 1'b0;
     end else if (advance) begin
       phase <= next_phase;
-      current <= next_current;
       current_starved <= next_current_starved;
       fill <= next_fill;
       position <= next_position;
@@ -519,23 +545,33 @@ module ntw_pdu_assembler
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (advance) begin
-      slot_bytes <= item_bytes;
-      slot_data <= item_data;
-      slot_rotation <= item_rotation;
-      slot_held_lanes <= item_held_lanes;
-      slot_zero_end <= item_zero_end;
-      sqe_connection <= current.connection;
-      if (item_start) begin
-        slot_kind <= queue_head.kind;
-        slot_connection <= queue_head.connection;
-        slot_header_digest <= queue_head.header_digest;
-        slot_data_digest <= queue_head.data_digest;
-        slot_first_lane <= queue_head.data_offset[4:0];
-        slot_digest_lane <= queue_head.data_offset[4:0] + queue_head.data_length[4:0];
-      end
-    end
+  always_ff @(posedge pipeline_clock) begin
+    slot_bytes <= item_bytes;
+    slot_data <= item_data;
+    slot_rotation <= item_rotation;
+    slot_held_lanes <= item_held_lanes;
+    slot_zero_end <= item_zero_end;
+    sqe_connection <= current.connection;
+  end
+
+  // the job at the head of the queue, taken when its first item leaves
+  logic start_clock;
+
+  ntw_clock_gate u_start_gate (
+    .clock       (clock),
+    .enable      (advance && item_start && !flush),
+    .test_enable (scan_enable),
+    .gated_clock (start_clock)
+  );
+
+  always_ff @(posedge start_clock) begin
+    current <= queue_head;
+    slot_kind <= queue_head.kind;
+    slot_connection <= queue_head.connection;
+    slot_header_digest <= queue_head.header_digest;
+    slot_data_digest <= queue_head.data_digest;
+    slot_first_lane <= queue_head.data_offset[4:0];
+    slot_digest_lane <= queue_head.data_offset[4:0] + queue_head.data_length[4:0];
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -544,8 +580,7 @@ module ntw_pdu_assembler
   logic [255:0] merged;
 
   ntw_realigner u_realigner (
-    .clock       (clock),
-    .advance     (advance),
+    .clock       (pipeline_clock),
     .item_data   (slot_data),
     .rotation    (slot_rotation),
     .held_lanes  (slot_held_lanes),
@@ -638,8 +673,8 @@ module ntw_pdu_assembler
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (advance && slot_start) begin
+  always_ff @(posedge pipeline_clock) begin
+    if (slot_start) begin
       emit_kind <= slot_kind;
       emit_connection <= slot_connection;
       emit_header_digest <= slot_header_digest;
@@ -677,28 +712,26 @@ module ntw_pdu_assembler
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (advance) begin
-      merge_last <= slot_last;
-      merge_bytes <= slot_bytes;
-      merge_crc_lanes <= header_lanes | data_lanes;
-      for (int group = 0; group < 8; group++) begin
-        merge_header_groups[group] <= header_lanes[4 * group];
-        merge_data_groups[group] <= |data_lanes[4 * group +: 4];
-      end
-      merge_pdu_first <= header_index == '0;
-      merge_data_first <= slot_data_first;
-      merge_data_last <= slot_data_last;
-      merge_first_group <= emit_first_lane[4:2];
-      merge_digest_lane <= digest_lane;
-      merge_header_digest <= class_header_digest;
-      merge_data_digest <= class_data_digest;
-      merge_digest_spill <= class_digest_spill;
-      merge_error <= class_error;
-      merge_read_error <= class_read_error;
-      merge_kind <= emit_kind;
-      merge_connection <= emit_connection;
+  always_ff @(posedge pipeline_clock) begin
+    merge_last <= slot_last;
+    merge_bytes <= slot_bytes;
+    merge_crc_lanes <= header_lanes | data_lanes;
+    for (int group = 0; group < 8; group++) begin
+      merge_header_groups[group] <= header_lanes[4 * group];
+      merge_data_groups[group] <= |data_lanes[4 * group +: 4];
     end
+    merge_pdu_first <= header_index == '0;
+    merge_data_first <= slot_data_first;
+    merge_data_last <= slot_data_last;
+    merge_first_group <= emit_first_lane[4:2];
+    merge_digest_lane <= digest_lane;
+    merge_header_digest <= class_header_digest;
+    merge_data_digest <= class_data_digest;
+    merge_digest_spill <= class_digest_spill;
+    merge_error <= class_error;
+    merge_read_error <= class_read_error;
+    merge_kind <= emit_kind;
+    merge_connection <= emit_connection;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -752,28 +785,26 @@ module ntw_pdu_assembler
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (advance) begin
-      partial_data <= merged;
-      partial_sums <= crc_partials;
-      partial_header_groups <= merge_header_groups;
-      partial_data_groups <= merge_data_groups;
-      partial_pdu_first <= merge_pdu_first;
-      partial_data_first <= merge_data_first;
-      partial_first_group <= merge_first_group;
-      partial_shift <= 5'd0 - merge_digest_lane;
-      partial_control.last <= merge_last;
-      partial_control.bytes <= merge_bytes;
-      partial_control.data_last <= merge_data_last;
-      partial_control.digest_lane <= merge_digest_lane;
-      partial_control.header_digest <= merge_header_digest;
-      partial_control.data_digest <= merge_data_digest;
-      partial_control.digest_spill <= merge_digest_spill;
-      partial_control.error <= merge_error;
-      partial_control.read_error <= merge_read_error;
-      partial_control.kind <= merge_kind;
-      partial_control.connection <= merge_connection;
-    end
+  always_ff @(posedge pipeline_clock) begin
+    partial_data <= merged;
+    partial_sums <= crc_partials;
+    partial_header_groups <= merge_header_groups;
+    partial_data_groups <= merge_data_groups;
+    partial_pdu_first <= merge_pdu_first;
+    partial_data_first <= merge_data_first;
+    partial_first_group <= merge_first_group;
+    partial_shift <= 5'd0 - merge_digest_lane;
+    partial_control.last <= merge_last;
+    partial_control.bytes <= merge_bytes;
+    partial_control.data_last <= merge_data_last;
+    partial_control.digest_lane <= merge_digest_lane;
+    partial_control.header_digest <= merge_header_digest;
+    partial_control.data_digest <= merge_data_digest;
+    partial_control.digest_spill <= merge_digest_spill;
+    partial_control.error <= merge_error;
+    partial_control.read_error <= merge_read_error;
+    partial_control.kind <= merge_kind;
+    partial_control.connection <= merge_connection;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -824,24 +855,22 @@ module ntw_pdu_assembler
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (advance) begin
-      fold_data <= partial_data;
-      fold_shift <= partial_shift;
-      fold_control <= partial_control;
-      if (partial_valid && (partial_header_groups != '0)) begin
-        if (partial_pdu_first) begin
-          header_crc <= HEADER_START ^ header_sum;
-        end else begin
-          header_crc <= multiply(BEAT_SHIFT, header_crc) ^ header_sum;
-        end
+  always_ff @(posedge pipeline_clock) begin
+    fold_data <= partial_data;
+    fold_shift <= partial_shift;
+    fold_control <= partial_control;
+    if (partial_valid && (partial_header_groups != '0)) begin
+      if (partial_pdu_first) begin
+        header_crc <= HEADER_START ^ header_sum;
+      end else begin
+        header_crc <= multiply(BEAT_SHIFT, header_crc) ^ header_sum;
       end
-      if (partial_valid && (partial_data_groups != '0)) begin
-        if (partial_data_first) begin
-          data_crc <= data_start ^ data_sum;
-        end else begin
-          data_crc <= multiply(BEAT_SHIFT, data_crc) ^ data_sum;
-        end
+    end
+    if (partial_valid && (partial_data_groups != '0)) begin
+      if (partial_data_first) begin
+        data_crc <= data_start ^ data_sum;
+      end else begin
+        data_crc <= multiply(BEAT_SHIFT, data_crc) ^ data_sum;
       end
     end
   end
@@ -878,17 +907,15 @@ module ntw_pdu_assembler
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (advance) begin
-      low_data <= fold_data;
-      low_shift <= fold_shift[4:2];
-      low_control <= fold_control;
-      low_data_crc <= data_back_low;
-      if (fold_control.kind == PDU_KIND_H2C) begin
-        low_header_crc <= multiply(BACK_H2C_HEADER, header_crc);
-      end else begin
-        low_header_crc <= multiply(BACK_CAPSULE_HEADER, header_crc);
-      end
+  always_ff @(posedge pipeline_clock) begin
+    low_data <= fold_data;
+    low_shift <= fold_shift[4:2];
+    low_control <= fold_control;
+    low_data_crc <= data_back_low;
+    if (fold_control.kind == PDU_KIND_H2C) begin
+      low_header_crc <= multiply(BACK_H2C_HEADER, header_crc);
+    end else begin
+      low_header_crc <= multiply(BACK_CAPSULE_HEADER, header_crc);
     end
   end
 
@@ -916,14 +943,12 @@ module ntw_pdu_assembler
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (advance) begin
-      middle_data <= low_data;
-      middle_shift <= low_shift[4];
-      middle_control <= low_control;
-      middle_data_crc <= data_back_middle;
-      middle_header_crc <= low_header_crc;
-    end
+  always_ff @(posedge pipeline_clock) begin
+    middle_data <= low_data;
+    middle_shift <= low_shift[4];
+    middle_control <= low_control;
+    middle_data_crc <= data_back_middle;
+    middle_header_crc <= low_header_crc;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -954,13 +979,11 @@ module ntw_pdu_assembler
 
   // A PDU with an error beat keeps the bitwise inverse of its true digest, which is the register
   // value without the final inversion.
-  always_ff @(posedge clock) begin
-    if (advance) begin
-      final_data <= middle_data;
-      final_control <= middle_control;
-      final_data_digest <= middle_control.error ? data_back_high : ~data_back_high;
-      final_header_digest <= ~middle_header_crc;
-    end
+  always_ff @(posedge pipeline_clock) begin
+    final_data <= middle_data;
+    final_control <= middle_control;
+    final_data_digest <= middle_control.error ? data_back_high : ~data_back_high;
+    final_header_digest <= ~middle_header_crc;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -1011,19 +1034,17 @@ module ntw_pdu_assembler
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (advance) begin
-      pdu_beat.data <= output_data;
-      pdu_beat.bytes <= final_control.bytes;
-      pdu_beat.last <= final_control.last;
-      pdu_beat.connection <= final_control.connection;
-      pdu_beat.error <= final_control.last && final_control.error;
-      output_last <= final_control.last;
-      output_read_error <= final_control.read_error;
-      output_kind <= final_control.kind;
-      if (final_valid && final_control.data_last) begin
-        data_digest_held <= final_data_digest;
-      end
+  always_ff @(posedge pipeline_clock) begin
+    pdu_beat.data <= output_data;
+    pdu_beat.bytes <= final_control.bytes;
+    pdu_beat.last <= final_control.last;
+    pdu_beat.connection <= final_control.connection;
+    pdu_beat.error <= final_control.last && final_control.error;
+    output_last <= final_control.last;
+    output_read_error <= final_control.read_error;
+    output_kind <= final_control.kind;
+    if (final_valid && final_control.data_last) begin
+      data_digest_held <= final_data_digest;
     end
   end
 

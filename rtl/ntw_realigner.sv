@@ -2,10 +2,10 @@
 // Each item is rotated so that its first valid byte lands on the next free lane of the beat under
 // assembly, then merged with the bytes held back from earlier items. On emit the merged beat leaves,
 // and the lanes of the rotated item that overflowed it are held as the start of the next beat.
-// Rotation and merge are one pipeline stage each.
+// Rotation and merge are one pipeline stage each. The clock is the assembler's gated pipeline clock,
+// so every edge is a pipeline step.
 module ntw_realigner (
   input  logic         clock,
-  input  logic         advance,
 
   input  logic [255:0] item_data,
   input  logic [4:0]   rotation,
@@ -46,12 +46,10 @@ module ntw_realigner (
   logic         rotated_emit;
 
   always_ff @(posedge clock) begin
-    if (advance) begin
-      rotated <= rotate_stage[5];
-      rotated_held <= held_select;
-      rotated_zero <= zero_select;
-      rotated_emit <= emit;
-    end
+    rotated <= rotate_stage[5];
+    rotated_held <= held_select;
+    rotated_zero <= zero_select;
+    rotated_emit <= emit;
   end
 
   // merge stage
@@ -70,12 +68,10 @@ module ntw_realigner (
   end
 
   always_ff @(posedge clock) begin
-    if (advance) begin
-      if (rotated_emit) begin
-        held <= rotated;
-      end else begin
-        held <= merged;
-      end
+    if (rotated_emit) begin
+      held <= rotated;
+    end else begin
+      held <= merged;
     end
   end
 

@@ -222,8 +222,6 @@ module ntw_segment_walker
         member_previous[g] <= '0;
       end
       walk_slot <= '0;
-      walk_two <= 1'b0;
-      control_request <= '0;
     end else begin
       if (walk_state == WALK_GROUP) begin
         group <= group_choice;
@@ -234,15 +232,30 @@ module ntw_segment_walker
         group_previous <= group;
         member_previous[group] <= member_choice;
       end
+    end
+  end
 
-      // two descriptors must not cross a 64-byte block, so the second is left for the next read
-      if (walk_state == WALK_RESPONSE && walk_response_valid) begin
-        walk_two <= walk_response.count == 2'd2 && walk_response.address[5:4] != 2'b11;
-        control_request.consumer <= CONSUMER_WALKER;
-        control_request.tag <= walk_slot;
-        control_request.address <= walk_response.address;
-        control_request.bytes <= (walk_response.count == 2'd2 && walk_response.address[5:4] != 2'b11) ? 7'd32 : 7'd16;
-      end
+  // read request, loaded from the table's response
+  logic request_clock;
+
+  ntw_clock_gate u_request_gate (
+    .clock(clock),
+    .enable(reset || (walk_state == WALK_RESPONSE && walk_response_valid)),
+    .test_enable(scan_enable),
+    .gated_clock(request_clock)
+  );
+
+  // two descriptors must not cross a 64-byte block, so the second is left for the next read
+  always_ff @(posedge request_clock) begin
+    if (reset) begin
+      walk_two <= 1'b0;
+      control_request <= '0;
+    end else begin
+      walk_two <= walk_response.count == 2'd2 && walk_response.address[5:4] != 2'b11;
+      control_request.consumer <= CONSUMER_WALKER;
+      control_request.tag <= walk_slot;
+      control_request.address <= walk_response.address;
+      control_request.bytes <= (walk_response.count == 2'd2 && walk_response.address[5:4] != 2'b11) ? 7'd32 : 7'd16;
     end
   end
 
@@ -351,19 +364,34 @@ module ntw_segment_walker
   // ---------------------------------------------------------------------------------------------------------------
   // fill output, held until the table takes it
 
+  logic fill_clock;
+
+  ntw_clock_gate u_fill_gate (
+    .clock(clock),
+    .enable(reset || abort || fill_load),
+    .test_enable(scan_enable),
+    .gated_clock(fill_clock)
+  );
+
   always_ff @(posedge clock) begin
     if (reset || abort) begin
       fill_valid <= 1'b0;
-      fill_request <= '0;
     end else if (fill_load) begin
       fill_valid <= 1'b1;
+    end else if (fill_ready) begin
+      fill_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fill_clock) begin
+    if (reset || abort) begin
+      fill_request <= '0;
+    end else begin
       fill_request.slot <= read_slot[queue_head];
       fill_request.count <= read_two[queue_head] ? 2'd2 : 2'd1;
       fill_request.error <= read_error[queue_head];
       fill_request.descriptor[0] <= {descriptor[queue_head][0][95:88], 32'd0, descriptor[queue_head][0][87:0]};
       fill_request.descriptor[1] <= {descriptor[queue_head][1][95:88], 32'd0, descriptor[queue_head][1][87:0]};
-    end else if (fill_ready) begin
-      fill_valid <= 1'b0;
     end
   end
 

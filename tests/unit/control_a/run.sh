@@ -5,7 +5,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 bench_dir=$root/tests/unit/control_a
-out_dir=$root/build/control_a/unit
+out_dir=${BUILD_DIR:-$root/build/control_a}/unit
 threads=${THREADS:-4}
 time_limit=${TIME_LIMIT:-600}
 

@@ -5,7 +5,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 script_dir=$root/tests/unit/control_a
-work=$root/build/control_a/synth
+work=${BUILD_DIR:-$root/build/control_a}/synth
 export ROOT=$root
 export THREADS=${THREADS:-4}
 export PERIOD_PS=888

@@ -14,7 +14,8 @@ done
 
 rtl_common=("$root/rtl/ntw_pkg.sv")
 rtl_assembler=("${rtl_common[@]}" "$root/rtl/ntw_crc32c_pkg.sv" "$root/rtl/ntw_crc32c_groups.sv"
-               "$root/rtl/ntw_crc32c_unshift.sv" "$root/rtl/ntw_realigner.sv" "$root/rtl/ntw_pdu_assembler.sv")
+               "$root/rtl/ntw_crc32c_unshift.sv" "$root/rtl/ntw_realigner.sv" "$root/rtl/ntw_clock_gate.sv"
+               "$root/tests/unit/control_a/icg_model.sv" "$root/rtl/ntw_pdu_assembler.sv")
 
 build_bench() {
   local top=$1

@@ -31,6 +31,7 @@ module tb_pdu_assembler;
     .reset           (reset),
     .abort_host      (abort_host),
     .abort_net       (abort_net),
+    .scan_enable     (1'b0),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job             (job),

@@ -5,7 +5,7 @@ module tb_reset_state;
   logic reset = 1;
   logic job_ready, data_beat_ready, pdu_valid, sqe_taken, capsule_sent, h2c_sent, data_read_error;
   logic [5:0] c1, c2; pdu_beat_t pb; pdu_job_t job = '0; data_beat_t beat = '0;
-  ntw_pdu_assembler u_a (.clock, .reset, .abort_host(1'b0), .abort_net(1'b0), .job_valid(1'b0), .job_ready,
+  ntw_pdu_assembler u_a (.clock, .reset, .abort_host(1'b0), .abort_net(1'b0), .scan_enable(1'b0), .job_valid(1'b0), .job_ready,
     .job, .data_beat_valid(1'b0), .data_beat_ready, .data_beat(beat), .pdu_valid, .pdu_ready(1'b1), .pdu_beat(pb),
     .sqe_taken, .sqe_connection(c1), .capsule_sent, .h2c_sent, .sent_connection(c2), .data_read_error);
   logic dr_ready, b_ready, w_ready, ar_valid, landing_ready, cb_valid, db_valid;
