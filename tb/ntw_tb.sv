@@ -1,0 +1,1061 @@
+// Dervock-NTW top-level testbench
+`timescale 1ns / 1ps
+
+module ntw_tb;
+  import ntw_tb_pkg::*;
+
+  // clocks, resets and test inputs
+  logic core_clk = 1'b0;
+  logic host_clk = 1'b0;
+  logic net_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic host_rst_n = 1'b0;
+  logic net_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  // host side
+  logic         host_axi_arvalid;
+  logic         host_axi_arready;
+  logic         host_axi_arid;
+  logic [63:0]  host_axi_araddr;
+  logic [7:0]   host_axi_arlen;
+  logic [2:0]   host_axi_arsize;
+  logic [1:0]   host_axi_arburst;
+  logic [3:0]   host_axi_arcache;
+  logic [2:0]   host_axi_arprot;
+  logic         host_axi_rvalid;
+  logic         host_axi_rready;
+  logic         host_axi_rid;
+  logic [255:0] host_axi_rdata;
+  logic [1:0]   host_axi_rresp;
+  logic         host_axi_rlast;
+  logic         host_db_valid;
+  logic         host_db_ready;
+  logic [5:0]   host_db_conn;
+  logic [15:0]  host_db_tail;
+
+  // network side
+  logic         net_pdu_valid;
+  logic         net_pdu_ready;
+  logic [255:0] net_pdu_data;
+  logic [5:0]   net_pdu_bytes;
+  logic         net_pdu_last;
+  logic [5:0]   net_pdu_conn;
+  logic         net_pdu_error;
+  logic         net_win_valid;
+  logic         net_win_ready;
+  logic [5:0]   net_win_conn;
+  logic [19:0]  net_win_bytes;
+  logic         net_r2t_valid;
+  logic         net_r2t_ready;
+  logic [5:0]   net_r2t_conn;
+  logic [127:0] net_r2t_data;
+
+  // register port
+  logic        reg_req;
+  logic        reg_ack;
+  logic        reg_write;
+  logic [9:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+
+  dervock_ntw dut (
+    .core_clk(core_clk),
+    .host_clk(host_clk),
+    .net_clk(net_clk),
+    .reg_clk(reg_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .host_rst_n(host_rst_n),
+    .net_rst_n(net_rst_n),
+    .reg_rst_n(reg_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .host_axi_arvalid(host_axi_arvalid),
+    .host_axi_arready(host_axi_arready),
+    .host_axi_arid(host_axi_arid),
+    .host_axi_araddr(host_axi_araddr),
+    .host_axi_arlen(host_axi_arlen),
+    .host_axi_arsize(host_axi_arsize),
+    .host_axi_arburst(host_axi_arburst),
+    .host_axi_arcache(host_axi_arcache),
+    .host_axi_arprot(host_axi_arprot),
+    .host_axi_rvalid(host_axi_rvalid),
+    .host_axi_rready(host_axi_rready),
+    .host_axi_rid(host_axi_rid),
+    .host_axi_rdata(host_axi_rdata),
+    .host_axi_rresp(host_axi_rresp),
+    .host_axi_rlast(host_axi_rlast),
+    .host_db_valid(host_db_valid),
+    .host_db_ready(host_db_ready),
+    .host_db_conn(host_db_conn),
+    .host_db_tail(host_db_tail),
+    .net_pdu_valid(net_pdu_valid),
+    .net_pdu_ready(net_pdu_ready),
+    .net_pdu_data(net_pdu_data),
+    .net_pdu_bytes(net_pdu_bytes),
+    .net_pdu_last(net_pdu_last),
+    .net_pdu_conn(net_pdu_conn),
+    .net_pdu_error(net_pdu_error),
+    .net_win_valid(net_win_valid),
+    .net_win_ready(net_win_ready),
+    .net_win_conn(net_win_conn),
+    .net_win_bytes(net_win_bytes),
+    .net_r2t_valid(net_r2t_valid),
+    .net_r2t_ready(net_r2t_ready),
+    .net_r2t_conn(net_r2t_conn),
+    .net_r2t_data(net_r2t_data),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata)
+  );
+
+  ntw_tb_axi_memory u_memory (
+    .host_clk(host_clk),
+    .host_rst_n(host_rst_n),
+    .arvalid(host_axi_arvalid),
+    .arready(host_axi_arready),
+    .arid(host_axi_arid),
+    .araddr(host_axi_araddr),
+    .arlen(host_axi_arlen),
+    .arsize(host_axi_arsize),
+    .arburst(host_axi_arburst),
+    .arcache(host_axi_arcache),
+    .arprot(host_axi_arprot),
+    .rvalid(host_axi_rvalid),
+    .rready(host_axi_rready),
+    .rid(host_axi_rid),
+    .rdata(host_axi_rdata),
+    .rresp(host_axi_rresp),
+    .rlast(host_axi_rlast)
+  );
+
+  ntw_tb_doorbell u_doorbell (
+    .host_clk(host_clk),
+    .db_valid(host_db_valid),
+    .db_ready(host_db_ready),
+    .db_conn(host_db_conn),
+    .db_tail(host_db_tail)
+  );
+
+  ntw_tb_register u_register (
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata)
+  );
+
+  ntw_tb_target u_target (
+    .net_clk(net_clk),
+    .net_rst_n(net_rst_n),
+    .pdu_valid(net_pdu_valid),
+    .pdu_ready(net_pdu_ready),
+    .pdu_data(net_pdu_data),
+    .pdu_bytes(net_pdu_bytes),
+    .pdu_last(net_pdu_last),
+    .pdu_conn(net_pdu_conn),
+    .pdu_error(net_pdu_error),
+    .win_valid(net_win_valid),
+    .win_ready(net_win_ready),
+    .win_conn(net_win_conn),
+    .win_bytes(net_win_bytes),
+    .r2t_valid(net_r2t_valid),
+    .r2t_ready(net_r2t_ready),
+    .r2t_conn(net_r2t_conn),
+    .r2t_data(net_r2t_data)
+  );
+
+  // ------------------------------------------------------------------
+  // register port
+
+  // ------------------------------------------------------------------
+  // host software
+
+  bit refill;
+  int refill_queue[$];
+
+  // context, enable, and the TCP engine's first credit
+  task automatic bring_up(int connection, connection_t c, int pool, bit returns = 1);
+    connections[connection] = c;
+    registers::write_context(connection, c);
+    registers::command(connection, COMMAND_ENABLE);
+    host::sq_tail[connection] = 0;
+    credit_return[connection] = returns;
+    give_credit(connection, pool);
+  endtask
+
+  // slots back to the allocator as commands complete, and a new command for the connection
+  always @(posedge host_clk)
+    while (completed_queue.size() != 0) begin
+      automatic int done = completed_queue.pop_front();
+      host::free_slots.push_back(done & 255);
+      if (refill)
+        refill_queue.push_back(done >> 16);
+    end
+
+  task automatic wait_ns(int nanoseconds);
+    #(nanoseconds * 1.0ns);
+  endtask
+
+  task automatic drain(int limit_us, string what);
+    realtime deadline = $realtime + limit_us * 1000.0;
+    while (commands_open() != 0 || r2t_queue.size() != 0 || credit_queue.size() != 0 || u_target.in_pdu
+           || doorbell_queue.size() != 0) begin
+      wait_ns(100);
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: %0d commands still open after %0d us", what, commands_open(), limit_us));
+        for (int slot = 0; slot < 256; slot++)
+          if (slots[slot] != null)
+            $display("  open: CID %04h connection %0d state %s, %0d PDUs expected, R2T end %0d", slots[slot].cid,
+                     slots[slot].connection, slots[slot].state.name(), slots[slot].expected.size(),
+                     slots[slot].r2t_end);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_received(int count, int limit_us, string what);
+    realtime deadline = $realtime + limit_us * 1000.0;
+    while (u_target.pdus_received < count) begin
+      wait_ns(50);
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: %0d PDUs received after %0d us, waiting for %0d", what, u_target.pdus_received,
+                       limit_us, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_end(bit [31:0] errors, string what);
+    drain(60, what);
+    registers::expect_counters(what);
+    registers::expect_value(REG_ERROR_STATUS, errors, 32'h0000_01FF, {what, ": ERROR_STATUS"});
+    registers::expect_slots_free(what);
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    net_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_ns(100);
+    @(negedge reg_clk);
+    core_rst_n = 1'b1;
+    host_rst_n = 1'b1;
+    net_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_ns(50);
+  endtask
+
+  // a reset of every domain must wait for the pulses that the slowest neighbour needs
+  localparam int RESET_NS = 60;
+
+  // restart after an abort: software re-enables, the TCP engine's first credit sets the window
+  task automatic restart(int count);
+    registers::write(REG_ERROR_STATUS, 32'h7F);
+    for (int connection = 0; connection < count; connection++) begin
+      registers::command(connection, COMMAND_ENABLE);
+      host::sq_tail[connection] = 0;
+      credit_return[connection] = 1;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // runs
+
+  task automatic run_workload();
+    int connections_used = 16;
+    int outstanding = 6;
+    int window = 16000;
+    int pool = 32768;
+    int posted[64];
+    bit [31:0] tracker;
+    bit [31:0] parameters;
+    real rate;
+    void'($value$plusargs("connections=%d", connections_used));
+    void'($value$plusargs("outstanding=%d", outstanding));
+    void'($value$plusargs("window_cycles=%d", window));
+    void'($value$plusargs("pool=%d", pool));
+    for (int connection = 0; connection < connections_used; connection++)
+      bring_up(connection, host::settings(connection, 8192, connection % 2 == 0 ? 4096 : 0), pool);
+    registers::write(REG_TRACKER_STATUS, 0);
+    for (int round = 0; round < outstanding; round++)
+      for (int connection = 0; connection < connections_used; connection++) begin
+        workload_command(connection, posted[connection]);
+        posted[connection]++;
+      end
+
+    // keep every connection busy until the window closes
+    fork
+      begin
+        while (u_target.bytes_received < 96 * 1024)
+          wait_ns(20);
+        u_target.window_request = window;
+        while (!u_target.window_done)
+          wait_ns(20);
+      end
+      begin
+        refill = 1;
+        while (!u_target.window_done) begin
+          @(posedge host_clk);
+          while (refill_queue.size() != 0) begin
+            int connection = refill_queue.pop_front();
+            workload_command(connection, posted[connection]);
+            posted[connection]++;
+          end
+        end
+        refill = 0;
+      end
+    join
+    expect_end(0, "workload");
+    registers::read(REG_PARAMETERS, parameters);
+    registers::read(REG_TRACKER_STATUS, tracker);
+    if (tracker[23:16] > parameters[7:0] || tracker[31:24] > parameters[15:8])
+      fail($sformatf("TRACKER_STATUS peaks %0d and %0d above the depths %0d and %0d in PARAMETERS", tracker[23:16],
+                     tracker[31:24], parameters[7:0], parameters[15:8]));
+    rate = 100.0 * real'(u_target.window_beats) / real'(u_target.window_cycles);
+    $display("FIGURE net_rate_pct %.2f", rate);
+    $display("rate window: %0d beats in %0d net_clk cycles", u_target.window_beats, u_target.window_cycles);
+    $display("tracker depth %0d data entries, %0d control entries", parameters[7:0], parameters[15:8]);
+    $display("tracker peak data entries %0d", tracker[23:16]);
+    $display("tracker peak control entries %0d", tracker[31:24]);
+    $display("host reads peak outstanding: data %0d, control %0d", u_memory.peak_outstanding[0],
+             u_memory.peak_outstanding[1]);
+    $display("PDUs %0d (%0d capsules, %0d H2CData), %0d bytes", u_target.pdus_received, capsules_received,
+             h2c_received, u_target.bytes_received);
+  endtask
+
+  // the workload's mix on one connection; connections alternate ICD_SIZE 4096 and 0
+  task automatic workload_command(int connection, int number);
+    int offsets[4] = '{0, 512, 16, 512 + 16};
+    int offset = offsets[connection % 4];
+    command_c command;
+    case (number % 8)
+      2: command = host::post_list_write(connection, 2, offset);
+      5: begin
+        if (number % 16 == 13)
+          command = host::post_command(connection, host::allocate_cid(), 0, host::data_descriptor(0, 0));
+        else
+          command = host::post_block_write(connection, 1024, offset);
+      end
+      6: command = host::post_list_write(connection, 8, offset, 0, 1);
+      3: command = host::post_list_write(connection, 8, offset, 3072);
+      default: command = host::post_list_write(connection, 8, offset);
+    endcase
+  endtask
+
+  task automatic run_rate();
+    int offsets[4] = '{0, 4, 'h10, 'h1F};
+
+    // With host_clk at the core period, 1 us of latency needs 36 KB in flight, more than the 32 data
+    // tracker entries hold, which are sized for the 25.6 GB/s of the PDU stream. The rate run measures
+    // the assembler's beats per PDU, so it takes a latency that the tracker covers.
+    if (!$test$plusargs("host_latency_ns"))
+      u_memory.latency_ns = 500.0;
+    for (int connection = 0; connection < 4; connection++)
+      bring_up(connection, host::settings(connection, 4096, 0), 65536);
+    for (int round = 0; round < 2; round++)
+      for (int connection = 0; connection < 4; connection++)
+        void'(host::post_block_write(connection, 16384, offsets[connection]));
+    expect_end(0, "rate");
+    if (h2c_received != 32)
+      fail($sformatf("rate: %0d H2CData PDUs, expected 32", h2c_received));
+    $display("FIGURE h2c_pdu_cycles %0d", u_target.max_h2c_4k_cycles);
+  endtask
+
+  // traffic for the reset runs: 4 KiB PDUs and lists of 1 KiB blocks on four connections
+  task automatic reset_traffic(int rounds);
+    for (int round = 0; round < rounds; round++)
+      for (int connection = 0; connection < 4; connection++) begin
+        if (connection == 0)
+          void'(host::post_block_write(connection, 16384, 0));
+        else
+          void'(host::post_list_write(connection, 8, connection == 2 ? 512 : 0));
+      end
+  endtask
+
+  task automatic bring_up_four(int pool);
+    for (int connection = 0; connection < 4; connection++)
+      bring_up(connection, host::settings(connection, 4096, 4096), pool);
+  endtask
+
+  // every domain sees the pool and the windows lost with the aborted commands
+  task automatic abort_target();
+    drop_all_commands();
+    r2t_queue.delete();
+    credit_queue.delete();
+    for (int connection = 0; connection < 64; connection++)
+      credit_return[connection] = 0;
+  endtask
+
+  task automatic run_reset_core();
+    bring_up_four(65536);
+    reset_traffic(2);
+
+    // core reset at beat 50 of a 129-beat PDU
+    trigger_beat = 50;
+    while (!trigger_hit)
+      @(posedge net_clk);
+    core_rst_n = 1'b0;
+    trigger_beat = 0;
+    current_may_cut = 1;
+    cut_pdus_seen = 0;
+    abort_target();
+    wait_ns(RESET_NS);
+
+    // a doorbell in the first host cycle after the reset and a credit in the first net cycle
+    @(negedge host_clk);
+    core_rst_n = 1'b1;
+    ring_doorbell(0, 1);
+    give_credit(1, 1000);
+    for (int connection = 1; connection < 64; connection++)
+      ring_doorbell(connection, 1);
+    wait_ns(2000);
+    if (cut_pdus_seen != 1)
+      fail($sformatf("core reset: %0d PDUs finished as abandoned, expected 1", cut_pdus_seen));
+    capsules_received = 0;
+    h2c_received = 0;
+    bad_r2t_sent = 0;
+    registers::context_shadow = '{default: 0};
+    registers::selected_connection = -1;
+
+    // everything cleared but the contexts
+    registers::expect_value(REG_ID, 32'h4E54_5731, '1, "core reset: ID");
+    registers::expect_value(REG_ENABLED_LOW, 0, '1, "core reset: ENABLED_LOW");
+    registers::expect_value(REG_ENABLED_HIGH, 0, '1, "core reset: ENABLED_HIGH");
+    registers::expect_value(REG_ERROR_STATUS, 0, 32'h1FF, "core reset: ERROR_STATUS");
+    registers::expect_counters("core reset");
+    registers::expect_slots_free("core reset");
+    for (int connection = 0; connection < 4; connection++)
+      registers::expect_window(connection, connection == 1 ? 1000 : 0, "core reset");
+    for (int connection = 0; connection < 4; connection++) begin
+      bit [255:0] word = context_word(connections[connection]);
+      registers::command(connection, COMMAND_READ_CONTEXT);
+      for (int index = 0; index < 8; index++)
+        registers::expect_value(REG_CONTEXT_DATA + 10'(4 * index), word[32 * index +: 32], '1, "core reset: context kept");
+    end
+
+    // restart
+    restart(4);
+    for (int connection = 0; connection < 4; connection++)
+      give_credit(connection, connection == 1 ? 65536 - 1000 : 65536);
+    host::free_slots.delete();
+    for (int slot = 0; slot < 256; slot++)
+      host::free_slots.push_back(slot);
+    reset_traffic(1);
+    expect_end(0, "after core reset");
+  endtask
+
+  task automatic run_reset_host();
+    bit [31:0] bad_before;
+    command_c waiting;
+    realtime deadline;
+    bring_up_four(65536);
+    reset_traffic(3);
+    deadline = $realtime + 20000.0;
+    while (u_memory.outstanding[0] < 16 && $realtime < deadline)
+      @(posedge host_clk);
+    if (u_memory.outstanding[0] < 16)
+      fail("host reset: never 16 data reads outstanding");
+    waiting = host::waiting_command();
+
+    // host reset with data reads outstanding
+    @(negedge host_clk);
+    host_rst_n = 1'b0;
+    cut_allowed = 1;
+    cut_pdus_seen = 0;
+    r2t_queue.delete();
+    credit_queue.delete();
+    for (int connection = 0; connection < 64; connection++)
+      credit_return[connection] = 0;
+    wait_ns(20);
+    registers::read(REG_BAD_R2T_COUNT, bad_before);
+    wait_ns(200);
+
+    // a doorbell in the first host cycle after it and a stale R2T in the first net cycle
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+    ring_doorbell(0, 1);
+    @(negedge net_clk);
+    send_r2t(waiting.connection, model::r2t_header(waiting.cid, 16'hBEEF, 0, 1024));
+    wait_ns(3000);
+    cut_allowed = 0;
+    if (cut_pdus_seen == 0)
+      fail("host reset: no PDU finished as abandoned");
+    abort_target();
+
+    registers::expect_value(REG_ERROR_STATUS, 32'h28, 32'h1FE, "host reset: ERROR_STATUS");
+    registers::expect_value(REG_BAD_R2T_COUNT, bad_before + 1, '1, "host reset: BAD_R2T_COUNT");
+    registers::expect_value(REG_CAPSULE_COUNT, capsules_received, '1, "host reset: CAPSULE_COUNT");
+    registers::expect_value(REG_H2C_COUNT, h2c_received, '1, "host reset: H2C_COUNT");
+    registers::expect_value(REG_ENABLED_LOW, 0, '1, "host reset: ENABLED_LOW");
+    registers::expect_slots_free("host reset");
+    for (int connection = 0; connection < 4; connection++)
+      registers::expect_window(connection, 0, "host reset");
+
+    restart(4);
+    registers::clear_counters();
+    for (int connection = 0; connection < 4; connection++)
+      give_credit(connection, 65536);
+    host::free_slots.delete();
+    for (int slot = 0; slot < 256; slot++)
+      host::free_slots.push_back(slot);
+    reset_traffic(1);
+    expect_end(0, "after host reset");
+  endtask
+
+  task automatic run_reset_net();
+    bit [31:0] bad_before;
+    command_c waiting;
+    bring_up_four(65536);
+    reset_traffic(3);
+    wait_received(12, 20, "net reset");
+    while (!u_target.in_pdu)
+      @(posedge net_clk);
+    waiting = host::waiting_command();
+
+    // net reset in the middle of a PDU
+    @(negedge net_clk);
+    net_rst_n = 1'b0;
+    abort_target();
+    wait_ns(100);
+    registers::read(REG_BAD_R2T_COUNT, bad_before);
+    wait_ns(100);
+
+    // a stale R2T and a credit in the first net cycle after it
+    @(negedge net_clk);
+    net_rst_n = 1'b1;
+    send_r2t(waiting.connection, model::r2t_header(waiting.cid, 16'hBEEF, 0, 1024));
+    give_credit(1, 1000);
+    wait_ns(2000);
+
+    registers::expect_value(REG_ERROR_STATUS, 32'h48, 32'h1FF, "net reset: ERROR_STATUS");
+    registers::expect_value(REG_BAD_R2T_COUNT, bad_before + 1, '1, "net reset: BAD_R2T_COUNT");
+    registers::expect_value(REG_ENABLED_LOW, 0, '1, "net reset: ENABLED_LOW");
+    registers::expect_slots_free("net reset");
+    for (int connection = 0; connection < 4; connection++)
+      registers::expect_window(connection, connection == 1 ? 1000 : 0, "net reset");
+
+    restart(4);
+    registers::clear_counters();
+    for (int connection = 0; connection < 4; connection++)
+      give_credit(connection, connection == 1 ? 65536 - 1000 : 65536);
+    host::free_slots.delete();
+    for (int slot = 0; slot < 256; slot++)
+      host::free_slots.push_back(slot);
+    reset_traffic(1);
+    expect_end(0, "after net reset");
+  endtask
+
+  task automatic run_reset_reg();
+    register_request_t request;
+    int done;
+    bring_up_four(65536);
+    reset_traffic(2);
+    wait_received(6, 20, "reg reset");
+
+    // a read of ID in flight when the reg domain resets
+    done = register_done;
+    request.write = 0;
+    request.address = REG_ID;
+    register_queue.push_back(request);
+    repeat (3)
+      @(posedge reg_clk);
+    @(negedge reg_clk);
+    if (register_done != done)
+      fail("reg reset: the read of ID finished before the reset");
+    reg_rst_n = 1'b0;
+    repeat (RESET_NS / 5)
+      @(negedge reg_clk);
+    if (register_dropped != 1)
+      fail("reg reset: no access in flight at the reset");
+
+    // a read of VERSION in the first reg cycle after it
+    reg_rst_n = 1'b1;
+    done = register_done;
+    request.address = REG_VERSION;
+    register_queue.push_back(request);
+    while (register_done == done)
+      @(posedge reg_clk);
+    if (register_data != 32'h0001_0000)
+      fail($sformatf("reg reset: the first read after it gives %08h", register_data));
+    registers::expect_value(REG_ENABLED_LOW, 32'hF, '1, "reg reset: connections stay enabled");
+    registers::expect_value(REG_ID, 32'h4E54_5731, '1, "reg reset: ID");
+    expect_end(0, "reg reset");
+  endtask
+
+  task automatic run_errors();
+    command_c command;
+    longint unsigned block;
+    bit [31:0] head;
+
+    // the TCP engine takes PDU beats on 70% of the cycles
+    if (!$test$plusargs("ready_pct"))
+      ready_percent = 70;
+    for (int connection = 0; connection < 8; connection++)
+      bring_up(connection, host::settings(connection, 4096, connection == 1 ? 4096 : 0), 65536);
+
+    // data reads: SLVERR in an H2CData PDU, DECERR in in-capsule data
+    command = host::post_list_write(0, 4, 0);
+    model::set_error(command.block_address[1] + 64'h40, RESP_SLVERR);
+    block = host::data_block(2048, 0);
+    model::set_error(block + 64'h100, RESP_DECERR);
+    command = host::post_command(1, host::allocate_cid(), 2048, host::data_descriptor(block, 2048));
+    drain(20, "data read errors");
+    if (error_pdus_seen != 2)
+      fail($sformatf("errors: %0d PDUs flagged, expected 2", error_pdus_seen));
+
+    // SQE reads: SLVERR on connection 2, then DECERR on connection 3
+    for (int connection = 2; connection < 4; connection++) begin
+      command_c failed;
+      command_c behind;
+      command = host::post_list_write(connection, 1, 0);
+      failed = host::post_command(connection, host::allocate_cid(), 0, host::data_descriptor(0, 0), 0, 0, 0);
+      behind = host::post_command(connection, host::allocate_cid(), 0, host::data_descriptor(0, 0));
+      model::set_error(connections[connection].sq_base + 64 + (connection == 3 ? 32 : 0),
+                       connection == 2 ? RESP_SLVERR : RESP_DECERR);
+      registers::wait_error_bit(ERROR_SQE_READ, 10);
+      registers::expect_value(REG_ERROR_CONNECTION, connection, 32'h3F, "errors: ERROR_CONNECTION");
+      registers::select(connection);
+      registers::expect_value(REG_CONN_STATE, 0, 32'h1, "errors: connection disabled by SQE read error");
+      registers::read(REG_CONN_SQ_HEAD, head);
+      if (head[31:16] != 1 || head[15:0] > 1)
+        fail($sformatf("errors: CONN_SQ_HEAD %08h after SQE 1 failed, expected fetch index 1 and head 0 or 1", head));
+
+      // The capsule of SQE 0 may still wait in the disabled connection's list. It leaves after the
+      // enable, and reads its SQE again, so SQ entry 0 is rewritten only once it has gone.
+      wait_ns(1500);
+      slots[failed.cid & 255] = null;
+      slots[behind.cid & 255] = null;
+      capsule_order[connection].delete();
+      if (command.state == STATE_CAPSULE)
+        capsule_order[connection].push_back(command.cid);
+      error_words.delete();
+      registers::write(REG_ERROR_STATUS, 1 << ERROR_SQE_READ);
+      registers::command(connection, COMMAND_ENABLE);
+      drain_one(command, 10);
+      host::sq_tail[connection] = 0;
+      void'(host::post_command(connection, failed.cid, 0, host::data_descriptor(0, 0), 0, 0, 0));
+      void'(host::post_list_write(connection, 2, 16));
+    end
+
+    // descriptor reads: SLVERR on a list at setup, DECERR on the second list of a chain
+    descriptor_failure(4, RESP_SLVERR);
+    descriptor_failure(5, RESP_DECERR);
+
+    // bad R2Ts on connection 6
+    command = host::post_list_write(6, 4, 0, 0, 0, 1);
+    wait_state(command, STATE_WAIT, 10);
+    send_checked_r2t(7, model::r2t_header(command.cid, 1, 0, 4096), 0);
+    send_checked_r2t(6, model::r2t_header(command.cid ^ 16'h0100, 2, 0, 4096), 0);
+    send_checked_r2t(6, model::r2t_header(command.cid, 3, 4000, 97), 0);
+    send_checked_r2t(6, model::r2t_header(command.cid, 4, 0, 0), 0);
+    send_checked_r2t(6, model::r2t_header(host::cid_high << 8 | 8'hFF, 5, 0, 1024), 0);
+    issue_r2t(command, 6, 0, 1536, 1);
+    send_checked_r2t(6, model::r2t_header(command.cid, 6, 1536, 2560), 0);
+    wait_state(command, STATE_WAIT, 10);
+    send_checked_r2t(6, model::r2t_header(command.cid, 7, 512, 512), 0);
+    issue_r2t(command, 6, 1536, 2560, 1);
+    expect_end(32'h09, "errors");
+
+    // ERROR_STATUS bits clear by writing 1
+    registers::write(REG_ERROR_STATUS, 32'h09);
+    registers::expect_value(REG_ERROR_STATUS, 0, 32'h1FF, "errors: ERROR_STATUS after W1C");
+  endtask
+
+  task automatic drain_one(command_c command, int limit_us);
+    realtime deadline = $realtime + limit_us * 1000.0;
+    while (slots[command.cid & 255] == command) begin
+      wait_ns(50);
+      if ($realtime > deadline) begin
+        fail($sformatf("CID %04h not complete after %0d us", command.cid, limit_us));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_state(command_c command, slot_state_t state, int limit_us);
+    realtime deadline = $realtime + limit_us * 1000.0;
+    while (command.state != state) begin
+      wait_ns(20);
+      if ($realtime > deadline) begin
+        fail($sformatf("CID %04h not in %s after %0d us", command.cid, state.name(), limit_us));
+        return;
+      end
+    end
+  endtask
+
+  // a list read that fails: the capsule still leaves, the slot fails, R2Ts are dropped, a release frees it
+  task automatic descriptor_failure(int connection, bit [1:0] response);
+    command_c command;
+    int cid;
+    descriptor_t list;
+    if (response == RESP_SLVERR) begin
+      list = host::block_list(4, 1024, 0);
+      model::set_error(list.address, response);
+      command = host::post_command(connection, host::allocate_cid(), 4096, list, 0, 1);
+      registers::wait_error_bit(ERROR_DESCRIPTOR_READ, 10);
+      wait_state(command, STATE_WAIT, 10);
+      command.state = STATE_FAILED;
+      send_checked_r2t(connection, model::r2t_header(command.cid, 8, 0, 4096), 0);
+    end else begin
+      list = host::chained_list(2, 2, 1024, 0);
+      model::set_error(model::read_descriptor(list.address + 32).address, response);
+      command = host::post_command(connection, host::allocate_cid(), 4096, list, 0, 1);
+      wait_state(command, STATE_WAIT, 10);
+      issue_r2t(command, connection, 0, 2048, 1);
+      wait_state(command, STATE_WAIT, 10);
+      registers::wait_error_bit(ERROR_DESCRIPTOR_READ, 10);
+      command.state = STATE_FAILED;
+      send_checked_r2t(connection, model::r2t_header(command.cid, 9, 2048, 2048), 0);
+    end
+    wait_ns(500);
+    registers::write(REG_ERROR_STATUS, 1 << ERROR_DESCRIPTOR_READ);
+    error_words.delete();
+
+    // release, then the same CID again
+    cid = command.cid;
+    registers::expect_value(REG_SLOT_BUSY + 10'(4 * ((cid & 255) / 32)), 1 << (cid % 32), 1 << (cid % 32),
+               "descriptor error: slot busy before release");
+    registers::write(REG_SLOT_RELEASE, cid & 255);
+    registers::wait_slot_free(cid & 255, 5, "descriptor error");
+    slots[cid & 255] = null;
+    void'(host::post_command(connection, cid, 2048, host::block_list(2, 1024, 16)));
+  endtask
+
+  task automatic run_review_capsule();
+    command_c command;
+    command_c failed;
+    int cid;
+    int r5_before;
+    realtime deadline;
+    bring_up(0, host::settings(0, 4096, 4096), 65536);
+    bring_up(1, host::settings(1, 4096, 8192), 65536);
+    bring_up(2, host::settings(2, 4096, 4096), 4176);
+    bring_up(3, host::settings(3, 8192, 4096), 65536);
+    bring_up(4, host::settings(4, 4096, 0), 228, 0);
+    bring_up(5, host::settings(5, 4096, 0), 65536);
+
+    // R3: two listed blocks go in the capsule, more go by R2T
+    command = host::post_list_write(0, 2, 0);
+    if (!command.in_capsule)
+      fail("bench: two listed blocks within ICD_SIZE should go in the capsule");
+    command = host::post_list_write(0, 4, 0);
+    command = host::post_list_write(1, 2, 512);
+    command = host::post_list_write(1, 4, 0);
+    command = host::post_list_write(1, 8, 16);
+    command = host::post_block_write(1, 8192, 0);
+    command = host::post_block_write(1, 4096, 4);
+
+    // second review, case 1: three listed blocks with a 4 KiB in-capsule size
+    command = host::post_list_write(0, 3, 0);
+    if (command.in_capsule || command.expected[0].bytes[8 + 39] != SGL_ID_TRANSPORT
+        || command.expected[0].get_le(8 + 32, 4) != 3072)
+      fail("bench: a three-block listed write should go by R2T with SGL1 length 3072");
+
+    // case 3: the window is exactly the minimum, and the 4176-byte capsule goes
+    if (min_window(connections[2]) != 4176)
+      fail($sformatf("bench: minimum window %0d, expected 4176", min_window(connections[2])));
+    void'(host::post_block_write(2, 4096, 0));
+    void'(host::post_list_write(2, 4, 0));
+    void'(host::post_block_write(2, 1024, 512));
+
+    // case 5: 4 KiB writes over four 1 KiB blocks go by R2T at full rate
+    gapless[3] = 1;
+    for (int round = 0; round < 6; round++)
+      void'(host::post_list_write(3, 4, round % 2 == 0 ? 0 : 16));
+
+    // R5: 228 bytes of credit take exactly three capsules without data
+    r5_before = u_target.received_per_connection[4];
+    for (int round = 0; round < 4; round++)
+      void'(host::post_command(4, host::allocate_cid(), 0, host::data_descriptor(0, 0)));
+    deadline = $realtime + 20000.0;
+    while (u_target.received_per_connection[4] - r5_before < 3 && $realtime < deadline)
+      wait_ns(50);
+    wait_ns(3000);
+    if (u_target.received_per_connection[4] - r5_before != 3)
+      fail($sformatf("R5: %0d capsules left on 228 bytes of credit, expected 3",
+                     u_target.received_per_connection[4] - r5_before));
+    registers::expect_window(4, 0, "R5");
+    wait_ns(500);
+    registers::expect_window(4, 0, "R5 later");
+    give_credit(4, 76);
+
+    // case 2: the target fails a write early, software releases the slot and reuses the CID
+    failed = host::post_list_write(5, 8, 0, 0, 0, 1);
+    wait_state(failed, STATE_WAIT, 10);
+    issue_r2t(failed, 5, 0, 2048, 1);
+    wait_state(failed, STATE_WAIT, 10);
+    cid = failed.cid;
+    registers::write(REG_SLOT_RELEASE, cid & 255);
+    registers::wait_slot_free(cid & 255, 5, "case 2");
+    slots[cid & 255] = null;
+    registers::write(REG_SLOT_RELEASE, cid & 255);
+    void'(host::post_command(5, cid, 4096, host::block_list(4, 1024, 0)));
+    expect_end(0, "review");
+    gapless[3] = 0;
+  endtask
+
+  task automatic run_review_window();
+    realtime started;
+    command_c commands[$];
+    connection_t c = host::settings(0, 131072, 0);
+    if (min_window(c) != 131104)
+      fail($sformatf("bench: minimum window %0d, expected 131104", min_window(c)));
+
+    // R4: a credit pool of exactly the minimum window, 128 KiB single-block writes
+    bring_up(0, c, 131104);
+    bring_up(1, host::settings(1, 131072, 0), 131104);
+    commands.push_back(host::post_block_write(0, 131072, 0));
+    commands.push_back(host::post_block_write(1, 131072, 0));
+    commands.push_back(host::post_block_write(0, 131072, 16));
+    started = $realtime;
+    foreach (commands[index])
+      drain_one(commands[index], 60);
+    $display("R4: three 128 KiB writes done in %.1f us", ($realtime - started) / 1000.0);
+    expect_end(0, "R4");
+  endtask
+
+  // ------------------------------------------------------------------
+  // vectors from the reference model
+
+  localparam int VECTOR_WORDS = 1 << 16;
+  logic [31:0] stimulus_words[VECTOR_WORDS];
+  logic [31:0] expected_words[VECTOR_WORDS];
+
+  // the bench's model against the reference model's file, before any PDU is sent
+  function automatic void check_model_against_file();
+    int cursor[int][$];
+    int checked = 0;
+    foreach (file_pdu_start[cid])
+      cursor[cid] = file_pdu_start[cid];
+    for (int slot = 0; slot < 256; slot++) begin
+      command_c command = slots[slot];
+      command_c scratch;
+      if (command == null)
+        continue;
+      scratch = new;
+      scratch.connection = command.connection;
+      scratch.cid = command.cid;
+      scratch.data_length = command.data_length;
+      scratch.block_address = command.block_address;
+      scratch.block_length = command.block_length;
+      scratch.state = command.in_capsule || command.data_length == 0 ? STATE_FREE : STATE_WAIT;
+      scratch.expected.push_back(command.expected[0]);
+      foreach (command.script[index]) begin
+        scripted_r2t_c r2t = command.script[index];
+        bit accepted = model::r2t_accepted(scratch, r2t.connection, r2t.header);
+        if (accepted != r2t.accepted)
+          fail($sformatf("vectors: the models differ on accepting R2T %h", r2t.header));
+        if (accepted) begin
+          int r2t_end = int'(r2t.header[63:32]) + int'(r2t.header[95:64]);
+          model::expect_h2c(scratch, int'(r2t.header[31:16]), int'(r2t.header[63:32]), int'(r2t.header[95:64]));
+          scratch.state = r2t_end == scratch.data_length ? STATE_FREE : STATE_WAIT;
+          scratch.current_offset = model::current_offset_after(scratch, r2t_end);
+        end
+      end
+      foreach (scratch.expected[index]) begin
+        if (!cursor.exists(command.cid) || cursor[command.cid].size() == 0) begin
+          fail($sformatf("vectors: the bench's model has more PDUs of CID %04h than the file", command.cid));
+          break;
+        end
+        model::compare_file(scratch.expected[index], cursor[command.cid].pop_front());
+        checked++;
+      end
+      if (cursor.exists(command.cid) && cursor[command.cid].size() != 0)
+        fail($sformatf("vectors: the file has more PDUs of CID %04h than the bench's model", command.cid));
+    end
+    $display("vectors: %0d PDUs of the reference model checked against the bench's model", checked);
+  endfunction
+
+  task automatic run_vectors();
+    string folder = "tests/cases/ntw_vectors";
+    int index = 0;
+    int doorbells[$];
+    void'($value$plusargs("vectors=%s", folder));
+    if (!$test$plusargs("ready_pct"))
+      ready_percent = 70;
+    $readmemh({folder, "/stimulus.hex"}, stimulus_words);
+    $readmemh({folder, "/expected.hex"}, expected_words);
+    use_file = 1;
+
+    // expected PDUs by CID
+    file_words = new[VECTOR_WORDS];
+    while (index < VECTOR_WORDS && expected_words[index] !== 32'hFFFF_FFFF) begin
+      if ($isunknown(expected_words[index]) || !expected_words[index][31]) begin
+        fail($sformatf("vectors: expected file unreadable at word %0d", index));
+        return;
+      end
+      file_pdu_start[int'(expected_words[index][15:0])].push_back(index);
+      index += 2 + (int'(expected_words[index + 1]) + 3) / 4;
+    end
+    foreach (expected_words[word])
+      file_words[word] = expected_words[word];
+
+    index = 0;
+    while (stimulus_words[index] !== 32'hFFFF_FFFF) begin
+      logic [31:0] kind = stimulus_words[index];
+      if ($isunknown(kind) || index >= VECTOR_WORDS - 16) begin
+        fail($sformatf("vectors: stimulus file unreadable at word %0d", index));
+        return;
+      end
+      case (kind)
+        1: begin
+          bit [255:0] word;
+          int connection = int'(stimulus_words[index + 1]);
+          for (int part = 0; part < 8; part++)
+            word[32 * part +: 32] = stimulus_words[index + 2 + part];
+          connections[connection] = connection_from_word(word);
+          registers::write_context(connection, connections[connection]);
+          registers::command(connection, COMMAND_ENABLE);
+          host::sq_tail[connection] = 0;
+          index += 10;
+        end
+        2: begin
+          longint unsigned address = {stimulus_words[index + 2], stimulus_words[index + 1]};
+          int length = int'(stimulus_words[index + 3]);
+          for (int position = 0; position < length; position++)
+            host_bytes[address + 64'(position)] = stimulus_words[index + 4 + position / 4][8 * (position % 4) +: 8];
+          index += 4 + (length + 3) / 4;
+        end
+        3: begin
+          model::set_error({stimulus_words[index + 2], stimulus_words[index + 1]}, stimulus_words[index + 3][1:0]);
+          index += 4;
+        end
+        4: begin
+          credit_return[int'(stimulus_words[index + 1])] = 1;
+          give_credit(int'(stimulus_words[index + 1]), int'(stimulus_words[index + 2]));
+          index += 3;
+        end
+        5: begin
+          int connection = int'(stimulus_words[index + 1]);
+          int tail = int'(stimulus_words[index + 2]);
+          while (host::sq_tail[connection] != tail) begin
+            command_c command = model::parse_command(connection, connections[connection].sq_base
+                                                          + 64'(64 * host::sq_tail[connection]));
+            command.expected.push_back(model::capsule_pdu(command));
+            slots[command.cid & 255] = command;
+            capsule_order[connection].push_back(command.cid);
+            host::sq_tail[connection] = (host::sq_tail[connection] + 1) % (connections[connection].sq_entries + 1);
+          end
+          doorbells.push_back(connection << 16 | tail);
+          index += 3;
+        end
+        6: begin
+          scripted_r2t_c r2t = new;
+          r2t.connection = int'(stimulus_words[index + 1]);
+          r2t.header = {32'h0, stimulus_words[index + 4], stimulus_words[index + 3], stimulus_words[index + 2]};
+          r2t.accepted = stimulus_words[index + 5][0];
+          if (slots[int'(r2t.header[7:0])] == null)
+            fail($sformatf("vectors: R2T for CID %04h before its command", r2t.header[15:0]));
+          else
+            slots[int'(r2t.header[7:0])].script.push_back(r2t);
+          index += 6;
+        end
+        default: begin
+          fail($sformatf("vectors: record %08h at word %0d", kind, index));
+          return;
+        end
+      endcase
+    end
+    check_model_against_file();
+    foreach (doorbells[ring])
+      ring_doorbell(doorbells[ring] >> 16, doorbells[ring] & 16'hFFFF);
+
+    expect_end(32'h09, "vectors");
+    foreach (file_pdu_start[cid])
+      if (file_pdu_start[cid].size() != 0)
+        fail($sformatf("vectors: %0d PDUs of CID %04h never came", file_pdu_start[cid].size(), cid));
+  endtask
+
+  // ------------------------------------------------------------------
+  // clocks, watchdog and the run
+
+  real core_ns = 0.888;
+  real host_ns = 1.0;
+  real net_ns = 1.25;
+  real reg_ns = 5.0;
+  int timeout_us = 300;
+  string test = "workload";
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("host_ns=%f", host_ns));
+    void'($value$plusargs("net_ns=%f", net_ns));
+    void'($value$plusargs("reg_ns=%f", reg_ns));
+    void'($value$plusargs("period_ns=%f", core_ns));
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    if ($test$plusargs("clocks_at_core")) begin
+      host_ns = core_ns;
+      net_ns = core_ns;
+    end
+    $display("test %s: core %.3f ns, host %.3f ns, net %.3f ns, reg %.3f ns", test, core_ns, host_ns, net_ns,
+             reg_ns);
+    for (int slot = 0; slot < 256; slot++)
+      host::free_slots.push_back(slot);
+    void'($value$plusargs("ready_pct=%d", ready_percent));
+    fork
+      forever #(core_ns / 2.0) core_clk = ~core_clk;
+      begin
+        #(0.13ns);
+        forever #(host_ns / 2.0) host_clk = ~host_clk;
+      end
+      begin
+        #(0.29ns);
+        forever #(net_ns / 2.0) net_clk = ~net_clk;
+      end
+      begin
+        #(0.41ns);
+        forever #(reg_ns / 2.0) reg_clk = ~reg_clk;
+      end
+      begin
+        #(timeout_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0d us", test, timeout_us));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    reset_all();
+    case (test)
+      "workload": run_workload();
+      "rate": run_rate();
+      "reset_core": run_reset_core();
+      "reset_host": run_reset_host();
+      "reset_net": run_reset_net();
+      "reset_reg": run_reset_reg();
+      "errors": run_errors();
+      "review_capsule": run_review_capsule();
+      "review_window": run_review_window();
+      "vectors": run_vectors();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("test %s: %0d PDUs, %0d capsules, %0d H2CData, %0d bad R2Ts, %0.1f us", test, u_target.pdus_received,
+             capsules_received, h2c_received, bad_r2t_sent, $realtime / 1000.0);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+endmodule
