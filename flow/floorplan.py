@@ -61,7 +61,9 @@ die_h = snap(high - 2 * margin, row_height, up=True) + 2 * margin
 die_w = snap(aspect * die_h - 2 * margin, site_width, up=True) + 2 * margin
 core = (margin, margin, die_w - margin, die_h - margin)
 keep_x = snap(keep_w * die_w, site_width, up=True)
-keep_y = margin + snap(keep_h * die_h - margin, row_height, up=True)
+# The first full row above the keep-out keeps its bottom rail clear of the keep-out's obstructions
+rail_clearance = 0.05
+keep_y = margin + snap(keep_h * die_h - margin + rail_clearance, row_height, up=True)
 
 print(f"cell area {cell_area:.1f} um2, macro area {macro_area:.1f} um2")
 print(f"outline {die_w:.3f} x {die_h:.3f} um, keep-out {keep_x:.3f} x {keep_y:.3f} um")

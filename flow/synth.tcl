@@ -50,6 +50,10 @@ hierarchy -check -top $top
 # Coarse synthesis, flat, without the generic ABC pass
 synth -top $top -flatten -noabc -run :fine
 opt -purge
+
+# Parallel-prefix carries: the slot table adds 24-bit offsets right behind a memory read
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast
 synth -top $top -flatten -noabc -run fine:
 
 # Registers are named after their output wires, so that equivalence and the

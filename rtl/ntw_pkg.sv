@@ -173,7 +173,7 @@ package ntw_pkg;
   typedef struct packed {
     logic [15:0]             tag;
     logic [LENGTH_WIDTH-1:0] next_offset;
-    logic [LENGTH_WIDTH-1:0] end_offset;
+    logic [LENGTH_WIDTH-1:0] bytes_left;
   } transfer_t;
 
   typedef struct packed {
@@ -215,6 +215,95 @@ package ntw_pkg;
     logic [1:0][127:0] descriptor;
     logic             error;
   } fill_request_t;
+
+  // Slot record as the table stores it, 384 bits: [127:0] in u_command_context, [255:128] in u_inline_a,
+  // [383:256] in u_inline_b. Block 0 is the current block. A block keeps the data offset just past its last
+  // byte, so the known end of the data is an end offset, not a sum. An accepted R2T keeps its next offset and
+  // the bytes it has left (transfer_t in sqe_or_transfer), and transfer_to_end marks an R2T that ends at
+  // DATA_LENGTH.
+  typedef struct packed {
+    logic                    valid;
+    logic [63:0]             address;
+    logic [LENGTH_WIDTH-1:0] end_offset;
+  } stored_block_t;
+
+  typedef struct packed {
+    logic [1:0]              spare;
+    logic                    transfer_to_end;
+    slot_state_t             state;
+    logic                    release_request;
+    logic                    capsule_pending;
+    logic                    queued;
+    logic [5:0]              connection;
+    logic [7:0]              command_id_high;
+    logic [LENGTH_WIDTH-1:0] data_length;
+    logic                    in_capsule;
+    logic [63:0]             sqe_or_transfer;
+    logic [LENGTH_WIDTH-1:0] current_offset;
+    stored_block_t [1:0]     block;
+    list_pointer_t           list;
+  } slot_entry_t;
+
+  localparam int SLOT_ENTRY_BITS = 384;
+
+  // R2T as the intake hands it to the table's R2T operation
+  typedef struct packed {
+    logic [5:0]              connection;
+    logic [15:0]             command_id;
+    logic [15:0]             tag;
+    logic [LENGTH_WIDTH-1:0] offset;
+    logic [LENGTH_WIDTH-1:0] length;
+    logic [LENGTH_WIDTH:0]   end_offset;
+    logic                    range_bad;
+  } r2t_check_t;
+
+  // job pushed into a connection's list, with the first plan of an H2C job for the bypass into the grant
+  typedef struct packed {
+    logic [5:0]              connection;
+    logic [7:0]              slot;
+    logic                    plan_valid;
+    logic                    plan_ready;
+    logic                    plan_fits;
+    logic [LENGTH_WIDTH-1:0] plan_length;
+  } job_push_t;
+
+  typedef enum logic [2:0] {
+    HEAD_READY = 3'd0,
+    HEAD_WAIT = 3'd1,
+    HEAD_POP = 3'd2,
+    HEAD_CLEAR = 3'd3,
+    HEAD_REPLAN = 3'd4,
+    HEAD_KEEP = 3'd5
+  } head_action_t;
+
+  // what an operation did to the head job of a connection
+  typedef struct packed {
+    head_action_t            action;
+    logic [5:0]              connection;
+    logic [7:0]              slot;
+    logic                    capsule;
+    logic [LENGTH_WIDTH-1:0] plan_length;
+  } head_event_t;
+
+  // one host read of a granted PDU
+  typedef struct packed {
+    logic [63:0] address;
+    logic [10:0] bytes;
+  } read_piece_t;
+
+  // what the issue operation hands to the read sequencer
+  typedef struct packed {
+    read_piece_t             first;
+    logic                    second_valid;
+    read_piece_t             second;
+    logic                    rest_valid;
+    logic [63:0]             rest_address;
+    logic [LENGTH_WIDTH-1:0] rest_length;
+    logic [4:0]              rest_skew;
+    logic                    tail_valid;
+    logic [63:0]             tail_address;
+    logic [LENGTH_WIDTH-1:0] tail_length;
+  } granted_reads_t;
 
   // connection fields that the scheduler keeps in flops, loaded at enable
   typedef struct packed {

@@ -1,0 +1,56 @@
+// R2T intake: takes R2Ts from the core side of the R2T FIFO into the slot table's R2T operation and counts the
+// ones the table drops. The header is decoded on the way, so the table starts with the end of the range.
+module ntw_r2t_intake
+  import ntw_pkg::*;
+(
+  input  logic        clock,
+  input  logic        reset,
+  input  logic        abort,
+
+  // core side of the R2T FIFO
+  input  logic        fifo_valid,
+  output logic        fifo_ready,
+  input  r2t_t        fifo_data,
+
+  // slot table R2T operation
+  output logic        check_valid,
+  input  logic        check_ready,
+  output r2t_check_t  check,
+  input  logic        result_valid,
+  input  logic        result_accepted,
+
+  output logic        bad_r2t
+);
+
+  logic [31:0] offset_word;
+  logic [31:0] length_word;
+
+  assign offset_word = fifo_data.header[63:32];
+  assign length_word = fifo_data.header[95:64];
+
+  // R2TO and R2TL of 2^24 or more can never lie inside a command, so they are only flagged
+  always_comb begin
+    check.connection = fifo_data.connection;
+    check.command_id = fifo_data.header[15:0];
+    check.tag = fifo_data.header[31:16];
+    check.offset = offset_word[LENGTH_WIDTH-1:0];
+    check.length = length_word[LENGTH_WIDTH-1:0];
+    check.end_offset = {1'b0, offset_word[LENGTH_WIDTH-1:0]} + {1'b0, length_word[LENGTH_WIDTH-1:0]};
+    check.range_bad = offset_word[31:LENGTH_WIDTH] != '0
+                   || length_word[31:LENGTH_WIDTH] != '0
+                   || length_word == 32'd0;
+  end
+
+  // R2Ts wait in the FIFO while the core aborts, and the FIFO itself is emptied by the reset behind the abort
+  assign check_valid = fifo_valid && !abort && !reset;
+  assign fifo_ready = check_ready && !abort && !reset;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      bad_r2t <= 1'b0;
+    end else begin
+      bad_r2t <= result_valid && !result_accepted && !abort;
+    end
+  end
+
+endmodule

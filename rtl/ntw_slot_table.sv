@@ -1,0 +1,1434 @@
+// Slot record table: the three slot record memories behind one port, and every operation on a record.
+//
+// Seven requesters share the port, in the priority issue, R2T, fill, walk, plan, setup, release, and the arbiter
+// starts at most one operation per cycle. An operation reads the record in its first cycle, registers it with
+// the differences it needs in its second, and in its third decides, writes the record back and reports to the
+// scheduler, the walker and the read sequencer. An operation waits while another one on its slot is in its
+// second or third cycle, and nothing starts while a writing operation is in its third cycle, so each operation
+// sees what the one before it wrote. Only the walk operation leaves the record alone. The issue operation's
+// next plan takes a fourth cycle outside the port.
+module ntw_slot_table
+  import ntw_pkg::*;
+(
+  input  logic                         clock,
+  input  logic                         reset,
+  input  logic                         abort,
+  input  logic                         scan_enable,
+
+  // connection configuration, loaded at enable
+  input  logic                         config_write_valid,
+  input  logic [5:0]                   config_write_connection,
+  input  connection_config_t           config_write,
+
+  // capsule builder
+  input  logic                         setup_valid,
+  output logic                         setup_ready,
+  input  setup_request_t               setup_request,
+  input  logic                         r2t_pending,
+  output logic [SLOTS-1:0]             slot_busy,
+
+  // segment walker
+  input  logic                         walk_valid,
+  output logic                         walk_ready,
+  input  walk_request_t                walk_request,
+  output logic                         walk_response_valid,
+  output walk_response_t               walk_response,
+  input  logic                         fill_valid,
+  output logic                         fill_ready,
+  input  fill_request_t                fill_request,
+  output logic                         fetch_wanted_valid,
+  output logic [7:0]                   fetch_wanted_slot,
+
+  // slot release from the registers
+  input  logic                         release_valid,
+  input  logic [7:0]                   release_slot,
+  output logic                         release_done,
+
+  // R2T intake
+  input  logic                         r2t_valid,
+  output logic                         r2t_ready,
+  input  r2t_check_t                   r2t_check,
+  output logic                         r2t_result_valid,
+  output logic                         r2t_result_accepted,
+
+  // window of the R2T's connection, from the scheduler
+  output logic                         window_query_valid,
+  output logic [5:0]                   window_query_connection,
+  input  logic [WINDOW_WIDTH-1:0]      window_query,
+  input  logic                         window_query_stale,
+
+  // scheduler requests
+  input  logic                         plan_valid,
+  output logic                         plan_ready,
+  input  logic [5:0]                   plan_connection,
+  input  logic [7:0]                   plan_slot,
+  input  logic                         issue_valid,
+  output logic                         issue_ready,
+  input  logic [5:0]                   issue_connection,
+  input  logic [7:0]                   issue_slot,
+  input  logic [LENGTH_WIDTH-1:0]      issue_length,
+  input  logic                         issue_capsule,
+  input  logic [SLOTS-1:0]             slot_planned,
+
+  // reports to the scheduler
+  output logic                         push_valid,
+  output job_push_t                    push,
+  output logic                         head_valid,
+  output head_event_t                  head_event,
+  output logic                         next_valid,
+  output head_event_t                  next_event,
+
+  // granted PDU to the read sequencer, in the issue operation's third cycle
+  output logic                         granted_valid,
+  output granted_reads_t               granted_reads,
+  output pdu_job_t                     granted_job,
+
+  output logic                         sgl_error
+);
+
+  typedef enum logic [2:0] {
+    OP_ISSUE,
+    OP_R2T,
+    OP_FILL,
+    OP_WALK,
+    OP_PLAN,
+    OP_SETUP,
+    OP_RELEASE
+  } operation_t;
+
+  localparam logic [LENGTH_WIDTH-1:0] READ_LIMIT = LENGTH_WIDTH'(1024);
+  localparam logic [LENGTH_WIDTH-1:0] LENGTH_MAX = {LENGTH_WIDTH{1'b1}};
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // connection configuration; the H2CData overhead (PDO plus data digest) is worked out once at enable, because
+  // the R2T operation needs it in its first cycle
+
+  typedef struct packed {
+    logic [LENGTH_WIDTH-1:0] max_h2c_data;
+    logic [4:0]              cpda;
+    logic                    header_digest;
+    logic                    data_digest;
+    logic [7:0]              h2c_overhead;
+  } connection_setting_t;
+
+  typedef struct packed {
+    logic [LENGTH_WIDTH-1:0] max_h2c_data;
+    logic                    header_digest;
+    logic                    data_digest;
+    logic [7:0]              h2c_offset;
+    logic [7:0]              h2c_overhead;
+    logic [7:0]              capsule_offset;
+    logic [7:0]              capsule_overhead;
+  } operation_setting_t;
+
+  // PDO: HLEN plus the header digest, rounded up to a multiple of 4 (CPDA + 1); header ends are at most 76
+  function automatic logic [7:0] data_offset(input logic [7:0] header_end, input logic [4:0] cpda);
+    logic [11:0] alignment;
+    logic [11:0] product;
+    logic [7:0] result;
+    alignment = {5'd0, cpda, 2'b00} + 12'd4;
+    result = '0;
+    for (int multiple = 19; multiple >= 1; multiple--) begin
+      product = 12'(multiple) * alignment;
+      if (product >= {4'd0, header_end}) begin
+        result = product[7:0];
+      end
+    end
+    return result;
+  endfunction
+
+  connection_setting_t setting [CONNECTIONS];
+  logic config_pending;
+  logic [5:0] config_connection;
+  connection_config_t config_value;
+  connection_setting_t config_stored;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      config_pending <= 1'b0;
+      config_connection <= '0;
+      config_value <= '0;
+    end else begin
+      config_pending <= config_write_valid;
+      if (config_write_valid) begin
+        config_connection <= config_write_connection;
+        config_value <= config_write;
+      end
+    end
+  end
+
+  always_comb begin
+    config_stored.max_h2c_data = config_value.max_h2c_data;
+    config_stored.cpda = config_value.cpda;
+    config_stored.header_digest = config_value.header_digest;
+    config_stored.data_digest = config_value.data_digest;
+    config_stored.h2c_overhead = data_offset(config_value.header_digest ? 8'd28 : 8'd24, config_value.cpda)
+                               + (config_value.data_digest ? 8'd4 : 8'd0);
+  end
+
+  for (genvar c = 0; c < CONNECTIONS; c++) begin : g_setting
+    logic setting_clock;
+    connection_setting_t value;
+
+    ntw_clock_gate u_setting_gate (
+      .clock(clock),
+      .enable(reset || (config_pending && config_connection == 6'(c))),
+      .test_enable(scan_enable),
+      .gated_clock(setting_clock)
+    );
+
+    always_ff @(posedge setting_clock) begin
+      value <= reset ? '0 : config_stored;
+    end
+
+    assign setting[c] = value;
+  end
+
+  // one-hot of a slot number from two 16-way predecodes
+  function automatic logic [SLOTS-1:0] slot_decode(input logic [7:0] slot);
+    logic [15:0] high;
+    logic [15:0] low;
+    logic [SLOTS-1:0] result;
+    for (int i = 0; i < 16; i++) begin
+      high[i] = slot[7:4] == 4'(i);
+      low[i] = slot[3:0] == 4'(i);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      result[s] = high[s / 16] && low[s % 16];
+    end
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // slot state vectors
+
+  logic [SLOTS-1:0] descriptor_pending;
+  logic busy_clear;
+  logic [7:0] busy_clear_slot;
+  logic pending_set;
+  logic pending_clear;
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // release queue, four deep
+
+  logic [7:0] release_queue [4];
+  logic [1:0] release_read;
+  logic [1:0] release_write;
+  logic [2:0] release_count;
+  logic release_start;
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      release_read <= '0;
+      release_write <= '0;
+      release_count <= '0;
+    end else begin
+      if (release_valid && release_count != 3'd4) begin
+        release_write <= release_write + 2'd1;
+      end
+      if (release_start) begin
+        release_read <= release_read + 2'd1;
+      end
+      release_count <= release_count + 3'(release_valid && release_count != 3'd4) - 3'(release_start);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (release_valid) begin
+      release_queue[release_write] <= release_slot;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // pipeline registers
+
+  logic s2_valid;
+  logic s2_capsule;
+  operation_t s2_kind;
+  logic [7:0] s2_slot;
+  logic [5:0] s2_connection;
+
+  logic s3_valid;
+  operation_t s3_kind;
+  logic [7:0] s3_slot;
+  logic [5:0] s3_connection;
+  logic s3_busy;
+  logic s3_pending;
+
+  // operands held from the start of an operation
+  r2t_check_t r2t_hold;
+  logic [WINDOW_WIDTH-1:0] r2t_window;
+  logic r2t_window_stale;
+  connection_setting_t operation_setting;
+  logic [LENGTH_WIDTH-1:0] issue_length_hold;
+
+  logic [1:0] fill_count;
+  logic fill_error;
+  logic [1:0][3:0] fill_type;
+  logic [1:0][LENGTH_WIDTH-1:0] fill_length;
+  logic [1:0][63:0] fill_address;
+  logic [LENGTH_WIDTH:0] fill_sum;
+
+  slot_entry_t setup_hold;
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // arbiter
+
+  logic port_held;
+  logic r2t_in_pipeline;
+  logic [7:0] r2t_slot;
+  logic [7:0] release_head;
+  logic fill_blocked;
+  logic fill_lookup;
+  logic [7:0] fill_lookup_slot;
+
+  logic issue_start;
+  logic r2t_start;
+  logic fill_start;
+  logic walk_start;
+  logic plan_start;
+  logic setup_start;
+  logic any_start;
+  logic [7:0] start_slot;
+
+  function automatic logic slot_stalled(input logic [7:0] slot);
+    return (s2_valid && s2_slot == slot) || (s3_valid && s3_slot == slot);
+  endfunction
+
+  assign port_held = s3_valid && s3_kind != OP_WALK;
+  assign r2t_in_pipeline = (s2_valid && s2_kind == OP_R2T) || (s3_valid && s3_kind == OP_R2T);
+  assign r2t_slot = r2t_check.command_id[7:0];
+  assign release_head = release_queue[release_read];
+
+  // A fill waits while its slot's head plan is ready or granted. The scheduler's vector is looked up a cycle
+  // ahead, and plans reported in this cycle and the one before, which it has not folded in yet, are checked here.
+  logic push_last_valid;
+  logic [7:0] push_last_slot;
+  logic head_last_valid;
+  logic [7:0] head_last_slot;
+  logic next_last_valid;
+  logic [7:0] next_last_slot;
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      fill_lookup <= 1'b0;
+      fill_lookup_slot <= '0;
+      push_last_valid <= 1'b0;
+      push_last_slot <= '0;
+      head_last_valid <= 1'b0;
+      head_last_slot <= '0;
+      next_last_valid <= 1'b0;
+      next_last_slot <= '0;
+    end else begin
+      fill_lookup <= slot_planned[fill_request.slot];
+      fill_lookup_slot <= fill_request.slot;
+      push_last_valid <= push_valid && push.plan_ready;
+      push_last_slot <= push.slot;
+      head_last_valid <= head_valid && head_event.action == HEAD_READY;
+      head_last_slot <= head_event.slot;
+      next_last_valid <= next_valid && next_event.action == HEAD_READY;
+      next_last_slot <= next_event.slot;
+    end
+  end
+
+  assign fill_blocked = fill_lookup_slot != fill_request.slot
+                     || fill_lookup
+                     || (push_valid && push.plan_ready && push.slot == fill_request.slot)
+                     || (push_last_valid && push_last_slot == fill_request.slot)
+                     || (head_valid && head_event.action == HEAD_READY && head_event.slot == fill_request.slot)
+                     || (head_last_valid && head_last_slot == fill_request.slot)
+                     || (next_valid && next_event.action == HEAD_READY && next_event.slot == fill_request.slot)
+                     || (next_last_valid && next_last_slot == fill_request.slot);
+
+  // A setup waits for every R2T already in the engine, so a stale R2T meets the old record or a FREE slot.
+  logic issue_can;
+  logic r2t_can;
+  logic fill_can;
+  logic walk_can;
+  logic plan_can;
+  logic setup_can;
+  logic release_can;
+
+  assign issue_can = issue_valid && !slot_stalled(issue_slot);
+  assign r2t_can = r2t_valid && !slot_stalled(r2t_slot);
+  // The descriptors are held for the fill's third cycle, so a second fill waits while one is in its second.
+  assign fill_can = fill_valid && !slot_stalled(fill_request.slot) && !fill_blocked
+                 && !(s2_valid && s2_kind == OP_FILL);
+  assign walk_can = walk_valid && !slot_stalled(walk_request.slot);
+  assign plan_can = plan_valid && !slot_stalled(plan_slot);
+  assign setup_can = setup_valid && !r2t_pending && !r2t_valid && !r2t_in_pipeline
+                  && !slot_stalled(setup_request.slot);
+  assign release_can = release_count != 3'd0 && !slot_stalled(release_head);
+
+  always_comb begin
+    issue_start = 1'b0;
+    r2t_start = 1'b0;
+    fill_start = 1'b0;
+    walk_start = 1'b0;
+    plan_start = 1'b0;
+    setup_start = 1'b0;
+    release_start = 1'b0;
+    if (!port_held && !abort && !reset) begin
+      if (issue_can) begin
+        issue_start = 1'b1;
+      end else if (r2t_can) begin
+        r2t_start = 1'b1;
+      end else if (fill_can) begin
+        fill_start = 1'b1;
+      end else if (walk_can) begin
+        walk_start = 1'b1;
+      end else if (plan_can) begin
+        plan_start = 1'b1;
+      end else if (setup_can) begin
+        setup_start = 1'b1;
+      end else if (release_can) begin
+        release_start = 1'b1;
+      end
+    end
+  end
+
+  assign any_start = issue_start || r2t_start || fill_start || walk_start || plan_start || setup_start
+                  || release_start;
+
+  always_comb begin
+    if (issue_can) begin
+      start_slot = issue_slot;
+    end else if (r2t_can) begin
+      start_slot = r2t_slot;
+    end else if (fill_can) begin
+      start_slot = fill_request.slot;
+    end else if (walk_can) begin
+      start_slot = walk_request.slot;
+    end else if (plan_can) begin
+      start_slot = plan_slot;
+    end else if (setup_can) begin
+      start_slot = setup_request.slot;
+    end else begin
+      start_slot = release_head;
+    end
+  end
+
+  assign issue_ready = issue_start;
+  assign r2t_ready = r2t_start;
+  assign fill_ready = fill_start;
+  assign walk_ready = walk_start;
+  assign plan_ready = plan_start;
+  assign setup_ready = setup_start;
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // first cycle: memory read and operands
+
+  logic memory_write;
+  logic [7:0] memory_address;
+  slot_entry_t memory_write_data;
+  slot_entry_t memory_read_data;
+  logic write_back;
+  slot_entry_t write_record;
+
+  assign memory_write = write_back;
+  assign memory_address = write_back ? s3_slot : start_slot;
+  assign memory_write_data = write_record;
+
+  ntw_sram_256x128 u_command_context (
+    .clock(clock),
+    .enable(any_start || write_back),
+    .write(memory_write),
+    .address(memory_address),
+    .write_data(memory_write_data[127:0]),
+    .read_data(memory_read_data[127:0])
+  );
+
+  ntw_sram_256x128 u_inline_a (
+    .clock(clock),
+    .enable(any_start || write_back),
+    .write(memory_write),
+    .address(memory_address),
+    .write_data(memory_write_data[255:128]),
+    .read_data(memory_read_data[255:128])
+  );
+
+  ntw_sram_256x128 u_inline_b (
+    .clock(clock),
+    .enable(any_start || write_back),
+    .write(memory_write),
+    .address(memory_address),
+    .write_data(memory_write_data[383:256]),
+    .read_data(memory_read_data[383:256])
+  );
+
+  // One multiplexer picks the configuration of the operation that may start: the issue first, then an R2T, then
+  // a plan. The choice runs ahead of the arbiter from the request valids, so it stays off the arbiter's path.
+  connection_setting_t start_setting;
+  logic [5:0] setting_connection;
+
+  always_comb begin
+    if (issue_can) begin
+      setting_connection = issue_connection;
+    end else if (r2t_valid) begin
+      setting_connection = r2t_check.connection;
+    end else begin
+      setting_connection = plan_connection;
+    end
+  end
+
+  assign start_setting = setting[setting_connection];
+  assign window_query_valid = r2t_valid;
+  assign window_query_connection = r2t_check.connection;
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= any_start;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      s2_kind <= OP_RELEASE;
+      s2_slot <= '0;
+      s2_connection <= '0;
+      s2_capsule <= 1'b0;
+    end else if (any_start) begin
+      s2_slot <= start_slot;
+      s2_capsule <= issue_start && issue_capsule;
+      if (issue_start) begin
+        s2_kind <= OP_ISSUE;
+        s2_connection <= issue_connection;
+      end else if (r2t_start) begin
+        s2_kind <= OP_R2T;
+        s2_connection <= r2t_check.connection;
+      end else if (fill_start) begin
+        s2_kind <= OP_FILL;
+      end else if (walk_start) begin
+        s2_kind <= OP_WALK;
+      end else if (plan_start) begin
+        s2_kind <= OP_PLAN;
+        s2_connection <= plan_connection;
+      end else if (setup_start) begin
+        s2_kind <= OP_SETUP;
+        s2_connection <= setup_request.record.connection;
+      end else begin
+        s2_kind <= OP_RELEASE;
+      end
+    end
+  end
+
+  logic r2t_clock;
+  logic setting_clock;
+  logic issue_clock;
+  logic fill_clock;
+  logic setup_clock;
+  logic stage3_clock;
+
+  ntw_clock_gate u_r2t_gate (
+    .clock(clock),
+    .enable(r2t_start),
+    .test_enable(scan_enable),
+    .gated_clock(r2t_clock)
+  );
+
+  ntw_clock_gate u_operation_gate (
+    .clock(clock),
+    .enable(issue_start || r2t_start || plan_start),
+    .test_enable(scan_enable),
+    .gated_clock(setting_clock)
+  );
+
+  ntw_clock_gate u_issue_gate (
+    .clock(clock),
+    .enable(issue_start),
+    .test_enable(scan_enable),
+    .gated_clock(issue_clock)
+  );
+
+  ntw_clock_gate u_fill_gate (
+    .clock(clock),
+    .enable(fill_start),
+    .test_enable(scan_enable),
+    .gated_clock(fill_clock)
+  );
+
+  ntw_clock_gate u_setup_gate (
+    .clock(clock),
+    .enable(setup_start),
+    .test_enable(scan_enable),
+    .gated_clock(setup_clock)
+  );
+
+  ntw_clock_gate u_stage3_gate (
+    .clock(clock),
+    .enable(s2_valid),
+    .test_enable(scan_enable),
+    .gated_clock(stage3_clock)
+  );
+
+  always_ff @(posedge r2t_clock) begin
+    r2t_hold <= r2t_check;
+    r2t_window <= window_query;
+    r2t_window_stale <= window_query_stale;
+  end
+
+  always_ff @(posedge setting_clock) begin
+    operation_setting <= start_setting;
+  end
+
+  always_ff @(posedge issue_clock) begin
+    issue_length_hold <= issue_length;
+  end
+
+  // descriptors as the walker packs them: identifier in [127:120], length in [87:64], address in [63:0]
+  always_ff @(posedge fill_clock) begin
+    fill_count <= fill_request.count;
+    fill_error <= fill_request.error;
+    fill_type[0] <= fill_request.descriptor[0][127:124];
+    fill_length[0] <= fill_request.descriptor[0][87:64];
+    fill_address[0] <= fill_request.descriptor[0][63:0];
+    fill_type[1] <= fill_request.descriptor[1][127:124];
+    fill_length[1] <= fill_request.descriptor[1][87:64];
+    fill_address[1] <= fill_request.descriptor[1][63:0];
+    fill_sum <= {1'b0, fill_request.descriptor[0][87:64]} + {1'b0, fill_request.descriptor[1][87:64]};
+  end
+
+  // setup record in the stored form; the second block's end is the sum of both lengths
+  always_ff @(posedge setup_clock) begin
+    logic [LENGTH_WIDTH:0] second_end;
+    second_end = {1'b0, setup_request.record.block[0].length} + {1'b0, setup_request.record.block[1].length};
+    setup_hold <= '0;
+    setup_hold.state <= setup_request.record.state;
+    setup_hold.release_request <= 1'b0;
+    setup_hold.capsule_pending <= 1'b1;
+    setup_hold.queued <= 1'b1;
+    setup_hold.connection <= setup_request.record.connection;
+    setup_hold.command_id_high <= setup_request.record.command_id_high;
+    setup_hold.data_length <= setup_request.record.data_length;
+    setup_hold.in_capsule <= setup_request.record.in_capsule;
+    setup_hold.sqe_or_transfer <= setup_request.record.sqe_or_transfer;
+    setup_hold.current_offset <= '0;
+    setup_hold.block[0].valid <= setup_request.record.block[0].valid;
+    setup_hold.block[0].address <= setup_request.record.block[0].address;
+    setup_hold.block[0].end_offset <= setup_request.record.block[0].length;
+    setup_hold.block[1].valid <= setup_request.record.block[1].valid;
+    setup_hold.block[1].address <= setup_request.record.block[1].address;
+    setup_hold.block[1].end_offset <= second_end[LENGTH_WIDTH] ? LENGTH_MAX : second_end[LENGTH_WIDTH-1:0];
+    setup_hold.list <= setup_request.record.list;
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // second cycle: register the record with the differences the decision needs
+
+  slot_entry_t record2;
+  transfer_t transfer2;
+  logic [LENGTH_WIDTH-1:0] offset2;
+  logic [7:0] capsule_offset2;
+
+  assign capsule_offset2 = data_offset(operation_setting.header_digest ? 8'd76 : 8'd72, operation_setting.cpda);
+
+  assign record2 = memory_read_data;
+  assign transfer2 = record2.sqe_or_transfer;
+
+  // The offset the operation works from: the R2T's, the transfer's next byte, or 0 for a capsule's data. The
+  // choice comes from flops, so the memory data only passes one AND-OR before the subtractions.
+  logic use_r2t_offset;
+  logic use_next_offset;
+
+  assign use_r2t_offset = s2_kind == OP_R2T;
+  assign use_next_offset = s2_kind != OP_R2T && !s2_capsule;
+
+  assign offset2 = ({LENGTH_WIDTH{use_r2t_offset}} & r2t_hold.offset)
+                 | ({LENGTH_WIDTH{use_next_offset}} & transfer2.next_offset);
+
+  slot_entry_t s3_record;
+  logic [LENGTH_WIDTH:0] s3_to_end0;
+  logic [LENGTH_WIDTH:0] s3_to_end1;
+  logic [LENGTH_WIDTH:0] s3_to_skip;
+  logic [LENGTH_WIDTH-1:0] s3_transfer_left;
+  logic s3_range_inside;
+  logic s3_r2t_to_end;
+  logic [LENGTH_WIDTH:0] s3_fill_first_from_current;
+  logic [LENGTH_WIDTH:0] s3_fill_both_from_current;
+  logic [LENGTH_WIDTH:0] s3_fill_first_from_end0;
+  logic [LENGTH_WIDTH-1:0] s3_offset;
+  logic [LENGTH_WIDTH-1:0] s3_max_h2c;
+  logic [7:0] s3_overhead;
+  logic [LENGTH_WIDTH-1:0] s3_length;
+  logic [LENGTH_WIDTH:0] s3_max_plus;
+  logic [LENGTH_WIDTH:0] s3_r2t_plus;
+  logic [LENGTH_WIDTH+1:0] s3_window_less;
+  logic [WINDOW_WIDTH-1:0] s3_window;
+  logic s3_window_stale;
+  r2t_check_t s3_r2t;
+  operation_setting_t s3_setting;
+  logic [LENGTH_WIDTH-1:0] s3_granted_length;
+  logic s3_capsule;
+  logic [39:0] s3_address0_high_next;
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge stage3_clock) begin
+    s3_kind <= s2_kind;
+    s3_slot <= s2_slot;
+    s3_connection <= s2_connection;
+    s3_busy <= slot_busy[s2_slot];
+    s3_pending <= descriptor_pending[s2_slot];
+    s3_record <= (s2_kind == OP_SETUP) ? setup_hold : record2;
+    s3_offset <= offset2;
+
+    // distances from the offset to the ends of the blocks and of the transfer
+    s3_to_end0 <= {1'b0, record2.block[0].end_offset} - {1'b0, offset2};
+    s3_to_end1 <= {1'b0, record2.block[1].end_offset} - {1'b0, offset2};
+    s3_to_skip <= {1'b0, offset2} - {1'b0, record2.current_offset};
+    if (s2_kind == OP_R2T) begin
+      s3_transfer_left <= r2t_hold.length;
+    end else if (s2_capsule) begin
+      s3_transfer_left <= record2.data_length;
+    end else begin
+      s3_transfer_left <= transfer2.bytes_left;
+    end
+    s3_capsule <= s2_capsule;
+
+    // upper address bits of the current block plus one, for the carry of the issue's address add
+    s3_address0_high_next <= record2.block[0].address[63:24] + 40'd1;
+    s3_range_inside <= r2t_hold.end_offset <= {1'b0, record2.data_length};
+    s3_r2t_to_end <= r2t_hold.end_offset == {1'b0, record2.data_length};
+
+    // block ends that a fill may create
+    s3_fill_first_from_current <= {1'b0, record2.current_offset} + {1'b0, fill_length[0]};
+    s3_fill_both_from_current <= {1'b0, record2.current_offset} + fill_sum;
+    s3_fill_first_from_end0 <= {1'b0, record2.block[0].end_offset} + {1'b0, fill_length[0]};
+
+    // plan inputs; the R2T path also precomputes the terms of its window check
+    s3_r2t <= r2t_hold;
+    s3_window <= r2t_window;
+    s3_window_stale <= r2t_window_stale;
+    s3_granted_length <= issue_length_hold;
+    s3_max_h2c <= operation_setting.max_h2c_data;
+    s3_overhead <= operation_setting.h2c_overhead;
+    s3_setting.max_h2c_data <= operation_setting.max_h2c_data;
+    s3_setting.header_digest <= operation_setting.header_digest;
+    s3_setting.data_digest <= operation_setting.data_digest;
+    s3_setting.h2c_overhead <= operation_setting.h2c_overhead;
+    s3_setting.h2c_offset <= operation_setting.h2c_overhead - (operation_setting.data_digest ? 8'd4 : 8'd0);
+    s3_setting.capsule_offset <= capsule_offset2;
+    s3_setting.capsule_overhead <= capsule_offset2 + (operation_setting.data_digest ? 8'd4 : 8'd0);
+    s3_max_plus <= {1'b0, operation_setting.max_h2c_data} + {17'd0, operation_setting.h2c_overhead};
+    s3_r2t_plus <= {1'b0, r2t_hold.length} + {17'd0, operation_setting.h2c_overhead};
+    s3_window_less <= {2'b0, r2t_window} - {18'd0, operation_setting.h2c_overhead};
+    if (s2_capsule) begin
+      s3_length <= (record2.state == SLOT_CAPSULE && record2.in_capsule) ? record2.data_length : '0;
+    end else begin
+      s3_length <= issue_length_hold - {16'd0, operation_setting.h2c_overhead};
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // third cycle: decide, write back and report
+
+  slot_entry_t record;
+  transfer_t transfer;
+
+  // a slot that is not busy is FREE whatever the memory holds, which also covers the memories after an abort
+  always_comb begin
+    record = s3_record;
+    if (!s3_busy && s3_kind != OP_SETUP) begin
+      record.state = SLOT_FREE;
+    end
+  end
+
+  assign transfer = record.sqe_or_transfer;
+
+  // H2C plan from the distances: the smallest of MAXH2CDATA, the bytes left in the transfer and the bytes up to
+  // the end of the known blocks, plus the overhead. The three candidates are compared and summed side by side.
+  logic plan_drop0;
+  logic plan_drop1;
+  logic plan_found;
+  logic [LENGTH_WIDTH-1:0] plan_known;
+  logic [LENGTH_WIDTH-1:0] plan_length;
+  logic plan_fits;
+
+  always_comb begin
+    logic known_reaches;
+    logic max_below_transfer;
+    logic max_below_known;
+    logic transfer_below_known;
+    logic [LENGTH_WIDTH:0] max_total;
+    logic [LENGTH_WIDTH:0] transfer_total;
+    logic [LENGTH_WIDTH:0] known_total;
+    logic [LENGTH_WIDTH:0] known0_total;
+    logic [LENGTH_WIDTH:0] known1_total;
+
+    plan_drop0 = record.block[0].valid && (s3_to_end0[LENGTH_WIDTH] || s3_to_end0 == '0);
+    plan_drop1 = plan_drop0 && record.block[1].valid && (s3_to_end1[LENGTH_WIDTH] || s3_to_end1 == '0);
+    known_reaches = record.block[0].valid && !s3_to_skip[LENGTH_WIDTH]
+                 && (!plan_drop0 || (record.block[1].valid && !plan_drop1));
+    plan_found = known_reaches;
+    plan_known = record.block[1].valid ? s3_to_end1[LENGTH_WIDTH-1:0] : s3_to_end0[LENGTH_WIDTH-1:0];
+
+    max_below_transfer = s3_max_h2c <= s3_transfer_left;
+    max_below_known = s3_max_h2c <= plan_known;
+    transfer_below_known = s3_transfer_left <= plan_known;
+
+    max_total = {1'b0, s3_max_h2c} + {17'd0, s3_overhead};
+    transfer_total = {1'b0, s3_transfer_left} + {17'd0, s3_overhead};
+    known0_total = {1'b0, s3_to_end0[LENGTH_WIDTH-1:0]} + {17'd0, s3_overhead};
+    known1_total = {1'b0, s3_to_end1[LENGTH_WIDTH-1:0]} + {17'd0, s3_overhead};
+    known_total = record.block[1].valid ? known1_total : known0_total;
+
+    if (max_below_transfer && max_below_known) begin
+      plan_length = max_total[LENGTH_WIDTH-1:0];
+    end else if (!max_below_transfer && transfer_below_known) begin
+      plan_length = transfer_total[LENGTH_WIDTH-1:0];
+    end else begin
+      plan_length = known_total[LENGTH_WIDTH-1:0];
+    end
+
+    // window >= min(a, b, c) as three compares: the window less the overhead against the known distance
+    plan_fits = !s3_window_stale
+             && ({1'b0, s3_window} >= s3_max_plus
+                 || {1'b0, s3_window} >= s3_r2t_plus
+                 || (!s3_window_less[LENGTH_WIDTH + 1]
+                     && s3_window_less[LENGTH_WIDTH:0] >= {1'b0, plan_known}));
+  end
+
+  // issue: the PDU's data range in the current block and, when it runs on, in the next
+  logic [LENGTH_WIDTH-1:0] issue_data;
+  logic issue_within0;
+  logic issue_uses0;
+  logic issue_uses1;
+  logic [LENGTH_WIDTH-1:0] issue_part0;
+  logic [LENGTH_WIDTH-1:0] issue_part1;
+  logic [63:0] issue_address0;
+  logic [4:0] issue_skew0;
+  logic [10:0] issue_first_bytes;
+  logic issue_done;
+  logic [LENGTH_WIDTH-1:0] issue_next_offset;
+  logic capsule_job;
+  logic capsule_data;
+
+  always_comb begin
+    logic data_small;
+    logic part_small;
+    logic [LENGTH_WIDTH:0] data_minus_end0;
+    logic [10:0] to_boundary;
+    logic [LENGTH_WIDTH:0] low_sum;
+
+    issue_data = s3_length;
+    capsule_job = s3_kind == OP_ISSUE ? s3_capsule : record.capsule_pending;
+    capsule_data = capsule_job && record.state == SLOT_CAPSULE && record.in_capsule;
+    issue_within0 = {1'b0, issue_data} <= s3_to_end0;
+    issue_uses0 = {1'b0, issue_data} >= s3_to_end0;
+    issue_uses1 = record.block[1].valid && {1'b0, issue_data} >= s3_to_end1;
+    data_minus_end0 = {1'b0, issue_data} - s3_to_end0;
+    issue_part0 = issue_within0 ? issue_data : s3_to_end0[LENGTH_WIDTH-1:0];
+    issue_part1 = issue_within0 ? '0 : data_minus_end0[LENGTH_WIDTH-1:0];
+    low_sum = {1'b0, record.block[0].address[23:0]} + s3_to_skip;
+    issue_address0 = {low_sum[24] ? s3_address0_high_next : record.block[0].address[63:24], low_sum[23:0]};
+    issue_skew0 = record.block[0].address[4:0] + s3_to_skip[4:0];
+    to_boundary = 11'd1024 - {6'd0, issue_skew0};
+    data_small = issue_data <= READ_LIMIT;
+    part_small = s3_to_end0[LENGTH_WIDTH-1:0] <= READ_LIMIT;
+    if (issue_within0) begin
+      issue_first_bytes = data_small ? issue_data[10:0] : to_boundary;
+    end else begin
+      issue_first_bytes = part_small ? s3_to_end0[10:0] : to_boundary;
+    end
+    issue_done = issue_data == s3_transfer_left;
+    issue_next_offset = s3_offset + issue_data;
+  end
+
+  // fill: the descriptors in list order
+  logic fill_bad;
+  logic fill_pointer;
+  logic fill_first_data;
+  logic fill_second_data;
+  list_pointer_t fill_list;
+
+  always_comb begin
+    logic [1:0] data_kind;
+    logic [1:0] pointer_kind;
+    logic [1:0] bad_kind;
+    logic [1:0] present;
+    logic pointer_bad;
+    logic [3:0] pointer_type;
+    logic [LENGTH_WIDTH-1:0] pointer_length;
+    logic [63:0] pointer_address;
+
+    present[0] = 1'b1;
+    present[1] = fill_count == 2'd2;
+    for (int d = 0; d < 2; d++) begin
+      data_kind[d] = fill_type[d] == SGL_DATA_BLOCK;
+      pointer_kind[d] = fill_type[d] == SGL_SEGMENT || fill_type[d] == SGL_LAST_SEGMENT;
+      bad_kind[d] = present[d] && (!(data_kind[d] || pointer_kind[d]) || (data_kind[d] && fill_length[d] == '0));
+    end
+
+    // a pointer must end the list, may not sit in a Last Segment's list, and must describe a proper list
+    fill_pointer = present[1] ? pointer_kind[1] : pointer_kind[0];
+    pointer_type = present[1] ? fill_type[1] : fill_type[0];
+    pointer_length = present[1] ? fill_length[1] : fill_length[0];
+    pointer_address = present[1] ? fill_address[1] : fill_address[0];
+    pointer_bad = fill_pointer
+               && ({7'd0, fill_count} != record.list.count
+                   || record.list.last
+                   || pointer_length == '0
+                   || pointer_length[3:0] != 4'd0
+                   || pointer_length > LENGTH_WIDTH'(4096)
+                   || pointer_address[3:0] != 4'd0);
+    fill_bad = (present[1] && pointer_kind[0]) || bad_kind[0] || bad_kind[1] || pointer_bad;
+
+    fill_first_data = data_kind[0];
+    fill_second_data = present[1] && data_kind[1];
+
+    fill_list.address = pointer_address[63:4];
+    fill_list.count = pointer_length[12:4];
+    fill_list.last = pointer_type == SGL_LAST_SEGMENT;
+  end
+
+  // outcome of the operation in its third cycle
+  slot_entry_t updated;
+  logic retire;
+  logic keep_released;
+  logic report_head;
+  head_event_t head_next;
+  logic report_push;
+  job_push_t push_next;
+  logic report_walk;
+  walk_response_t walk_next;
+  logic report_r2t;
+  logic r2t_accept;
+  logic report_release;
+  logic report_sgl_error;
+  logic report_granted;
+  logic issue_keep;
+  logic want_fetch;
+
+  function automatic logic [LENGTH_WIDTH-1:0] clamp(input logic [LENGTH_WIDTH:0] value);
+    return value[LENGTH_WIDTH] ? LENGTH_MAX : value[LENGTH_WIDTH-1:0];
+  endfunction
+
+  // Known data reaches DATA_LENGTH, after any drop too, because a drop keeps the known end. Only the walk
+  // response and the fetch request, both registered, depend on it.
+  logic covered;
+  logic [LENGTH_WIDTH-1:0] known_end;
+
+  assign known_end = record.block[1].valid ? record.block[1].end_offset
+                   : record.block[0].valid ? record.block[0].end_offset
+                   : record.current_offset;
+  assign covered = known_end >= record.data_length;
+
+  // blocks wholly before the offset leave, and the next block becomes the current one
+  function automatic slot_entry_t drop_blocks(input slot_entry_t entry, input logic drop0, input logic drop1);
+    slot_entry_t result;
+    result = entry;
+    if (drop0 && !drop1 && entry.block[1].valid) begin
+      result.current_offset = entry.block[0].end_offset;
+      result.block[0] = entry.block[1];
+      result.block[1] = '0;
+    end else if (drop0) begin
+      result.current_offset = entry.block[1].valid ? entry.block[1].end_offset : entry.block[0].end_offset;
+      result.block[0] = '0;
+      result.block[1] = '0;
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    logic list_done;
+    logic [LENGTH_WIDTH-1:0] new_end_a;
+    logic [LENGTH_WIDTH-1:0] new_end_b;
+    logic fill_covers;
+    transfer_t new_transfer;
+
+    updated = record;
+    retire = 1'b0;
+    report_head = 1'b0;
+    head_next = '0;
+    head_next.connection = record.connection;
+    head_next.slot = s3_slot;
+    report_push = 1'b0;
+    push_next = '0;
+    push_next.slot = s3_slot;
+    report_walk = 1'b0;
+    walk_next = '0;
+    walk_next.slot = s3_slot;
+    report_r2t = 1'b0;
+    r2t_accept = 1'b0;
+    report_release = 1'b0;
+    report_sgl_error = 1'b0;
+    report_granted = 1'b0;
+    issue_keep = 1'b0;
+    pending_set = 1'b0;
+    pending_clear = 1'b0;
+    new_transfer = transfer;
+    list_done = record.list.count == '0;
+    new_end_a = '0;
+    new_end_b = '0;
+    fill_covers = 1'b0;
+
+    case (s3_kind)
+      OP_SETUP: begin
+        report_push = 1'b1;
+        push_next.connection = record.connection;
+      end
+
+      OP_WALK: begin
+        report_walk = 1'b1;
+        walk_next.address = {record.list.address, 4'd0};
+        if ((record.state == SLOT_CAPSULE || record.state == SLOT_WAIT || record.state == SLOT_ACTIVE)
+            && !record.release_request && !list_done && !covered) begin
+          if (!record.block[0].valid && record.list.count != 9'd1) begin
+            walk_next.count = 2'd2;
+          end else if (!record.block[0].valid || !record.block[1].valid) begin
+            walk_next.count = 2'd1;
+          end
+        end
+        pending_set = walk_next.count != 2'd0;
+      end
+
+      OP_FILL: begin
+        pending_clear = 1'b1;
+        if (record.state == SLOT_CAPSULE || record.state == SLOT_WAIT || record.state == SLOT_ACTIVE) begin
+          if (fill_error || fill_bad) begin
+            updated.state = SLOT_FAILED;
+            report_sgl_error = !fill_error;
+          end else begin
+            // data blocks go into the empty blocks in order
+            if (!record.block[0].valid) begin
+              new_end_a = clamp(s3_fill_first_from_current);
+              new_end_b = clamp(s3_fill_both_from_current);
+              if (fill_first_data) begin
+                updated.block[0].valid = 1'b1;
+                updated.block[0].address = fill_address[0];
+                updated.block[0].end_offset = new_end_a;
+              end
+              if (fill_second_data) begin
+                updated.block[1].valid = 1'b1;
+                updated.block[1].address = fill_address[1];
+                updated.block[1].end_offset = new_end_b;
+              end
+            end else if (fill_first_data) begin
+              new_end_a = clamp(s3_fill_first_from_end0);
+              updated.block[1].valid = 1'b1;
+              updated.block[1].address = fill_address[0];
+              updated.block[1].end_offset = new_end_a;
+            end
+            if (fill_pointer) begin
+              updated.list = fill_list;
+            end else begin
+              updated.list.address = record.list.address + 60'(fill_count);
+              updated.list.count = record.list.count - 9'(fill_count);
+            end
+
+            // data blocks that end before DATA_LENGTH; without a pointer the fill has a data block
+            fill_covers = fill_second_data ? new_end_b >= record.data_length : new_end_a >= record.data_length;
+            if (!fill_pointer && updated.list.count == '0 && !fill_covers) begin
+              updated.state = SLOT_FAILED;
+              report_sgl_error = 1'b1;
+            end
+          end
+
+          // a fill that adds blocks to a waiting head job has the scheduler plan it again
+          if (record.state == SLOT_ACTIVE) begin
+            report_head = 1'b1;
+            head_next.action = HEAD_REPLAN;
+          end
+        end
+        if (record.state != SLOT_FREE && record.release_request && !record.queued) begin
+          retire = 1'b1;
+        end
+      end
+
+      OP_RELEASE: begin
+        report_release = 1'b1;
+        case (record.state)
+          SLOT_WAIT, SLOT_FAILED: begin
+            if (record.queued || s3_pending) begin
+              updated.release_request = 1'b1;
+            end else begin
+              retire = 1'b1;
+            end
+          end
+          SLOT_ACTIVE: begin
+            updated.release_request = 1'b1;
+            report_head = 1'b1;
+            head_next.action = HEAD_CLEAR;
+          end
+          SLOT_CAPSULE: begin
+            updated.release_request = 1'b1;
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      OP_R2T: begin
+        report_r2t = 1'b1;
+        r2t_accept = record.state == SLOT_WAIT
+                  && !record.release_request
+                  && record.connection == s3_r2t.connection
+                  && record.command_id_high == s3_r2t.command_id[15:8]
+                  && !s3_r2t.range_bad
+                  && s3_range_inside
+                  && !s3_to_skip[LENGTH_WIDTH];
+        if (r2t_accept) begin
+          updated = drop_blocks(record, plan_drop0, plan_drop1);
+          updated.state = SLOT_ACTIVE;
+          updated.queued = 1'b1;
+          new_transfer.tag = s3_r2t.tag;
+          new_transfer.next_offset = s3_r2t.offset;
+          new_transfer.bytes_left = s3_r2t.length;
+          updated.sqe_or_transfer = new_transfer;
+          updated.transfer_to_end = s3_r2t_to_end;
+          report_push = 1'b1;
+          push_next.connection = record.connection;
+          push_next.plan_valid = 1'b1;
+          push_next.plan_ready = plan_found;
+          push_next.plan_fits = plan_fits;
+          push_next.plan_length = plan_length;
+        end
+      end
+
+      OP_PLAN: begin
+        report_head = 1'b1;
+        head_next.connection = s3_connection;
+        if (record.capsule_pending && (record.state == SLOT_CAPSULE || record.state == SLOT_FAILED)) begin
+          head_next.action = HEAD_READY;
+          head_next.capsule = 1'b1;
+          if (capsule_data) begin
+            head_next.plan_length = record.data_length + {16'd0, s3_setting.capsule_overhead};
+          end else begin
+            head_next.plan_length = s3_setting.header_digest ? LENGTH_WIDTH'(76) : LENGTH_WIDTH'(72);
+          end
+        end else if (record.state == SLOT_ACTIVE && !record.release_request) begin
+          updated = drop_blocks(record, plan_drop0, plan_drop1);
+          if (plan_found) begin
+            head_next.action = HEAD_READY;
+          end else begin
+            head_next.action = HEAD_WAIT;
+          end
+          head_next.plan_length = plan_length;
+        end else begin
+          // a FAILED H2C job or a released one leaves its list without a PDU
+          head_next.action = HEAD_POP;
+          updated.queued = 1'b0;
+          if (record.state == SLOT_ACTIVE || record.release_request) begin
+            retire = 1'b1;
+          end
+        end
+      end
+
+      OP_ISSUE: begin
+        report_granted = 1'b1;
+        report_head = 1'b1;
+        head_next.connection = s3_connection;
+        if (capsule_job) begin
+          head_next.action = HEAD_POP;
+          updated.capsule_pending = 1'b0;
+          updated.queued = 1'b0;
+          if (record.state == SLOT_CAPSULE) begin
+            if (capsule_data || record.data_length == '0 || record.release_request) begin
+              retire = 1'b1;
+            end else begin
+              updated.state = SLOT_WAIT;
+            end
+          end else if (record.release_request) begin
+            retire = 1'b1;
+          end
+        end else begin
+          updated = drop_blocks(record, issue_uses0, issue_uses1);
+          new_transfer.next_offset = issue_next_offset;
+          new_transfer.bytes_left = s3_transfer_left - issue_data;
+          updated.sqe_or_transfer = new_transfer;
+          if (issue_done || record.release_request) begin
+            head_next.action = HEAD_POP;
+            updated.queued = 1'b0;
+            if ((issue_done && record.transfer_to_end) || record.release_request) begin
+              retire = 1'b1;
+            end else begin
+              updated.state = SLOT_WAIT;
+            end
+          end else begin
+            report_head = 1'b0;
+            issue_keep = 1'b1;
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
+    // a slot with a descriptor read in flight is freed when the read returns
+    keep_released = retire && s3_pending && s3_kind != OP_FILL;
+    if (keep_released) begin
+      updated.release_request = 1'b1;
+      updated.queued = 1'b0;
+      if (updated.state == SLOT_ACTIVE || updated.state == SLOT_CAPSULE) begin
+        updated.state = SLOT_WAIT;
+      end
+    end else if (retire) begin
+      updated.state = SLOT_FREE;
+    end
+  end
+
+  // the walker reads on while a block is empty, the list has entries and the data does not reach DATA_LENGTH
+  logic updated_covers;
+
+  always_comb begin
+    if (s3_kind == OP_FILL || s3_kind == OP_SETUP) begin
+      if (updated.block[1].valid) begin
+        updated_covers = updated.block[1].end_offset >= updated.data_length;
+      end else if (updated.block[0].valid) begin
+        updated_covers = updated.block[0].end_offset >= updated.data_length;
+      end else begin
+        updated_covers = s3_kind == OP_FILL ? covered : updated.data_length == '0;
+      end
+    end else begin
+      updated_covers = covered;
+    end
+    want_fetch = s3_valid
+              && s3_kind != OP_WALK
+              && s3_kind != OP_RELEASE
+              && (updated.state == SLOT_CAPSULE || updated.state == SLOT_WAIT || updated.state == SLOT_ACTIVE)
+              && !updated.release_request
+              && (!updated.block[0].valid || !updated.block[1].valid)
+              && updated.list.count != '0
+              && !updated_covers;
+  end
+
+  assign write_back = s3_valid && s3_kind != OP_WALK && !abort;
+  assign write_record = updated;
+
+  // SLOT_BUSY clears a cycle after the write; the next operation on the slot looks it up a cycle later still
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      busy_clear <= 1'b0;
+      busy_clear_slot <= '0;
+    end else begin
+      busy_clear <= write_back && updated.state == SLOT_FREE && s3_busy;
+      busy_clear_slot <= s3_slot;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // slot vectors
+
+  logic [SLOTS-1:0] setup_one_hot;
+  logic [SLOTS-1:0] clear_one_hot;
+  logic [SLOTS-1:0] stage3_one_hot;
+
+  assign setup_one_hot = slot_decode(setup_request.slot);
+  assign clear_one_hot = slot_decode(busy_clear_slot);
+  assign stage3_one_hot = slot_decode(s3_slot);
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      slot_busy <= '0;
+      descriptor_pending <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (setup_start && setup_one_hot[s]) begin
+          slot_busy[s] <= 1'b1;
+        end else if (busy_clear && clear_one_hot[s]) begin
+          slot_busy[s] <= 1'b0;
+        end
+        if (s3_valid && pending_set && stage3_one_hot[s]) begin
+          descriptor_pending[s] <= 1'b1;
+        end else if (s3_valid && pending_clear && stage3_one_hot[s]) begin
+          descriptor_pending[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // reports, registered
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      push_valid <= 1'b0;
+      head_valid <= 1'b0;
+      walk_response_valid <= 1'b0;
+      fetch_wanted_valid <= 1'b0;
+      r2t_result_valid <= 1'b0;
+      release_done <= 1'b0;
+      sgl_error <= 1'b0;
+    end else begin
+      push_valid <= s3_valid && report_push;
+      head_valid <= s3_valid && report_head;
+      walk_response_valid <= s3_valid && report_walk;
+      fetch_wanted_valid <= want_fetch;
+      r2t_result_valid <= s3_valid && report_r2t;
+      release_done <= s3_valid && report_release;
+      sgl_error <= s3_valid && report_sgl_error;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    push <= push_next;
+    head_event <= head_next;
+    walk_response <= walk_next;
+    fetch_wanted_slot <= s3_slot;
+    r2t_result_accepted <= r2t_accept;
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // granted PDU: job and reads
+
+  always_comb begin
+    granted_reads = '0;
+    granted_job = '0;
+    granted_valid = s3_valid && report_granted && !abort;
+
+    granted_job.connection = record.connection;
+    granted_job.header_digest = s3_setting.header_digest;
+    granted_job.data_digest = s3_setting.data_digest;
+    granted_job.pdu_length = s3_granted_length;
+    granted_job.has_reads = 1'b1;
+    granted_job.command_id = {record.command_id_high, s3_slot};
+    granted_job.command_length = record.data_length;
+
+    if (capsule_job) begin
+      granted_job.kind = PDU_KIND_CAPSULE;
+      granted_job.in_capsule = capsule_data;
+      granted_job.data_length = capsule_data ? record.data_length : '0;
+      granted_job.data_offset = capsule_data ? s3_setting.capsule_offset : 8'd0;
+      granted_job.pdu_length = s3_granted_length;
+
+      // the SQE again, then the in-capsule data from the blocks
+      granted_reads.first.address = {record.sqe_or_transfer[63:6], 6'd0};
+      granted_reads.first.bytes = 11'd64;
+      granted_reads.second_valid = capsule_data;
+      granted_reads.second.address = issue_address0;
+      granted_reads.second.bytes = issue_first_bytes;
+    end else begin
+      granted_job.kind = PDU_KIND_H2C;
+      granted_job.data_length = issue_data;
+      granted_job.data_offset = s3_setting.h2c_offset;
+      granted_job.transfer_tag = transfer.tag;
+      granted_job.transfer_offset = s3_offset;
+      granted_job.last_pdu = issue_done;
+      granted_reads.first.address = issue_address0;
+      granted_reads.first.bytes = issue_first_bytes;
+    end
+
+    // what the first read of the current block leaves, and the next block
+    granted_reads.rest_valid = (capsule_job ? capsule_data : 1'b1) && issue_part0 > READ_LIMIT;
+    granted_reads.rest_address = issue_address0;
+    granted_reads.rest_length = issue_part0;
+    granted_reads.rest_skew = issue_skew0;
+    granted_reads.tail_valid = (capsule_job ? capsule_data : 1'b1) && !issue_within0;
+    granted_reads.tail_address = record.block[1].address;
+    granted_reads.tail_length = issue_part1;
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // fourth cycle of an issue that keeps the head: the plan of the connection's next PDU
+
+  logic s4_valid;
+  logic [5:0] s4_connection;
+  logic [7:0] s4_slot;
+  logic s4_valid0;
+  logic s4_valid1;
+  logic [LENGTH_WIDTH:0] s4_to_end0;
+  logic [LENGTH_WIDTH:0] s4_to_end1;
+  logic [LENGTH_WIDTH-1:0] s4_transfer_left;
+  logic [LENGTH_WIDTH-1:0] s4_max_h2c;
+  logic [7:0] s4_overhead;
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid && issue_keep;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    logic [LENGTH_WIDTH:0] after0;
+    logic [LENGTH_WIDTH:0] after1;
+    after0 = s3_to_end0 - {1'b0, issue_data};
+    after1 = s3_to_end1 - {1'b0, issue_data};
+    s4_connection <= s3_connection;
+    s4_slot <= s3_slot;
+    s4_valid0 <= updated.block[0].valid;
+    s4_valid1 <= updated.block[1].valid;
+    s4_to_end0 <= issue_uses0 ? after1 : after0;
+    s4_to_end1 <= after1;
+    s4_transfer_left <= s3_transfer_left - issue_data;
+    s4_max_h2c <= s3_max_h2c;
+    s4_overhead <= s3_overhead;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      next_valid <= 1'b0;
+    end else begin
+      next_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    logic ready;
+    logic [LENGTH_WIDTH-1:0] known;
+    logic max_below_transfer;
+    logic max_below_known;
+    logic transfer_below_known;
+    logic [LENGTH_WIDTH:0] max_total;
+    logic [LENGTH_WIDTH:0] transfer_total;
+    logic [LENGTH_WIDTH:0] known_total;
+
+    ready = s4_valid0 && !s4_to_end0[LENGTH_WIDTH] && s4_to_end0 != '0;
+    known = s4_valid1 ? s4_to_end1[LENGTH_WIDTH-1:0] : s4_to_end0[LENGTH_WIDTH-1:0];
+    max_below_transfer = s4_max_h2c <= s4_transfer_left;
+    max_below_known = s4_max_h2c <= known;
+    transfer_below_known = s4_transfer_left <= known;
+    max_total = {1'b0, s4_max_h2c} + {17'd0, s4_overhead};
+    transfer_total = {1'b0, s4_transfer_left} + {17'd0, s4_overhead};
+    known_total = {1'b0, known} + {17'd0, s4_overhead};
+
+    next_event.connection <= s4_connection;
+    next_event.slot <= s4_slot;
+    next_event.capsule <= 1'b0;
+    if (ready) begin
+      next_event.action <= HEAD_READY;
+    end else begin
+      next_event.action <= HEAD_WAIT;
+    end
+    if (max_below_transfer && max_below_known) begin
+      next_event.plan_length <= max_total[LENGTH_WIDTH-1:0];
+    end else if (!max_below_transfer && transfer_below_known) begin
+      next_event.plan_length <= transfer_total[LENGTH_WIDTH-1:0];
+    end else begin
+      next_event.plan_length <= known_total[LENGTH_WIDTH-1:0];
+    end
+  end
+
+`ifndef SYNTHESIS
+  // same-slot rule: no two operations on one slot in their second and third cycles
+  always @(posedge clock) begin
+    if (!reset && !abort) begin
+      assert (!(s2_valid && s3_valid && s2_slot == s3_slot))
+        else $error("two operations on slot %0d in flight", s2_slot);
+      if (setup_start) begin
+        assert (!slot_busy[setup_request.slot])
+          else $error("setup of busy slot %0d", setup_request.slot);
+      end
+      if (s3_valid && s3_kind == OP_PLAN) begin
+        assert (record.queued || record.state == SLOT_FREE)
+          else $error("plan of slot %0d without a queued job", s3_slot);
+      end
+      if (s3_valid && s3_kind == OP_ISSUE && !capsule_job) begin
+        assert (record.state == SLOT_ACTIVE && issue_data != '0 && {1'b0, issue_data} <= s3_to_end1 + {1'b0, LENGTH_MAX})
+          else $error("issue of slot %0d in state %0d", s3_slot, record.state);
+      end
+    end
+  end
+`endif
+
+endmodule
