@@ -121,3 +121,31 @@ check-floorplan:
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# ---------------------------------------------------------------------------
+# Verification
+
+.PHONY: ci bench model unit-tests model-tests
+
+# The landing checks: sign-off's lock, design and bench groups, the model's
+# tests, and the flow through the scan step with its checks and the early run
+ci: model-tests
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory ci-flow
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
+
+model-tests:
+	python3 -m pytest -q tests/model
+
+# Unit benches of each area, outside CI
+unit-tests:
+	bash tests/unit/ports/run.sh
+	bash tests/unit/datapath/run.sh
+	bash tests/unit/control_a/run.sh
+	bash tests/unit/control_b/run.sh
+
+# Murphi models, outside CI (apt package rumur)
+model:
+	bash model/murphi/run.sh

@@ -26,14 +26,14 @@ First review
      - Data reads use ID 0 and the data tracker alone; SQE and descriptor reads use ID 1 and a 32-entry control
        queue. One descriptor read refills both inline blocks of a slot.
      - workload (FIGURE net_rate_pct, peak tracker occupancy by kind from TRACKER_STATUS)
-     - pending
+     - run: 98.73% with 32 connections, peak 40 data and 24 control entries; below 99%, open
    * - R2
      - A 4 KiB block at an address ending in 0x010 cut into 1024-byte reads needed 132 landing beats.
      - serious
      - A read ends at a 32-byte aligned address unless it ends its block or the PDU's data, so consecutive reads
        never share a beat and a 4 KiB block needs at most 129 beats.
      - rate at block offsets 0, 4, 0x10, 0x1F (FIGURE h2c_pdu_cycles)
-     - pending
+     - run: 130 cycles, passes
    * - R3
      - A capsule whose in-capsule data spans more than two blocks could not be cut and hung its connection.
      - serious
@@ -41,33 +41,33 @@ First review
        a Last Segment list of 16 or 32 bytes). Longer lists go by R2T, so no capsule ever holds the sequencer.
        This replaces the plan's fix (a capsule granted alone that holds the sequencer), see case 5 below.
      - review cases, in-capsule sizes 4 and 8 KiB over lists of 1 KiB blocks
-     - pending
+     - run (review_capsule): passes
    * - R4
      - With MAXH2CDATA 128 KiB and 64 KiB of credit a connection's next PDU was never covered.
      - serious
      - The specification states the minimum window per connection and what a smaller pool does.
      - review cases, pool exactly the minimum with 128 KiB writes and a completion watchdog
-     - pending
+     - run (review_window): passes
    * - R5
      - A capsule without data had no host read, so its window charge never landed and the connection hung.
      - serious
      - Every PDU reserves its whole PLEN at its grant. A capsule always reads its SQE again, so no PDU is
        without reads.
      - review cases, 228 bytes of credit and four capsules without data, exactly three leave
-     - pending
+     - run (review_capsule): passes
    * - R6
      - A host reset with 20 reads outstanding left stale tracker entries that took the next SQE's beats.
      - serious
      - Each reset is synchronized into every neighbouring domain, and a crossing is held empty on both sides while
        either copy is asserted. A host reset aborts all core work.
      - resets (host reset with reads outstanding, access in the first cycle after); signoff crossings
-     - pending
+     - run (reset_host): fails on BAD_R2T_COUNT (2 against 1), in tb/pending; crossings not run yet
    * - R7
      - A core reset at beat 50 of 129 emptied the PDU FIFO, so the PDU ended early and the target lost framing.
      - serious
      - The net side finishes a started PDU to its PLEN with zero fill, an inverted DDGST and net_pdu_error.
      - resets (core reset at beat 50, doorbell in the first cycle after)
-     - pending
+     - run (reset_core): passes
    * - R8
      - A core reset cleared credit already given to an idle connection, which then hung.
      - serious
@@ -75,7 +75,7 @@ First review
        zeroes its window, and then has the TCP engine restart it, whose first credit sets the window. Credits for
        a disabled connection are discarded, so late credit from before the reset never adds to the new window.
      - resets (core reset in the workload, restart sequence, doorbell on every connection after release)
-     - pending
+     - run (reset_core): passes
    * - R9
      - Central clock muxes pushed net_clk insertion to about 377 ps.
      - serious
@@ -87,7 +87,7 @@ First review
      - none
      - No change, the figure is a ceiling. READ_TRACKER_DEPTH is set to come nearest 50,000 cells.
      - synthesis cell count in runs/
-     - pending
+     - run: 179,279 logic cells at READ_TRACKER_DEPTH 40, far above 50,000
    * - R11
      - With scan_en held at 1 the flow saw no clock through the ICGs, so gated chain hops got no hold repair.
      - serious
@@ -99,7 +99,7 @@ First review
      - minor
      - The 131-cycle figure is for CPDA 0. The specification gives the beat count for other values.
      - rate at CPDA 0
-     - pending
+     - run: 130 cycles, passes
    * - R13
      - The first floorplan drawing showed the 84 um macros as a strip.
      - minor
@@ -127,20 +127,20 @@ Second review
      - Host software puts DATA_LENGTH in SQE bytes 16 to 19 (the MPTR field, reserved in NVMe over Fabrics). The
        builder replaces SGL1 by an in-capsule (0x01) or transport (0x5A) descriptor of that length and zeroes MPTR.
      - review cases, three 1 KiB blocks with ICD_SIZE 4096
-     - pending
+     - run (review_capsule): passes
    * - 2
      - A write that the target fails early never freed its slot.
      - serious
      - SLOT_RELEASE frees a slot once its queued work has drained. SLOT_BUSY shows the slots.
      - review cases, early failure then reuse of the CID
-     - pending
+     - run (review_capsule): passes
    * - 3
      - The plan's minimum window (MAXH2CDATA + 36) was below the largest capsule and the largest H2CData PDU at
        high CPDA.
      - serious
      - The specification's minimum is the larger of the largest capsule and the largest H2CData PDU.
      - review cases, window exactly the minimum with ICD_SIZE 4096
-     - pending
+     - run (review_capsule): passes
    * - 4
      - Shift hold on clock-gated flops was not timed with scan_en held at 1, and no pass condition covered hold at TT.
      - serious
@@ -153,10 +153,10 @@ Second review
      - serious
      - Such writes go without in-capsule data and are sent by R2T (see R3), so the sequencer never waits.
      - review cases, 4 KiB writes over four 1 KiB blocks with ICD_SIZE 4096
-     - pending
+     - run (review_capsule): passes
    * - 6
      - 1 KiB blocks 512 bytes past a 1 KiB boundary took two tracker entries each.
      - serious
      - A read may start anywhere in a block and carry up to 1024 bytes, so each 1 KiB block takes one entry.
      - workload with such blocks
-     - pending
+     - run (workload): blocks at 512-byte offsets take one entry each; the run's rate is that of R1

@@ -171,8 +171,8 @@ an R2T and SLOT_RELEASE for one slot            the order is free: either the R2
                                                 the slot and the R2T is dropped and counted
 a doorbell and an SQE fetch on one connection   both take effect; the fetch is decided on the tail before the
 in one cycle                                    doorbell, and the new tail is seen from the next cycle
-a credit and a grant on one connection in one   both count: the window becomes window + credit - PLEN
-cycle
+a credit and a grant on one connection in one   both count: the PLEN is taken off in the next cycle and the
+cycle                                           credit is added one cycle after that
 a connection context command while the          the command waits for the context memory's port, which the builder
 builder reads the context                       frees at least every other cycle; a write to an enabled connection's
                                                 context is stored, and whether reads already under way used the old or

@@ -172,6 +172,12 @@ The specification leaves these open, and both models take the choice below.
 What the models leave out
 -------------------------
 
+The RTL differs from the pipeline model in three timings that the specification now states: the window loses
+the granted PLEN one cycle after the grant, a credit that meets that subtraction waits one cycle, and eligibility
+reads a registered compare of window and PLEN. The winner's ready bit still clears in the grant cycle. The model
+was not run again with these timings. The RTL's own unit bench checks the 8-cycle R2T path and the window
+accounting.
+
 Neither model covers the resets of one domain, which are left to the testbench. Earlier versions of the message
 model with a fault budget per kind, unbounded slot reuse and a separate credit step ran past five minutes, and
 were cut down to the sizes above.

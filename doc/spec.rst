@@ -212,8 +212,11 @@ Window credit
 
 The engine keeps a window of 24 bits per connection, the bytes of PDU stream that the TCP engine will take for the
 connection. A credit on the credit port adds its bytes, saturating at 2^24 - 1. The grant of a PDU subtracts its
-whole PLEN in the same cycle. A credit and a grant on one connection in one cycle both count. A connection is
-granted a PDU only when its window is at least the PDU's PLEN, so the window never goes below zero. Enabling a
+whole PLEN in the cycle after the grant, and the grant clears the connection's ready bit at once, so the
+connection cannot be granted again on the old window. A credit that meets that subtraction on its connection is
+added one cycle later, so each window takes one operand per cycle and both count. A connection is granted a PDU
+only when its window is at least the PDU's PLEN, so the window never goes below zero. The compare of window and
+PLEN is registered, so a credit counts for eligibility from the second cycle after it leaves the credit FIFO. Enabling a
 connection sets its window to zero, and a credit for a disabled connection is discarded, so credit that the TCP
 engine returns for PDUs of an earlier life of the connection never adds to the new one.
 
@@ -449,7 +452,7 @@ cycle  step
 2      the R2T is checked and the first plan computed; the record is written back; the job and plan go to
        the scheduler
 3      the job enters the empty list, and its plan takes part in this cycle's grant (the one bypass); the
-       grant clears the plan's ready bit and reduces the window
+       grant clears the plan's ready bit, and the window is reduced in the next cycle
 4      the sequencer's issue operation reads the record
 5      the record is registered
 6      the first read is computed and handed to the tracker; the record is written back
@@ -458,9 +461,8 @@ cycle  step
 
 A job that joins a list that is not empty waits for the plan operation when it reaches the head.
 
-The window update is ``window + credit - granted PLEN`` in one cycle for each connection, with the credit taken
-from the credit FIFO at most once per cycle. Eligibility reads the window register, so a credit counts from the
-next cycle.
+Each connection's window takes either the granted PLEN or a credit in one cycle, with the credit taken from the
+credit FIFO at most once per cycle, as `Window credit`_ states.
 
 Resets of one domain
 --------------------
