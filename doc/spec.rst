@@ -333,6 +333,11 @@ slot in FAILED and sets DESCRIPTOR_READ_ERROR or SGL_ERROR.
 R2T intake
 ~~~~~~~~~~
 
+The R2T crossing ends at a register in the intake, which takes each R2T from the FIFO's read data before any core
+logic uses it, so the crossing's bound covers only the FIFO's read multiplexer. An R2T leaves the crossing when
+that register hands it to the slot table. R2Ts wait in the FIFO and in that register while the core sees a host
+or net reset, and are checked after it, against the freed slots, so they are dropped and counted then.
+
 An R2T is accepted when all of these hold, and is otherwise dropped, counted in BAD_R2T_COUNT and flagged in
 ERROR_STATUS:
 
@@ -447,7 +452,7 @@ grant is waiting:
 =====  ==============================================================================================
 cycle  step
 =====  ==============================================================================================
-0      the R2T leaves the R2T FIFO; the intake's operation reads the record
+0      the R2T leaves the intake's crossing register; the R2T operation reads the record
 1      the record is registered
 2      the R2T is checked and the first plan computed; the record is written back; the job and plan go to
        the scheduler

@@ -8,7 +8,9 @@ read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
-global_placement -timing_driven -routability_driven -density $place_density \
+# Timing-driven mode is off: at 190,000 cells its rebuffering pass needed about an hour per overflow point
+# (17,900 of 179,584 pins in six minutes). Placement repairs timing after the scan step instead.
+global_placement -routability_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 
 save_stage 3_1_global_place

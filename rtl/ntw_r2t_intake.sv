@@ -24,26 +24,47 @@ module ntw_r2t_intake
 
   logic [31:0] offset_word;
   logic [31:0] length_word;
+  r2t_check_t arriving;
 
   assign offset_word = fifo_data.header[63:32];
   assign length_word = fifo_data.header[95:64];
 
   // R2TO and R2TL of 2^24 or more can never lie inside a command, so they are only flagged
   always_comb begin
-    check.connection = fifo_data.connection;
-    check.command_id = fifo_data.header[15:0];
-    check.tag = fifo_data.header[31:16];
-    check.offset = offset_word[LENGTH_WIDTH-1:0];
-    check.length = length_word[LENGTH_WIDTH-1:0];
-    check.end_offset = {1'b0, offset_word[LENGTH_WIDTH-1:0]} + {1'b0, length_word[LENGTH_WIDTH-1:0]};
-    check.range_bad = offset_word[31:LENGTH_WIDTH] != '0
-                   || length_word[31:LENGTH_WIDTH] != '0
-                   || length_word == 32'd0;
+    arriving.connection = fifo_data.connection;
+    arriving.command_id = fifo_data.header[15:0];
+    arriving.tag = fifo_data.header[31:16];
+    arriving.offset = offset_word[LENGTH_WIDTH-1:0];
+    arriving.length = length_word[LENGTH_WIDTH-1:0];
+    arriving.end_offset = {1'b0, offset_word[LENGTH_WIDTH-1:0]} + {1'b0, length_word[LENGTH_WIDTH-1:0]};
+    arriving.range_bad = offset_word[31:LENGTH_WIDTH] != '0
+                      || length_word[31:LENGTH_WIDTH] != '0
+                      || length_word == 32'd0;
   end
 
-  // R2Ts wait in the FIFO while the core aborts, and the FIFO itself is emptied by the reset behind the abort
-  assign check_valid = fifo_valid && !abort && !reset;
-  assign fifo_ready = check_ready && !abort && !reset;
+  // The FIFO's read data comes from flops of the net domain, so it is registered here before any core logic
+  // uses it; the crossing's bound then ends at this register. R2Ts wait while the core aborts, and the FIFO
+  // itself is emptied by the reset behind the abort.
+  logic held_valid;
+  logic load;
+
+  assign load = !abort && !reset && (!held_valid || check_ready);
+  assign fifo_ready = load;
+  assign check_valid = held_valid && !abort;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+    end else if (load) begin
+      held_valid <= fifo_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (load && fifo_valid) begin
+      check <= arriving;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -255,8 +255,13 @@ module tb_control_core;
   bit credit_taken = 1'b0;
   int r2t_taken_cycle = 0;
 
+  // The intake registers the FIFO's read data as the crossing's last stage, so an R2T leaves the crossing when
+  // that register hands it to the table; latencies count from there.
+  bit r2t_left = 1'b0;
+
   always @(posedge clock) begin
     r2t_taken <= r2t_fifo_valid && r2t_fifo_ready;
+    r2t_left <= u_intake.check_valid && u_intake.check_ready;
     r2t_taken_cycle <= cycle;
     credit_taken <= credit_fifo_valid && credit_fifo_ready;
   end
@@ -266,6 +271,8 @@ module tb_control_core;
       tick();
       if (r2t_taken) begin
         void'(r2t_queue.pop_front());
+      end
+      if (r2t_left) begin
         r2t_pop_cycle.push_back(r2t_taken_cycle);
       end
       if (credit_taken) begin

@@ -291,8 +291,8 @@
       wait_idle(300);
       expect_equal(fill_queue.size(), 1, "descriptor reads held");
       fill_seen_slot = 30;
-      // the idle table takes the R2T in the cycle it is offered
-      walker_hold_until = cycle + delay;
+      // the intake's register hands the R2T to the idle table in the cycle after it is offered
+      walker_hold_until = cycle + delay + 1;
       open_r2t(30, 1, 0, 512);
       tick();
       while (r2t_pop_cycle.size() == 0) begin
