@@ -21,7 +21,7 @@ says otherwise.
 |---|---|---|---|
 | synthesized cells (logic) | about 50,000 (locked ceiling 150,000) | 179,279 | flow synthesis, run `p1` |
 | 4 KiB H2CData PDU through the assembler | at most 131 cycles | 130 | bench run `rate` (500 ns host latency) |
-| PDU stream rate, 1 KiB blocks, 1 us latency | at least 99% | 98.73 (32 connections, open) | bench run `workload` |
+| PDU stream rate, 1 KiB blocks, 1 us latency | at least 99% | 99.02 (32 connections; 98.73 one commit earlier) | bench run `workload` |
 | setup at SS, placed, ideal clocks, func | WNS within -45 ps | PLACED_WNS | run `p1` |
 | starting utilization | 54% | 53.9% (303.5 x 216.8 um) | run `p1` floorplan |
 | SLVT share of cells | at most 32% | 6.4% | flow synthesis |
@@ -40,10 +40,12 @@ Open:
 * The block is far above its estimated size: 179,279 logic cells against about 50,000. Most of it is per-connection
   state in flops (job lists, plans, windows, SQ indices) and the assembler's pipeline. The sign-off size check
   (1.5 times the locked 100,000) fails.
-* The workload reaches 99% only with 32 connections. With 16 connections it reaches 76% over a long window, because
-  each connection advances one command at a time and a command waits one host latency for every two descriptors.
-  Letting a job that waits for its descriptors yield the head of its connection's list is the intended fix.
-* The host reset run fails on the count of dropped R2Ts (`tb/pending`).
+* The workload reaches 99% only with 32 connections, and only just (99.02%, and 98.73% one commit earlier). With
+  16 connections it reaches 76% to 87%, because each connection advances one command at a time and a command waits
+  one host latency for every two descriptors. Letting a job that waits for its descriptors yield the head of its
+  connection's list is the intended fix. [runs/workload_rate.rst](runs/workload_rate.rst) has the measurements.
+* Two bench runs fail and are listed in `signoff/pending`: the host reset run on the count of dropped R2Ts, and the
+  review run on one idle cycle inside one H2CData PDU.
 * Mutation testing and coverage are not run yet: the bench does not pass every run.
 * Placement timing: see runs/.
 
