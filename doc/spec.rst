@@ -543,6 +543,13 @@ PDU FIFO. 64 beats (2 KiB) absorb the difference between the core and net rates 
 Slots and window. Each command's slot is held from its SQE until its data has been issued. At 25.6 GB/s with 8 KiB
 writes, 3.2 commands complete per microsecond, so 256 slots cover target round trips of up to about 80 us.
 
+Cell count. The estimate was about 50,000 cells. The first synthesis of the full design (run p1) gives 179,279
+logic cells and 36,165 flops, far above it. Most of the excess is state kept per connection and per slot in flops
+(job lists, plans, windows and their compares, SQ indices and the configuration copies), the 64-way multiplexers
+that read it, and the assembler's 256-bit pipeline. READ_TRACKER_DEPTH is 40, not the 24 that would come nearest
+the estimate, because at 32 entries the tracker was full in the workload and the stream rate fell below 99%. The
+design is neither padded nor cut to reach the estimate.
+
 Floorplan and clocking
 ----------------------
 

@@ -14,15 +14,15 @@ and twelve SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the p
 
 This repository holds the first full-size pass: specification, model-checked protocol and pipeline, full RTL,
 testbench, constraints for both modes, and the flow through placement. Clock trees, routing, GDS and sign-off
-come next. **The design is not signed off.** Figures below come from commit `FIGURES_COMMIT` unless a row
-says otherwise.
+come next. **The design is not signed off.** Bench figures below come from commit `36461ce`; synthesis and placement figures
+from commit `a38a465` (run `p1`, [runs/p1_placement.rst](runs/p1_placement.rst)).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | synthesized cells (logic) | about 50,000 (locked ceiling 150,000) | 179,279 | flow synthesis, run `p1` |
 | 4 KiB H2CData PDU through the assembler | at most 131 cycles | 130 | bench run `rate` (500 ns host latency) |
 | PDU stream rate, 1 KiB blocks, 1 us latency | at least 99% | 99.02 (32 connections; 98.73 one commit earlier) | bench run `workload` |
-| setup at SS, placed, ideal clocks, func | WNS within -45 ps | PLACED_WNS | run `p1` |
+| setup at SS, placed, ideal clocks, func | WNS within -45 ps | -1,492 ps after repair_design, 18,521 endpoints failing; open | run `p1` |
 | starting utilization | 54% | 53.9% (303.5 x 216.8 um) | run `p1` floorplan |
 | SLVT share of cells | at most 32% | 6.4% | flow synthesis |
 | hold at SS/TT/FF, skew, insertion, IR drop, hold-buffer share | see the specification | not run yet | clock tree and routing stages |
@@ -47,7 +47,8 @@ Open:
 * Two bench runs fail and are listed in `signoff/pending`: the host reset run on the count of dropped R2Ts, and the
   review run on one idle cycle inside one H2CData PDU.
 * Mutation testing and coverage are not run yet: the bench does not pass every run.
-* Placement timing: see runs/.
+* Placement timing is far from closed (-1,492 ps after repair_design). The failing paths are RTL depth in the
+  scheduler, builder and port logic, see [runs/p1_placement.rst](runs/p1_placement.rst).
 
 ## Using it
 
