@@ -41,7 +41,7 @@ First review
        a Last Segment list of 16 or 32 bytes). Longer lists go by R2T, so no capsule ever holds the sequencer.
        This replaces the plan's fix (a capsule granted alone that holds the sequencer), see case 5 below.
      - review cases, in-capsule sizes 4 and 8 KiB over lists of 1 KiB blocks
-     - run (review_capsule): passes
+     - run (review_capsule): this case's checks pass; the run fails on case 5's gap check, pending
    * - R4
      - With MAXH2CDATA 128 KiB and 64 KiB of credit a connection's next PDU was never covered.
      - serious
@@ -54,7 +54,7 @@ First review
      - Every PDU reserves its whole PLEN at its grant. A capsule always reads its SQE again, so no PDU is
        without reads.
      - review cases, 228 bytes of credit and four capsules without data, exactly three leave
-     - run (review_capsule): passes
+     - run (review_capsule): this case's checks pass; the run fails on case 5's gap check, pending
    * - R6
      - A host reset with 20 reads outstanding left stale tracker entries that took the next SQE's beats.
      - serious
@@ -127,20 +127,20 @@ Second review
      - Host software puts DATA_LENGTH in SQE bytes 16 to 19 (the MPTR field, reserved in NVMe over Fabrics). The
        builder replaces SGL1 by an in-capsule (0x01) or transport (0x5A) descriptor of that length and zeroes MPTR.
      - review cases, three 1 KiB blocks with ICD_SIZE 4096
-     - run (review_capsule): passes
+     - run (review_capsule): this case's checks pass; the run fails on case 5's gap check, pending
    * - 2
      - A write that the target fails early never freed its slot.
      - serious
      - SLOT_RELEASE frees a slot once its queued work has drained. SLOT_BUSY shows the slots.
      - review cases, early failure then reuse of the CID
-     - run (review_capsule): passes
+     - run (review_capsule): this case's checks pass; the run fails on case 5's gap check, pending
    * - 3
      - The plan's minimum window (MAXH2CDATA + 36) was below the largest capsule and the largest H2CData PDU at
        high CPDA.
      - serious
      - The specification's minimum is the larger of the largest capsule and the largest H2CData PDU.
      - review cases, window exactly the minimum with ICD_SIZE 4096
-     - run (review_capsule): passes
+     - run (review_capsule): this case's checks pass; the run fails on case 5's gap check, pending
    * - 4
      - Shift hold on clock-gated flops was not timed with scan_en held at 1, and no pass condition covered hold at TT.
      - serious
@@ -153,7 +153,7 @@ Second review
      - serious
      - Such writes go without in-capsule data and are sent by R2T (see R3), so the sequencer never waits.
      - review cases, 4 KiB writes over four 1 KiB blocks with ICD_SIZE 4096
-     - run (review_capsule): passes
+     - run (review_capsule): the writes go by R2T, but one 65-beat H2CData PDU had one idle cycle where the bench demands none; pending
    * - 6
      - 1 KiB blocks 512 bytes past a 1 KiB boundary took two tracker entries each.
      - serious
