@@ -534,13 +534,18 @@ module ntw_tb;
     registers::expect_value(REG_ERROR_STATUS, 0, 32'h1FF, "core reset: ERROR_STATUS");
     registers::expect_counters("core reset");
     registers::expect_slots_free("core reset");
-    for (int connection = 0; connection < 4; connection++)
+    for (int connection = 0; connection < 4; connection++) begin
       registers::expect_window(connection, 0, "core reset");
+      registers::expect_value(REG_CONN_SQ_HEAD, 0, '1, $sformatf("core reset: CONN_SQ_HEAD of %0d", connection));
+      registers::expect_value(REG_CONN_SQ_TAIL, 0, '1, $sformatf("core reset: CONN_SQ_TAIL of %0d", connection));
+    end
     for (int connection = 0; connection < 4; connection++) begin
       bit [255:0] word = context_word(connections[connection]);
       registers::command(connection, COMMAND_READ_CONTEXT);
-      for (int index = 0; index < 8; index++)
+      for (int index = 0; index < 8; index++) begin
         registers::expect_value(REG_CONTEXT_DATA + 10'(4 * index), word[32 * index +: 32], '1, "core reset: context kept");
+        registers::context_shadow[index] = word[32 * index +: 32];
+      end
     end
 
     // restart
@@ -551,7 +556,16 @@ module ntw_tb;
     for (int slot = 0; slot < 256; slot++)
       host::free_slots.push_back(slot);
     restart_traffic();
+
+    // Connection 32 carries nothing before this, so its SQ index flops still hold their power-up values and read 0
+    // only through the zero bits that the reset and the enable set. Its first fetch must leave the fetch index at 1.
+    bring_up(32, host::settings(32, 4096, 4096), 65536);
+    registers::expect_value(REG_CONN_SQ_HEAD, 0, '1, "first enable after core reset: CONN_SQ_HEAD of 32");
+    void'(host::post_command(32, host::allocate_cid(), 0, host::data_descriptor(0, 0)));
     expect_end(0, "after core reset");
+    registers::select(32);
+    registers::expect_value(REG_CONN_SQ_HEAD, 32'h0001_0001, '1, "after core reset: CONN_SQ_HEAD of 32");
+    registers::expect_value(REG_CONN_SQ_TAIL, 1, '1, "after core reset: CONN_SQ_TAIL of 32");
   endtask
 
   task automatic run_reset_host();
