@@ -19,9 +19,10 @@ Runs
 The workload keeps every clock at its period and, until its rate window closes, the 1 us host latency that the
 read tracker is sized for. The other runs take 100 ns of host latency, which keeps them short, except the rate
 run (500 ns) and the host reset run (700 ns, for 16 data reads outstanding). The times below are simulated time
-in signoff run ``final`` (``--only lock,design,bench,coverage,mutants``) on commit ``ba8528b``. Together the
-runs took 88 us of simulated time and 38.2 s of CPU time there, under the 40 s that gate-level and mutant runs
-want. Most of the rest is register accesses, which take about 8 reg_clk cycles each, and the workload's data.
+in signoff run ``bench`` (``--only design,bench``) on commit ``dd6f0d5``. Together the runs took 88 us of
+simulated time and 34.3 s of CPU time there (38.2 s in signoff run ``final`` on ``ba8528b``), under the 40 s
+that gate-level and mutant runs want. Most of the rest is register accesses, which take about 8 reg_clk cycles
+each, and the workload's data.
 
 ==============  ===========================================================================================  ====
 run             contents                                                                                     us
@@ -30,13 +31,14 @@ workload        24 connections (8 to 31), two commands each, lists of 1 KiB bloc
                 over 8000 net_clk cycles; the tracker's peaks against PARAMETERS
 rate            host_clk and net_clk at the core period; FIGURE h2c_pdu_cycles over 16 H2CData PDUs of       6.3
                 4 KiB at four alignments; a burst of 16 R2Ts into the R2T FIFO
-reset_core      core reset at beat 50 of a 129-beat PDU, a doorbell and a credit in the first cycle after     6.0
-                it; registers cleared and contexts kept; restart
+reset_core      core reset at beat 50 of a 129-beat PDU, a doorbell and a credit in the first cycle after     6.3
+                it; registers and SQ indices cleared and contexts kept; restart; connection 32 enabled for
+                the first time and one capsule sent on it
 reset_host      host reset with 16 data reads outstanding, an R2T during the abort and a stale one after;    5.5
                 restart
 reset_net       net reset in a PDU, a stale R2T and a credit in the first net cycle after it; restart        4.9
 reset_reg       reg reset with a read in flight, a read in the first reg cycle after it                      3.1
-errors          SLVERR and DECERR on data, SQE and descriptor reads; bad R2Ts; 70% ready on the PDU stream   7.5
+errors          SLVERR and DECERR on data, SQE and descriptor reads; bad R2Ts; 70% ready on the PDU stream   7.7
 review_capsule  review cases R3 and R5 and the second review's cases 1, 2, 3 and 5; PDO past 64 bytes        6.0
 review_window   review case R4: a 128 KiB PDU on a pool of exactly the minimum window                        7.4
 vectors         the reference model's stimulus and PDUs                                                      6.2
@@ -76,7 +78,21 @@ operation per cycle, so a push and a pop never meet in one cycle and the term is
 decides this mutant only in some runs (it set it aside in one run on ``ba8528b`` and proved it equivalent in one
 on ``03348d1``).
 
-With the sixth timing round (``.ci/run`` on commit ``04f03db``) the bench catches 28 of 30 and 19 of 20.
-Survivors 28 and 92 are the same as above. Survivor 1 is new: the capsule builder's ``fetch_zero`` flag comes
-out of reset at 1 instead of 0. No run has been written for it yet, and the reasoning above does not cover it,
-so it stands as a miss until a run shows its effect or a reason shows that it has none.
+With the sixth timing round (``.ci/run`` on commit ``04f03db``) the bench caught 28 of 30 and 19 of 20.
+Survivors 28 and 92 are the same as above. Survivor 1 was new. It holds the capsule builder's ``fetch_zero`` bit
+of connection 32 at 1 once the reset has set it, so neither a fetch hand-off nor an SQE read error clears it.
+Connection 32's fetch index then reads 0 at every fetch, and after SQE 0 has been read the index still differs
+from the tail, so the builder reads SQE 0 again and sends its capsule once more, without end. No run used
+connection 32. The reset_core run now enables it for the first time after the restart, sends one capsule on it
+and expects exactly that capsule, with CONN_SQ_HEAD reading 0 after the enable and 0x0001_0001 after the
+capsule. Under the mutant the run fails at the capsule's second copy ("unexpected capsule of CID 3e04 on
+connection 32").
+
+In signoff run ``mutants`` (``--only mutants``) on commit ``dd6f0d5`` the bench catches 29 of 30 and 19 of 20.
+The same 54 mutants were drawn as on ``04f03db``, and apart from mutant 1 each has the same verdict. Survivors
+28 and 92 remain, and the reasoning above still holds for both.
+
+The survivor shows a gap that is still open. Counted from the PDUs that the target model received in each run
+(a bench build of ``dd6f0d5`` with a print added), connections 33, 36 to 47, 50, 51, 53 and 55 to 62 carry no
+traffic in any run. A mutant confined to one of their per-connection bits, in the builder's SQ indices or the
+scheduler's lists, would survive in the same way.

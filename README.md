@@ -24,11 +24,11 @@ not signed off.** Placed setup timing is still 46 ps short of its goal, so the R
 
 Figures come from these commits. Runs `b1` and `b2` synthesized the RTL of `7d980dc` afresh (148,670 logic cells,
 the count of run `p5`); run `b1` used the flow of `8198922` with the global-route settings of `e95338a`, and run
-`b2` the flow of `081f053`. Run `p7` placed the RTL of `ed4f129` with the flow of `fa2bcb2`. The bench and mutant
-figures come from a clean `.ci/run` on `04f03db` (the RTL and bench of `755bd16`), and coverage from signoff
-`--only coverage` on `755bd16`. The records of runs `p2` to `p5` and `f1` name commits of an earlier history
-that this repository does not hold; their RTL and flow are described in the records. Records are in
-[runs/](runs/), one table in [runs/runs.csv](runs/runs.csv).
+`b2` the flow of `081f053`. Run `p7` placed the RTL of `ed4f129` with the flow of `fa2bcb2`. The bench figures
+come from a clean `.ci/run` on `04f03db` (the RTL and bench of `755bd16`), the mutant figures from signoff
+`--only mutants` on `dd6f0d5`, and coverage from signoff `--only coverage` on `755bd16`. The records of runs
+`p2` to `p5` and `f1` name commits of an earlier history that this repository does not hold; their RTL and flow
+are described in the records. Records are in [runs/](runs/), one table in [runs/runs.csv](runs/runs.csv).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -36,7 +36,7 @@ that this repository does not hold; their RTL and flow are described in the reco
 | 4 KiB H2CData PDU through the assembler | at most 131 cycles | 129 | bench run `rate`, `.ci/run` on `04f03db` |
 | PDU stream rate, 1 KiB blocks, 1 us latency | at least 99% | 100.00 (24 connections, 2 commands each; 99.75 with the fifth round on `ba8528b`) | bench run `workload`, `.ci/run` on `04f03db` |
 | coverage, lines and branches | at least 90% each | 98.98% and 96.62%, no exclusions | signoff coverage on `755bd16` |
-| mutants caught | 26 of 30 (all), 14 of 20 (control) | 28 of 30 and 19 of 20 | signoff mutants, `.ci/run` on `04f03db` |
+| mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20 (28 of 30 on `04f03db`) | signoff mutants on `dd6f0d5` |
 | setup at SS, placed, ideal clocks | WNS within -45 ps | -91 ps, TNS -12.2 ns; open (fifth round: -161 ps, run `b2`) | run `p7` |
 | starting utilization | 54% | 53.98% (296.0 x 211.4 um) | own check, run `b1` |
 | SLVT share of cells | at most 32% | 13.6% | own check on run `b1` after the tree |
@@ -93,11 +93,12 @@ Open:
 * Reset simulation: in run `b1` three chains ended on registers cleared by a data condition, so their
   `scan_out` was unknown after reset. Chains now end on registered reset copies (commit `fc462b6`), which gave 0
   unknown outputs on run `b2`'s scan netlist but has not run through a whole layout.
-* Three mutants survive on the sixth round (`.ci/run` on `04f03db`). Two change no output
+* Two mutants survive (signoff `--only mutants` on `dd6f0d5`), and neither changes an output
   ([doc/testbench.rst](doc/testbench.rst) gives the reasoning): an SRAM write clock inverted (28), which has no
-  effect without delays, and a pop that reloads the head of the list it empties (92). The third (1, the capsule
-  builder's `fetch_zero` reset value stuck at 1) is new with the sixth round and has no better test yet. On the
-  fifth round a term that needs a push and a pop in one cycle (106) also survived or was set aside.
+  effect without delays, and a pop that reloads the head of the list it empties (92). A third on the sixth
+  round (1, the capsule builder's `fetch_zero` bit of connection 32 held at 1) is now caught by the core reset
+  run. On the fifth round a term that needs a push and a pop in one cycle (106) also survived or was set aside.
+  Connections 33, 36 to 47, 50, 51, 53 and 55 to 62 carry no traffic in any run.
 * The workload measures 100.00% on connections 8 to 31 on the sixth round (99.75% on the fifth), with its
   commands queued before the rate window opens.
   The figure depends on which connections run, not only on how many: while the bench was being shortened,
@@ -105,8 +106,9 @@ Open:
   A different command mix gave about 94.7%, and spread over all 64 connections an older bench gave 96.59%;
   none of these is in design.json. With 16 connections an earlier bench gave 91.3%, because each connection
   advances one command at a time ([runs/workload_rate.rst](runs/workload_rate.rst)).
-* The bench's runs took 38.2 s of CPU time together in signoff run `final` on `ba8528b` (55 s on `8198922`),
-  just under the 40 s that gate-level and mutant runs want, with the machine shared by a layout run.
+* The bench's runs took 34.3 s of CPU time together in signoff `--only design,bench` on `dd6f0d5` (38.2 s in
+  run `final` on `ba8528b`, 55 s on `8198922`), under the 40 s that gate-level and mutant runs want, with the
+  machine shared by a layout run.
 * Shortening the bench lost one branch of coverage: a connection context write that waits a cycle for the
   builder's context read (a case of "Where requests meet" in [doc/interface.rst](doc/interface.rst)). No run
   aims at it yet.
