@@ -9,15 +9,15 @@ if {![grt::have_routes]} {
   error "the database holds no global routes"
 }
 
-# The router's own layer range, since its default reaches M9
-set layer_range [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]]
-detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $flow_dir/5_2_route_maze.log \
-  {*}$layer_range -droute_end_iter $droute_end_iteration -drc_report_iter_step 5 -verbose 1
+# The router takes its layer range from set_routing_layers, since its default reaches M9
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $reports/5_2_route_drc.rpt \
+  -droute_end_iter $droute_end_iteration -drc_report_iter_step 5 -verbose 1
 
 # Repairs reroute their nets, so the check is repeated
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $reports/5_2_route_drc.rpt {*}$layer_range -droute_end_iter $droute_end_iteration \
+  detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter $droute_end_iteration \
     -verbose 1
 }
 check_antennas -report_file $reports/5_2_route_antennas.txt

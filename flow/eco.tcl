@@ -72,8 +72,9 @@ puts "nets routed again: $rerouted"
 global_route -end_incremental -allow_congestion
 check_placement -verbose
 
-set layer_range [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]]
-detailed_route -output_drc $reports/5_3_eco_${corner}_drc.rpt {*}$layer_range \
+# The router takes its layer range from set_routing_layers, since its default reaches M9
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $reports/5_3_eco_${corner}_drc.rpt \
   -droute_end_iter $droute_end_iteration -verbose 1
 global_connect
 estimate_parasitics -global_routing
