@@ -81,8 +81,11 @@ $(FLOW_DIR)/lib/SS/.done: $(PLATFORM)
 	done
 	touch $@
 
+# Yosys keeps ABC's merged Liberty in TMPDIR, keyed by the Liberty paths and
+# dates alone, so each build keeps its own rather than share one in /tmp.
 $(FLOW_DIR)/1_synth.v: $(KEY_DIR)/synth.key
-	$(call logged,yosys -c flow/synth.tcl,1_synth.log)
+	@mkdir -p $(FLOW_DIR)/yosys_tmp
+	$(call logged,TMPDIR=$(abspath $(FLOW_DIR))/yosys_tmp yosys -c flow/synth.tcl,1_synth.log)
 	mv $@.tmp $@
 	python3 flow/cell_count.py $@ $(FLOW_DIR)/reports/synth_stat.txt | tee $(FLOW_DIR)/reports/synth_cells.txt
 

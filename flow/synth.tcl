@@ -9,8 +9,10 @@ set out_dir $::env(FLOW_DIR)
 set top $::env(DESIGN_TOP)
 set rtl_files $::env(RTL_FILES)
 
-# Liberty, unpacked once by make, LVT first
-set libs [glob -nocomplain $out_dir/lib/SS/*.lib]
+# Liberty, unpacked once by make, LVT first. ABC merges the files in this order
+# and drops a first file that holds only buffers and inverters, so the files are
+# sorted by name to put the AO library ahead of INVBUF.
+set libs [lsort [glob -nocomplain $out_dir/lib/SS/*.lib]]
 set libs [lsort -command {apply {{a b} {
   set rank {LVT 0 RVT 1 SLVT 2}
   regexp {_(S?L?R?VT)_} $a -> va
@@ -80,7 +82,24 @@ set channel [open $constraint_file w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 3.898"
 close $channel
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
+
+# Yosys puts -D only into its own scripts, where it replaces {D}, and a script
+# file is sourced untouched. The stock speed script is therefore passed inline,
+# with {D} after each command that takes a delay target.
+set abc_commands {}
+set channel [open $::env(FLOW_HOME)/scripts/abc_speed.script]
+foreach line [split [read $channel] "\n"] {
+  set line [string trim $line]
+  if {$line eq ""} {
+    continue
+  }
+  if {[lindex $line 0] in {&nf upsize dnsize}} {
+    append line " {D}"
+  }
+  lappend abc_commands [string map {" " ,} $line]
+}
+close $channel
+abc -script "+[join $abc_commands {;}]" {*}$lib_args {*}$dont_use_args \
   -constr $constraint_file -D $synth_period
 
 splitnets

@@ -6,4 +6,4 @@ set synth_period 888
 # The stock adder map (FAx1, HAxp5) is slow at SS: adders go through ABC instead
 set synth_adder_map ""
 
-set synth_threads 8
+set synth_threads $::env(THREADS)
