@@ -221,15 +221,19 @@ module ntw_issue_scheduler
     end
   end
 
-  // The pushed connection's list, enable and order bits are read as AND-OR trees of the one-hot connection.
+  // The pushed connection's list, enable and order bits are read as AND-OR trees of the one-hot connection. They
+  // read the table's second copy, which has no other loads, because the first reaches every list of the
+  // scheduler through buffers and the grant waits for these trees.
+  logic [CONNECTIONS-1:0] push_select_copy;
   logic push_empty;
   logic push_enabled;
 
-  assign push_empty = |(empty_copy & push_select);
-  assign push_enabled = |(enabled_local & push_select);
+  assign push_select_copy = push.connection_one_hot_copy;
+  assign push_empty = |(empty_copy & push_select_copy);
+  assign push_enabled = |(enabled_local & push_select_copy);
   assign bypass_valid = push_valid && push.plan_valid && push.plan_ready && push.plan_fits && enable_wait == 4'd0
                      && push_empty && push_enabled;
-  assign push_after = |(grant_after & push_select);
+  assign push_after = |(grant_after & push_select_copy);
   assign eligible_after = eligible_copy & grant_after;
   assign bypass_wins = bypass_valid && (push_after ? !(|(eligible_after & before_push))
                                                    : !(|eligible_after) && !(|(eligible_copy & before_push)));
@@ -279,9 +283,11 @@ module ntw_issue_scheduler
     end else begin
       decrement_valid <= grant_found;
 
-      // the same flag per group of eight connections, for their eligibility compares
+      // The same flag per group of eight connections, for their eligibility compares. The bypass picks between
+      // the groups of both picks, so that it passes one multiplexer rather than the 64 of the pick.
       for (int g = 0; g < 8; g++) begin
-        decrement_group[g] <= grant_found && |pick[8*g +: 8];
+        decrement_group[g] <= grant_found
+                              && (bypass_wins ? |push_select_copy[8*g +: 8] : |pick_registered[8*g +: 8]);
       end
       if (grant_found) begin
         issue_valid <= 1'b1;
@@ -1176,6 +1182,8 @@ module ntw_issue_scheduler
         else $error("copies of the push valid differ");
       assert (!head_valid || head_slot_copy == {2{head_event.slot}})
         else $error("copies of the reported slot differ");
+      assert (!push_valid || push.connection_one_hot_copy == push.connection_one_hot)
+        else $error("copies of the pushed connection differ");
       assert (!push_valid || push.connection_below == connection_mask_below(push.connection))
         else $error("pushed connection %0d differs from its mask", push.connection);
       assert (head_here == (head_valid ? connection_decode(head_event.connection) : '0))

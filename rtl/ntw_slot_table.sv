@@ -792,12 +792,16 @@ module ntw_slot_table
   logic [WINDOW_WIDTH-1:0] s3_window;
   logic s3_window_stale;
   r2t_check_t s3_r2t;
-  logic [LENGTH_WIDTH:0] s3_r2t_end;
+  logic s3_r2t_within;
+  logic s3_r2t_to_end;
   logic s3_fill_open;
   logic s3_fill_list_left;
   operation_setting_t s3_setting;
   logic [LENGTH_WIDTH-1:0] s3_granted_length;
   logic s3_capsule;
+  // copy of the current block's address[23:0] for the issue's adders, because the record's own flops also drive
+  // the write-back and the granted reads
+  logic [23:0] s3_issue_base;
   logic [4:1] s3_carry0_one;
   logic [4:1] s3_carry0_two;
   logic [4:1] s3_carry1_one;
@@ -821,6 +825,7 @@ module ntw_slot_table
     logic [LENGTH_WIDTH+1:0] both_z;
     logic [LENGTH_WIDTH+1:0] both_sum;
     logic [LENGTH_WIDTH+1:0] both_carry;
+    logic [LENGTH_WIDTH:0] r2t_end;
 
     s3_kind <= s2_kind;
     s3_slot <= s2_slot;
@@ -830,6 +835,7 @@ module ntw_slot_table
     s3_pending <= s2_lookup_slot[2][7] ? descriptor_pending[{1'b1, s2_lookup_slot[3][6:0]}]
                                        : descriptor_pending[{1'b0, s2_lookup_slot[2][6:0]}];
     s3_record <= record_in2;
+    s3_issue_base <= record_in2.block[0].address[23:0];
     s3_offset <= offset2;
     s3_carry0_one <= byte_carries(record_in2.block[0].address[63:24], 1);
     s3_carry0_two <= byte_carries(record_in2.block[0].address[63:24], 2);
@@ -879,7 +885,11 @@ module ntw_slot_table
 
     // plan inputs; the R2T path also precomputes the terms of its window check
     s3_r2t <= r2t_hold;
-    s3_r2t_end <= {1'b0, r2t_hold.offset} + {1'b0, r2t_hold.length};
+    // The R2T's end against DATA_LENGTH is compared here, so that the third cycle's accept, which selects every
+    // bit written back, starts from two flops rather than from a 25-bit compare.
+    r2t_end = {1'b0, r2t_hold.offset} + {1'b0, r2t_hold.length};
+    s3_r2t_within <= r2t_end <= {1'b0, record_in2.data_length};
+    s3_r2t_to_end <= r2t_end == {1'b0, record_in2.data_length};
     s3_window <= r2t_window;
     s3_window_stale <= r2t_window_stale;
     s3_granted_length <= issue_length_hold;
@@ -986,22 +996,52 @@ module ntw_slot_table
                  || (!s3_window_less[LENGTH_WIDTH + 1] && window_covers_known));
   end
 
-  // The first read's address, block address plus the distance from the block's start, added in 12-bit halves.
-  // The upper half is summed for both halves of the split distance and both carries side by side, and the
-  // borrow and the carry pick the result.
+  // The first read's address, block address plus the distance from the block's start, added in 12-bit halves on
+  // a private copy of the address's low bits. The upper half is summed for both halves of the split distance and
+  // both carries side by side. The borrow picks the carry out of bit 24 for each carry of the lower half, and that
+  // carry picks the high address bits, so the lower half's carry selects last.
   logic [LENGTH_WIDTH:0] issue_low_sum;
+  logic [63:0] issue_address0;
+  logic [39:0] issue_high_after0;
 
   always_comb begin
     logic [12:0] lower;
     logic [3:0][12:0] upper;
-    logic [12:0] address_high;
-    address_high = {1'b0, s3_record.block[0].address[23:12]};
-    lower = {1'b0, s3_record.block[0].address[11:0]} + {1'b0, s3_split_skip.low};
-    upper[0] = address_high + s3_split_skip.high;
-    upper[1] = address_high + s3_split_skip.high + 13'd1;
-    upper[2] = address_high + s3_split_skip.high_less;
-    upper[3] = address_high + s3_split_skip.high_less + 13'd1;
-    issue_low_sum = {upper[{s3_split_skip.borrow, lower[12]}], lower[11:0]};
+    logic [12:0] base_high;
+    logic [12:0] upper_no_carry;
+    logic [12:0] upper_carry;
+    logic [39:0] high;
+    logic [39:0] high_next;
+    logic [39:0] high_two;
+    logic [39:0] address_no_carry;
+    logic [39:0] address_carry;
+    logic [39:0] after_no_carry;
+    logic [39:0] after_carry;
+    base_high = {1'b0, s3_issue_base[23:12]};
+    lower = {1'b0, s3_issue_base[11:0]} + {1'b0, s3_split_skip.low};
+    upper[0] = base_high + s3_split_skip.high;
+    upper[1] = base_high + s3_split_skip.high + 13'd1;
+    upper[2] = base_high + s3_split_skip.high_less;
+    upper[3] = base_high + s3_split_skip.high_less + 13'd1;
+
+    // address[63:24] + 1 and + 2, byte-wise from the carries of the second cycle
+    high = s3_record.block[0].address[63:24];
+    high_next = byte_increment(high, s3_carry0_one, 8'd1);
+    high_two = byte_increment(high, s3_carry0_two, 8'd2);
+
+    // the upper half and the high bits for a carry out of the lower half and for none
+    upper_no_carry = s3_split_skip.borrow ? upper[2] : upper[0];
+    upper_carry = s3_split_skip.borrow ? upper[3] : upper[1];
+    address_no_carry = upper_no_carry[12] ? high_next : high;
+    address_carry = upper_carry[12] ? high_next : high;
+    after_no_carry = upper_no_carry[12] ? high_two : high_next;
+    after_carry = upper_carry[12] ? high_two : high_next;
+
+    issue_low_sum = {lower[12] ? upper_carry : upper_no_carry, lower[11:0]};
+    issue_address0 = {lower[12] ? address_carry : address_no_carry, issue_low_sum[23:0]};
+
+    // address[63:24] + 1 of the first read, so the sequencer's later reads need no adder on the high bits
+    issue_high_after0 = lower[12] ? after_carry : after_no_carry;
   end
 
   logic [1:0] issue_order0;
@@ -1017,8 +1057,6 @@ module ntw_slot_table
   logic issue_uses1;
   logic [LENGTH_WIDTH-1:0] issue_part0;
   logic [LENGTH_WIDTH-1:0] issue_part1;
-  logic [63:0] issue_address0;
-  logic [39:0] issue_high_after0;
   logic [39:0] tail_high_after;
   logic [4:0] issue_skew0;
   logic [10:0] issue_first_bytes;
@@ -1032,8 +1070,6 @@ module ntw_slot_table
     logic part_small;
     logic [LENGTH_WIDTH:0] data_minus_end0;
     logic [10:0] to_boundary;
-    logic [LENGTH_WIDTH:0] low_sum;
-    logic [39:0] high_next;
 
     issue_data = s3_length;
     capsule_job = s3_kind == OP_ISSUE ? s3_capsule : record.capsule_pending;
@@ -1044,16 +1080,8 @@ module ntw_slot_table
     data_minus_end0 = {1'b0, issue_data} - s3_to_end0;
     issue_part0 = issue_within0 ? issue_data : s3_to_end0[LENGTH_WIDTH-1:0];
     issue_part1 = issue_within0 ? '0 : data_minus_end0[LENGTH_WIDTH-1:0];
-    low_sum = issue_low_sum;
-    high_next = byte_increment(record.block[0].address[63:24], s3_carry0_one, 8'd1);
-    issue_address0 = {low_sum[24] ? high_next : record.block[0].address[63:24], low_sum[23:0]};
-
-    // address[63:24] + 1 of the first read and of the next block, so the sequencer's later reads need no adder
-    // on the high bits
-    issue_high_after0 = low_sum[24] ? byte_increment(record.block[0].address[63:24], s3_carry0_two, 8'd2)
-                                    : high_next;
     tail_high_after = byte_increment(record.block[1].address[63:24], s3_carry1_one, 8'd1);
-    issue_skew0 = record.block[0].address[4:0] + s3_to_skip[4:0];
+    issue_skew0 = s3_issue_base[4:0] + s3_to_skip[4:0];
     to_boundary = 11'd1024 - {6'd0, issue_skew0};
     data_small = issue_data <= READ_LIMIT;
     part_small = s3_to_end0[LENGTH_WIDTH-1:0] <= READ_LIMIT;
@@ -1339,7 +1367,7 @@ module ntw_slot_table
                   && record.connection == s3_r2t.connection
                   && record.command_id_high == s3_r2t.command_id[15:8]
                   && !s3_r2t.range_bad
-                  && s3_r2t_end <= {1'b0, record.data_length}
+                  && s3_r2t_within
                   && !s3_to_skip[LENGTH_WIDTH];
         if (r2t_accept) begin
           updated = drop_blocks(record, plan_drop0, plan_drop1);
@@ -1349,7 +1377,7 @@ module ntw_slot_table
           new_transfer.next_offset = s3_r2t.offset;
           new_transfer.bytes_left = s3_r2t.length;
           updated.sqe_or_transfer = new_transfer;
-          updated.transfer_to_end = s3_r2t_end == {1'b0, record.data_length};
+          updated.transfer_to_end = s3_r2t_to_end;
           report_push = 1'b1;
           push_next.plan_valid = 1'b1;
           push_next.plan_ready = plan_found;
@@ -1443,6 +1471,7 @@ module ntw_slot_table
     // Connections decoded for the scheduler's lists. The push sends its valid in copies instead, because
     // report_push comes late from the R2T checks.
     push_next.connection_one_hot = connection_decode(push_next.connection);
+    push_next.connection_one_hot_copy = connection_decode(push_next.connection);
     push_next.connection_below = connection_mask_below(push_next.connection);
     push_next.valid_copy = {8{s3_valid && report_push && !reset && !abort}};
     head_next.connection_one_hot = connection_select(s3_valid && report_head && !reset && !abort,
@@ -1624,8 +1653,7 @@ module ntw_slot_table
       reads_next.first.address = {record.sqe_or_transfer[63:6], 6'd0};
       reads_next.first.bytes = 11'd64;
       reads_next.second_valid = capsule_data;
-      reads_next.second.address = issue_address0;
-      reads_next.second.bytes = issue_first_bytes;
+      reads_next.second_bytes = issue_first_bytes;
     end else begin
       job_next.kind = PDU_KIND_H2C;
       job_next.data_length = issue_data;
@@ -1858,12 +1886,22 @@ module ntw_slot_table
         assert ((updated.state == SLOT_FREE) == (retire && !(s3_pending && s3_kind != OP_FILL)))
           else $error("busy clear of slot %0d differs from the state written", s3_slot);
       end
+      if (s3_valid && s3_kind == OP_R2T) begin
+        assert (s3_r2t_within == ({1'b0, s3_r2t.offset} + {1'b0, s3_r2t.length} <= {1'b0, record.data_length})
+                && s3_r2t_to_end == ({1'b0, s3_r2t.offset} + {1'b0, s3_r2t.length} == {1'b0, record.data_length}))
+          else $error("R2T on slot %0d: compares with DATA_LENGTH differ", s3_slot);
+      end
       if (s3_valid && s3_kind == OP_ISSUE) begin
         assert (issue_order0 == {{1'b0, s3_length} <= s3_to_end0, {1'b0, s3_length} >= s3_to_end0}
                 && issue_order1[0] == ({1'b0, s3_length} >= s3_to_end1))
           else $error("issue of slot %0d: split compares differ", s3_slot);
+        assert (s3_issue_base == record.block[0].address[23:0])
+          else $error("issue of slot %0d: address copy differs", s3_slot);
         assert (issue_low_sum == {1'b0, record.block[0].address[23:0]} + s3_to_skip)
           else $error("issue of slot %0d: split address sum differs", s3_slot);
+        assert (issue_address0 == {record.block[0].address[63:24] + 40'(issue_low_sum[24]), issue_low_sum[23:0]}
+                && issue_high_after0 == record.block[0].address[63:24] + 40'(issue_low_sum[24]) + 40'd1)
+          else $error("issue of slot %0d: high address bits differ", s3_slot);
         assert (byte_increment(record.block[0].address[63:24], s3_carry0_one, 8'd1)
                    == record.block[0].address[63:24] + 40'd1
                 && byte_increment(record.block[0].address[63:24], s3_carry0_two, 8'd2)
