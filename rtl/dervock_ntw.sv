@@ -602,6 +602,7 @@ module dervock_ntw
   logic [5:0]             plan_connection;
   logic [7:0]             plan_slot;
   logic                   issue_valid;
+  logic                   issue_valid_copy;
   logic                   issue_ready;
   logic [5:0]             issue_connection;
   logic [7:0]             issue_slot;
@@ -676,6 +677,7 @@ module dervock_ntw
     .plan_connection(plan_connection),
     .plan_slot(plan_slot),
     .issue_valid(issue_valid),
+    .issue_valid_copy(issue_valid_copy),
     .issue_ready(issue_ready),
     .issue_connection(issue_connection),
     .issue_slot(issue_slot),
@@ -716,6 +718,7 @@ module dervock_ntw
     .plan_connection(plan_connection),
     .plan_slot(plan_slot),
     .issue_valid(issue_valid),
+    .issue_valid_copy(issue_valid_copy),
     .issue_ready(issue_ready),
     .issue_connection(issue_connection),
     .issue_slot(issue_slot),

@@ -37,6 +37,7 @@ module ntw_issue_scheduler
   output logic [5:0]                   plan_connection,
   output logic [7:0]                   plan_slot,
   output logic                         issue_valid,
+  output logic                         issue_valid_copy,
   input  logic                         issue_ready,
   output logic [5:0]                   issue_connection,
   output logic [7:0]                   issue_slot,
@@ -278,6 +279,7 @@ module ntw_issue_scheduler
   always_ff @(posedge clock) begin
     if (reset || abort) begin
       issue_valid <= 1'b0;
+      issue_valid_copy <= 1'b0;
       decrement_valid <= 1'b0;
       decrement_group <= '0;
     end else begin
@@ -291,8 +293,10 @@ module ntw_issue_scheduler
       end
       if (grant_found) begin
         issue_valid <= 1'b1;
+        issue_valid_copy <= 1'b1;
       end else if (issue_ready) begin
         issue_valid <= 1'b0;
+        issue_valid_copy <= 1'b0;
       end
     end
   end
@@ -1182,6 +1186,8 @@ module ntw_issue_scheduler
         else $error("copies of the push valid differ");
       assert (!head_valid || head_slot_copy == {2{head_event.slot}})
         else $error("copies of the reported slot differ");
+      assert (issue_valid_copy == issue_valid)
+        else $error("copies of the issue valid differ");
       assert (!push_valid || push.connection_one_hot_copy == push.connection_one_hot)
         else $error("copies of the pushed connection differ");
       assert (!push_valid || push.connection_below == connection_mask_below(push.connection))

@@ -63,6 +63,7 @@ module ntw_slot_table
   input  logic [5:0]                   plan_connection,
   input  logic [7:0]                   plan_slot,
   input  logic                         issue_valid,
+  input  logic                         issue_valid_copy,
   output logic                         issue_ready,
   input  logic [5:0]                   issue_connection,
   input  logic [7:0]                   issue_slot,
@@ -464,7 +465,8 @@ module ntw_slot_table
 
   // The configuration of the operation that may start: the issue first, then an R2T, then a plan. The choice
   // follows the request valids, which come from registers, because an R2T or plan never starts in place of a
-  // waiting request ahead of it. The three connection numbers are decoded from their registers.
+  // waiting request ahead of it. The three connection numbers are decoded from their registers, and the issue
+  // valid comes from the scheduler's copy, which serves only this choice of 64 settings.
   connection_setting_t start_setting;
   logic [CONNECTIONS-1:0] issue_connection_hot;
   logic [CONNECTIONS-1:0] r2t_connection_hot;
@@ -474,9 +476,9 @@ module ntw_slot_table
   logic use_r2t_setting;
   logic use_plan_setting;
 
-  assign use_issue_setting = issue_valid;
-  assign use_r2t_setting = !issue_valid && r2t_valid;
-  assign use_plan_setting = !issue_valid && !r2t_valid;
+  assign use_issue_setting = issue_valid_copy;
+  assign use_r2t_setting = !issue_valid_copy && r2t_valid;
+  assign use_plan_setting = !issue_valid_copy && !r2t_valid;
 
   always_comb begin
     for (int c = 0; c < CONNECTIONS; c++) begin

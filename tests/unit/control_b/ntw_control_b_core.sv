@@ -68,6 +68,7 @@ module ntw_control_b_core
   logic [5:0]             plan_connection;
   logic [7:0]             plan_slot;
   logic                   issue_valid;
+  logic                   issue_valid_copy;
   logic                   issue_ready;
   logic [5:0]             issue_connection;
   logic [7:0]             issue_slot;
@@ -142,6 +143,7 @@ module ntw_control_b_core
     .plan_connection(plan_connection),
     .plan_slot(plan_slot),
     .issue_valid(issue_valid),
+    .issue_valid_copy(issue_valid_copy),
     .issue_ready(issue_ready),
     .issue_connection(issue_connection),
     .issue_slot(issue_slot),
@@ -182,6 +184,7 @@ module ntw_control_b_core
     .plan_connection(plan_connection),
     .plan_slot(plan_slot),
     .issue_valid(issue_valid),
+    .issue_valid_copy(issue_valid_copy),
     .issue_ready(issue_ready),
     .issue_connection(issue_connection),
     .issue_slot(issue_slot),

@@ -43,6 +43,7 @@ module tb_reset_state;
   logic [5:0] plan_connection;
   logic [7:0] plan_slot;
   logic issue_valid;
+  logic issue_valid_copy;
   logic issue_ready;
   logic [5:0] issue_connection;
   logic [7:0] issue_slot;
@@ -90,7 +91,8 @@ module tb_reset_state;
     .window_query_valid(window_query_valid), .window_query_connection(window_query_connection),
     .window_query(window_query), .window_query_stale(window_query_stale),
     .plan_valid(plan_valid), .plan_ready(plan_ready), .plan_connection(plan_connection), .plan_slot(plan_slot),
-    .issue_valid(issue_valid), .issue_ready(issue_ready), .issue_connection(issue_connection),
+    .issue_valid(issue_valid), .issue_valid_copy(issue_valid_copy), .issue_ready(issue_ready),
+    .issue_connection(issue_connection),
     .issue_slot(issue_slot), .issue_length(issue_length), .issue_capsule(issue_capsule),
     .slot_planned(slot_planned),
     .push_valid(push_valid), .push(push), .head_valid(head_valid), .head_event(head_event),
@@ -106,7 +108,8 @@ module tb_reset_state;
     .push_valid(push_valid), .push(push), .head_valid(head_valid), .head_event(head_event),
     .next_valid(next_valid), .next_event(next_event),
     .plan_valid(plan_valid), .plan_ready(plan_ready), .plan_connection(plan_connection), .plan_slot(plan_slot),
-    .issue_valid(issue_valid), .issue_ready(issue_ready), .issue_connection(issue_connection),
+    .issue_valid(issue_valid), .issue_valid_copy(issue_valid_copy), .issue_ready(issue_ready),
+    .issue_connection(issue_connection),
     .issue_slot(issue_slot), .issue_length(issue_length), .issue_capsule(issue_capsule),
     .slot_planned(slot_planned),
     .window_query_connection(window_query_connection),
