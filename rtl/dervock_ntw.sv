@@ -612,6 +612,7 @@ module dervock_ntw
   logic [SLOTS-1:0]       slot_planned;
   logic                   push_valid;
   job_push_t              push;
+  logic [CONNECTIONS-1:0] push_next_one_hot;
   logic                   head_valid;
   head_event_t            head_event;
   logic                   next_valid;
@@ -686,6 +687,7 @@ module dervock_ntw
     .slot_planned(slot_planned),
     .push_valid(push_valid),
     .push(push),
+    .push_next_one_hot(push_next_one_hot),
     .head_valid(head_valid),
     .head_event(head_event),
     .next_valid(next_valid),
@@ -709,6 +711,7 @@ module dervock_ntw
     .credit(credit),
     .push_valid(push_valid),
     .push(push),
+    .push_next_one_hot(push_next_one_hot),
     .head_valid(head_valid),
     .head_event(head_event),
     .next_valid(next_valid),

@@ -26,6 +26,7 @@ module ntw_issue_scheduler
   // reports from the slot table
   input  logic                         push_valid,
   input  job_push_t                    push,
+  input  logic [CONNECTIONS-1:0]       push_next_one_hot,
   input  logic                         head_valid,
   input  head_event_t                  head_event,
   input  logic                         next_valid,
@@ -96,7 +97,7 @@ module ntw_issue_scheduler
   logic [CONNECTIONS-1:0][7:0] head_next;
   logic [CONNECTIONS-1:0][7:0] tail;
   logic [CONNECTIONS-1:0] empty;
-  logic [CONNECTIONS-1:0] empty_copy;
+  logic [CONNECTIONS-1:0] empty_next;
   logic [CONNECTIONS-1:0] single;
   logic [7:0] next_slot [SLOTS];
 
@@ -222,16 +223,21 @@ module ntw_issue_scheduler
     end
   end
 
-  // The pushed connection's list, enable and order bits are read as AND-OR trees of the one-hot connection. They
-  // read the table's second copy, which has no other loads, because the first reaches every list of the
-  // scheduler through buffers and the grant waits for these trees.
+  // The pushed connection's enable and order bits are read as AND-OR trees of the one-hot connection. They read
+  // the table's second copy, which has no other loads, because the first reaches every list of the scheduler
+  // through buffers and the grant waits for these trees. Whether the pushed list is empty is looked up a cycle
+  // ahead, from the push that the table registers and the lists' next empty flags, because those flags lie with
+  // their lists across the die.
   logic [CONNECTIONS-1:0] push_select_copy;
   logic push_empty;
   logic push_enabled;
 
   assign push_select_copy = push.connection_one_hot_copy;
-  assign push_empty = |(empty_copy & push_select_copy);
   assign push_enabled = |(enabled_local & push_select_copy);
+
+  always_ff @(posedge clock) begin
+    push_empty <= |(empty_next & push_next_one_hot);
+  end
   assign bypass_valid = push_valid && push.plan_valid && push.plan_ready && push.plan_fits && enable_wait == 4'd0
                      && push_empty && push_enabled;
   assign push_after = |(grant_after & push_select_copy);
@@ -612,26 +618,26 @@ module ntw_issue_scheduler
     assign tail[c] = tail_value;
     assign single[c] = head_value == tail_value;
 
-    // The empty flag is kept twice: the copy feeds only the bypass's check of the pushed list, which lies on the
-    // grant's path, and the original the list, plan and report logic.
+    // the empty flag's next value also feeds the bypass's look-ahead
     logic empty_value;
-    logic empty_copy_value;
 
-    always_ff @(posedge clock) begin
+    always_comb begin
       if (reset || abort) begin
-        empty_value <= 1'b1;
-        empty_copy_value <= 1'b1;
+        empty_next[c] = 1'b1;
       end else if (push_here[c] && (empty_value || (pop_here[c] && single[c]))) begin
-        empty_value <= 1'b0;
-        empty_copy_value <= 1'b0;
+        empty_next[c] = 1'b0;
       end else if (pop_here[c] && single[c]) begin
-        empty_value <= 1'b1;
-        empty_copy_value <= 1'b1;
+        empty_next[c] = 1'b1;
+      end else begin
+        empty_next[c] = empty_value;
       end
     end
 
+    always_ff @(posedge clock) begin
+      empty_value <= empty_next[c];
+    end
+
     assign empty[c] = empty_value;
-    assign empty_copy[c] = empty_copy_value;
   end
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1228,8 +1234,8 @@ module ntw_issue_scheduler
         else $error("plan pick index differs from the one-hot pick");
       assert (read_select === (decrement_valid ? issue_select : zero_held ? zero_target : credit_target))
         else $error("read step select differs from the decrement, zeroing and credit targets");
-      assert (empty_copy == empty)
-        else $error("copies of the empty flags differ");
+      assert (!push_valid || push_empty == |(empty & push_select))
+        else $error("look-ahead of the pushed list's empty flag differs");
       assert (eligible_copy == eligible && eligible_masked == (eligible & grant_after))
         else $error("copies of the eligibility differ");
       assert (add_forward[0] == add_forward[1])

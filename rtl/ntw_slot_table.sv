@@ -74,6 +74,7 @@ module ntw_slot_table
   // reports to the scheduler
   output logic                         push_valid,
   output job_push_t                    push,
+  output logic [CONNECTIONS-1:0]       push_next_one_hot,
   output logic                         head_valid,
   output head_event_t                  head_event,
   output logic                         next_valid,
@@ -1616,6 +1617,9 @@ module ntw_slot_table
       sgl_error <= s3_valid && report_sgl_error;
     end
   end
+
+  // the connection of the push registered below, for the scheduler's look-ahead of its list
+  assign push_next_one_hot = push_next.connection_one_hot;
 
   always_ff @(posedge clock) begin
     push <= push_next;

@@ -78,6 +78,7 @@ module ntw_control_b_core
   logic [SLOTS-1:0]       slot_planned;
   logic                   push_valid;
   job_push_t              push;
+  logic [CONNECTIONS-1:0] push_next_one_hot;
   logic                   head_valid;
   head_event_t            head_event;
   logic                   next_valid;
@@ -152,6 +153,7 @@ module ntw_control_b_core
     .slot_planned(slot_planned),
     .push_valid(push_valid),
     .push(push),
+    .push_next_one_hot(push_next_one_hot),
     .head_valid(head_valid),
     .head_event(head_event),
     .next_valid(next_valid),
@@ -175,6 +177,7 @@ module ntw_control_b_core
     .credit(credit),
     .push_valid(push_valid),
     .push(push),
+    .push_next_one_hot(push_next_one_hot),
     .head_valid(head_valid),
     .head_event(head_event),
     .next_valid(next_valid),
