@@ -248,6 +248,9 @@ module ntw_slot_table
   logic s2_valid;
   logic s2_capsule;
   operation_t s2_kind;
+  // one flag per 48 bits of the record for the choice of the setup record, which would otherwise hang 384
+  // multiplexers on s2_kind
+  logic [7:0] s2_setup;
   logic [7:0] s2_slot;
   // Copies of s2_slot for the two 256-way lookups, so their selects do not load the arbiter's stall compares. Each
   // copy selects one half of one flag array, about 128 loads.
@@ -511,6 +514,7 @@ module ntw_slot_table
   always_ff @(posedge clock) begin
     if (reset) begin
       s2_kind <= OP_RELEASE;
+      s2_setup <= '0;
       s2_slot <= '0;
       s2_lookup_slot <= '0;
       s2_connection <= '0;
@@ -526,6 +530,7 @@ module ntw_slot_table
                             | ({3{choice[4]}} & 3'(OP_PLAN))
                             | ({3{choice[5]}} & 3'(OP_SETUP))
                             | ({3{choice[6]}} & 3'(OP_RELEASE)));
+      s2_setup <= {8{choice[5]}};
     end
   end
 
@@ -685,8 +690,8 @@ module ntw_slot_table
     return result;
   endfunction
 
-  // Carries into the four upper bytes of address[63:24] + 1 (step 1) or + 2 (step 2), from the second cycle, so
-  // that the third cycle's increments are a byte wide.
+  // Carries into the four upper bytes of address[63:24] + 1 (step 1) or + 2 (step 2), so that the increments
+  // are a byte wide.
   function automatic logic [4:1] byte_carries(input logic [39:0] high, input int step);
     logic [4:1] result;
     logic ones;
@@ -766,7 +771,17 @@ module ntw_slot_table
 
   slot_entry_t record_in2;
 
-  assign record_in2 = (s2_kind == OP_SETUP) ? setup_record : record2;
+  always_comb begin
+    logic [383:0] setup_bits;
+    logic [383:0] read_bits;
+    logic [383:0] chosen_bits;
+    setup_bits = setup_record;
+    read_bits = record2;
+    for (int b = 0; b < 384; b++) begin
+      chosen_bits[b] = s2_setup[b / 48] ? setup_bits[b] : read_bits[b];
+    end
+    record_in2 = chosen_bits;
+  end
 
   slot_entry_t s3_record;
   logic [LENGTH_WIDTH:0] s3_to_end0;
@@ -805,8 +820,9 @@ module ntw_slot_table
   // copy of the current block's address[23:0] for the issue's adders, because the record's own flops also drive
   // the write-back and the granted reads
   logic [23:0] s3_issue_base;
-  logic [4:1] s3_carry0_one;
-  logic [4:1] s3_carry0_two;
+  // address[63:24] + 1 and + 2 of the current block, summed in the second cycle so that the third only selects
+  logic [39:0] s3_high_next;
+  logic [39:0] s3_high_two;
   logic [4:1] s3_carry1_one;
   logic [7:1] s3_list_carry_one;
   logic [7:1] s3_list_carry_two;
@@ -840,8 +856,10 @@ module ntw_slot_table
     s3_record <= record_in2;
     s3_issue_base <= record_in2.block[0].address[23:0];
     s3_offset <= offset2;
-    s3_carry0_one <= byte_carries(record_in2.block[0].address[63:24], 1);
-    s3_carry0_two <= byte_carries(record_in2.block[0].address[63:24], 2);
+    s3_high_next <= byte_increment(record_in2.block[0].address[63:24],
+                                   byte_carries(record_in2.block[0].address[63:24], 1), 8'd1);
+    s3_high_two <= byte_increment(record_in2.block[0].address[63:24],
+                                  byte_carries(record_in2.block[0].address[63:24], 2), 8'd2);
     s3_carry1_one <= byte_carries(record_in2.block[1].address[63:24], 1);
     s3_list_carry_one <= list_carries(record_in2.list.address, 1);
     s3_list_carry_two <= list_carries(record_in2.list.address, 2);
@@ -1027,10 +1045,9 @@ module ntw_slot_table
     upper[2] = base_high + s3_split_skip.high_less;
     upper[3] = base_high + s3_split_skip.high_less + 13'd1;
 
-    // address[63:24] + 1 and + 2, byte-wise from the carries of the second cycle
     high = s3_record.block[0].address[63:24];
-    high_next = byte_increment(high, s3_carry0_one, 8'd1);
-    high_two = byte_increment(high, s3_carry0_two, 8'd2);
+    high_next = s3_high_next;
+    high_two = s3_high_two;
 
     // the upper half and the high bits for a carry out of the lower half and for none
     upper_no_carry = s3_split_skip.borrow ? upper[2] : upper[0];
@@ -1839,6 +1856,8 @@ module ntw_slot_table
     if (!reset && !abort) begin
       assert (!(s2_valid && s3_valid && s2_slot == s3_slot))
         else $error("two operations on slot %0d in flight", s2_slot);
+      assert (s2_setup == {8{s2_kind == OP_SETUP}})
+        else $error("copies of the setup choice differ from the second-cycle kind");
       // the next plan against the fourth-cycle registers, which still hold when it is reported
       if (next_valid) begin
         assert (next_event.plan_length == next_plan_length(s4_valid1, s4_to_end0, s4_to_end1, s4_transfer_left,
@@ -1908,10 +1927,8 @@ module ntw_slot_table
         assert (issue_address0 == {record.block[0].address[63:24] + 40'(issue_low_sum[24]), issue_low_sum[23:0]}
                 && issue_high_after0 == record.block[0].address[63:24] + 40'(issue_low_sum[24]) + 40'd1)
           else $error("issue of slot %0d: high address bits differ", s3_slot);
-        assert (byte_increment(record.block[0].address[63:24], s3_carry0_one, 8'd1)
-                   == record.block[0].address[63:24] + 40'd1
-                && byte_increment(record.block[0].address[63:24], s3_carry0_two, 8'd2)
-                   == record.block[0].address[63:24] + 40'd2
+        assert (s3_high_next == record.block[0].address[63:24] + 40'd1
+                && s3_high_two == record.block[0].address[63:24] + 40'd2
                 && tail_high_after == record.block[1].address[63:24] + 40'd1)
           else $error("issue of slot %0d: byte-wise address increments differ", s3_slot);
       end
