@@ -307,13 +307,23 @@ module ntw_issue_scheduler
     end
   end
 
-  always_ff @(posedge clock) begin
+  // The fields hold through a clock gate rather than an enable multiplexer, which would lie behind the pick.
+  logic issue_clock;
+
+  ntw_clock_gate u_issue_gate (
+    .clock(clock),
+    .enable(reset || abort || !issue_valid),
+    .test_enable(scan_enable),
+    .gated_clock(issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
     if (reset || abort) begin
       issue_connection <= '0;
       issue_slot <= '0;
       issue_capsule <= 1'b0;
       issue_select <= '0;
-    end else if (!issue_valid) begin
+    end else begin
       issue_connection <= winner_index;
       issue_slot <= winner_slot;
       issue_capsule <= winner_capsule;
