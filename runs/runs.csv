@@ -32,3 +32,8 @@ p6d,3_place of the sixth RTL round ed4f129 (SS flow SDC ideal clocks),149541,not
 p7,3_place of the sixth round ed4f129 with the current flow (scan flops swapped before placement; SS flow SDC ideal clocks),149541,53.98,-91,-12215,-9.4 (ideal),not run,not run,not reported,runs/p6_placement.rst
 b2,5_1_grt probe with M4 and M5 at 0.1 and M6 and M7 at 0.03 (no database saved),148670,53.98,not measured,not measured,not measured,570,not run,not measured,runs/b2_backend.rst
 b3,4_1_cts tree of run p7's placement (tree report SS placement parasitics; core mean 525 ps skew 135),149541,53.93,not measured,not measured,not measured,not run,not run,not measured,runs/p6_placement.rst
+p8a,3_place of main 0aedc22 with ABC's Liberty order and delay target fixed (daa938b; SS flow SDC ideal clocks),149541,not measured,-46,-2247,-9.3 (ideal),not run,not run,36398,runs/p8_placement.rst
+p8b,3_place of the seventh RTL round fa33eee (SS flow SDC ideal clocks),149879,not measured,-68,-1243,-9.3 (ideal),not run,not run,36417,runs/p8_placement.rst
+p8c,3_place of 063be2a (SS flow SDC ideal clocks),148511,not measured,-53,-6411,-9.3 (ideal),not run,not run,36291,runs/p8_placement.rst
+p8d,3_place of 75e5914 (SS flow SDC ideal clocks),149387,not measured,-74,-852,-9.4 (ideal),not run,not run,36442,runs/p8_placement.rst
+p8e,3_place of ebef52d (SS flow SDC ideal clocks),148883,not measured,-70,-9531,-9.4 (ideal),not run,not run,36362,runs/p8_placement.rst
