@@ -1,5 +1,5 @@
 Run p8: ABC's delay target and input drive, and the seventh RTL round
-====================================================================
+=====================================================================
 
 Run p7 placed the sixth round at -91 ps. Its worst 151 endpoints were the upper address bits of the granted reads
 (``u_slot_table.record[94]`` to ``granted_reads[387]``, -91 ps), and the next groups were ``issue_slot`` (-54 ps),
