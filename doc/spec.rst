@@ -701,9 +701,8 @@ the fourth timing round synthesized to 150,023 logic cells, just over the ceilin
 rate. The fifth round, which sends the scheduler its report connections decoded and so replaces the 64-way
 multiplexers of the list state by AND-OR trees, gives 148,670 logic cells and 41,903 flops at 36 entries. The
 sixth round adds registered carries, compare parts and copies for timing and keeps MAXH2CDATA as bits 17 to 2 in
-its per-connection copy. It gives 149,541 logic cells and 41,937 flops (run p6d). The seventh round adds further
-copies and early sums and drops two redundant sets of flops, and gives 148,883 logic cells and 41,967 flops (run
-p8e). The design is neither padded nor cut to reach the estimate.
+its per-connection copy. It gives 149,541 logic cells and 41,937 flops (run p6d). The design is neither padded nor
+cut to reach the estimate.
 
 Floorplan and clocking
 ----------------------

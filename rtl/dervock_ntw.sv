@@ -602,7 +602,6 @@ module dervock_ntw
   logic [5:0]             plan_connection;
   logic [7:0]             plan_slot;
   logic                   issue_valid;
-  logic                   issue_valid_copy;
   logic                   issue_ready;
   logic [5:0]             issue_connection;
   logic [7:0]             issue_slot;
@@ -612,7 +611,6 @@ module dervock_ntw
   logic [SLOTS-1:0]       slot_planned;
   logic                   push_valid;
   job_push_t              push;
-  logic [CONNECTIONS-1:0] push_next_one_hot;
   logic                   head_valid;
   head_event_t            head_event;
   logic                   next_valid;
@@ -678,7 +676,6 @@ module dervock_ntw
     .plan_connection(plan_connection),
     .plan_slot(plan_slot),
     .issue_valid(issue_valid),
-    .issue_valid_copy(issue_valid_copy),
     .issue_ready(issue_ready),
     .issue_connection(issue_connection),
     .issue_slot(issue_slot),
@@ -687,7 +684,6 @@ module dervock_ntw
     .slot_planned(slot_planned),
     .push_valid(push_valid),
     .push(push),
-    .push_next_one_hot(push_next_one_hot),
     .head_valid(head_valid),
     .head_event(head_event),
     .next_valid(next_valid),
@@ -711,7 +707,6 @@ module dervock_ntw
     .credit(credit),
     .push_valid(push_valid),
     .push(push),
-    .push_next_one_hot(push_next_one_hot),
     .head_valid(head_valid),
     .head_event(head_event),
     .next_valid(next_valid),
@@ -721,7 +716,6 @@ module dervock_ntw
     .plan_connection(plan_connection),
     .plan_slot(plan_slot),
     .issue_valid(issue_valid),
-    .issue_valid_copy(issue_valid_copy),
     .issue_ready(issue_ready),
     .issue_connection(issue_connection),
     .issue_slot(issue_slot),

@@ -26,7 +26,6 @@ module ntw_issue_scheduler
   // reports from the slot table
   input  logic                         push_valid,
   input  job_push_t                    push,
-  input  logic [CONNECTIONS-1:0]       push_next_one_hot,
   input  logic                         head_valid,
   input  head_event_t                  head_event,
   input  logic                         next_valid,
@@ -38,7 +37,6 @@ module ntw_issue_scheduler
   output logic [5:0]                   plan_connection,
   output logic [7:0]                   plan_slot,
   output logic                         issue_valid,
-  output logic                         issue_valid_copy,
   input  logic                         issue_ready,
   output logic [5:0]                   issue_connection,
   output logic [7:0]                   issue_slot,
@@ -97,7 +95,7 @@ module ntw_issue_scheduler
   logic [CONNECTIONS-1:0][7:0] head_next;
   logic [CONNECTIONS-1:0][7:0] tail;
   logic [CONNECTIONS-1:0] empty;
-  logic [CONNECTIONS-1:0] empty_next;
+  logic [CONNECTIONS-1:0] empty_copy;
   logic [CONNECTIONS-1:0] single;
   logic [7:0] next_slot [SLOTS];
 
@@ -223,24 +221,15 @@ module ntw_issue_scheduler
     end
   end
 
-  // The pushed connection's enable and order bits are read as AND-OR trees of the one-hot connection. They read
-  // the table's second copy, which has no other loads, because the first reaches every list of the scheduler
-  // through buffers and the grant waits for these trees. Whether the pushed list is empty is looked up a cycle
-  // ahead, from the push that the table registers and the lists' next empty flags, because those flags lie with
-  // their lists across the die.
-  logic [CONNECTIONS-1:0] push_select_copy;
+  // The pushed connection's list, enable and order bits are read as AND-OR trees of the one-hot connection.
   logic push_empty;
   logic push_enabled;
 
-  assign push_select_copy = push.connection_one_hot_copy;
-  assign push_enabled = |(enabled_local & push_select_copy);
-
-  always_ff @(posedge clock) begin
-    push_empty <= |(empty_next & push_next_one_hot);
-  end
+  assign push_empty = |(empty_copy & push_select);
+  assign push_enabled = |(enabled_local & push_select);
   assign bypass_valid = push_valid && push.plan_valid && push.plan_ready && push.plan_fits && enable_wait == 4'd0
                      && push_empty && push_enabled;
-  assign push_after = |(grant_after & push_select_copy);
+  assign push_after = |(grant_after & push_select);
   assign eligible_after = eligible_copy & grant_after;
   assign bypass_wins = bypass_valid && (push_after ? !(|(eligible_after & before_push))
                                                    : !(|eligible_after) && !(|(eligible_copy & before_push)));
@@ -285,45 +274,30 @@ module ntw_issue_scheduler
   always_ff @(posedge clock) begin
     if (reset || abort) begin
       issue_valid <= 1'b0;
-      issue_valid_copy <= 1'b0;
       decrement_valid <= 1'b0;
       decrement_group <= '0;
     end else begin
       decrement_valid <= grant_found;
 
-      // The same flag per group of eight connections, for their eligibility compares. The bypass picks between
-      // the groups of both picks, so that it passes one multiplexer rather than the 64 of the pick.
+      // the same flag per group of eight connections, for their eligibility compares
       for (int g = 0; g < 8; g++) begin
-        decrement_group[g] <= grant_found
-                              && (bypass_wins ? |push_select_copy[8*g +: 8] : |pick_registered[8*g +: 8]);
+        decrement_group[g] <= grant_found && |pick[8*g +: 8];
       end
       if (grant_found) begin
         issue_valid <= 1'b1;
-        issue_valid_copy <= 1'b1;
       end else if (issue_ready) begin
         issue_valid <= 1'b0;
-        issue_valid_copy <= 1'b0;
       end
     end
   end
 
-  // The fields hold through a clock gate rather than an enable multiplexer, which would lie behind the pick.
-  logic issue_clock;
-
-  ntw_clock_gate u_issue_gate (
-    .clock(clock),
-    .enable(reset || abort || !issue_valid),
-    .test_enable(scan_enable),
-    .gated_clock(issue_clock)
-  );
-
-  always_ff @(posedge issue_clock) begin
+  always_ff @(posedge clock) begin
     if (reset || abort) begin
       issue_connection <= '0;
       issue_slot <= '0;
       issue_capsule <= 1'b0;
       issue_select <= '0;
-    end else begin
+    end else if (!issue_valid) begin
       issue_connection <= winner_index;
       issue_slot <= winner_slot;
       issue_capsule <= winner_capsule;
@@ -628,26 +602,26 @@ module ntw_issue_scheduler
     assign tail[c] = tail_value;
     assign single[c] = head_value == tail_value;
 
-    // the empty flag's next value also feeds the bypass's look-ahead
+    // The empty flag is kept twice: the copy feeds only the bypass's check of the pushed list, which lies on the
+    // grant's path, and the original the list, plan and report logic.
     logic empty_value;
+    logic empty_copy_value;
 
-    always_comb begin
+    always_ff @(posedge clock) begin
       if (reset || abort) begin
-        empty_next[c] = 1'b1;
+        empty_value <= 1'b1;
+        empty_copy_value <= 1'b1;
       end else if (push_here[c] && (empty_value || (pop_here[c] && single[c]))) begin
-        empty_next[c] = 1'b0;
+        empty_value <= 1'b0;
+        empty_copy_value <= 1'b0;
       end else if (pop_here[c] && single[c]) begin
-        empty_next[c] = 1'b1;
-      end else begin
-        empty_next[c] = empty_value;
+        empty_value <= 1'b1;
+        empty_copy_value <= 1'b1;
       end
     end
 
-    always_ff @(posedge clock) begin
-      empty_value <= empty_next[c];
-    end
-
     assign empty[c] = empty_value;
+    assign empty_copy[c] = empty_copy_value;
   end
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1202,10 +1176,6 @@ module ntw_issue_scheduler
         else $error("copies of the push valid differ");
       assert (!head_valid || head_slot_copy == {2{head_event.slot}})
         else $error("copies of the reported slot differ");
-      assert (issue_valid_copy == issue_valid)
-        else $error("copies of the issue valid differ");
-      assert (!push_valid || push.connection_one_hot_copy == push.connection_one_hot)
-        else $error("copies of the pushed connection differ");
       assert (!push_valid || push.connection_below == connection_mask_below(push.connection))
         else $error("pushed connection %0d differs from its mask", push.connection);
       assert (head_here == (head_valid ? connection_decode(head_event.connection) : '0))
@@ -1244,8 +1214,8 @@ module ntw_issue_scheduler
         else $error("plan pick index differs from the one-hot pick");
       assert (read_select === (decrement_valid ? issue_select : zero_held ? zero_target : credit_target))
         else $error("read step select differs from the decrement, zeroing and credit targets");
-      assert (!push_valid || push_empty == |(empty & push_select))
-        else $error("look-ahead of the pushed list's empty flag differs");
+      assert (empty_copy == empty)
+        else $error("copies of the empty flags differ");
       assert (eligible_copy == eligible && eligible_masked == (eligible & grant_after))
         else $error("copies of the eligibility differ");
       assert (add_forward[0] == add_forward[1])

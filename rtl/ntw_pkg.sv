@@ -266,13 +266,11 @@ package ntw_pkg;
   } r2t_check_t;
 
   // job pushed into a connection's list, with the first plan of an H2C job for the bypass into the grant. The
-  // connection also comes decoded (twice, the copy for the bypass checks) and as a mask of the connections
-  // numbered below it, and the valid once for every eight connections, all registered, so that no single bit
-  // drives every list of the scheduler.
+  // connection also comes decoded and as a mask of the connections numbered below it, and the valid once for
+  // every eight connections, all registered, so that no single bit drives every list of the scheduler.
   typedef struct packed {
     logic [5:0]              connection;
     logic [CONNECTIONS-1:0]  connection_one_hot;
-    logic [CONNECTIONS-1:0]  connection_one_hot_copy;
     logic [CONNECTIONS-1:0]  connection_below;
     logic [7:0]              valid_copy;
     logic [7:0]              slot;
@@ -310,11 +308,11 @@ package ntw_pkg;
   } read_piece_t;
 
   // what the issue operation hands to the read sequencer; the two high fields are address[63:24] + 1 of the
-  // rest and tail addresses, and a capsule's second read starts at the rest address
+  // rest and tail addresses
   typedef struct packed {
     read_piece_t             first;
     logic                    second_valid;
-    logic [10:0]             second_bytes;
+    read_piece_t             second;
     logic                    rest_valid;
     logic [63:0]             rest_address;
     logic [39:0]             rest_high_next;

@@ -130,8 +130,7 @@ module ntw_read_sequencer
     prepared.first_pending = !prepare_first_sent;
     prepared.first = prepare.first;
     prepared.second_pending = prepare.second_valid;
-    prepared.second.address = prepare.rest_address;
-    prepared.second.bytes = prepare.second_bytes;
+    prepared.second = prepare.second;
 
     rest_left = {1'b0, prepare.rest_length} + {20'd0, prepare.rest_skew} - (LENGTH_WIDTH + 1)'(1024);
     rest_start = range_start(prepare.rest_address, prepare.rest_high_next);

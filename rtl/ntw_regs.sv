@@ -414,49 +414,19 @@ module ntw_regs
     end
   end
 
-  // The capsule and H2C counts carry byte by byte. Whether each of their lower three bytes is all ones is kept in
-  // a flop, so the carry into a byte is an AND of those flags and not a ripple through the bits below it.
-  logic [2:0] capsule_full;
-  logic [2:0] h2c_full;
-
-  function automatic logic [31:0] count_step(input logic [31:0] count, input logic [2:0] full);
-    logic [31:0] result;
-    logic carry;
-    carry = 1'b1;
-    for (int b = 0; b < 4; b++) begin
-      result[8*b +: 8] = carry ? count[8*b +: 8] + 8'd1 : count[8*b +: 8];
-      if (b < 3) begin
-        carry = carry && full[b];
-      end
-    end
-    return result;
-  endfunction
-
-  function automatic logic [2:0] byte_full(input logic [31:0] count);
-    logic [2:0] result;
-    for (int b = 0; b < 3; b++) begin
-      result[b] = &count[8*b +: 8];
-    end
-    return result;
-  endfunction
-
   always_ff @(posedge clock) begin
     if (reset || write_to(ADDRESS_CAPSULE_COUNT)) begin
       capsule_count <= '0;
-      capsule_full <= '0;
     end else if (event_capsule) begin
-      capsule_count <= count_step(capsule_count, capsule_full);
-      capsule_full <= byte_full(count_step(capsule_count, capsule_full));
+      capsule_count <= capsule_count + 32'd1;
     end
   end
 
   always_ff @(posedge clock) begin
     if (reset || write_to(ADDRESS_H2C_COUNT)) begin
       h2c_count <= '0;
-      h2c_full <= '0;
     end else if (event_h2c) begin
-      h2c_count <= count_step(h2c_count, h2c_full);
-      h2c_full <= byte_full(count_step(h2c_count, h2c_full));
+      h2c_count <= h2c_count + 32'd1;
     end
   end
 
@@ -548,11 +518,6 @@ module ntw_regs
     if (!reset) begin
       assert (!(context_read_valid && context_read_last))
         else $error("context port requested in two consecutive cycles");
-      assert (capsule_full == byte_full(capsule_count) && h2c_full == byte_full(h2c_count))
-        else $error("byte flags of an event count differ from the count");
-      assert (count_step(capsule_count, capsule_full) == capsule_count + 32'd1
-              && count_step(h2c_count, h2c_full) == h2c_count + 32'd1)
-        else $error("byte-wise step of an event count differs from the count plus one");
     end
   end
 `endif

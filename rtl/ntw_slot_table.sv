@@ -63,7 +63,6 @@ module ntw_slot_table
   input  logic [5:0]                   plan_connection,
   input  logic [7:0]                   plan_slot,
   input  logic                         issue_valid,
-  input  logic                         issue_valid_copy,
   output logic                         issue_ready,
   input  logic [5:0]                   issue_connection,
   input  logic [7:0]                   issue_slot,
@@ -74,7 +73,6 @@ module ntw_slot_table
   // reports to the scheduler
   output logic                         push_valid,
   output job_push_t                    push,
-  output logic [CONNECTIONS-1:0]       push_next_one_hot,
   output logic                         head_valid,
   output head_event_t                  head_event,
   output logic                         next_valid,
@@ -248,9 +246,6 @@ module ntw_slot_table
   logic s2_valid;
   logic s2_capsule;
   operation_t s2_kind;
-  // one flag per 48 bits of the record for the choice of the setup record, which would otherwise hang 384
-  // multiplexers on s2_kind
-  logic [7:0] s2_setup;
   logic [7:0] s2_slot;
   // Copies of s2_slot for the two 256-way lookups, so their selects do not load the arbiter's stall compares. Each
   // copy selects one half of one flag array, about 128 loads.
@@ -469,8 +464,7 @@ module ntw_slot_table
 
   // The configuration of the operation that may start: the issue first, then an R2T, then a plan. The choice
   // follows the request valids, which come from registers, because an R2T or plan never starts in place of a
-  // waiting request ahead of it. The three connection numbers are decoded from their registers, and the issue
-  // valid comes from the scheduler's copy, which serves only this choice of 64 settings.
+  // waiting request ahead of it. The three connection numbers are decoded from their registers.
   connection_setting_t start_setting;
   logic [CONNECTIONS-1:0] issue_connection_hot;
   logic [CONNECTIONS-1:0] r2t_connection_hot;
@@ -480,9 +474,9 @@ module ntw_slot_table
   logic use_r2t_setting;
   logic use_plan_setting;
 
-  assign use_issue_setting = issue_valid_copy;
-  assign use_r2t_setting = !issue_valid_copy && r2t_valid;
-  assign use_plan_setting = !issue_valid_copy && !r2t_valid;
+  assign use_issue_setting = issue_valid;
+  assign use_r2t_setting = !issue_valid && r2t_valid;
+  assign use_plan_setting = !issue_valid && !r2t_valid;
 
   always_comb begin
     for (int c = 0; c < CONNECTIONS; c++) begin
@@ -514,7 +508,6 @@ module ntw_slot_table
   always_ff @(posedge clock) begin
     if (reset) begin
       s2_kind <= OP_RELEASE;
-      s2_setup <= '0;
       s2_slot <= '0;
       s2_lookup_slot <= '0;
       s2_connection <= '0;
@@ -530,7 +523,6 @@ module ntw_slot_table
                             | ({3{choice[4]}} & 3'(OP_PLAN))
                             | ({3{choice[5]}} & 3'(OP_SETUP))
                             | ({3{choice[6]}} & 3'(OP_RELEASE)));
-      s2_setup <= {8{choice[5]}};
     end
   end
 
@@ -690,8 +682,8 @@ module ntw_slot_table
     return result;
   endfunction
 
-  // Carries into the four upper bytes of address[63:24] + 1 (step 1) or + 2 (step 2), so that the increments
-  // are a byte wide.
+  // Carries into the four upper bytes of address[63:24] + 1 (step 1) or + 2 (step 2), from the second cycle, so
+  // that the third cycle's increments are a byte wide.
   function automatic logic [4:1] byte_carries(input logic [39:0] high, input int step);
     logic [4:1] result;
     logic ones;
@@ -771,17 +763,7 @@ module ntw_slot_table
 
   slot_entry_t record_in2;
 
-  always_comb begin
-    logic [383:0] setup_bits;
-    logic [383:0] read_bits;
-    logic [383:0] chosen_bits;
-    setup_bits = setup_record;
-    read_bits = record2;
-    for (int b = 0; b < 384; b++) begin
-      chosen_bits[b] = s2_setup[b / 48] ? setup_bits[b] : read_bits[b];
-    end
-    record_in2 = chosen_bits;
-  end
+  assign record_in2 = (s2_kind == OP_SETUP) ? setup_record : record2;
 
   slot_entry_t s3_record;
   logic [LENGTH_WIDTH:0] s3_to_end0;
@@ -810,19 +792,14 @@ module ntw_slot_table
   logic [WINDOW_WIDTH-1:0] s3_window;
   logic s3_window_stale;
   r2t_check_t s3_r2t;
-  logic s3_r2t_within;
-  logic s3_r2t_to_end;
+  logic [LENGTH_WIDTH:0] s3_r2t_end;
   logic s3_fill_open;
   logic s3_fill_list_left;
   operation_setting_t s3_setting;
   logic [LENGTH_WIDTH-1:0] s3_granted_length;
   logic s3_capsule;
-  // copy of the current block's address[23:0] for the issue's adders, because the record's own flops also drive
-  // the write-back and the granted reads
-  logic [23:0] s3_issue_base;
-  // address[63:24] + 1 and + 2 of the current block, summed in the second cycle so that the third only selects
-  logic [39:0] s3_high_next;
-  logic [39:0] s3_high_two;
+  logic [4:1] s3_carry0_one;
+  logic [4:1] s3_carry0_two;
   logic [4:1] s3_carry1_one;
   logic [7:1] s3_list_carry_one;
   logic [7:1] s3_list_carry_two;
@@ -844,7 +821,6 @@ module ntw_slot_table
     logic [LENGTH_WIDTH+1:0] both_z;
     logic [LENGTH_WIDTH+1:0] both_sum;
     logic [LENGTH_WIDTH+1:0] both_carry;
-    logic [LENGTH_WIDTH:0] r2t_end;
 
     s3_kind <= s2_kind;
     s3_slot <= s2_slot;
@@ -854,12 +830,9 @@ module ntw_slot_table
     s3_pending <= s2_lookup_slot[2][7] ? descriptor_pending[{1'b1, s2_lookup_slot[3][6:0]}]
                                        : descriptor_pending[{1'b0, s2_lookup_slot[2][6:0]}];
     s3_record <= record_in2;
-    s3_issue_base <= record_in2.block[0].address[23:0];
     s3_offset <= offset2;
-    s3_high_next <= byte_increment(record_in2.block[0].address[63:24],
-                                   byte_carries(record_in2.block[0].address[63:24], 1), 8'd1);
-    s3_high_two <= byte_increment(record_in2.block[0].address[63:24],
-                                  byte_carries(record_in2.block[0].address[63:24], 2), 8'd2);
+    s3_carry0_one <= byte_carries(record_in2.block[0].address[63:24], 1);
+    s3_carry0_two <= byte_carries(record_in2.block[0].address[63:24], 2);
     s3_carry1_one <= byte_carries(record_in2.block[1].address[63:24], 1);
     s3_list_carry_one <= list_carries(record_in2.list.address, 1);
     s3_list_carry_two <= list_carries(record_in2.list.address, 2);
@@ -906,11 +879,7 @@ module ntw_slot_table
 
     // plan inputs; the R2T path also precomputes the terms of its window check
     s3_r2t <= r2t_hold;
-    // The R2T's end against DATA_LENGTH is compared here, so that the third cycle's accept, which selects every
-    // bit written back, starts from two flops rather than from a 25-bit compare.
-    r2t_end = {1'b0, r2t_hold.offset} + {1'b0, r2t_hold.length};
-    s3_r2t_within <= r2t_end <= {1'b0, record_in2.data_length};
-    s3_r2t_to_end <= r2t_end == {1'b0, record_in2.data_length};
+    s3_r2t_end <= {1'b0, r2t_hold.offset} + {1'b0, r2t_hold.length};
     s3_window <= r2t_window;
     s3_window_stale <= r2t_window_stale;
     s3_granted_length <= issue_length_hold;
@@ -1017,51 +986,22 @@ module ntw_slot_table
                  || (!s3_window_less[LENGTH_WIDTH + 1] && window_covers_known));
   end
 
-  // The first read's address, block address plus the distance from the block's start, added in 12-bit halves on
-  // a private copy of the address's low bits. The upper half is summed for both halves of the split distance and
-  // both carries side by side. The borrow picks the carry out of bit 24 for each carry of the lower half, and that
-  // carry picks the high address bits, so the lower half's carry selects last.
+  // The first read's address, block address plus the distance from the block's start, added in 12-bit halves.
+  // The upper half is summed for both halves of the split distance and both carries side by side, and the
+  // borrow and the carry pick the result.
   logic [LENGTH_WIDTH:0] issue_low_sum;
-  logic [63:0] issue_address0;
-  logic [39:0] issue_high_after0;
 
   always_comb begin
     logic [12:0] lower;
     logic [3:0][12:0] upper;
-    logic [12:0] base_high;
-    logic [12:0] upper_no_carry;
-    logic [12:0] upper_carry;
-    logic [39:0] high;
-    logic [39:0] high_next;
-    logic [39:0] high_two;
-    logic [39:0] address_no_carry;
-    logic [39:0] address_carry;
-    logic [39:0] after_no_carry;
-    logic [39:0] after_carry;
-    base_high = {1'b0, s3_issue_base[23:12]};
-    lower = {1'b0, s3_issue_base[11:0]} + {1'b0, s3_split_skip.low};
-    upper[0] = base_high + s3_split_skip.high;
-    upper[1] = base_high + s3_split_skip.high + 13'd1;
-    upper[2] = base_high + s3_split_skip.high_less;
-    upper[3] = base_high + s3_split_skip.high_less + 13'd1;
-
-    high = s3_record.block[0].address[63:24];
-    high_next = s3_high_next;
-    high_two = s3_high_two;
-
-    // the upper half and the high bits for a carry out of the lower half and for none
-    upper_no_carry = s3_split_skip.borrow ? upper[2] : upper[0];
-    upper_carry = s3_split_skip.borrow ? upper[3] : upper[1];
-    address_no_carry = upper_no_carry[12] ? high_next : high;
-    address_carry = upper_carry[12] ? high_next : high;
-    after_no_carry = upper_no_carry[12] ? high_two : high_next;
-    after_carry = upper_carry[12] ? high_two : high_next;
-
-    issue_low_sum = {lower[12] ? upper_carry : upper_no_carry, lower[11:0]};
-    issue_address0 = {lower[12] ? address_carry : address_no_carry, issue_low_sum[23:0]};
-
-    // address[63:24] + 1 of the first read, so the sequencer's later reads need no adder on the high bits
-    issue_high_after0 = lower[12] ? after_carry : after_no_carry;
+    logic [12:0] address_high;
+    address_high = {1'b0, s3_record.block[0].address[23:12]};
+    lower = {1'b0, s3_record.block[0].address[11:0]} + {1'b0, s3_split_skip.low};
+    upper[0] = address_high + s3_split_skip.high;
+    upper[1] = address_high + s3_split_skip.high + 13'd1;
+    upper[2] = address_high + s3_split_skip.high_less;
+    upper[3] = address_high + s3_split_skip.high_less + 13'd1;
+    issue_low_sum = {upper[{s3_split_skip.borrow, lower[12]}], lower[11:0]};
   end
 
   logic [1:0] issue_order0;
@@ -1077,6 +1017,8 @@ module ntw_slot_table
   logic issue_uses1;
   logic [LENGTH_WIDTH-1:0] issue_part0;
   logic [LENGTH_WIDTH-1:0] issue_part1;
+  logic [63:0] issue_address0;
+  logic [39:0] issue_high_after0;
   logic [39:0] tail_high_after;
   logic [4:0] issue_skew0;
   logic [10:0] issue_first_bytes;
@@ -1090,6 +1032,8 @@ module ntw_slot_table
     logic part_small;
     logic [LENGTH_WIDTH:0] data_minus_end0;
     logic [10:0] to_boundary;
+    logic [LENGTH_WIDTH:0] low_sum;
+    logic [39:0] high_next;
 
     issue_data = s3_length;
     capsule_job = s3_kind == OP_ISSUE ? s3_capsule : record.capsule_pending;
@@ -1100,8 +1044,16 @@ module ntw_slot_table
     data_minus_end0 = {1'b0, issue_data} - s3_to_end0;
     issue_part0 = issue_within0 ? issue_data : s3_to_end0[LENGTH_WIDTH-1:0];
     issue_part1 = issue_within0 ? '0 : data_minus_end0[LENGTH_WIDTH-1:0];
+    low_sum = issue_low_sum;
+    high_next = byte_increment(record.block[0].address[63:24], s3_carry0_one, 8'd1);
+    issue_address0 = {low_sum[24] ? high_next : record.block[0].address[63:24], low_sum[23:0]};
+
+    // address[63:24] + 1 of the first read and of the next block, so the sequencer's later reads need no adder
+    // on the high bits
+    issue_high_after0 = low_sum[24] ? byte_increment(record.block[0].address[63:24], s3_carry0_two, 8'd2)
+                                    : high_next;
     tail_high_after = byte_increment(record.block[1].address[63:24], s3_carry1_one, 8'd1);
-    issue_skew0 = s3_issue_base[4:0] + s3_to_skip[4:0];
+    issue_skew0 = record.block[0].address[4:0] + s3_to_skip[4:0];
     to_boundary = 11'd1024 - {6'd0, issue_skew0};
     data_small = issue_data <= READ_LIMIT;
     part_small = s3_to_end0[LENGTH_WIDTH-1:0] <= READ_LIMIT;
@@ -1387,7 +1339,7 @@ module ntw_slot_table
                   && record.connection == s3_r2t.connection
                   && record.command_id_high == s3_r2t.command_id[15:8]
                   && !s3_r2t.range_bad
-                  && s3_r2t_within
+                  && s3_r2t_end <= {1'b0, record.data_length}
                   && !s3_to_skip[LENGTH_WIDTH];
         if (r2t_accept) begin
           updated = drop_blocks(record, plan_drop0, plan_drop1);
@@ -1397,7 +1349,7 @@ module ntw_slot_table
           new_transfer.next_offset = s3_r2t.offset;
           new_transfer.bytes_left = s3_r2t.length;
           updated.sqe_or_transfer = new_transfer;
-          updated.transfer_to_end = s3_r2t_to_end;
+          updated.transfer_to_end = s3_r2t_end == {1'b0, record.data_length};
           report_push = 1'b1;
           push_next.plan_valid = 1'b1;
           push_next.plan_ready = plan_found;
@@ -1491,7 +1443,6 @@ module ntw_slot_table
     // Connections decoded for the scheduler's lists. The push sends its valid in copies instead, because
     // report_push comes late from the R2T checks.
     push_next.connection_one_hot = connection_decode(push_next.connection);
-    push_next.connection_one_hot_copy = connection_decode(push_next.connection);
     push_next.connection_below = connection_mask_below(push_next.connection);
     push_next.valid_copy = {8{s3_valid && report_push && !reset && !abort}};
     head_next.connection_one_hot = connection_select(s3_valid && report_head && !reset && !abort,
@@ -1635,9 +1586,6 @@ module ntw_slot_table
     end
   end
 
-  // the connection of the push registered below, for the scheduler's look-ahead of its list
-  assign push_next_one_hot = push_next.connection_one_hot;
-
   always_ff @(posedge clock) begin
     push <= push_next;
     head_event <= head_next;
@@ -1676,7 +1624,8 @@ module ntw_slot_table
       reads_next.first.address = {record.sqe_or_transfer[63:6], 6'd0};
       reads_next.first.bytes = 11'd64;
       reads_next.second_valid = capsule_data;
-      reads_next.second_bytes = issue_first_bytes;
+      reads_next.second.address = issue_address0;
+      reads_next.second.bytes = issue_first_bytes;
     end else begin
       job_next.kind = PDU_KIND_H2C;
       job_next.data_length = issue_data;
@@ -1856,8 +1805,6 @@ module ntw_slot_table
     if (!reset && !abort) begin
       assert (!(s2_valid && s3_valid && s2_slot == s3_slot))
         else $error("two operations on slot %0d in flight", s2_slot);
-      assert (s2_setup == {8{s2_kind == OP_SETUP}})
-        else $error("copies of the setup choice differ from the second-cycle kind");
       // the next plan against the fourth-cycle registers, which still hold when it is reported
       if (next_valid) begin
         assert (next_event.plan_length == next_plan_length(s4_valid1, s4_to_end0, s4_to_end1, s4_transfer_left,
@@ -1911,24 +1858,16 @@ module ntw_slot_table
         assert ((updated.state == SLOT_FREE) == (retire && !(s3_pending && s3_kind != OP_FILL)))
           else $error("busy clear of slot %0d differs from the state written", s3_slot);
       end
-      if (s3_valid && s3_kind == OP_R2T) begin
-        assert (s3_r2t_within == ({1'b0, s3_r2t.offset} + {1'b0, s3_r2t.length} <= {1'b0, record.data_length})
-                && s3_r2t_to_end == ({1'b0, s3_r2t.offset} + {1'b0, s3_r2t.length} == {1'b0, record.data_length}))
-          else $error("R2T on slot %0d: compares with DATA_LENGTH differ", s3_slot);
-      end
       if (s3_valid && s3_kind == OP_ISSUE) begin
         assert (issue_order0 == {{1'b0, s3_length} <= s3_to_end0, {1'b0, s3_length} >= s3_to_end0}
                 && issue_order1[0] == ({1'b0, s3_length} >= s3_to_end1))
           else $error("issue of slot %0d: split compares differ", s3_slot);
-        assert (s3_issue_base == record.block[0].address[23:0])
-          else $error("issue of slot %0d: address copy differs", s3_slot);
         assert (issue_low_sum == {1'b0, record.block[0].address[23:0]} + s3_to_skip)
           else $error("issue of slot %0d: split address sum differs", s3_slot);
-        assert (issue_address0 == {record.block[0].address[63:24] + 40'(issue_low_sum[24]), issue_low_sum[23:0]}
-                && issue_high_after0 == record.block[0].address[63:24] + 40'(issue_low_sum[24]) + 40'd1)
-          else $error("issue of slot %0d: high address bits differ", s3_slot);
-        assert (s3_high_next == record.block[0].address[63:24] + 40'd1
-                && s3_high_two == record.block[0].address[63:24] + 40'd2
+        assert (byte_increment(record.block[0].address[63:24], s3_carry0_one, 8'd1)
+                   == record.block[0].address[63:24] + 40'd1
+                && byte_increment(record.block[0].address[63:24], s3_carry0_two, 8'd2)
+                   == record.block[0].address[63:24] + 40'd2
                 && tail_high_after == record.block[1].address[63:24] + 40'd1)
           else $error("issue of slot %0d: byte-wise address increments differ", s3_slot);
       end

@@ -155,3 +155,11 @@ empty flag. It has not been analysed yet and needs a better test. The mutants we
 No clock tree, routing or hold check was run on this round. ABC's delay target is passed now, but it has no
 effect while ABC's own critical delay lies above the period, and a tighter target would need that delay brought
 down first.
+
+What the main line keeps
+------------------------
+
+The main line keeps the synthesis fix of ``daa938b`` and returns the RTL to the sixth round (the state of
+``755bd16``), since no RTL commit of this round placed better than run p8a's -46 ps on the sixth round. The
+seventh round's commits stay in the history for the next attempt, and mutant 103 goes with them. The sixth
+round is also the RTL that run b3 routes.

@@ -78,7 +78,6 @@ module tb_control_core;
   logic [5:0] plan_connection;
   logic [7:0] plan_slot;
   logic issue_valid;
-  logic issue_valid_copy;
   logic issue_ready;
   logic [5:0] issue_connection;
   logic [7:0] issue_slot;
@@ -88,7 +87,6 @@ module tb_control_core;
 
   logic push_valid;
   job_push_t push;
-  logic [63:0] push_next_one_hot;
   logic head_valid;
   head_event_t head_event;
   logic next_valid;
@@ -142,12 +140,10 @@ module tb_control_core;
     .window_query(window_query),
     .window_query_stale(window_query_stale),
     .plan_valid(plan_valid), .plan_ready(plan_ready), .plan_connection(plan_connection), .plan_slot(plan_slot),
-    .issue_valid(issue_valid), .issue_valid_copy(issue_valid_copy), .issue_ready(issue_ready),
-    .issue_connection(issue_connection),
+    .issue_valid(issue_valid), .issue_ready(issue_ready), .issue_connection(issue_connection),
     .issue_slot(issue_slot), .issue_length(issue_length), .issue_capsule(issue_capsule),
     .slot_planned(slot_planned),
-    .push_valid(push_valid), .push(push), .push_next_one_hot(push_next_one_hot),
-    .head_valid(head_valid), .head_event(head_event),
+    .push_valid(push_valid), .push(push), .head_valid(head_valid), .head_event(head_event),
     .next_valid(next_valid), .next_event(next_event),
     .granted_valid(granted_valid), .granted_reads(granted_reads), .granted_job(granted_job),
     .sgl_error(sgl_error)
@@ -157,12 +153,10 @@ module tb_control_core;
     .clock(clock), .reset(reset), .abort(abort), .scan_enable(1'b0),
     .enabled(enabled), .enable_valid(enable_valid), .enable_connection(enable_connection),
     .credit_valid(credit_fifo_valid), .credit_ready(credit_fifo_ready), .credit(credit_fifo_data),
-    .push_valid(push_valid), .push(push), .push_next_one_hot(push_next_one_hot),
-    .head_valid(head_valid), .head_event(head_event),
+    .push_valid(push_valid), .push(push), .head_valid(head_valid), .head_event(head_event),
     .next_valid(next_valid), .next_event(next_event),
     .plan_valid(plan_valid), .plan_ready(plan_ready), .plan_connection(plan_connection), .plan_slot(plan_slot),
-    .issue_valid(issue_valid), .issue_valid_copy(issue_valid_copy), .issue_ready(issue_ready),
-    .issue_connection(issue_connection),
+    .issue_valid(issue_valid), .issue_ready(issue_ready), .issue_connection(issue_connection),
     .issue_slot(issue_slot), .issue_length(issue_length), .issue_capsule(issue_capsule),
     .slot_planned(slot_planned),
     .window_query_connection(window_query_connection),

@@ -43,7 +43,6 @@ module tb_reset_state;
   logic [5:0] plan_connection;
   logic [7:0] plan_slot;
   logic issue_valid;
-  logic issue_valid_copy;
   logic issue_ready;
   logic [5:0] issue_connection;
   logic [7:0] issue_slot;
@@ -52,7 +51,6 @@ module tb_reset_state;
   logic [SLOTS-1:0] slot_planned;
   logic push_valid;
   job_push_t push;
-  logic [63:0] push_next_one_hot;
   logic head_valid;
   head_event_t head_event;
   logic next_valid;
@@ -92,12 +90,10 @@ module tb_reset_state;
     .window_query_valid(window_query_valid), .window_query_connection(window_query_connection),
     .window_query(window_query), .window_query_stale(window_query_stale),
     .plan_valid(plan_valid), .plan_ready(plan_ready), .plan_connection(plan_connection), .plan_slot(plan_slot),
-    .issue_valid(issue_valid), .issue_valid_copy(issue_valid_copy), .issue_ready(issue_ready),
-    .issue_connection(issue_connection),
+    .issue_valid(issue_valid), .issue_ready(issue_ready), .issue_connection(issue_connection),
     .issue_slot(issue_slot), .issue_length(issue_length), .issue_capsule(issue_capsule),
     .slot_planned(slot_planned),
-    .push_valid(push_valid), .push(push), .push_next_one_hot(push_next_one_hot),
-    .head_valid(head_valid), .head_event(head_event),
+    .push_valid(push_valid), .push(push), .head_valid(head_valid), .head_event(head_event),
     .next_valid(next_valid), .next_event(next_event),
     .granted_valid(granted_valid), .granted_reads(granted_reads), .granted_job(granted_job),
     .sgl_error(sgl_error)
@@ -107,12 +103,10 @@ module tb_reset_state;
     .clock(clock), .reset(reset), .abort(1'b0), .scan_enable(1'b0),
     .enabled(64'd0), .enable_valid(1'b0), .enable_connection(6'd0),
     .credit_valid(1'b0), .credit_ready(credit_ready), .credit(credit),
-    .push_valid(push_valid), .push(push), .push_next_one_hot(push_next_one_hot),
-    .head_valid(head_valid), .head_event(head_event),
+    .push_valid(push_valid), .push(push), .head_valid(head_valid), .head_event(head_event),
     .next_valid(next_valid), .next_event(next_event),
     .plan_valid(plan_valid), .plan_ready(plan_ready), .plan_connection(plan_connection), .plan_slot(plan_slot),
-    .issue_valid(issue_valid), .issue_valid_copy(issue_valid_copy), .issue_ready(issue_ready),
-    .issue_connection(issue_connection),
+    .issue_valid(issue_valid), .issue_ready(issue_ready), .issue_connection(issue_connection),
     .issue_slot(issue_slot), .issue_length(issue_length), .issue_capsule(issue_capsule),
     .slot_planned(slot_planned),
     .window_query_connection(window_query_connection),
