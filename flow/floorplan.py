@@ -98,6 +98,9 @@ for row in list(block.getRows()):
         odb.dbRow_create(block, name, site, int(round(keep_x * dbu)), origin_y, orient,
                          "HORIZONTAL", sites, site.getWidth())
 
+tcl(design, f"source {settings.platform}/openRoad/make_tracks.tcl")
+m4_offset, _, m4_pitch = block.findTrackGrid(tech.getDB().getTech().findLayer("M4")).getGridPatternY(0)
+
 # Macros by the data flow. The kit's macros have every pin on their west edge:
 # R0 faces the pins west, MY faces them east.
 channel = settings.real("macro_channel")
@@ -117,6 +120,15 @@ def place(inst, x, y, orient, east=True, north=True):
     neighbour it was spaced from, so that no channel shrinks."""
     x = core[0] + snap(x - core[0], site_width, up=east)
     y = core[1] + snap(y - core[1], row_height, up=north)
+
+    # The pins are 24 nm squares at the M4 pitch, so a pin between two tracks
+    # has no access, and the router stops on it (DRT-0255 in run b3). The macro
+    # moves off the row grid by less than one pitch to put them on the tracks.
+    pin = next(mterm for mterm in inst.getMaster().getMTerms() if mterm.getSigType() not in ("POWER", "GROUND"))
+    box = pin.getBBox()
+    y_dbu = int(round(y * dbu))
+    shift = (m4_offset - y_dbu - (box.yMin() + box.yMax()) // 2) % m4_pitch
+    y = (y_dbu + (shift if north or shift == 0 else shift - m4_pitch)) / dbu
     inst.setOrient(orient)
     inst.setLocation(int(round(x * dbu)), int(round(y * dbu)))
     inst.setPlacementStatus("FIRM")
@@ -172,7 +184,6 @@ for inst in block.getInsts():
                               bbox.xMax() + int(halo * dbu), bbox.yMax() + int(halo * dbu))
 
 
-tcl(design, f"source {settings.platform}/openRoad/make_tracks.tcl")
 tcl(design, "suppress_message PPL 70")
 
 

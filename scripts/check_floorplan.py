@@ -175,6 +175,7 @@ for port in ("core_clk", "host_clk", "net_clk", "reg_clk"):
 found = Counter()
 boxes = []
 grid = tech.getDB().getTech().getManufacturingGrid()
+m4_tracks = set(block.findTrackGrid(tech.getDB().getTech().findLayer("M4")).getGridY())
 for inst in block.getInsts():
     if not inst.getMaster().isBlock():
         continue
@@ -187,6 +188,9 @@ for inst in block.getInsts():
     x, y = inst.getLocation()
     check(x % grid == 0 and y % grid == 0, f"macro {inst.getName()} is off the manufacturing grid")
     check(inst.getPlacementStatus() in ("FIRM", "LOCKED"), f"macro {inst.getName()} is not fixed")
+    off_track = [iterm for iterm in inst.getITerms() if iterm.getMTerm().getSigType() not in ("POWER", "GROUND")
+                 and (iterm.getBBox().yMin() + iterm.getBBox().yMax()) // 2 not in m4_tracks]
+    check(not off_track, f"macro {inst.getName()} has {len(off_track)} signal pins between M4 tracks")
     if side == "north":
         check(core[3] - box[3] < 1.0, f"landing FIFO macro {inst.getName()} is not on the north edge")
     elif side == "east":
