@@ -31,7 +31,7 @@ slack_summary before_repair
 # Slew, load and fanout at SS first: the cloned clock gates left their enable
 # nets with loads spread over the die
 if {$corner eq "SS"} {
-  repair_design
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   estimate_parasitics -placement
   slack_summary after_repair_design
 }

@@ -2,6 +2,7 @@
 
 source [pwd]/flow/common.tcl
 source $root/flow/settings/route.tcl
+source $root/flow/settings/detailed_route.tcl
 read_stage $flow_dir/5_1_grt.odb SS
 set reports $flow_dir/reports
 

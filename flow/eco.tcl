@@ -7,6 +7,7 @@ source $root/flow/settings/cts.tcl
 source $root/flow/settings/cts_repair.tcl
 source $root/flow/settings/place.tcl
 source $root/flow/settings/route.tcl
+source $root/flow/settings/detailed_route.tcl
 set corner $::env(SESSION_CORNER)
 read_stage $flow_dir/$::env(SESSION_INPUT).odb $corner
 set block [ord::get_db_block]

@@ -13,7 +13,7 @@ global_connect
 estimate_parasitics -placement
 report_worst_slack -max > $flow_dir/reports/3_place_before_repair.txt
 
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 report_worst_slack -max > $flow_dir/reports/3_place_after_repair_design.txt
 
 # Bounded, so that the stage ends while thousands of endpoints still fail

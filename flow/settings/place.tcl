@@ -20,3 +20,9 @@ set scan_enable_buffers {BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set scan_enable_fanout {32 24}
 set scan_enable_band {10.8 43.2}
 
+
+# Slew and load margins of repair_design, in percent of the library's limits.
+# Run b3's global route read 528 ps of slew on BUFx2 fanout chains that
+# placement had estimated under the 320 ps limit.
+set repair_slew_margin 30
+set repair_cap_margin 20

@@ -17,11 +17,6 @@ set grt_repair_design 0
 set grt_setup_passes 0
 set grt_setup_tns_pct 1
 
-# Detailed routing ends after this many iterations, clean or not. In run b3 the
-# first iteration took 33 minutes at 12 threads and left 65,472 violations, and
-# the second began by adding more, so a bounded pass comes first.
-set droute_end_iteration 3
-
 # Filler only after routing: decap cells placed there can break spacing to wires
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
