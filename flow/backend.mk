@@ -14,7 +14,7 @@ route_inputs := $(FLOW_DIR)/5_1_grt.odb flow/detailed_route.tcl flow/common.tcl 
   flow/settings/detailed_route.tcl $(PLATFORM)
 eco_inputs := $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/common.tcl flow/settings/cts.tcl flow/settings/cts_repair.tcl \
   flow/settings/place.tcl flow/settings/route.tcl flow/settings/detailed_route.tcl $(PLATFORM) $(SDC_FLOW)
-final_inputs := $(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/gds.py flow/common.tcl flow/settings/route.tcl $(PLATFORM)
+final_inputs := $(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/gds.py flow/common.tcl flow/settings/finish.tcl $(PLATFORM)
 views_inputs := $(FLOW_DIR)/6_final.odb flow/views.tcl flow/common.tcl $(PLATFORM) $(SDC_FLOW)
 
 $(eval $(call stage_key,tree,$(tree_inputs),,$(FLOW_DIR)/3_place.odb))

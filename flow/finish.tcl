@@ -1,7 +1,7 @@
 # Filler, final database, DEF and netlist
 
 source [pwd]/flow/common.tcl
-source $root/flow/settings/route.tcl
+source $root/flow/settings/finish.tcl
 read_stage $flow_dir/5_2_route.odb SS
 
 filler_placement $filler_cells

@@ -17,9 +17,6 @@ set grt_repair_design 0
 set grt_setup_passes 0
 set grt_setup_tns_pct 1
 
-# Filler only after routing: decap cells placed there can break spacing to wires
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-
 # Corners of the timing views, one openroad session each
 set view_corners {SS TT FF}
 
