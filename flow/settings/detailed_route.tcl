@@ -1,6 +1,6 @@
 # Detailed routing
 
-# The router ends after this many iterations, clean or not. In run b3 the
-# first iteration took 33 minutes at 12 threads and left 65,472 violations, and
-# the second began by adding more, so a bounded pass comes first.
+# The router ends after this many iterations (counted from zero), clean or not.
+# In run b3 each of the first three took over half an hour at 12 threads and
+# left 87,454, 26,205 and 24,940 violations, and the fourth left 2,672.
 set droute_end_iteration 3
