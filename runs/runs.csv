@@ -37,3 +37,7 @@ p8b,3_place of the seventh RTL round fa33eee (SS flow SDC ideal clocks),149879,n
 p8c,3_place of 063be2a (SS flow SDC ideal clocks),148511,not measured,-53,-6411,-9.3 (ideal),not run,not run,36291,runs/p8_placement.rst
 p8d,3_place of 75e5914 (SS flow SDC ideal clocks),149387,not measured,-74,-852,-9.4 (ideal),not run,not run,36442,runs/p8_placement.rst
 p8e,3_place of ebef52d (SS flow SDC ideal clocks),148883,not measured,-70,-9531,-9.4 (ideal),not run,not run,36362,runs/p8_placement.rst
+b3,4_cts repair one corner a session (setup at SS; hold SS FF TT; flow SDC propagated),149541,53.93,-149,-30786,-100 (SS) -56 (FF) +5 (TT),not run,not run,not measured,runs/b3_backend.rst
+b3,5_1_grt global route after ten congestion iterations (SS flow SDC on global-route parasitics),149541,53.93,-440,-269705,-61 (SS),522,not run,not measured,runs/b3_backend.rst
+b3,5_2_route detailed route of the patched global-route database (four iterations),149541,53.93,not measured,not measured,not measured,522 (global route),2672 (router),not measured,runs/b3_backend.rst
+b4,3_place of 9b8e8ba (synthesis fix; macro pins on M4 tracks; repair margins; SS func ideal clocks),149541,not measured,-29,-1087,-9.3 (ideal),not run,not run,36848,runs/b4_placement.rst

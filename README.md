@@ -8,27 +8,32 @@ runs at 1.125 GHz, with the host (1.0 GHz), network (800 MHz) and register (200 
 and twelve SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Layout of run b1 after the clock trees and post-tree repair (fifth-round RTL of commit 7d980dc, flow of 8198922): landing FIFO memories on the north edge, PDU FIFO memories in the north-east, slot memories on the south edge, context memory on the west edge, keep-out at the south-west](runs/b1_clock_tree.png)
+![Layout of run b3 after detailed routing (sixth-round RTL of commit ed4f129; flow of 0aedc22 to global routing, stage scripts of 7bcf150 after it): landing FIFO memories on the north edge, PDU FIFO memories in the north-east, slot memories on the south edge, context memory on the west edge, keep-out at the south-west](runs/b3_detailed_route.png)
 
 ## Status
 
 This repository holds the first full-size pass. The specification, the two model-checked Murphi models, the
 Python reference model, the full RTL, the testbench and the constraints for both modes are in place. The RTL is
-the sixth timing round (commit `ed4f129`, merged as `755bd16`, READ_TRACKER_DEPTH 36), which places at -91 ps
-with the current flow (run `p7`). The back end has run on the fifth round (commit `7d980dc`): run `b1` took it
-through placement, the clock trees, post-tree repair at SS, FF and TT, and a first global-route pass, which left
-7,207 overflow in the issue scheduler's corner; run `b2` repeated placement, the trees and global routing with
-the scan flops swapped in before placement, and left 3,163. Detailed routing, fill, GDS, the hand-off views and
-a full sign-off run have not been reached, and `make signoff` has not run from a clean checkout. **The design is
-not signed off.** Placed setup timing is still 46 ps short of its goal, so the RTL is not frozen.
+the sixth timing round (commit `ed4f129`, merged as `755bd16`, READ_TRACKER_DEPTH 36). With the synthesis fix of
+commit `daa938b`, which gives ABC the whole Liberty set and its delay target, it placed at -46 ps (run `p8a`),
+and with 30% slew margin on repair_design as well at -29 ps, TNS -1.09 ns (run `b4`), within the goal of -45 ps
+([runs/b4_placement.rst](runs/b4_placement.rst)). A seventh RTL round placed worse and was set aside
+([runs/p8_placement.rst](runs/p8_placement.rst)).
+Run `b3` took the sixth round, synthesized before that fix, through the clock trees, post-tree repair, global
+routing (522 overflow) and detailed routing, which ended after four iterations with 2,672 router violations
+([runs/b3_backend.rst](runs/b3_backend.rst)). Its global-route database was patched by hand to put eight macros'
+pins on the M4 tracks, a fault the floorplan now avoids, so `make signoff` from a clean checkout has still not
+run. **The design is not signed off**, and the RTL is not frozen.
 
-Figures come from these commits. Runs `b1` and `b2` synthesized the RTL of `7d980dc` afresh (148,670 logic cells,
-the count of run `p5`); run `b1` used the flow of `8198922` with the global-route settings of `e95338a`, and run
-`b2` the flow of `081f053`. Run `p7` placed the RTL of `ed4f129` with the flow of `fa2bcb2`. The bench figures
-come from a clean `.ci/run` on `04f03db` (the RTL and bench of `755bd16`), the mutant figures from signoff
-`--only mutants` on `dd6f0d5`, and coverage from signoff `--only coverage` on `755bd16`. The records of runs
-`p2` to `p5` and `f1` name commits of an earlier history that this repository does not hold; their RTL and flow
-are described in the records. Records are in [runs/](runs/), one table in [runs/runs.csv](runs/runs.csv).
+Figures come from these commits. Run `p7` placed the RTL of `ed4f129` with the flow of `fa2bcb2`, and run `b3`
+took that placement through the tree, its repair and global routing with the flow of `0aedc22`, and on from
+detailed routing with the stage scripts of `7bcf150` and the fill settings of `a7ec05e`. Run `p8a` placed the
+same RTL with the synthesis of `daa938b`, and run `b4` with the flow of `9b8e8ba`. Runs `b1` and `b2` synthesized the fifth round (`7d980dc`, 148,670
+logic cells); run `b1` used the flow of `8198922` with the global-route settings of `e95338a`, and run `b2` the
+flow of `081f053`. The bench figures come from a clean `.ci/run` on `04f03db` (the RTL and bench of `755bd16`),
+the mutant figures from signoff `--only mutants` on `dd6f0d5`, and coverage from signoff `--only coverage` on
+`755bd16`. The records of runs `p2` to `p5` and `f1` name commits of an earlier history that this repository
+does not hold; their RTL and flow are described in the records. Records are in [runs/](runs/), one table in [runs/runs.csv](runs/runs.csv).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -37,20 +42,21 @@ are described in the records. Records are in [runs/](runs/), one table in [runs/
 | PDU stream rate, 1 KiB blocks, 1 us latency | at least 99% | 100.00 (24 connections, 2 commands each; 99.75 with the fifth round on `ba8528b`) | bench run `workload`, `.ci/run` on `04f03db` |
 | coverage, lines and branches | at least 90% each | 98.98% and 96.62%, no exclusions | signoff coverage on `755bd16` |
 | mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20 (28 of 30 on `04f03db`) | signoff mutants on `dd6f0d5` |
-| setup at SS, placed, ideal clocks | WNS within -45 ps | -91 ps, TNS -12.2 ns; open (fifth round: -161 ps, run `b2`) | run `p7` |
+| setup at SS, placed, ideal clocks | WNS within -45 ps | -29 ps, TNS -1.09 ns (synthesis fix alone: -46 ps, run `p8a`; before it: -91 ps, run `p7`) | run `b4` |
 | starting utilization | 54% | 53.98% (296.0 x 211.4 um) | own check, run `b1` |
 | SLVT share of cells | at most 32% | 13.6% | own check on run `b1` after the tree |
 | clock insertion at SS, core, host, net | under 350 ps | 393, 417 and 438 ps (latest register); open | own check on run `b1`'s tree |
 | clock skew at SS | within 80 ps | core 96, host 30, net 39 ps; core open | own check on run `b1`'s tree |
-| setup at SS after the tree, flow constraints | met | -179 ps, TNS -24.6 ns (run `b1`: -216 ps, -83 ns) | run `b2`, post-tree repair |
-| hold after the tree, SS, FF, TT | met | -66, -51 and +4 ps, each after its own repair session; open | run `b1`, post-tree repair |
+| setup at SS after the tree, flow constraints | met | -149 ps, TNS -30.8 ns (run `b2`: -179 ps, -24.6 ns) | run `b3`, post-tree repair |
+| hold after the tree, SS, FF, TT | met | -100, -56 and +5 ps, each after its own repair session; open (run `b2`: -65, -54, +5) | run `b3`, post-tree repair |
 | hold-buffer share of cell area | under 10% | 2.45% (10,840 hold buffers) | own check on run `b1` after the tree |
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains | own check on run `b1` |
 | scan shift through every chain | all 8 | 8 of 8 (netlist after the tree) | own check on run `b1` |
 | control outputs known after reset | 0 unknown | 3 unknown (`scan_out` of three chains; 0 on run `b2`'s scan netlist with the fixed chain ends) | own check on run `b1` |
-| global route overflow, M1 to M7 | none | 3,163 after ten congestion iterations, nearly all in one 30 um tile at the south-east corner (run `b1`: 7,207); 570 in a probe with less capacity held back on M4 to M7, now the stage's setting | run `b2` |
-| setup and hold at SS on global-route parasitics, flow constraints | met | -769 ps (TNS -341 ns) and -158 ps | run `b2` |
-| detailed routing, DRC, LVS, IR drop, GDS, power | see the specification | not reached | |
+| global route overflow, M1 to M7 | none | 522 after ten congestion iterations (run `b2`: 3,163, run `b1`: 7,207) | run `b3` |
+| setup and hold at SS on global-route parasitics, flow constraints | met | -440 ps (TNS -270 ns) and -61 ps (run `b2`: -769 and -158 ps) | run `b3` |
+| detailed routing | no violation | 2,672 router violations after four iterations (87,454 after the first) | run `b3` |
+| DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | SIGNOFF_B3 | run `b3` |
 
 Open items that sign-off judges stand in `signoff/pending` with their figures.
 
@@ -59,37 +65,35 @@ Open items that sign-off judges stand in `signoff/pending` with their figures.
 Closed: the specification and its review table ([doc/design_review.rst](doc/design_review.rst)), two Murphi models
 with no errors ([doc/model_checking.rst](doc/model_checking.rst)), the Python reference model (31 pytest tests),
 unit benches of every unit, all twelve top-level bench runs ([doc/testbench.rst](doc/testbench.rst)), mutants,
-the cell ceiling (149,541 logic cells, against 181,548 at the start of the timing rounds), the utilization, SLVT
-and hold-buffer shares, the lockup crossings, the scan shift simulation on the netlist after the tree, and the
-project's own sign-off scripts (`make own-checks`, each seen to fail on a bad input by `make own-tests`).
+the cell ceiling (149,541 logic cells, against 181,548 at the start of the timing rounds), placed setup timing
+(run `b4`), the utilization, SLVT and hold-buffer shares, the lockup crossings, the scan shift simulation on the
+netlist after the tree, and the project's own sign-off scripts (`make own-checks`, each seen to fail on a bad
+input by `make own-tests`).
 
 Open:
 
-* Placed setup timing. Six RTL rounds and a sizing pass over every failing endpoint took the worst placed slack
-  from -1,572 ps (run `p2`) to -91 ps (run `p7`). The sixth round keeps carries and compares narrow behind flops,
-  since synthesis had mapped wide increments and compares as long ripples
-  ([runs/p6_placement.rst](runs/p6_placement.rst)). The worst paths now run from the slot table's `record` into
-  the scheduler's `read_select` (-91 to -80 ps). Similar RTL moved by about 30 ps between placements. The
-  synthesis script's delay target (888 ps) may not reach the mapper, whose own critical delay is 1,154 ps; this
-  was not checked.
-* Global routing. After the tree and its repair, the issue scheduler's corner (south-east) holds 77% of its rows
-  in cells against about 60% elsewhere, and run `b1` left 7,207 overflow there after ten congestion iterations
-  ([runs/b1_backend.rst](runs/b1_backend.rst)). With the scan twins, a quarter wider than the flops, swapped in
-  before placement instead of after it, run `b2` left 3,163, nearly all in one 30 um tile at the corner
-  ([runs/b2_backend.rst](runs/b2_backend.rst)). That tile holds 489 clock buffers of the scheduler's gated
-  clocks, whose gates drive at most 24 registers each; those trees are the next thing to thin. With less
-  capacity held back on M4 to M7, as the router asked, a probe on the same database left 570. The repair_design
-  that followed global routing stalled for over 50 minutes in run `b1` and is now off. Timing on global-route
-  parasitics reads -769 ps, against -179 ps on placement parasitics after the tree; its paths were not read.
-* The clock trees miss 350 ps of insertion by 43 to 88 ps, and the core tree's skew misses 80 ps by 16 ps (run
-  `b1`; R9 in the review table). The tree stage's own report and the project's check read the same tree about
-  130 ps apart (482 against 351 ps mean in run `b1`); the cause is not found yet, and the table gives the check's
-  figures.
-* Hold after the tree is open at SS and FF. Most of what is left at SS is the AXI read data into
-  `u_host_port.beat` (-64 ps): the port budget counts from the host tree's mean arrival taken early, and the
-  capture register's clock is taken late, so 5% of derate on each side of a 480 ps tree is most of the miss.
-  Scan hops between a clock gate and its clone also remain. The ECO stage on the routed layout (`make 5_3_eco`)
-  is written but has not run and is not in the chain to the final layout.
+* A routed layout from the make chain alone. Run `b3` ([runs/b3_backend.rst](runs/b3_backend.rst)) is the first
+  routed layout, but its global-route database was patched by hand: eight of the twelve macros stood with every
+  signal pin between two M4 tracks, and detailed routing stopped on them (DRT-0255). The floorplan now places the
+  macros with their pins on the tracks, and `scripts/check_floorplan.py` fails on any pin between them. Fill then
+  stopped for want of SLVT and RVT filler (fixed in `a7ec05e`), and the hand-off views and sign-off ran by hand
+  from that database. `make signoff` has not run from a clean checkout.
+* Detailed routing left 2,672 violations after four iterations in 2 hours at 12 threads (87,454 after the
+  first); the fourth iteration removed nine in ten of what the third left, so more iterations are the next step.
+  Global routing left 522 overflow, mostly under the PDU FIFO at the east edge.
+* Timing after routing. On global-route parasitics setup reads -440 ps against -149 ps after the tree's repair:
+  chains of BUFx2 that fan scheduler registers out over long wires reach 528 ps of slew once routed, and no
+  repair runs after global routing. The flow now keeps 30% slew margin in repair_design (run `b4` placed with it),
+  and a tie cell drove 532 loads with up to 25 ns of slew in every run so far, now one tie cell per load
+  (`29c8f6e`, after run `b4`'s placement). Hold after the tree is open at SS (-100 ps) and FF (-56 ps) in run
+  `b3`; the ECO stage on the routed layout (`make 5_3_eco`) has not run.
+* The clock trees miss 350 ps of insertion, and the core tree's skew misses 80 ps (R9 in the review table): run
+  `b3`'s tree report gives core 525 ps mean (skew 135), host 511 (79) and net 502 (56). The own check's figures
+  on run `b3`'s final layout are in the table where they were measured; the tree stage's report and the own
+  check have read the same tree about 130 ps apart before (run `b1`), and the cause is not found.
+* Synthesis moves the whole netlist with each RTL change, since ABC recovers area on every path shorter than its
+  own critical delay (about 1,030 to 1,060 ps, above the 888 ps period), so RTL rounds gain less than their
+  paths suggest ([runs/p8_placement.rst](runs/p8_placement.rst)).
 * Reset simulation: in run `b1` three chains ended on registers cleared by a data condition, so their
   `scan_out` was unknown after reset. Chains now end on registered reset copies (commit `fc462b6`), which gave 0
   unknown outputs on run `b2`'s scan netlist but has not run through a whole layout.
