@@ -85,10 +85,11 @@ First review
      - serious
      - Each mux beside its own port, scan_clk buffered to the four muxes, core tree rooted at the centre.
      - flow run after clock tree synthesis with the project's insertion script
-     - run b1 (fifth-round RTL, clock gates over 24 registers cloned, muxes beside their ports, own check on
-       the repaired tree, SS, placement parasitics): insertion at most 393 ps core, 417 host, 438 net, skew 96,
-       30 and 39 ps; run p5 on the same RTL: 388, 417 and 438 ps, skew 91, 29 and 26 ps; open, since every
-       tree misses 350 ps and the core tree's skew misses 80 ps (run p2 on an older RTL: 516, 516 and 535 ps)
+     - run b3 (sixth-round RTL, muxes beside their ports, own check on the final layout with its extracted SS
+       parasitics): insertion at most 716 ps core, 595 host and 565 net, skew 234, 118 and 68 ps; the tree
+       stage's own estimate of the same tree before routing was 525, 511 and 502 ps mean with skew 135, 79 and
+       56 ps. Run b1 (fifth round, after the tree, placement parasitics): 393, 417 and 438 ps, skew 96, 30 and
+       39 ps. Open, since every tree misses 350 ps and the routed core and host trees miss 80 ps of skew
    * - R10
      - The locked ceiling of 100,000 cells lets a far larger netlist pass.
      - none
