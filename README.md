@@ -43,14 +43,14 @@ does not hold; their RTL and flow are described in the records. Records are in [
 | coverage, lines and branches | at least 90% each | 98.98% and 96.62%, no exclusions | signoff coverage on `755bd16` |
 | mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20 (28 of 30 on `04f03db`) | signoff mutants on `dd6f0d5` |
 | setup at SS, placed, ideal clocks | WNS within -45 ps | -29 ps, TNS -1.09 ns (synthesis fix alone: -46 ps, run `p8a`; before it: -91 ps, run `p7`) | run `b4` |
-| starting utilization | 54% | 53.98% (296.0 x 211.4 um) | own check, run `b1` |
-| SLVT share of cells | at most 32% | 13.6% | own check on run `b1` after the tree |
-| clock insertion at SS, core, host, net | under 350 ps | 393, 417 and 438 ps (latest register); open | own check on run `b1`'s tree |
-| clock skew at SS | within 80 ps | core 96, host 30, net 39 ps; core open | own check on run `b1`'s tree |
+| starting utilization | 54% | 53.93% (296.0 x 211.4 um; 299.8 x 214.1 um in run `b4`) | own check on run `b3`'s final layout |
+| SLVT share of cells | at most 32% | 12.5% (23,671 of 189,115) | own check on run `b3`'s final layout |
+| clock insertion at SS, core, host, net | under 350 ps | 716, 595 and 565 ps (latest register, extracted parasitics); open (run `b1` after the tree, placement parasitics: 393, 417, 438) | own check on run `b3`'s final layout |
+| clock skew at SS | within 80 ps | core 234, host 118, net 68 ps; core and host open | own check on run `b3`'s final layout |
 | setup at SS after the tree, flow constraints | met | -149 ps, TNS -30.8 ns (run `b2`: -179 ps, -24.6 ns) | run `b3`, post-tree repair |
 | hold after the tree, SS, FF, TT | met | -100, -56 and +5 ps, each after its own repair session; open (run `b2`: -65, -54, +5) | run `b3`, post-tree repair |
-| hold-buffer share of cell area | under 10% | 2.45% (10,840 hold buffers) | own check on run `b1` after the tree |
-| lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains | own check on run `b1` |
+| hold-buffer share of cell area | under 10% | 2.65% (11,669 hold buffers) | own check on run `b3`'s final layout |
+| lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains of 5,242 to 5,243 flops | own check on run `b3`'s final layout |
 | scan shift through every chain | all 8 | 8 of 8 (netlist after the tree) | own check on run `b1` |
 | control outputs known after reset | 0 unknown | 3 unknown (`scan_out` of three chains; 0 on run `b2`'s scan netlist with the fixed chain ends) | own check on run `b1` |
 | global route overflow, M1 to M7 | none | 522 after ten congestion iterations (run `b2`: 3,163, run `b1`: 7,207) | run `b3` |
