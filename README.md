@@ -118,8 +118,11 @@ Open:
   aims at it yet.
 * A clean `.ci/run` with an empty HOME passed on `04f03db` in 40 minutes, on a machine shared with a layout
   run, against the 20 minutes that CI aims at. Synthesis, global placement and the mutants are most of it.
-* Gate-level simulation, equivalence, crossings and every layout check of sign-off have not run, since no final
-  netlist or layout exists yet.
+* Sign-off on run `b3` (`signoff run` from a checkout of `7bcf150`, with its own output folder) had
+  passed design, size, bench, coverage, mutants and gatesim (24 of 24 gate-level runs on the final netlist) and
+  was still running its layout and timing checks when this was written. Its structure check fails: 12 outputs are constant (the AXI read burst, cache and size fields among them) and 35
+  inputs are unread (`host_axi_rresp[0]` and bits of the R2T data among them), and the configuration lists none
+  of them under `[[allow]]` with a reason yet.
 
 ## Using it
 
