@@ -23,7 +23,7 @@ Run `b3` took the sixth round, synthesized before that fix, through the clock tr
 routing (522 overflow) and detailed routing, which ended after four iterations with 2,672 router violations
 ([runs/b3_backend.rst](runs/b3_backend.rst)). Its global-route database was patched by hand to put eight macros'
 pins on the M4 tracks, a fault the floorplan now avoids, so `make signoff` from a clean checkout has still not
-run. **The design is not signed off**, and the RTL is not frozen.
+run. **The design is not signed off.** The RTL is frozen at the sixth round ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 Figures come from these commits. Run `p7` placed the RTL of `ed4f129` with the flow of `fa2bcb2`, and run `b3`
 took that placement through the tree, its repair and global routing with the flow of `0aedc22`, and on from
