@@ -136,3 +136,47 @@ M2 267 mm, M7 131 mm), with 2.69 million vias.
 Fill stopped at once with ``[ERROR DPL-0050] No fillers found for SLVTN``: the placer fills each gap with cells
 of its neighbours' implant, and the stage offered LVT filler alone. Commit ``a7ec05e`` gives it the filler of
 each Vt, and the fill, the GDS and the views were then run by hand on the routed database.
+
+Sign-off
+--------
+
+``signoff run signoff/dervock_ntw.toml --out build/signoff/b3`` ran from a checkout of ``7bcf150`` (the RTL,
+bench and constraints of the run) on the final database and GDS. The groups that had ended when this record was
+written:
+
+===========  ======  ===================================================================================
+group        result  what it found
+===========  ======  ===================================================================================
+design       pass    14 of 14
+size         pass    2 of 2
+bench        pass    19 of 19 (43 s of runs in all)
+coverage     pass    3 of 3
+equiv        pass    6 of 6, compared with scan_en at 0
+mutants      pass    survivors 28 and 92, both reasoned in the testbench document
+gatesim      pass    24 of 24 on the final netlist
+structure    fail    12 constant outputs and 35 unread inputs not listed under ``[[allow]]``
+crossings    fail    the configuration has no ``[[crossing]]`` entry yet (11,373 crossings unlisted)
+lvs          fail    202 shorts, the router's leftovers (536 shorts in its own report)
+drc          fail    11 rules, nearly all in one cluster near (185, 13) um, on 132 of the die's 660 windows
+===========  ======  ===================================================================================
+
+The structure and crossings failures are configuration that was never written, since no earlier run reached
+these checks: each constant output and unread input needs its reason, and each synchronizer, reset
+synchronizer and FIFO crossing its scheme. The shorts and DRC markers are the 2,672 violations that the bounded
+detailed route left. Timing, power, IR drop, routing and the remaining layout groups had not reported.
+
+The project's own checks on the final layout (``make own-checks`` with the views' SS parasitics):
+
+==========================  ====================  =====================
+check                       figure                limit
+==========================  ====================  =====================
+utilization                 53.93%                54% +- 0.5
+insertion core, host, net   716, 595, 565 ps      under 350 ps
+skew core, host, net        234, 118, 68 ps       80 ps
+hold-buffer share           2.65%                 under 10%
+SLVT share                  12.52%                at most 32%
+lockup crossings            3 in 8 chains         one per chain
+==========================  ====================  =====================
+
+The routed clock trees are about 190 ps later and twice as wide as the tree stage estimated on M5 wires. The
+scan shift and reset simulations on the final netlist had not ended when this record was written.
