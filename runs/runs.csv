@@ -41,3 +41,4 @@ b3,4_cts repair one corner a session (setup at SS; hold SS FF TT; flow SDC propa
 b3,5_1_grt global route after ten congestion iterations (SS flow SDC on global-route parasitics),149541,53.93,-440,-269705,-61 (SS),522,not run,not measured,runs/b3_backend.rst
 b3,5_2_route detailed route of the patched global-route database (four iterations),149541,53.93,not measured,not measured,not measured,522 (global route),2672 (router),not measured,runs/b3_backend.rst
 b4,3_place of 9b8e8ba (synthesis fix; macro pins on M4 tracks; repair margins; SS func ideal clocks),149541,not measured,-29,-1087,-9.3 (ideal),not run,not run,36848,runs/b4_placement.rst
+b3,6_final fill and GDS; sign-off from a checkout of 7bcf150 (DRC on 132 of 660 windows),149541,53.93,not reported,not reported,not reported,522 (global route),11 rules (signoff); 202 LVS shorts,32061 (standard cells),runs/b3_backend.rst

@@ -56,7 +56,7 @@ does not hold; their RTL and flow are described in the records. Records are in [
 | global route overflow, M1 to M7 | none | 522 after ten congestion iterations (run `b2`: 3,163, run `b1`: 7,207) | run `b3` |
 | setup and hold at SS on global-route parasitics, flow constraints | met | -440 ps (TNS -270 ns) and -61 ps (run `b2`: -769 and -158 ps) | run `b3` |
 | detailed routing | no violation | 2,672 router violations after four iterations (87,454 after the first) | run `b3` |
-| DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | SIGNOFF_B3 | run `b3` |
+| DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | DRC fails 11 rules, LVS 202 shorts; timing, power and IR not reported yet | signoff on run `b3` |
 
 Open items that sign-off judges stand in `signoff/pending` with their figures.
 
@@ -118,11 +118,12 @@ Open:
   aims at it yet.
 * A clean `.ci/run` with an empty HOME passed on `04f03db` in 40 minutes, on a machine shared with a layout
   run, against the 20 minutes that CI aims at. Synthesis, global placement and the mutants are most of it.
-* Sign-off on run `b3` (`signoff run` from a checkout of `7bcf150`, with its own output folder) had
-  passed design, size, bench, coverage, mutants and gatesim (24 of 24 gate-level runs on the final netlist) and
-  was still running its layout and timing checks when this was written. Its structure check fails: 12 outputs are constant (the AXI read burst, cache and size fields among them) and 35
-  inputs are unread (`host_axi_rresp[0]` and bits of the R2T data among them), and the configuration lists none
-  of them under `[[allow]]` with a reason yet.
+* Sign-off on run `b3` (`signoff run` from a checkout of `7bcf150`, with its own output folder) passed design,
+  size, bench, coverage, equivalence, mutants and gatesim (24 of 24 gate-level runs on the final netlist). It
+  failed structure (12 constant outputs and 35 unread inputs with no `[[allow]]` entry and reason yet),
+  crossings (no `[[crossing]]` entry written yet), LVS (202 shorts) and DRC (11 rules, nearly all in one cluster
+  near (185, 13) um), the last two from the router's 2,672 leftover violations. Timing, power and IR drop had
+  not reported when this was written ([runs/b3_backend.rst](runs/b3_backend.rst)).
 
 ## Using it
 
