@@ -176,7 +176,15 @@ skew core, host, net        234, 118, 68 ps       80 ps
 hold-buffer share           2.65%                 under 10%
 SLVT share                  12.52%                at most 32%
 lockup crossings            3 in 8 chains         one per chain
+scan shift                  8 of 8 chains         all
+reset X                     0 of 15 unknown       0
 ==========================  ====================  =====================
 
-The routed clock trees are about 190 ps later and twice as wide as the tree stage estimated on M5 wires. The
-scan shift and reset simulations on the final netlist had not ended when this record was written.
+The scan shift simulation on the final netlist shifts through all eight chains (5,755 cycles), and the
+four-state reset simulation leaves none of the 15 control bits unknown, so the chain ends on reset copies hold
+through a layout. The routed clock trees are about 190 ps later and twice as wide as the tree stage estimated on
+M5 wires.
+
+The hand-off views (LEF, Liberty and SPEF of SS, TT and FF, the netlist, the GDS and each mode's SDC) were
+written one session each. The three SPEF files are byte for byte the same size and come from the same
+extraction, since the rules file has one process corner, so the Liberty views differ only in the cells' corner.

@@ -51,8 +51,8 @@ does not hold; their RTL and flow are described in the records. Records are in [
 | hold after the tree, SS, FF, TT | met | -100, -56 and +5 ps, each after its own repair session; open (run `b2`: -65, -54, +5) | run `b3`, post-tree repair |
 | hold-buffer share of cell area | under 10% | 2.65% (11,669 hold buffers) | own check on run `b3`'s final layout |
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains of 5,242 to 5,243 flops | own check on run `b3`'s final layout |
-| scan shift through every chain | all 8 | 8 of 8 (netlist after the tree) | own check on run `b1` |
-| control outputs known after reset | 0 unknown | 3 unknown (`scan_out` of three chains; 0 on run `b2`'s scan netlist with the fixed chain ends) | own check on run `b1` |
+| scan shift through every chain | all 8 | 8 of 8 (5,755 shift cycles on the routed netlist) | own check on run `b3`'s final netlist |
+| control outputs known after reset | 0 unknown | 0 unknown of 15 control bits (run `b1`: 3, before chains ended on reset copies) | own check on run `b3`'s final netlist |
 | global route overflow, M1 to M7 | none | 522 after ten congestion iterations (run `b2`: 3,163, run `b1`: 7,207) | run `b3` |
 | setup and hold at SS on global-route parasitics, flow constraints | met | -440 ps (TNS -270 ns) and -61 ps (run `b2`: -769 and -158 ps) | run `b3` |
 | detailed routing | no violation | 2,672 router violations after four iterations (87,454 after the first) | run `b3` |
@@ -94,9 +94,6 @@ Open:
 * Synthesis moves the whole netlist with each RTL change, since ABC recovers area on every path shorter than its
   own critical delay (about 1,030 to 1,060 ps, above the 888 ps period), so RTL rounds gain less than their
   paths suggest ([runs/p8_placement.rst](runs/p8_placement.rst)).
-* Reset simulation: in run `b1` three chains ended on registers cleared by a data condition, so their
-  `scan_out` was unknown after reset. Chains now end on registered reset copies (commit `fc462b6`), which gave 0
-  unknown outputs on run `b2`'s scan netlist but has not run through a whole layout.
 * Two mutants survive (signoff `--only mutants` on `dd6f0d5`), and neither changes an output
   ([doc/testbench.rst](doc/testbench.rst) gives the reasoning): an SRAM write clock inverted (28), which has no
   effect without delays, and a pop that reloads the head of the list it empties (92). A third on the sixth
@@ -122,7 +119,9 @@ Open:
   size, bench, coverage, equivalence, mutants and gatesim (24 of 24 gate-level runs on the final netlist). It
   failed structure (12 constant outputs and 35 unread inputs with no `[[allow]]` entry and reason yet),
   crossings (no `[[crossing]]` entry written yet), LVS (202 shorts) and DRC (11 rules, nearly all in one cluster
-  near (185, 13) um), the last two from the router's 2,672 leftover violations. Timing, power and IR drop had
+  near (185, 13) um), the last two from the router's 2,672 leftover violations. The hand-off views were written,
+  but the three corners' SPEF files are the same extraction (one process corner in the rules file), so the
+  Liberty views differ only by cell corner. Timing, power and IR drop had
   not reported when this was written ([runs/b3_backend.rst](runs/b3_backend.rst)).
 
 ## Using it
