@@ -186,5 +186,5 @@ through a layout. The routed clock trees are about 190 ps later and twice as wid
 M5 wires.
 
 The hand-off views (LEF, Liberty and SPEF of SS, TT and FF, the netlist, the GDS and each mode's SDC) were
-written one session each. The three SPEF files are byte for byte the same size and come from the same
+written one session each. The three SPEF files are identical apart from the date in their headers: the same
 extraction, since the rules file has one process corner, so the Liberty views differ only in the cells' corner.
