@@ -158,12 +158,21 @@ structure    fail    12 constant outputs and 35 unread inputs not listed under `
 crossings    fail    the configuration has no ``[[crossing]]`` entry yet (11,373 crossings unlisted)
 lvs          fail    202 shorts, the router's leftovers (536 shorts in its own report)
 drc          fail    11 rules, nearly all in one cluster near (185, 13) um, on 132 of the die's 660 windows
+rtl          fail    1,220 of 41,327 registers' next states differ from the RTL, 27 macro inputs too
 ===========  ======  ===================================================================================
 
 The structure and crossings failures are configuration that was never written, since no earlier run reached
 these checks: each constant output and unread input needs its reason, and each synchronizer, reset
 synchronizer and FIFO crossing its scheme. The shorts and DRC markers are the 2,672 violations that the bounded
-detailed route left. Timing, power, IR drop, routing and the remaining layout groups had not reported.
+detailed route left. The rtl group's register comparison left 316 RTL registers and 123 netlist registers
+without a partner (flat synthesis merges equal registers); whether the 1,220 differences follow from that was
+not analysed, while the equivalence group and all 24 gate-level runs on the same netlist pass.
+
+Of the timing corners, two had reported when this record was written. Functional FF: setup met (+208 ps), hold
+-110 ps, from ``u_issue_scheduler.window_write[5]`` to ``g_window[20].window_value[5]``, a register pair that
+the core tree's 234 ps of routed skew separates; 1,311 max-slew and 45 max-capacitance violations, the worst
+on the single tie net (14.7 ns). Shift SS: setup met (+6.9 ns), hold -101 ps on the same pair. Functional SS and
+TT, shift TT and FF, power, IR drop and the routing group had not reported.
 
 The project's own checks on the final layout (``make own-checks`` with the views' SS parasitics):
 

@@ -56,7 +56,7 @@ does not hold; their RTL and flow are described in the records. Records are in [
 | global route overflow, M1 to M7 | none | 522 after ten congestion iterations (run `b2`: 3,163, run `b1`: 7,207) | run `b3` |
 | setup and hold at SS on global-route parasitics, flow constraints | met | -440 ps (TNS -270 ns) and -61 ps (run `b2`: -769 and -158 ps) | run `b3` |
 | detailed routing | no violation | 2,672 router violations after four iterations (87,454 after the first) | run `b3` |
-| DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | DRC fails 11 rules, LVS 202 shorts; timing, power and IR not reported yet | signoff on run `b3` |
+| DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | DRC fails 11 rules, LVS 202 shorts; hold -110 ps (func FF) and -101 ps (shift SS); SS setup, power and IR not reported yet | signoff on run `b3` |
 
 Open items that sign-off judges stand in `signoff/pending` with their figures.
 
@@ -121,8 +121,11 @@ Open:
   crossings (no `[[crossing]]` entry written yet), LVS (202 shorts) and DRC (11 rules, nearly all in one cluster
   near (185, 13) um), the last two from the router's 2,672 leftover violations. The hand-off views were written,
   but the three corners' SPEF files are the same extraction (one process corner in the rules file), so the
-  Liberty views differ only by cell corner. Timing, power and IR drop had
-  not reported when this was written ([runs/b3_backend.rst](runs/b3_backend.rst)).
+  Liberty views differ only by cell corner. The rtl group found 1,220 of
+  41,327 registers' next states differing from the RTL, with 316 RTL registers unpartnered (not analysed; the
+  equivalence group and gate-level runs pass). Timing at functional FF: setup met, hold -110 ps; shift SS: hold
+  -101 ps, both on one scheduler register pair that the routed core skew separates. Functional SS and TT, power
+  and IR drop had not reported when this was written ([runs/b3_backend.rst](runs/b3_backend.rst)).
 
 ## Using it
 
