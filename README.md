@@ -12,28 +12,29 @@ and twelve SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the p
 
 ## Status
 
-This repository holds the first full-size pass. The specification, the two model-checked Murphi models, the
-Python reference model, the full RTL, the testbench and the constraints for both modes are in place. The RTL is
-the sixth timing round (commit `ed4f129`, merged as `755bd16`, READ_TRACKER_DEPTH 36). With the synthesis fix of
-commit `daa938b`, which gives ABC the whole Liberty set and its delay target, it placed at -46 ps (run `p8a`),
-and with 30% slew margin on repair_design as well at -29 ps, TNS -1.09 ns (run `b4`), within the goal of -45 ps
+This repository holds the first full-size pass. The specification, the two model-checked Murphi models, the Python
+reference model, the full RTL, the testbench and the constraints for both modes are in place. The RTL is the sixth
+timing round (commit `ed4f129`, merged as `755bd16`, READ_TRACKER_DEPTH 36). With the synthesis fix of commit
+`daa938b`, which gives ABC the whole Liberty set and its delay target, it placed at -46 ps (run `p8a`), and with
+30% slew margin on repair_design as well at -29 ps, TNS -1.09 ns (run `b4`), within the goal of -45 ps
 ([runs/b4_placement.rst](runs/b4_placement.rst)). A seventh RTL round placed worse and was set aside
-([runs/p8_placement.rst](runs/p8_placement.rst)).
-Run `b3` took the sixth round, synthesized before that fix, through the clock trees, post-tree repair, global
-routing (522 overflow) and detailed routing, which ended after four iterations with 2,672 router violations
-([runs/b3_backend.rst](runs/b3_backend.rst)). Its global-route database was patched by hand to put eight macros'
-pins on the M4 tracks, a fault the floorplan now avoids, so `make signoff` from a clean checkout has still not
-run. **The design is not signed off.** The RTL is frozen at the sixth round ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+([runs/p8_placement.rst](runs/p8_placement.rst)). Run `b3` took the sixth round, synthesized before that fix,
+through the clock trees, post-tree repair, global routing (522 overflow) and detailed routing, which ended after
+four iterations with 2,672 router violations ([runs/b3_backend.rst](runs/b3_backend.rst)). Its global-route
+database was patched by hand to put eight macros' pins on the M4 tracks, a fault the floorplan now avoids, so `make
+signoff` from a clean checkout has still not run. **The design is not signed off.** The RTL is frozen at the sixth
+round ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
-Figures come from these commits. Run `p7` placed the RTL of `ed4f129` with the flow of `fa2bcb2`, and run `b3`
-took that placement through the tree, its repair and global routing with the flow of `0aedc22`, and on from
-detailed routing with the stage scripts of `7bcf150` and the fill settings of `a7ec05e`. Run `p8a` placed the
-same RTL with the synthesis of `daa938b`, and run `b4` with the flow of `9b8e8ba`. Runs `b1` and `b2` synthesized the fifth round (`7d980dc`, 148,670
-logic cells); run `b1` used the flow of `8198922` with the global-route settings of `e95338a`, and run `b2` the
-flow of `081f053`. The bench figures come from a clean `.ci/run` on `04f03db` (the RTL and bench of `755bd16`),
-the mutant figures from signoff `--only mutants` on `dd6f0d5`, and coverage from signoff `--only coverage` on
-`755bd16`. The records of runs `p2` to `p5` and `f1` name commits of an earlier history that this repository
-does not hold; their RTL and flow are described in the records. Records are in [runs/](runs/), one table in [runs/runs.csv](runs/runs.csv).
+Figures come from these commits. Run `p7` placed the RTL of `ed4f129` with the flow of `fa2bcb2`, and run `b3` took
+that placement through the tree, its repair and global routing with the flow of `0aedc22`, and on from detailed
+routing with the stage scripts of `7bcf150` and the fill settings of `a7ec05e`. Run `p8a` placed the same RTL with
+the synthesis of `daa938b`, and run `b4` with the flow of `9b8e8ba`. Runs `b1` and `b2` synthesized the fifth round
+(`7d980dc`, 148,670 logic cells); run `b1` used the flow of `8198922` with the global-route settings of `e95338a`,
+and run `b2` the flow of `081f053`. The bench figures come from a clean `.ci/run` on `04f03db` (the RTL and bench
+of `755bd16`), the mutant figures from signoff `--only mutants` on `dd6f0d5`, and coverage from signoff `--only
+coverage` on `755bd16`. The records of runs `p2` to `p5` and `f1` name commits of an earlier history that this
+repository does not hold; their RTL and flow are described in the records. Records are in [runs/](runs/), one table
+in [runs/runs.csv](runs/runs.csv).
 
 | target | limit | measured | from |
 |---|---|---|---|
