@@ -138,6 +138,10 @@ proc drop_delay_buffer {name} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output_net
+  # These edits leave the estimator holding invalid nets, and the next
+  # insert_buffer then stops with EST-0104 (inconsistent parasitics state), as
+  # in run e1's second balance round: estimate again at once
+  estimate_parasitics -placement
 }
 
 proc balance {items tolerance rounds} {
@@ -250,24 +254,27 @@ foreach inst [$block getInsts] {
 }
 puts "$gates clock gates now $clock_gate_master"
 
-# Clock gates with many or spread registers cloned, one clone to each group of
-# nearby registers, and every gate placed amid its group. A gate over thousands
-# of registers needs a deep tree of its own, and the tree builder then pads every
+# Clock gates with many registers cloned, one clone to each group of nearby
+# registers, and every gate placed amid its group. A gate over thousands of
+# registers needs a deep tree of its own, and the tree builder then pads every
 # other branch to match it. Gates left beside their enable logic (the
 # scheduler's 320 window and next gates in two small patches in run b3) sent
 # their gated clocks out of a congested area, and global routing detoured them.
-proc sink_groups {sinks limit span} {
+# Groups are split by count alone: a further split of groups wider than 60 um
+# (run d1) added 566 clones, mostly in the scheduler's corner, and took global
+# routing on the tree database from 10,346 to 33,856 overflow.
+proc sink_groups {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $limit && $width + $height <= $span} {
-    return [list $sinks]
-  }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-    [sink_groups [lrange $sorted $half end] $limit $span]
+  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [sink_groups [lrange $sorted $half end] $limit]
 }
 
 proc group_centre {group} {
@@ -300,7 +307,7 @@ foreach gate $gate_list {
     }
   }
   if {![llength $sinks]} continue
-  set groups [sink_groups $sinks $gate_fanout_limit $gate_group_span]
+  set groups [sink_groups $sinks $gate_fanout_limit]
   place_at $gate [group_centre [lindex $groups 0]]
   set index 0
   foreach group [lrange $groups 1 end] {
@@ -320,7 +327,7 @@ foreach gate $gate_list {
     incr clones
   }
 }
-puts "$clones clock gate clones for gates over $gate_fanout_limit registers or $gate_group_span um"
+puts "$clones clock gate clones for gates over $gate_fanout_limit registers"
 
 # Core tree root at the die centre, with trunk repeaters from the core mux
 set core_mux [dict get $muxes core]

@@ -24,10 +24,8 @@ set delay_step 30.0
 set clock_gate_master ICGx4_ASAP7_75t_L
 set gate_cluster_size 12
 set gate_cluster_diameter 60.0
-# A clock gate drives at most this many registers, spread over at most this
-# half-perimeter (um); larger or wider ones are cloned
+# A clock gate drives at most this many registers; larger ones are cloned
 set gate_fanout_limit 24
-set gate_group_span 60.0
 # Legalization reach (sites, rows) when the default leaves cells unplaced: with
 # the gates amid their registers, eight of the scheduler's cells found no site
 # (run c2)
