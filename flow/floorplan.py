@@ -155,23 +155,21 @@ for inst in contexts:
     place(inst, x, core[1], "MY")
     x = inst.getBBox().xMax() / dbu + channel
 
-# PDU FIFO in a 2 x 2 block at the north-east, 15 um in from the east edge so
-# that the net pins behind it can reach the logic; pins west, toward the assembler
-pdu = by_name(macros["fakeregfile_64x64"])
-width, height = size(pdu[0])
-for index, inst in enumerate(pdu):
-    column, row = index % 2, index // 2
-    x = core[2] - channel - width if column == 0 else pdu[index - 1].getBBox().xMin() / dbu - channel - width
-    y = core[3] - height if row == 0 else pdu[index - 2].getBBox().yMin() / dbu - channel - height
-    place(inst, x, y, "R0", east=False, north=False)
-
-# Landing FIFO in a row along the north edge under the host pins, ending one
-# channel west of the PDU FIFO; pins west
+# Landing FIFO and PDU FIFO in one row along the north edge, landing first,
+# pins west, one channel apart and ending one channel from the east edge. The
+# data crosses the top from the host pins to the net pins beneath the row, and
+# every macro's pins face a channel of logic. In run e1 the PDU FIFO stood as a
+# 2 x 2 block 15 um in from the east edge: the nets of the eastern column's
+# pins and of the net pins behind it crossed the western column, where only M6
+# runs east-west over a macro (M1 to M4 are obstructed), and global routing
+# left 13,000 of its 24,786 overflow over and beside the two columns.
 landing = by_name(macros["fakeregfile_128x64"])
-width, height = size(landing[0])
-pdu_west = min(inst.getBBox().xMin() for inst in pdu) / dbu
-x = pdu_west - 2 * channel - 4 * width - 3 * channel
-for inst in landing:
+pdu = by_name(macros["fakeregfile_64x64"])
+row = landing + pdu
+row_width = sum(size(inst)[0] for inst in row) + (len(row) - 1) * channel
+x = core[2] - channel - row_width
+for inst in row:
+    width, height = size(inst)
     place(inst, x, core[3] - height, "R0", north=False)
     x = inst.getBBox().xMax() / dbu + channel
 
@@ -223,7 +221,11 @@ print("pins:")
 for side, names in sides.items():
     # Clock and reset pins go to the middle of their side, where the domain's
     # tree can start from its clock mux
-    names.sort(key=port_key)
+    # East pins run from the south in reverse name order: window credits
+    # and R2Ts low, beside the scheduler, and the PDU stream high, beside the
+    # PDU FIFO. In name order the PDU stream stood in the south-east, 150 um
+    # from its FIFO, and the credits behind the FIFO (run e1).
+    names.sort(key=port_key, reverse=side == "east")
     central = [name for name in names if re.search(r"_(clk|rst_n)$", name)]
     names[:] = [name for name in names if name not in central]
     names[len(names) // 2:len(names) // 2] = central

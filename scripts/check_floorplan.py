@@ -194,7 +194,9 @@ for inst in block.getInsts():
     if side == "north":
         check(core[3] - box[3] < 1.0, f"landing FIFO macro {inst.getName()} is not on the north edge")
     elif side == "east":
-        check(box[0] >= core[0] + 0.75 * (core[2] - core[0]), f"PDU FIFO macro {inst.getName()} is not in the east quarter")
+        # In one row with the landing FIFO along the north edge, east of it
+        check(core[3] - box[3] < 1.0, f"PDU FIFO macro {inst.getName()} is not on the north edge")
+        check(box[0] >= core[0] + 0.6 * (core[2] - core[0]), f"PDU FIFO macro {inst.getName()} is not in the east 40%")
     elif side == "south":
         check(box[1] - core[1] < 1.0 and box[0] >= CMD_CONTEXT_X_UM,
               f"context macro {inst.getName()} is not on the south edge from x = 48 um")
