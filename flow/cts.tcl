@@ -391,20 +391,29 @@ dict for {pin origin} $sram_pins {
   set target [expr {[dict get $register_mean $clock] - $sram_clock_advance}]
   set iterm [$block findITerm $pin]
   worst_slack -max
+  # The radius doubles while no tree net lies within it: in run e2 the PDU
+  # FIFO's western macro stood over 80 um from every net_clk tree driver
   set best ""
-  set best_error 1e9
-  foreach net [tree_nets $net] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    if {[distance [pin_place $iterm] [pin_place $driver]] > $sram_tap_radius} continue
-    set error [expr {abs([arrival [get_pins [pin_name $driver]] $clock 0] - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
+  set radius $sram_tap_radius
+  while {$best eq ""} {
+    set best_error 1e9
+    foreach tree_net [tree_nets $net] {
+      set driver [$tree_net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      if {[distance [pin_place $iterm] [pin_place $driver]] > $radius} continue
+      set error [expr {abs([arrival [get_pins [pin_name $driver]] $clock 0] - $target)}]
+      if {$error < $best_error} {
+        set best $tree_net
+        set best_error $error
+      }
     }
-  }
-  if {$best eq ""} {
-    error "no $clock tree net within $sram_tap_radius um of $pin"
+    if {$best eq ""} {
+      if {$radius > 1000.0} {
+        error "no $clock tree net for $pin"
+      }
+      set radius [expr {2.0 * $radius}]
+      puts "no $clock tree net within [expr {$radius / 2.0}] um of $pin: radius $radius um"
+    }
   }
   $iterm connect $best
 }
