@@ -341,8 +341,22 @@ puts "core root [$core_root getName] at $die_centre"
 # root double spacing, and in run f1 the global router spent three rounds
 # taking it off 267 of the scheduler's gate nets without clearing the overflow.
 # The hand-placed trunks keep the default rule.
+#
+# Trees on the four root nets alone: each clock gate (ICGx4, at most 24
+# registers) drives its registers directly. Left to itself the builder gave
+# each of the 998 gated nets a root and two leaf buffers (run e2): 2,994
+# BUFx12 and two more nets a gate, through the scheduler's corner. On run e2's
+# placement, trees on the root nets alone (probe e3) took global routing from
+# 610 to 36 overflow before repair, the core tree's latest register from 607
+# to 522 ps, and setup at SS after the tree's repair from -89 to -20 ps; the
+# host tree's skew rose from 59 to 115 ps.
+set root_nets [list [[output_net $core_root] getName]]
+foreach domain {host net reg} {
+  lappend root_nets [[output_net [dict get $muxes $domain]] getName]
+}
+puts "trees on $root_nets"
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets \
-  -apply_ndr none \
+  -apply_ndr none -clk_nets $root_nets \
   -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter
 report_cts -out_file $reports/4_1_cts_builder.txt
 

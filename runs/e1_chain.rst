@@ -76,6 +76,10 @@ Before repair, after ten congestion iterations, ``logs/5_1_grt.log``:
 10,346 for the probe on run d1's unrepaired tree database: post-tree repair (slew, setup and 7,990 hold buffers)
 more than doubles the overflow on the same tree.
 
+Slew and load repair on global-route parasitics then inserted 1,096 buffers on 510 nets and resized 54 cells.
+The run was stopped in the setup pass that follows, once the diagnosis below was made, to free the machine for
+run e2; it was not routed further, and its overflow after repair was not reported.
+
 Diagnosis
 ---------
 

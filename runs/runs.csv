@@ -51,3 +51,6 @@ d1,3_place of 57bece7 from an empty build folder (next merged; SS func ideal clo
 d1,4_cts post-tree repair in rounds one corner a session (SS flow SDC; hold FF -3.3 TT +8.2 legalized),149561,not measured,-72,-7869,-2.3 (SS),not run,not run,not measured,runs/d1_chain.rst
 d1,5_1_grt global route with slew load and setup repair (SS flow SDC on global-route parasitics),149561,not measured,-276,-123949,-123 (SS),68664,not run,not measured,runs/d1_chain.rst
 d1,5_2_route detailed route stopped in the fourth iteration (router violations after the third),149561,not measured,not measured,not measured,not measured,68664 (global route),288077 (router),not measured,runs/d1_chain.rst
+e1,3_place of ac6182d from an empty build folder (SS func ideal clocks; equal to d1),149561,not measured,-48,-1660,-9.3 (ideal),not run,not run,not measured,runs/e1_chain.rst
+e1,4_cts post-tree repair without the 60 um clone rule (SS flow SDC; hold FF -3.3 TT +5.4 legalized),149561,not measured,-71,-4434,-8.6 (SS),not run,not run,not measured,runs/e1_chain.rst
+e1,5_1_grt global route before repair (stopped in the setup pass),149561,not measured,not measured,not measured,not measured,24786,not run,not measured,runs/e1_chain.rst
