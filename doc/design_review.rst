@@ -92,8 +92,10 @@ First review
        stage's own estimate of the same tree before routing was 525, 511 and 502 ps mean with skew 135, 79 and
        56 ps. Run b1 (fifth round, after the tree, placement parasitics): 393, 417 and 438 ps, skew 96, 30 and
        39 ps. Run d1 (gates amid their registers, tree stage's estimate at SS with the measured clock wire
-       values): latest register 591 ps core, 568 host and 563 net, skew 123, 75 and 27 ps; not routed. Open,
-       since every tree misses 350 ps and the routed core and host trees miss 80 ps of skew
+       values): latest register 591 ps core, 568 host and 563 net, skew 123, 75 and 27 ps; not routed. Run e2 (PDU
+       FIFO on the north edge, tree stage's estimate): 607, 560 and 577 ps, skew 145, 59 and 61 ps. Probe e3 on
+       run e2's placement, trees on the four root nets only: 522, 510 and 479 ps, skew 124, 115 and 64 ps; not
+       routed. Open, since every tree misses 350 ps and the core tree misses 80 ps of skew in every run
    * - R10
      - The locked ceiling of 100,000 cells lets a far larger netlist pass.
      - none

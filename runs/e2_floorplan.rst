@@ -79,3 +79,46 @@ and two extra nets a gate, which the congestion report lists throughout the sche
 
 The core tree's latest register comes 85 ps earlier and its skew 21 ps lower; the host tree's skew rises from 59
 to 115 ps. The gates' output slew at SS is at most 186 ps (97 of 2,174 gates over 100 ps), under the 320 ps limit.
+
+Post-tree repair and global route
+---------------------------------
+
+Run e2's repair, one corner a session (``reports/4_cts_slack.txt``), after legalization: setup at SS -89.1 ps
+(TNS -3.67 ns), hold +1.1 ps at SS, +3.6 at FF and +9.4 at TT, setup at TT -34.5 ps. Probe e3's, at three threads:
+setup at SS -19.8 ps (TNS -0.39 ns), hold -2.7, -0.5 and +5.8 ps, setup at TT +100 ps.
+
+Hold repair inserted far more buffers than in run e1:
+
+=========  =========================  ==========================  ==========================
+run        SS rounds                  FF rounds                   total
+=========  =========================  ==========================  ==========================
+e1         2,888 / 844 / 314          199 / 3,231 / 514           7,990
+e2         3,523 / 1,440 / 233        9,409 / 3,877 / 220         18,702
+e3         2,624 / 699 / 324          8,412 / 3,470 / 361         15,890
+=========  =========================  ==========================  ==========================
+
+At FF the three runs start from about the same misses (5,771 to 6,431 endpoints, worst -79 to -92 ps, TNS -71 to
+-75 ns), so each endpoint took more buffers in runs e2 and e3. Why is not yet known; the PDU FIFO's clock pins,
+which arrive up to 94 ps after their registers in run e2, are one suspect.
+
+Global routing of run e2's repaired database, before its own repair (``logs/5_1_grt.log``):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              855833        532382           62.21%             6 /  1 / 2821
+    M3             1526776       1059517           69.40%             0 /  5 / 960
+    M4             1587486        995750           62.72%            10 /  1 / 9053
+    M5             1609613        795899           49.45%             2 /  4 / 904
+    M6             1277869        497409           38.92%             5 /  1 / 3151
+    M7             1299995        208463           16.04%             1 /  6 / 687
+    Total          8157572       4089420           50.13%            24 / 18 / 17576
+
+Post-tree repair took the tree database from 610 to 17,576 overflow and the demand from 3.63 to 4.09 million.
+Summed by 25 um bin, 17,700 of it lies in x 200 to 300, y 175 to 214 um, along the PDU FIFO's part of the row;
+the nets that the report lists there are the FIFO's read data, the assembler's beats into it (``pdu_beat``,
+``middle_data``, ``output_data``) and unnamed repair nets. The scheduler's corner is clear (67 in x 250 to 275,
+y 0 to 25, against 5,892 in run e1). Run e2 was stopped there, since its tree rule was replaced by probe e3's.
+
+The next step is the post-tree repair along the row: where the hold buffers go, whether the PDU FIFO's late clock
+pins call for them, and room in the channels between the row's macros.

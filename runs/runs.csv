@@ -54,3 +54,8 @@ d1,5_2_route detailed route stopped in the fourth iteration (router violations a
 e1,3_place of ac6182d from an empty build folder (SS func ideal clocks; equal to d1),149561,not measured,-48,-1660,-9.3 (ideal),not run,not run,not measured,runs/e1_chain.rst
 e1,4_cts post-tree repair without the 60 um clone rule (SS flow SDC; hold FF -3.3 TT +5.4 legalized),149561,not measured,-71,-4434,-8.6 (SS),not run,not run,not measured,runs/e1_chain.rst
 e1,5_1_grt global route before repair (stopped in the setup pass),149561,not measured,not measured,not measured,not measured,24786,not run,not measured,runs/e1_chain.rst
+e2,3_place with the PDU FIFO on the north edge (431bd81; SS func ideal clocks),149561,58,-17,-354,-9.3 (ideal),not run,not run,36645,runs/e2_floorplan.rst
+e2,4_cts post-tree repair one corner a session (SS flow SDC; hold FF +3.6 TT +9.4 legalized; TT setup -34.5),149561,not measured,-89,-3673,+1.1 (SS),not run,not run,not measured,runs/e2_floorplan.rst
+e2,4_1_cts probe global route alone on the tree database before repair,149561,not measured,not measured,not measured,not measured,610,not run,not measured,runs/e2_floorplan.rst
+e3,4_1_cts probe trees on the root nets only on e2's placement; global route alone before repair,149561,not measured,not measured,not measured,not measured,36,not run,not measured,runs/e2_floorplan.rst
+e3,4_cts post-tree repair at SS (3 threads; probe),149561,not measured,-20,-385,-2.7 (SS),not run,not run,not measured,runs/e2_floorplan.rst

@@ -28,23 +28,29 @@ electrical limits, DRC and LVS. Run `c1`, the whole chain by `make` from an empt
 `1e4eda9` ([runs/c1_chain.rst](runs/c1_chain.rst)), reached the GDS with 9,363 global-route overflow and 33,516
 router violations after six iterations; its views and sign-off had not run when it was lost.
 
-Run `d1` ([runs/d1_chain.rst](runs/d1_chain.rst)) is the chain of `57bece7`, where the branch `next` is merged,
-from an empty build folder at 12 threads: two hours to the end of global routing. It places each clock gate amid
-its registers, estimates clock wires at the values measured on run b3's routed tree, keeps array names through
-synthesis, calls hold repair in rounds, and repairs slew, load and setup after global routing. It repeated run
-`c2`'s figures exactly: placed at -47.6 ps, hold after the tree -2.3 ps at SS, -3.3 at FF and +8.2 at TT after
-legalization (run `c1`: -83, -61 and +5), setup -72 ps at SS; on global-route parasitics setup -276 ps and hold
--123 ps (run `c1`: -538 and -31). Global routing, though, left 68,664 overflow, two thirds of it in the south-east
-corner, where the tree stage's 1,578 gate clones and their small trees raised the issue scheduler's cell area by
-31%. Detailed routing on it stood at 288,077 violations after three iterations and was stopped. `make signoff`
-from a clean checkout has therefore still not completed.
+Run `d1` ([runs/d1_chain.rst](runs/d1_chain.rst)), the chain of `57bece7` from an empty build folder, left
+68,664 global-route overflow, two thirds of it in the south-east corner, where a 60 um clone rule for clock gates
+had added 566 gate clones and their small trees; its detailed routing was stopped at 288,077 violations. This
+session's machine was again new. Run `e1` ([runs/e1_chain.rst](runs/e1_chain.rst)) drops the 60 um rule and
+mends the tree balance loop's EST-0104: 24,786 overflow before global-route repair, half of it over the PDU FIFO's
+2 x 2 block, where only M6 crosses a macro east-west, and the rest in the scheduler's corner. Run `e2`
+([runs/e2_floorplan.rst](runs/e2_floorplan.rst)) puts the PDU FIFO in one row with the landing FIFO along the north
+edge and turns the east pins round, so that the PDU stream stands beside its FIFO: placed setup -17.3 ps (run
+`e1`: -47.6 ps), and 610 overflow on its tree database before repair. Probe `e3` on run `e2`'s placement builds
+trees on the four root nets only, each clock gate driving its registers directly: 36 overflow before repair, the
+core tree's latest register at 522 ps (run `e2`: 607 ps), setup at SS after the tree's repair -20 ps (run `e2`:
+-89 ps). That tree rule is the flow's from `16f15be`. Post-tree repair, though, took run `e2`'s tree database from 610 to
+17,576 overflow, now along the PDU FIFO's part of the north row, with 18,702 hold buffers (run `e1`: 7,990). `make signoff` from a clean checkout has
+still not completed.
 
 Figures come from these commits. Run `b3` placed the RTL of `ed4f129` with the flow of `fa2bcb2` (run `p7`), took
 that placement through the tree, its repair and global routing with the flow of `0aedc22`, and on from detailed
 routing with the stage scripts of `7bcf150` and the fill settings of `a7ec05e`; its sign-off groups ran from
 checkouts of `7bcf150` (function, logic, decks) and `6483b55` (timing), and structure, crossings and rtl again
 with the entries merged in `8bf9833` and `1e8a2e5`. Run `b4` placed with the flow of `9b8e8ba`, run `c1` with
-that of `1e4eda9`, run `c2` with that of `d511816` and run `d1` with that of `57bece7`. Runs `b1` and `b2` synthesized the fifth round (`7d980dc`, 148,670 logic cells) with the flows
+that of `1e4eda9`, run `c2` with that of `d511816`, run `d1` with that of `57bece7`, run `e1` with that of `ac6182d` (global route
+before repair), run `e2` with the floorplan of `431bd81` and the tree stage of `1153bfc`, and probe `e3` with the tree stage of
+`1153bfc` and the root-net rule that `16f15be` commits, on run `e2`'s placement. Runs `b1` and `b2` synthesized the fifth round (`7d980dc`, 148,670 logic cells) with the flows
 of `8198922` and `081f053`. The bench figures come from a clean `.ci/run` on `04f03db` (the RTL and bench of
 `755bd16`), the mutant figures from signoff `--only mutants` on `dd6f0d5`, and coverage from signoff `--only
 coverage` on `755bd16`. The records of runs `p2` to `p5` and `f1` name commits of an earlier history that this
@@ -57,18 +63,18 @@ repository does not hold. Records are in [runs/](runs/), one table in [runs/runs
 | PDU stream rate, 1 KiB blocks, 1 us latency | at least 99% | 100.00 (24 connections, 2 commands each; 99.75 with the fifth round on `ba8528b`) | bench run `workload`, `.ci/run` on `04f03db` |
 | coverage, lines and branches | at least 90% each | 98.98% and 96.62%, no exclusions | signoff coverage on `755bd16` |
 | mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20 (28 of 30 on `04f03db`) | signoff mutants on `dd6f0d5` |
-| setup at SS, placed, ideal clocks | WNS within -45 ps | -29 ps, TNS -1.09 ns (synthesis fix alone: -46 ps, run `p8a`; before it: -91 ps, run `p7`) | run `b4` |
+| setup at SS, placed, ideal clocks | WNS within -45 ps | -17.3 ps, TNS -0.35 ns, with the PDU FIFO on the north edge (runs `d1` and `e1`: -47.6 ps; run `b4`: -29 ps) | run `e2` |
 | starting utilization | 54% | 53.93% (296.0 x 211.4 um; 299.8 x 214.1 um in run `b4`) | own check on run `b3`'s final layout |
 | SLVT share of cells | at most 32% | 12.5% (23,671 of 189,115) | own check on run `b3`'s final layout |
-| clock insertion at SS, core, host, net | under 350 ps | 716, 595 and 565 ps at the latest register (core mean 550 ps), extracted parasitics; open. Run `d1`'s tree stage: core mean 539, max 591 ps; host max 568, net max 563 ps | own check on run `b3`'s final layout; tree report of run `d1` |
-| clock skew at SS | within 80 ps | core 234, host 118, net 68 ps; core and host open. Run `d1`'s tree stage: core 123, host 75, net 27 ps (run `c1`: 146, 32, 49) | own check on run `b3`'s final layout; tree report of run `d1` |
-| setup at SS after the tree, flow constraints | met | -72 ps, TNS -7.9 ns (run `c1`: -79 ps, -13.8 ns; run `b3`: -149 ps) | run `d1`, post-tree repair |
-| hold after the tree, SS, FF, TT | met | -2.3, -3.3 and +8.2 ps after legalization, each corner in its own session, hold repair in rounds; open (run `c1`: -83, -61, +5) | run `d1`, post-tree repair |
+| clock insertion at SS, core, host, net | under 350 ps | 716, 595 and 565 ps at the latest register (core mean 550 ps), extracted parasitics; open. Tree stage, latest register: run `e2` 607, 560 and 577 ps; probe `e3` (trees on the root nets only) 522, 510 and 479 ps | own check on run `b3`'s final layout; tree reports of run `e2` and probe `e3` |
+| clock skew at SS | within 80 ps | core 234, host 118, net 68 ps; core and host open. Tree stage: run `e2` 145, 59 and 61 ps; probe `e3` 124, 115 and 64 ps | own check on run `b3`'s final layout; tree reports of run `e2` and probe `e3` |
+| setup at SS after the tree, flow constraints | met | -19.8 ps, TNS -0.39 ns (run `e2`: -89.1 ps, -3.7 ns; run `e1`: -71.3 ps, -4.4 ns) | probe `e3`, post-tree repair |
+| hold after the tree, SS, FF, TT | met | +1.1, +3.6 and +9.4 ps after legalization, each corner in its own session (run `e1`: -8.6, -3.3, +5.4); setup at TT -34.5 ps | run `e2`, post-tree repair |
 | hold-buffer share of cell area | under 10% | 2.65% (11,669 hold buffers) | own check on run `b3`'s final layout |
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains of 5,242 to 5,243 flops | own check on run `b3`'s final layout |
 | scan shift through every chain | all 8 | 8 of 8 (5,755 shift cycles on the routed netlist) | own check on run `b3`'s final netlist |
 | control outputs known after reset | 0 unknown | 0 unknown of 15 control bits (run `b1`: 3, before chains ended on reset copies) | own check on run `b3`'s final netlist |
-| global route overflow, M1 to M7 | none | 68,664 after ten congestion iterations, 40,050 of it in the south-east 50 um bin (run `c1`: 9,363; run `b3`: 522) | run `d1` |
+| global route overflow, M1 to M7 | none | 17,576 after post-tree repair, along the PDU FIFO's part of the north row; 610 on the tree database before repair (probe `e3`, trees on the root nets only: 36). Run `e1`, old floorplan: 24,786; run `d1`: 68,664; run `c1`: 9,363; run `b3`: 522 | run `e2` |
 | setup and hold at SS on global-route parasitics, flow constraints | met | -276 ps (TNS -124 ns) and -123 ps after slew, load and one setup repair (run `c1`, no repair: -538 and -31 ps) | run `d1` |
 | detailed routing | no violation | 33,516 router violations after six iterations, 3 h 21 min at 12 threads (run `b3`: 2,672 after four; run `d1` stopped at 288,077 after three) | run `c1` |
 | DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | DRC fails 11 rules, LVS 202 shorts; setup in func -648, -288 and -110 ps at SS, TT and FF; hold -101 to -110 ps in both modes at every corner; power and IR drop not reported (the run was stopped to keep memory for run `c1`'s detailed route) | signoff on run `b3` |
@@ -87,18 +93,20 @@ input by `make own-tests`).
 
 Open:
 
-* `make signoff` from a clean checkout. Run `c1` reached the GDS by `make` alone and run `d1` global routing, and
-  neither reached the views or sign-off; no build folder survives. From an empty folder the chain takes two hours
-  to global routing at 12 threads, detailed routing two and a half to three and a half more at this congestion, and
-  sign-off took about two and a half hours on run `b3`, so the whole target needs a session of its own once
-  routing converges.
-* Routing. Run `d1` left 68,664 global-route overflow, run `c1` 9,363 and run `b3` 522, each mostly in the
-  south-east corner where the issue scheduler sits. In run `d1` the tree stage cloned 1,578 clock gates (1,012 in
-  run `c1`), since it now also clones a gate whose registers spread over 60 um, and each clone brings a small
-  tree: that corner's cell area grew 31% from placement, against 10 to 19% elsewhere
-  ([runs/d1_chain.rst](runs/d1_chain.rst)). A probe without the 60 um clone rule routed run `d1`'s tree database
-  globally with 10,346 overflow against 33,856 (both before post-tree repair). The router's leftovers are what sign-off's DRC (11 rules) and LVS
-  (202 shorts) found on run `b3`.
+* `make signoff` from a clean checkout. Run `c1` reached the GDS by `make` alone, runs `d1` and `e1` global
+  routing, and none reached the views or sign-off; no build folder has survived a change of machine. From an
+  empty folder the chain takes two hours to global routing at 12 threads, detailed routing two to three and a
+  half more, and sign-off took about two and a half hours on run `b3`, so the whole target needs a session of its
+  own, or a build folder that survives into the next one.
+* Routing. Run `d1` left 68,664 global-route overflow, run `e1` 24,786 before repair, run `c1` 9,363 and run
+  `b3` 522, each mostly on the east side: over the PDU FIFO's 2 x 2 block and in the scheduler's south-east
+  corner ([runs/e1_chain.rst](runs/e1_chain.rst)). With the PDU FIFO on the north edge (run `e2`) the tree
+  database routes globally with 610 overflow before repair, and with trees on the root nets only (probe `e3`)
+  with 36 ([runs/e2_floorplan.rst](runs/e2_floorplan.rst)). Post-tree repair (slew, setup and about 8,000 hold
+  buffers) more than doubled the overflow in runs `d1` and `e1`, and took run `e2`'s from 610 to 17,576, along the
+  PDU FIFO's part of the row, with 18,702 hold buffers (run `e1`: 7,990). No layout of the new
+  floorplan has been detail-routed. The router's leftovers are what sign-off's DRC (11 rules) and LVS (202
+  shorts) found on run `b3`.
 * Timing after routing. Sign-off on run `b3` reads setup -648 ps at SS, -288 at TT and -110 at FF in func, on
   BUFx2 fan-out chains that placement estimates lighter than routing builds them; setup on global-route
   parasitics already read -440 ps there (run `c1`: -538 ps), and no repair ran after global routing in those
