@@ -25,6 +25,10 @@ design area                 36,748 um2      36,645 um2
 
 The worst path now runs from the net side's credit FIFO to the scheduler's read select.
 
+Run e2's database after the tree and its repair (``4_cts.png`` of the build folder, written by ``flow/picture.py``):
+
+.. image:: e2_tree.png
+
 Trees
 -----
 
