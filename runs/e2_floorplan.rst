@@ -52,8 +52,9 @@ arrive 38 to 94 ps after their registers' mean (``lanes[1]`` write clock: 621.5 
 Probes at global route, before post-tree repair
 -----------------------------------------------
 
-Global routing alone (the stage's layer adjustments and ten congestion iterations, three threads, a probe script
-in the build folder, not committed) on each tree database:
+Global routing alone (the stage's layer adjustments and ten congestion iterations, three threads; run d1's with a
+script of that build folder, runs e2 and e3 with the same commands, now ``scripts/probes/global_route_probe.tcl``)
+on each tree database:
 
 ===========================================  =========  ==========
 tree database                                overflow   demand
@@ -119,7 +120,8 @@ Global routing of run e2's repaired database, before its own repair (``logs/5_1_
     Total          8157572       4089420           50.13%            24 / 18 / 17576
 
 Post-tree repair took the tree database from 610 to 17,576 overflow and the demand from 3.63 to 4.09 million.
-Summed by 25 um bin, 17,700 of it lies in x 200 to 300, y 175 to 214 um, along the PDU FIFO's part of the row;
+Summed by 25 um bin (``scripts/probes/congestion_bins.py``), 16,178 of the 16,945 that the report counts lie in x
+200 to 300, y 175 to 214 um, along the PDU FIFO's part of the row;
 the nets that the report lists there are the FIFO's read data, the assembler's beats into it (``pdu_beat``,
 ``middle_data``, ``output_data``) and unnamed repair nets. The scheduler's corner is clear (67 in x 250 to 275,
 y 0 to 25, against 5,892 in run e1). Run e2 was stopped there, since its tree rule was replaced by probe e3's.
