@@ -143,7 +143,9 @@ Open:
 * Shortening the bench lost one branch of coverage: a connection context write that waits a cycle for the
   builder's context read (a case of "Where requests meet" in [doc/interface.rst](doc/interface.rst)). No run
   aims at it yet.
-* A clean `.ci/run` with an empty HOME ran on `2256146` in 24 minutes to its last step; it passed on `04f03db` in 40 minutes, on a machine shared with a layout
+* The north-row floorplan has not yet been through a whole `.ci/run`: on run `e2`'s scan database its landing
+  checks (`flow/ci_checks.tcl`, the floorplan and scan check) passed, and `signoff run --early` passed its five
+  items (PARTIAL, as an early run is). A clean `.ci/run` with an empty HOME ran on `2256146` in 24 minutes to its last step; it passed on `04f03db` in 40 minutes, on a machine shared with a layout
   run, against the 20 minutes that CI aims at. Synthesis, global placement and the mutants are most of it.
 * Sign-off on run `b3` passed design, size, bench, coverage, equivalence, mutants, gatesim, placement,
   parasitics and corners; structure, crossings and rtl passed with the `[[allow]]`, `[[crossing]]` and
