@@ -30,8 +30,8 @@ router violations after six iterations; its views and sign-off had not run when 
 
 Run `d1` ([runs/d1_chain.rst](runs/d1_chain.rst)), the chain of `57bece7` from an empty build folder, left
 68,664 global-route overflow, two thirds of it in the south-east corner, where a 60 um clone rule for clock gates
-had added 566 gate clones and their small trees; its detailed routing was stopped at 288,077 violations. This
-session's machine was again new. Run `e1` ([runs/e1_chain.rst](runs/e1_chain.rst)) drops the 60 um rule and
+had added 566 gate clones and their small trees; its detailed routing was stopped at 288,077 violations, and its
+build folder was lost with the machine. Run `e1` ([runs/e1_chain.rst](runs/e1_chain.rst)) drops the 60 um rule and
 mends the tree balance loop's EST-0104: 24,786 overflow before global-route repair, half of it over the PDU FIFO's
 2 x 2 block, where only M6 crosses a macro east-west, and the rest in the scheduler's corner. Run `e2`
 ([runs/e2_floorplan.rst](runs/e2_floorplan.rst)) puts the PDU FIFO in one row with the landing FIFO along the north
