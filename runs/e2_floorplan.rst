@@ -106,6 +106,13 @@ At FF the three runs start from about the same misses (5,771 to 6,431 endpoints,
 -75 ns), so each endpoint took more buffers in runs e2 and e3. Why is not yet known; the PDU FIFO's clock pins,
 which arrive up to 94 ps after their registers in run e2, are one suspect.
 
+All 18,702 of run e2's hold buffers are ``BUFx2_ASAP7_75t_R`` (read from ``4_2_repair_FF.odb``): the HB delay
+cells that the stage frees for hold repair were not used once, so each endpoint takes a chain of the smallest
+plain buffer. ``report_buffers -filtered`` lists HB2xp67 and HB3xp67 among the ten buffers kept after pruning
+(all forty with ``set_opt_config -disable_buffer_pruning true``), so pruning alone does not explain it. The
+endpoints behind the most buffers are the R2T FIFO's entries (456), the host port's beat register (270), the PDU
+FIFO's pins (270) and the connection context's pins (257). Spread by 50 um bin, no bin holds more than 1,664.
+
 Global routing of run e2's repaired database, before its own repair (``logs/5_1_grt.log``):
 
 ::
