@@ -46,8 +46,11 @@ if {$corner eq "SS" && $cts_setup_passes > 0} {
 # Hold. Delay cells are freed for this step alone, and setup may get worse,
 # since hold must close while setup is still far off.
 unset_dont_use $hold_delay_cells
+set_dont_use [get_lib_cells $hold_barred_buffers]
 repair_hold_rounds $hold_rounds -hold_margin $hold_margin -max_passes $cts_hold_passes \
   -max_buffer_percent $hold_buffer_pct -allow_setup_violations
+unset_dont_use [get_lib_cells $hold_barred_buffers]
+set_dont_use $dont_use
 set_dont_use $hold_delay_cells
 slack_summary after_hold
 

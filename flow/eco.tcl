@@ -46,8 +46,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 unset_dont_use $hold_delay_cells
+set_dont_use [get_lib_cells $hold_barred_buffers]
 repair_hold_rounds $hold_rounds -hold_margin $hold_margin -max_passes $eco_hold_passes \
   -max_buffer_percent $hold_buffer_pct -allow_setup_violations
+unset_dont_use [get_lib_cells $hold_barred_buffers]
+set_dont_use $dont_use
 set_dont_use $hold_delay_cells
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement

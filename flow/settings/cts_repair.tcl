@@ -14,5 +14,10 @@ set cts_hold_passes 10
 set hold_rounds 4
 set hold_buffer_pct 10
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Plain buffers are barred while hold is repaired. With them free, every one of
+# run e2's 18,702 hold buffers was BUFx2_ASAP7_75t_R and no delay cell was
+# used; on probe e3's database the FF session then took 6,900 delay cells in
+# two rounds against 12,243 buffers in three, to the same +3.8 ps.
+set hold_barred_buffers {*/BUFx*}
 # Legalization reach (sites, rows) when the default leaves cells unplaced
 set wide_displacement {2000 200}
