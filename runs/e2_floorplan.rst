@@ -116,8 +116,8 @@ FIFO's pins (270) and the connection context's pins (257). Spread by 50 um bin, 
 A probe repeated probe e3's FF session on its SS database with every ``BUFx*`` barred during hold repair, so that
 only the HB delay cells were left (three threads, output ``probe_hb_FF``): two rounds inserted 6,517 and 383
 cells, 6,900 in all, and hold reached +3.87 ps, where probe e3's own FF session had inserted 8,412, 3,470 and 361
-BUFx2 (12,243) to +3.84 ps; the area grew 1.9% against 2.4%. From ``cts_repair.tcl`` and ``eco.tcl`` of this
-commit's successor the plain buffers are barred while hold is repaired. The SS session was not probed.
+BUFx2 (12,243) to +3.84 ps; the area grew 1.9% against 2.4%. From ``9004017`` the flow bars the plain buffers while hold
+is repaired (``flow/cts_repair.tcl``, ``flow/eco.tcl``). The SS session was not probed.
 
 Global routing of run e2's repaired database, before its own repair (``logs/5_1_grt.log``):
 

@@ -40,7 +40,8 @@ edge and turns the east pins round, so that the PDU stream stands beside its FIF
 trees on the four root nets only, each clock gate driving its registers directly: 36 overflow before repair, the
 core tree's latest register at 522 ps (run `e2`: 607 ps), setup at SS after the tree's repair -20 ps (run `e2`:
 -89 ps). That tree rule is the flow's from `16f15be`. Post-tree repair, though, took run `e2`'s tree database from 610 to
-17,576 overflow, now along the PDU FIFO's part of the north row, with 18,702 hold buffers (run `e1`: 7,990). `make signoff` from a clean checkout has
+17,576 overflow, now along the PDU FIFO's part of the north row, with 18,702 hold buffers (run `e1`: 7,990), every one a BUFx2; with the plain buffers barred during hold repair
+(`9004017`), a probe's FF session took 6,900 HB delay cells where it had taken 12,243 BUFx2. `make signoff` from a clean checkout has
 still not completed.
 
 Figures come from these commits. Run `b3` placed the RTL of `ed4f129` with the flow of `fa2bcb2` (run `p7`), took
