@@ -117,7 +117,17 @@ A probe repeated probe e3's FF session on its SS database with every ``BUFx*`` b
 only the HB delay cells were left (three threads, output ``probe_hb_FF``): two rounds inserted 6,517 and 383
 cells, 6,900 in all, and hold reached +3.87 ps, where probe e3's own FF session had inserted 8,412, 3,470 and 361
 BUFx2 (12,243) to +3.84 ps; the area grew 1.9% against 2.4%. From ``9004017`` the flow bars the plain buffers while hold
-is repaired (``flow/cts_repair.tcl``, ``flow/eco.tcl``). The SS session was not probed.
+is repaired (``flow/cts_repair.tcl``, ``flow/eco.tcl``). The SS session of that flow on probe e3's tree database
+(output ``probe_hb_SS``) then inserted 2,171 and 216 delay cells (2,387) against probe e3's 2,624, 699 and 324
+BUFx2 (3,647); after legalization setup reads -16.3 ps (TNS -0.35 ns) and hold -2.7 ps (TNS -3.7 ps), against
+-19.8 and -2.7 ps.
+
+Run g1, main's flow of ``16f15be`` on run e2's placement (copied into ``build/flow`` with its keys, 12 threads),
+repeated probe e3's tree report and post-tree figures exactly. Its TT session stopped at its end with
+``Error: cts_repair.tcl, 71 invalid command name "cts_slack.txt]"``: ``cts_repair.tcl`` had been edited in the
+same checkout while the session ran, and OpenROAD reads its script as it goes. A run's checkout is not to be
+edited while it runs; later runs go from a worktree of their own commit. Run g1 was started again with the
+delay-cell rule.
 
 Global routing of run e2's repaired database, before its own repair (``logs/5_1_grt.log``):
 
