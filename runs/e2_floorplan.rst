@@ -127,7 +127,9 @@ repeated probe e3's tree report and post-tree figures exactly. Its TT session st
 ``Error: cts_repair.tcl, 71 invalid command name "cts_slack.txt]"``: ``cts_repair.tcl`` had been edited in the
 same checkout while the session ran, and OpenROAD reads its script as it goes. A run's checkout is not to be
 edited while it runs; later runs go from a worktree of their own commit. Run g1 was started again with the
-delay-cell rule.
+delay-cell rule (``9004017``); its SS session equals the SS probe above to the tenth of a picosecond (2,171 and
+216 delay cells), and its FF session starts from hold -69.8 ps, TNS -56.3 ns (with the BUFx2 SS repair: -78.7 ps,
+-72.3 ns). It was still in the FF session when this record was written.
 
 Global routing of run e2's repaired database, before its own repair (``logs/5_1_grt.log``):
 

@@ -59,3 +59,4 @@ e2,4_cts post-tree repair one corner a session (SS flow SDC; hold FF +3.6 TT +9.
 e2,4_1_cts probe global route alone on the tree database before repair,149561,not measured,not measured,not measured,not measured,610,not run,not measured,runs/e2_floorplan.rst
 e3,4_1_cts probe trees on the root nets only on e2's placement; global route alone before repair,149561,not measured,not measured,not measured,not measured,36,not run,not measured,runs/e2_floorplan.rst
 e3,4_cts post-tree repair at SS (3 threads; probe),149561,not measured,-20,-385,-2.7 (SS),not run,not run,not measured,runs/e2_floorplan.rst
+g1,4_2_repair_SS of 9004017 on e2's placement (trees on root nets; HB delay cells only in hold repair; SS flow SDC legalized),149561,not measured,-16,-351,-2.7 (SS),not run,not run,not measured,runs/e2_floorplan.rst
