@@ -36,10 +36,12 @@ if {$corner eq "SS"} {
   slack_summary after_repair_design
 }
 
-# Setup at SS on the worst endpoints only, by sizing
+# Setup at SS on the worst endpoints only, by sizing, the scan flops included
 if {$corner eq "SS" && $cts_setup_passes > 0} {
+  unset_dont_use [get_lib_cells $setup_sized_flops]
   repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_setup_passes \
     -repair_tns $cts_setup_tns_pct -sequence $cts_setup_sequence
+  set_dont_use $dont_use
   slack_summary after_setup
 }
 

@@ -38,8 +38,10 @@ if {$grt_repair_design} {
 # stage on the routed layout; here only setup, when passes are set
 if {$grt_setup_passes > 0} {
   estimate_parasitics -global_routing
+  unset_dont_use [get_lib_cells $setup_sized_flops]
   repair_timing -setup -setup_margin $cts_setup_margin -max_passes $grt_setup_passes \
     -repair_tns $grt_setup_tns_pct -sequence $cts_setup_sequence
+  set_dont_use $dont_use
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion

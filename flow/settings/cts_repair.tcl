@@ -8,6 +8,13 @@ set cts_setup_passes 1
 set cts_setup_tns_pct 5
 set cts_setup_sequence "sizeup,swap,vt_swap"
 set cts_setup_buffer_pct 3
+# Scan flops are free for sizing and Vt swaps while setup is repaired; the
+# platform's don't-use list bars every SDF* cell, which kept each scan flop at
+# SDFHx1 LVT. On run g1's global-route database, where the worst path starts at
+# an SDFHx1 that drives six loads with 160 ps of slew, a second setup pass with
+# them free reached -54.8 ps (TNS -1.1 ns), and the same pass without -109.5 ps
+# (TNS -2.7 ns), from -115.5 ps.
+set setup_sized_flops {*/SDFH*}
 set hold_margin 5
 set cts_hold_passes 10
 # Calls of repair_timing -hold, while each gains

@@ -1,0 +1,101 @@
+Run g1: the north-row floorplan, root-net trees and delay-cell hold repair, to routing
+=====================================================================================
+
+Run g1 takes run e2's placement (``runs/e2_floorplan.rst``; synthesis of run e1, floorplan of ``431bd81``,
+copied into ``build/flow`` with its keys) through main's back end: the tree stage of ``16f15be`` (trees on the
+four root nets only), post-tree repair of ``9004017`` (plain buffers barred while hold is repaired, so that the
+HB delay cells are used), global routing, and detailed routing bounded at eight iterations (``225fdca``). Every
+stage runs at 12 threads. The tree and the SS session ran from a checkout of ``9004017``; the FF and TT sessions,
+whose session was cut by the end of the machine's last session, ran again by hand with the Makefile's commands
+from a worktree of ``54d1e9b`` (the same flow files); global routing on, by ``make``, from a worktree of
+``225fdca``.
+
+Post-tree repair
+----------------
+
+One corner a session (``reports/4_cts_slack.txt``), flow constraints, placement parasitics:
+
+=====  ==================  =========================  ======================
+corner step                setup WNS / TNS            hold WNS / TNS
+=====  ==================  =========================  ======================
+SS     before repair       -977.0 ps / -731.0 ns      -130.1 ps / -69.9 ns
+SS     after repair_design -154.6 ps / -51.9 ns       -130.1 ps
+SS     after setup         -19.2 ps / -0.35 ns        -138.1 ps
+SS     legalized           -16.3 ps / -0.35 ns        -2.7 ps / -3.7 ps
+FF     before repair       +223.5 ps                  -69.8 ps / -56.3 ns
+FF     legalized           +213.8 ps                  +1.4 ps
+TT     legalized           +9.9 ps                    +5.3 ps
+=====  ==================  =========================  ======================
+
+Hold repair inserted 2,171 and 216 delay cells at SS and 5,560 and 323 at FF, 8,270 in all, none at TT (run e2,
+with plain buffers free: 18,702 BUFx2; run e1: 7,990).
+
+Global routing
+--------------
+
+Global routing after the post-tree repair, before its own repair (``reports/5_1_grt.txt``), 11 minutes:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              855747        491907           57.48%             1 /  0 /  7
+    M3             1526776        970490           63.56%             0 /  0 /  0
+    M4             1587486        865697           54.53%             1 /  0 /  9
+    M5             1609613        617916           38.39%             0 /  0 /  0
+    M6             1277869        411825           32.23%             1 /  0 /  3
+    M7             1299995        109289            8.41%             0 /  0 /  0
+    Total          8157486       3467124           42.50%             3 /  0 / 19
+
+Run e2's repaired database, with its 18,702 BUFx2 hold buffers, had left 17,576 overflow along the PDU FIFO's part
+of the north row; the delay cells take that to 19. The layout picture after global routing
+(``5_1_grt.png`` of the build folder):
+
+.. image:: g1_global_route.png
+
+On global-route parasitics the stage's repair_design and one setup pass over the worst 1% (1,326 cells resized,
+1,197 of them by Vt swap) leave, at SS (``reports/5_1_grt_slack.txt``): setup -115.5 ps, TNS -22.7 ns, hold
+-96.4 ps. Placement parasitics had read -16.3 ps after the tree's repair.
+
+The worst setup path on global-route parasitics (a probe on ``5_1_grt.odb``, the stage's commands and
+``report_checks``) runs from ``u_issue_scheduler.eligible_masked[0]`` to ``issue_slot[2]``, 15 logic levels. Its
+launch clock arrives at 403.7 ps and its capture clock at 327.7 ps, so the core tree's skew costs this path 76 ps
+of its 115.5. The launching SDFHx1 drives six loads (12.3 fF) with 126.5 ps from clock to QN and 160 ps of slew:
+the scan flops are all ``SDF*`` in the platform's don't-use list, so repair can neither size them nor swap their
+Vt.
+
+Probes on the tree stage
+------------------------
+
+Two probes repeated the tree stage on run g1's placement (two threads each, ``build/flow_e4a`` and ``flow_e4b``)
+with larger clusters, to take levels out of the H-tree:
+
+=========================================================  ==================  ==================  ==================
+tree stage                                                 core min/mean/max   host max / skew     net max / skew
+=========================================================  ==================  ==================  ==================
+run g1 (register clusters chosen by the builder, 10 / 50)  397.8 / 442.9 / 521.7  509.7 / 115.2    478.8 / 63.7
+e4a, register clusters 20 / 60 um                          390.7 / 439.8 / 521.7  496.5 / 128.8    478.3 / 63.3
+e4b, as e4a, clock-gate clusters 24 / 100 um (from 12 / 60) 390.7 / 437.6 / 519.3  497.8 / 125.6    511.2 / 120.0
+=========================================================  ==================  ==================  ==================
+
+The register tree's clusters fell from 750 to 362 and the gate tree's from 166 to 83, and the insertion moved by
+3 to 5 ps: the levels are not where the insertion goes. On the earliest core register the path (placement
+parasitics) is the mux (25 ps), two trunk repeaters to the die centre (120 ps, of which the second's 140 um wire
+90 ps), then nine BUFx12 of 22 to 38 ps each. Neither setting is taken.
+
+Probe: scan flops free for setup repair
+---------------------------------------
+
+Two probes on ``5_1_grt.odb`` (two threads each, ``scripts``-free: the stage's commands, then one more
+``repair_timing -setup`` pass over the worst 1% with the stage's sequence): one with ``*/SDFH*`` taken off the
+don't-use list for the pass, one without.
+
+=====================================  ======================  ======================  =================
+second setup pass                      setup WNS               setup TNS               failing endpoints
+=====================================  ======================  ======================  =================
+before (the stage's result)            -115.5 ps               -22.7 ns                977
+scan flops barred (as the platform)    -109.5 ps               -2.7 ns                 224
+scan flops free                        -54.8 ps                -1.1 ns                 87
+=====================================  ======================  ======================  =================
+
+From the next commit the post-tree and global-route setup repairs free the scan flops (``setup_sized_flops`` in
+``flow/settings/cts_repair.tcl``); run g1 itself goes on with the flow of ``225fdca``.
