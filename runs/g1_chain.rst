@@ -85,7 +85,7 @@ parasitics) is the mux (25 ps), two trunk repeaters to the die centre (120 ps, o
 Probe: scan flops free for setup repair
 ---------------------------------------
 
-Two probes on ``5_1_grt.odb`` (two threads each, ``scripts``-free: the stage's commands, then one more
+Two probes on ``5_1_grt.odb`` (two threads each; a probe script in the build folder runs the stage's commands, then one more
 ``repair_timing -setup`` pass over the worst 1% with the stage's sequence): one with ``*/SDFH*`` taken off the
 don't-use list for the pass, one without.
 
@@ -99,3 +99,29 @@ scan flops free                        -54.8 ps                -1.1 ns          
 
 From the next commit the post-tree and global-route setup repairs free the scan flops (``setup_sized_flops`` in
 ``flow/settings/cts_repair.tcl``); run g1 itself goes on with the flow of ``225fdca``.
+
+Detailed routing
+----------------
+
+``make 6_final`` from the worktree of ``225fdca``: detailed routing at 12 threads, eight iterations, 1 h 43 min,
+peak memory 34.3 GB (``logs/5_2_route.log``):
+
+=========  ==========  =======
+iteration  violations  minutes
+=========  ==========  =======
+0          78,621      28.6
+1          20,149      30.8
+2          18,134      26.9
+3          1,741       9.9
+4          322         2.3
+5          112         1.6
+6          31          1.0
+7          24          1.7
+=========  ==========  =======
+
+The 24 left (``reports/5_2_route_drc.rpt``): 10 end-of-line keep-out, 4 cut spacing, 4 shorts, 2 end-of-line
+spacing, 2 metal spacing, 2 rechecks. No antenna violation. Run b3 had left 2,672 after four iterations and run c1
+33,516 after six. From the next commit the bound is sixteen iterations. Fill placed 724,708 filler cells. The
+routed layout (``5_2_route.png``):
+
+.. image:: g1_detailed_route.png

@@ -4,8 +4,9 @@
 # In run b3 the first four took 34, 38, 34 and 14 minutes at 12 threads and left
 # 87,454, 26,205, 24,940 and 2,672 violations. In run c1, from 9,363 global-route
 # overflow, the fifth and sixth took 45 minutes and went from 38,983 to 33,516:
-# what the fourth leaves there is global routing's to mend. Run g1 routed globally
-# with 19 overflow after the tree's repair, so the later iterations work on what
-# the first four leave rather than on overflow: eight at most, and the router
-# stops earlier once clean.
-set droute_end_iteration 7
+# what the fourth leaves there is global routing's to mend. Run g1, from 19
+# global-route overflow, took 29, 31, 27 and 10 minutes for its first four
+# iterations (78,621, 20,149, 18,134 and 1,741 violations) and 2.3, 1.6, 1.0 and
+# 1.7 for the next four (322, 112, 31, 24), so sixteen at most: the router stops
+# earlier once clean.
+set droute_end_iteration 15
