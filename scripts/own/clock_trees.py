@@ -61,12 +61,24 @@ else:
     parasitics = "placement estimate"
 
 macro_names = set(tcl("set macro_names").split())
+# A register's driver; for a clock gate, also the driver of the gate's clock pin,
+# since from run g1 on the gates (ICG) drive their registers directly and only
+# the gates hang on the tree's buffers
 tcl("""proc own_driver {pin} {
   set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   if {[llength $drivers] == 0} {
     return port
   }
-  return [get_property [get_cells -of_objects [lindex $drivers 0]] ref_name]
+  set cell [get_cells -of_objects [lindex $drivers 0]]
+  set master [get_property $cell ref_name]
+  if {[string match ICG* $master]} {
+    foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] eq "CLK"} {
+        return "$master/[own_driver $input]"
+      }
+    }
+  }
+  return $master
 }""")
 passed = True
 source = f"{db_file}, SS, {parasitics}"
@@ -85,11 +97,13 @@ for clock, bound in CLOCKS.items():
             (macros if master in macro_names else flops)[name] = float(arrival)
         except ValueError:
             cannot_run(KEYS, f"{clock}: no arrival at {name} ({arrival})")
-        buffered += master not in macro_names and re.match(r"(BUF|INV|CKINV)", driver) is not None
+        # On a tree: driven by a buffer, or by a clock gate that a buffer drives
+        buffered += master not in macro_names and re.match(r"(ICG[^/]*/)?(BUF|INV|CKINV)", driver) is not None
     if not flops:
         cannot_run(KEYS, f"{clock} reaches no register")
 
-    # Before clock tree synthesis the registers hang on the clock mux or a clock gate
+    # Before clock tree synthesis the registers hang on the clock mux, or on a clock
+    # gate that hangs on it
     if buffered < len(flops) / 2:
         cannot_run(KEYS, f"no clock tree: {buffered} of {len(flops)} {clock} registers are driven by a buffer")
 
