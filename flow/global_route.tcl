@@ -16,6 +16,8 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $flow_dir/reports
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# Legalization after each repair keeps the placement's padding
+set_placement_padding -global -left $place_padding -right $place_padding
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
