@@ -94,8 +94,10 @@ First review
        39 ps. Run d1 (gates amid their registers, tree stage's estimate at SS with the measured clock wire
        values): latest register 591 ps core, 568 host and 563 net, skew 123, 75 and 27 ps; not routed. Run e2 (PDU
        FIFO on the north edge, tree stage's estimate): 607, 560 and 577 ps, skew 145, 59 and 61 ps. Probe e3 on
-       run e2's placement, trees on the four root nets only: 522, 510 and 479 ps, skew 124, 115 and 64 ps; not
-       routed. Open, since every tree misses 350 ps and the core tree misses 80 ps of skew in every run
+       run e2's placement, trees on the four root nets only: 522, 510 and 479 ps, skew 124, 115 and 64 ps. Run g1
+       (the same trees routed; own check on the final layout with the views' SS SPEF, muxes beside their
+       ports): latest register 565.0 ps core (mean 391.2), 488.3 host and 466.9 net, skew 227.0, 95.2 and
+       52.8 ps. Open, since every tree misses 350 ps and the core tree misses 80 ps of skew in every run
    * - R10
      - The locked ceiling of 100,000 cells lets a far larger netlist pass.
      - none

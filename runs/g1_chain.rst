@@ -1,5 +1,5 @@
-Run g1: the north-row floorplan, root-net trees and delay-cell hold repair, to routing
-=====================================================================================
+Run g1: the north-row floorplan, root-net trees and delay-cell hold repair, to sign-off
+=======================================================================================
 
 Run g1 takes run e2's placement (``runs/e2_floorplan.rst``; synthesis of run e1, floorplan of ``431bd81``,
 copied into ``build/flow`` with its keys) through main's back end: the tree stage of ``16f15be`` (trees on the
@@ -15,17 +15,17 @@ Post-tree repair
 
 One corner a session (``reports/4_cts_slack.txt``), flow constraints, placement parasitics:
 
-=====  ==================  =========================  ======================
-corner step                setup WNS / TNS            hold WNS / TNS
-=====  ==================  =========================  ======================
-SS     before repair       -977.0 ps / -731.0 ns      -130.1 ps / -69.9 ns
-SS     after repair_design -154.6 ps / -51.9 ns       -130.1 ps
-SS     after setup         -19.2 ps / -0.35 ns        -138.1 ps
-SS     legalized           -16.3 ps / -0.35 ns        -2.7 ps / -3.7 ps
-FF     before repair       +223.5 ps                  -69.8 ps / -56.3 ns
-FF     legalized           +213.8 ps                  +1.4 ps
-TT     legalized           +9.9 ps                    +5.3 ps
-=====  ==================  =========================  ======================
+======  ====================  =========================  ======================
+corner  step                  setup WNS / TNS            hold WNS / TNS
+======  ====================  =========================  ======================
+SS      before repair         -977.0 ps / -731.0 ns      -130.1 ps / -69.9 ns
+SS      after repair_design   -154.6 ps / -51.9 ns       -130.1 ps
+SS      after setup           -19.2 ps / -0.35 ns        -138.1 ps
+SS      legalized             -16.3 ps / -0.35 ns        -2.7 ps / -3.7 ps
+FF      before repair         +223.5 ps                  -69.8 ps / -56.3 ns
+FF      legalized             +213.8 ps                  +1.4 ps
+TT      legalized             +9.9 ps                    +5.3 ps
+======  ====================  =========================  ======================
 
 Hold repair inserted 2,171 and 216 delay cells at SS and 5,560 and 323 at FF, 8,270 in all, none at TT (run e2,
 with plain buffers free: 18,702 BUFx2; run e1: 7,990).
@@ -69,13 +69,13 @@ Probes on the tree stage
 Two probes repeated the tree stage on run g1's placement (two threads each, ``build/flow_e4a`` and ``flow_e4b``)
 with larger clusters, to take levels out of the H-tree:
 
-=========================================================  ==================  ==================  ==================
-tree stage                                                 core min/mean/max   host max / skew     net max / skew
-=========================================================  ==================  ==================  ==================
-run g1 (register clusters chosen by the builder, 10 / 50)  397.8 / 442.9 / 521.7  509.7 / 115.2    478.8 / 63.7
-e4a, register clusters 20 / 60 um                          390.7 / 439.8 / 521.7  496.5 / 128.8    478.3 / 63.3
-e4b, as e4a, clock-gate clusters 24 / 100 um (from 12 / 60) 390.7 / 437.6 / 519.3  497.8 / 125.6    511.2 / 120.0
-=========================================================  ==================  ==================  ==================
+==================================================  =====================  ===============  ===============
+tree stage                                          core min/mean/max      host max / skew  net max / skew
+==================================================  =====================  ===============  ===============
+run g1 (register clusters by the builder, 10 / 50)  397.8 / 442.9 / 521.7  509.7 / 115.2    478.8 / 63.7
+e4a, register clusters 20 / 60 um                   390.7 / 439.8 / 521.7  496.5 / 128.8    478.3 / 63.3
+e4b, as e4a, gate clusters 24 / 100 (from 12 / 60)  390.7 / 437.6 / 519.3  497.8 / 125.6    511.2 / 120.0
+==================================================  =====================  ===============  ===============
 
 The register tree's clusters fell from 750 to 362 and the gate tree's from 166 to 83, and the insertion moved by
 3 to 5 ps: the levels are not where the insertion goes. On the earliest core register the path (placement
@@ -125,3 +125,60 @@ spacing, 2 metal spacing, 2 rechecks. No antenna violation. Run b3 had left 2,67
 routed layout (``5_2_route.png``):
 
 .. image:: g1_detailed_route.png
+
+Own checks on the final layout
+------------------------------
+
+``make own-checks`` beside sign-off (``logs/own_checks.log``), with the views' SS SPEF:
+
+=====================  ======================================================  ===================
+check                  figure                                                  limit
+=====================  ======================================================  ===================
+utilization            53.97% (final cells: 63.5%)                             54% +- 0.5
+hold-buffer share      2.79%: 336 buffers, 7,934 delay cells (843 um2)         under 10%
+SLVT share             11.61% (20,977 of 180,725 cells)                        at most 32%
+lockup crossings       3 in 8 chains of 5,241 to 5,242 flops                   one per chain
+scan shift             8 of 8 chains, 5,754 shift cycles                       all
+reset X                0 of 15 control bits unknown                            0
+clock trees            could not run (below)                                   under 350 / 80 ps
+=====================  ======================================================  ===================
+
+The clock-tree check stopped with ``cannot run: no clock tree: 7176 of 39705 core_clk registers are driven by a
+buffer``: it took a register as on a tree only when a buffer drives it, and from run g1 the clock gates drive
+their registers directly. From ``1dba646`` a register behind a clock gate whose clock pin a buffer drives counts
+too (``make own-tests`` passes every case, the pre-tree case included). That check on run g1's final layout:
+
+==========  ====================  ==========  ==========
+clock       latest register (ps)  mean (ps)   skew (ps)
+==========  ====================  ==========  ==========
+core_clk    565.0                 391.2       227.0
+host_clk    488.3                 451.3       95.2
+net_clk     466.9                 438.5       52.8
+reg_clk     432.2                 not judged  2.8
+==========  ====================  ==========  ==========
+
+The core tree's latest register is ``u_issue_scheduler.credit_target[63]``, its earliest ``u_pdu_assembler.queue_read_select[7]`` at 337.9 ps; the tree stage
+had estimated 397.8 ps earliest and 521.7 latest, so routing spread the core tree from 124 to 227 ps.
+
+ECO trial on the routed database
+--------------------------------
+
+The ECO stage's three sessions by hand on a hard link of ``5_2_route.odb`` (folder ``build/flow_eco``, three
+threads). The first SS session, with ``eco.tcl`` of ``225fdca``, repaired hold (252 and 9 cells, to +5.1 ps) and
+then stopped on the placement check: ``[WARNING DPL-0011] Padding check failed (436)`` and ``[ERROR DPL-0033]
+detailed placement checks failed``. The cells named are tree buffers and post-tree hold buffers that the
+global-route stage had legalized without padding. From ``2cc5e43`` the ECO stage checks without padding, and the
+global-route stage legalizes with it. Again with that commit (``reports/5_3_eco_slack.txt``, extracted
+parasitics before repair):
+
+======  ===========================  ===========================
+corner  setup WNS / TNS before       hold WNS / TNS before
+======  ===========================  ===========================
+SS      -183.1 ps / -66.8 ns         -97.4 ps / -5.9 ns
+FF      +214.4 ps                    -65.9 ps / -15.5 ns
+======  ===========================  ===========================
+
+Each session reports ``nets routed again: 0``: no new cell's net had a wire to remove when the loop ran, so the
+nets of the new cells depend on incremental global routing and the last session's detailed routing to be
+connected. Why they had no wire is not yet known. The figures the stage prints after repair come from
+global-route parasitics and are not comparable.

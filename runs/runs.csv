@@ -60,3 +60,7 @@ e2,4_1_cts probe global route alone on the tree database before repair,149561,no
 e3,4_1_cts probe trees on the root nets only on e2's placement; global route alone before repair,149561,not measured,not measured,not measured,not measured,36,not run,not measured,runs/e2_floorplan.rst
 e3,4_cts post-tree repair at SS (3 threads; probe),149561,not measured,-20,-385,-2.7 (SS),not run,not run,not measured,runs/e2_floorplan.rst
 g1,4_2_repair_SS of 9004017 on e2's placement (trees on root nets; HB delay cells only in hold repair; SS flow SDC legalized),149561,not measured,-16,-351,-2.7 (SS),not run,not run,not measured,runs/e2_floorplan.rst
+g1,4_cts post-tree repair (SS setup; hold SS / FF / TT each in its own session),149561,not measured,-16.3,-351,-2.7 (SS) / +1.4 (FF) / +5.3 (TT),not run,not run,not measured,runs/g1_chain.rst
+g1,5_1_grt after repair_design and one setup pass (SS global-route parasitics),149561,not measured,-115.5,-22678,-96.4 (SS),19,not run,not measured,runs/g1_chain.rst
+g1,5_2_route detailed route (eight iterations),149561,not measured,not measured,not measured,not measured,19,24 router violations,not measured,runs/g1_chain.rst
+h1,4_cts post-tree repair with scan flops sized (9c72412; 4 threads),149561,not measured,-41.6,-459,-1.0 (SS) / +1.4 (FF) / +5.3 (TT),not run,not run,not measured,runs/g1_chain.rst
