@@ -182,3 +182,46 @@ Each session reports ``nets routed again: 0``: no new cell's net had a wire to r
 nets of the new cells depend on incremental global routing and the last session's detailed routing to be
 connected. Why they had no wire is not yet known. The figures the stage prints after repair come from
 global-route parasitics and are not comparable.
+
+The ECO trial's TT session, which ends with detailed routing, was killed by the kernel's out-of-memory killer
+(``Out of memory: Killed process 21276 (openroad.bin) total-vm:25395176kB``) in the router's first iteration,
+while sign-off (12 GB), run h1's global routing (6 GB) and run r1's synthesis shared the machine's 47 GB. Its
+FF session's database stands for a TT session on its own.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=12`` from the worktree of ``225fdca`` (the views first, 22 minutes).
+The groups that had reported when this was written:
+
+=============  =====================  ===========================================================
+group          verdict                notes
+=============  =====================  ===========================================================
+size           PASS 2 of 2
+design         PASS 14 of 14
+bench          PASS 19 of 19          the runs took 71 s of CPU
+structure      PASS 7 of 7
+placement      PASS 4 of 4
+coverage       PASS 3 of 3
+grid           PASS 7 of 7
+equiv          PASS 6 of 6            compared with scan_en = 0
+mutants        PASS 2 of 2            survivors 28 (all) and 92 (control), as before
+gatesim        PASS 24 of 24
+drc            FAIL 3 of 4            only because the pending row named nothing that fails: the
+                                      deck ran on 132 of 660 windows and found nothing judged
+rtl            PASS 7 of 7            247 of 127,235 compare points rest on random cycles
+lvs            OPEN 6 of 7            3 shorts (the pending row held run b3's 202)
+lock           N/A                    the worktree lies outside the project's folder; ``--only
+                                      lock`` in the checkout passed on ``83bf652``
+=============  =====================  ===========================================================
+
+The DRC pending row is removed from ``0a086e4``.
+
+Timing, power, IR drop, electrical and the record had not reported when this record was written; its own verdict
+is the one to quote. One path read in sign-off's func FF hold report (``timing/func/FF/hold.rpt``, its first
+path, -107.7 ps): the scan hop from ``u_pdu_assembler.g_queue_entry[1].entry_beat[90]`` to ``entry_beat[104]/SI``,
+where the capturing register's clock gate ``gate_clone3`` hangs on leaf buffer ``clkbuf_leaf_85_core_clock``,
+whose net sign-off's extraction loads with 107.0 fF for 14 sinks (the launching side's leaf: 31.3 fF); that gate's clock-to-GCLK delay
+reads 150.1 ps against 28.8 ps for the launching gate's. The views' SS SPEF, extracted by OpenRCX, gives no clock
+net over 72.6 fF, so the two extractions differ most on this net. The same hold figure stood at every corner in
+run b3 (-101 to -110 ps).

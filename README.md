@@ -27,8 +27,13 @@ repair of `9004017` (HB delay cells for hold, plain buffers barred), global rout
 commits, and then `make signoff SIGNOFF_ARGS=--record`. Global routing left 19 overflow (run `e2`, with plain
 hold buffers: 17,576), detailed routing 24 violations (run `b3`: 2,672), and sign-off's DRC found nothing on its
 132 windows, so its pending row goes. Setup on global-route parasitics read -115.5 ps at SS and hold -96.4 ps;
-the routed core tree's skew is 227 ps by the own check. The sign-off groups that had reported when this was
-written are in the table below; `runs/signoff.csv` and `signoff/pending` follow from its end.
+the routed core tree's skew is 227 ps by the own check. When this was written, sign-off had passed size,
+design, bench, structure, placement, coverage, grid, equiv, mutants, gatesim and rtl, found 3 LVS shorts (OPEN
+under its pending row), and failed DRC only because its pending row named nothing that fails (the row is gone
+from `0a086e4`); its timing, power, IR drop, electrical and record groups had not reported, and
+`runs/signoff.csv` has not been renewed from it. Sign-off's func FF hold report shows the scan hop into
+`u_pdu_assembler.g_queue_entry[1].entry_beat[104]` at -107.7 ps, behind a clock leaf that sign-off's extraction
+loads with 107 fF ([runs/g1_chain.rst](runs/g1_chain.rst)).
 
 Older runs: run `b3` (sixth-round RTL, old floorplan; [runs/b3_backend.rst](runs/b3_backend.rst)) was routed and
 signed off with setup -648 ps at SS, hold -101 to -110 ps, 11 DRC rules and 202 LVS shorts; runs `c1`, `d1`, `e1`
@@ -72,7 +77,7 @@ an earlier history that this repository does not hold. Records are in [runs/](ru
 | global route overflow, M1 to M7 | none | 19 after post-tree repair (run `e2`, plain hold buffers: 17,576; run `d1`: 68,664; run `b3`: 522) | run `g1` |
 | setup and hold at SS on global-route parasitics, flow constraints | met | -115.5 ps (TNS -22.7 ns) and -96.4 ps after slew, load and one setup repair (run `d1`: -276 and -123 ps) | run `g1` |
 | detailed routing | no violation | 24 router violations after eight iterations, 1 h 43 min at 12 threads (run `b3`: 2,672 after four; run `c1`: 33,516 after six) | run `g1` |
-| DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | DRC fails 11 rules, LVS 202 shorts; setup in func -648, -288 and -110 ps at SS, TT and FF; hold -101 to -110 ps in both modes at every corner; power and IR drop not reported (the run was stopped to keep memory for run `c1`'s detailed route) | signoff on run `b3` |
+| DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | DRC: nothing on sign-off's 132 of 660 windows; LVS: 3 shorts, where the router left 4 short markers (run `b3`: 11 DRC rules, 202 shorts). Timing, power and IR drop had not reported when this was written (run `b3`: setup in func -648, -288 and -110 ps at SS, TT and FF, hold -101 to -110 ps) | signoff on run `g1` |
 
 Open items that sign-off judges stand in `signoff/pending` with their figures.
 
@@ -95,8 +100,9 @@ Open:
   folder to sign-off in one piece.
 * Routing. Run `g1` routed globally with 19 overflow and in detail with 24 router violations (10 end-of-line
   keep-out, 4 cut spacing, 4 shorts, 2 end-of-line spacing, 2 metal spacing, 2 rechecks); sign-off's DRC found
-  nothing on its 132 of 660 windows. Its LVS verdict is in [runs/g1_chain.rst](runs/g1_chain.rst). The next run
-  routes in detail for up to sixteen iterations.
+  nothing on its 132 of 660 windows. LVS found 3 shorts (`_032325_` to `_038345_` to `_147300_`, `_005095_` to
+  `_147376_`, `_147380_` to `_147385_`), where the router had left 4 short markers. The next run routes in detail
+  for up to sixteen iterations.
 * Timing after routing. On run `g1`'s global-route parasitics setup reads -115.5 ps at SS (the worst path loses
   76 ps to the core tree's skew, and starts at an SDFHx1 that the platform's don't-use list kept from being
   sized) and hold -96.4 ps. An ECO trial on its routed database (SS session of `2cc5e43`, extracted
