@@ -100,6 +100,25 @@ scan flops free                        -54.8 ps                -1.1 ns          
 From the next commit the post-tree and global-route setup repairs free the scan flops (``setup_sized_flops`` in
 ``flow/settings/cts_repair.tcl``); run g1 itself goes on with the flow of ``225fdca``.
 
+Run h1 takes that flow (``9c72412``) from run g1's tree database (``build/flow_h1``, hard links to run g1's
+databases, four threads; ``make 5_1_grt``, which reran the post-tree repair and global routing by their keys):
+
+=========================================  ======================  ======================
+figure                                     run g1                  run h1
+=========================================  ======================  ======================
+post-tree setup at SS, after its setup      -19.2 ps                0.0 ps
+post-tree setup at SS, legalized            -16.3 ps / -0.35 ns     -41.6 ps / -0.46 ns
+post-tree hold SS / FF / TT                 -2.7 / +1.4 / +5.3 ps   -1.0 / +1.4 / +5.3 ps
+setup at TT after the tree                  +9.9 ps                 -12.7 ps
+global-route overflow                       19                      19
+global route, setup WNS / TNS (SS)          -115.5 ps / -22.7 ns    -95.4 ps / -14.1 ns
+global route, hold WNS (SS)                 -96.4 ps                -74.9 ps
+global-route stage, 4 threads or 12         47 min (12)             84 min (4)
+=========================================  ======================  ======================
+
+Hold repair with ``-allow_setup_violations`` undid the post-tree setup gain at SS; at global route run h1 is 20
+ps and 8.6 ns better. Its layout has not been routed in detail.
+
 Detailed routing
 ----------------
 

@@ -64,3 +64,4 @@ g1,4_cts post-tree repair (SS setup; hold SS / FF / TT each in its own session),
 g1,5_1_grt after repair_design and one setup pass (SS global-route parasitics),149561,not measured,-115.5,-22678,-96.4 (SS),19,not run,not measured,runs/g1_chain.rst
 g1,5_2_route detailed route (eight iterations),149561,not measured,not measured,not measured,not measured,19,24 router violations,not measured,runs/g1_chain.rst
 h1,4_cts post-tree repair with scan flops sized (9c72412; 4 threads),149561,not measured,-41.6,-459,-1.0 (SS) / +1.4 (FF) / +5.3 (TT),not run,not run,not measured,runs/g1_chain.rst
+h1,5_1_grt after repair_design and one setup pass with scan flops sized (9c72412; 4 threads; SS global-route parasitics),149561,not measured,-95.4,-14114,-74.9 (SS),19,not run,not measured,runs/g1_chain.rst

@@ -45,7 +45,10 @@ After run `g1`'s flow, main changes the back end for the next run: scan flops fr
 setup repair (`9c72412`; a second setup pass on run `g1`'s global-route database reached -54.8 ps with them,
 -109.5 ps without), sixteen detailed-route iterations (`83bf652`), the global-route stage's legalization with the
 placement's padding and the ECO stage's placement check without it (`2cc5e43`). Run `h1`, that flow of `9c72412`
-from run `g1`'s tree database at four threads, is recorded in [runs/g1_chain.rst](runs/g1_chain.rst).
+from run `g1`'s tree database at four threads, routed globally with 19 overflow at setup -95.4 ps (TNS -14.1 ns)
+and hold -74.9 ps at SS, against run `g1`'s -115.5 ps (-22.7 ns) and -96.4 ps; its post-tree setup after hold
+repair was worse (-41.6 ps against -16.3), and it has not been routed in detail
+([runs/g1_chain.rst](runs/g1_chain.rst)).
 
 Figures come from these commits. Run `g1` as above; the own checks on its layout ran from `1dba646`'s clock-tree
 check (the one of `225fdca` could not run on gated registers that the gates drive directly). Run `b4` placed with
