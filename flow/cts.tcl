@@ -260,21 +260,26 @@ puts "$gates clock gates now $clock_gate_master"
 # other branch to match it. Gates left beside their enable logic (the
 # scheduler's 320 window and next gates in two small patches in run b3) sent
 # their gated clocks out of a congested area, and global routing detoured them.
-# Groups are split by count alone: a further split of groups wider than 60 um
-# (run d1) added 566 clones, mostly in the scheduler's corner, and took global
-# routing on the tree database from 10,346 to 33,856 overflow.
-proc sink_groups {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# Groups are split by count, and by span only where it is wide: a split of
+# every group wider than 60 um (run d1) added 566 clones, mostly in the
+# scheduler's corner, and took global routing on the tree database from 10,346
+# to 33,856 overflow. In run g1 (routed, SS) the 64 scheduler window gates each
+# drove 24 registers over about 100 by 27 um (half-perimeter 121 um on average)
+# and took their registers to 565 ps, against a median of 394 ps: the gate's
+# delay rose to 75 to 90 ps under that load and the gated net added up to
+# 112 ps. Only 66 of the 2,174 gates spanned over 100 um.
+proc sink_groups {sinks limit span_limit} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && ($width + $height <= $span_limit || [llength $sinks] < 2)} {
+    return [list $sinks]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [sink_groups [lrange $sorted $half end] $limit]
+  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span_limit] \
+    [sink_groups [lrange $sorted $half end] $limit $span_limit]
 }
 
 proc group_centre {group} {
@@ -307,7 +312,7 @@ foreach gate $gate_list {
     }
   }
   if {![llength $sinks]} continue
-  set groups [sink_groups $sinks $gate_fanout_limit]
+  set groups [sink_groups $sinks $gate_fanout_limit $gate_span_limit]
   place_at $gate [group_centre [lindex $groups 0]]
   set index 0
   foreach group [lrange $groups 1 end] {
@@ -327,7 +332,7 @@ foreach gate $gate_list {
     incr clones
   }
 }
-puts "$clones clock gate clones for gates over $gate_fanout_limit registers"
+puts "$clones clock gate clones for gates over $gate_fanout_limit registers or $gate_span_limit um"
 
 # Core tree root at the die centre, with trunk repeaters from the core mux
 set core_mux [dict get $muxes core]
@@ -372,7 +377,12 @@ balance $tree_items $insertion_tolerance $balance_rounds
 # SRAM clock pins on their register trees, ahead of the registers. Each goes on
 # the tree below the net that it left (a clock gate's branch stays its own),
 # near the memory, where the driver arrives closest to the registers' mean less
-# the advance.
+# the advance and the delay of a buffer of its own. That buffer stands beside
+# the tree net's driver, so the wire to the memory hangs on the buffer and not
+# on the tree net: in run g1, whose memories hung on leaf nets directly, the
+# leaves that carried a memory pin reached their clock gates 38 ps late on
+# average and up to 126 ps (routed, SS), against 6 ps on the other leaves, and
+# sign-off's worst hold path (func, FF, -107.7 ps) was captured behind one.
 proc tree_nets {net} {
   set nets [list $net]
   set pending [list $net]
@@ -402,7 +412,7 @@ foreach {domain clock} $domains {
 }
 dict for {pin origin} $sram_pins {
   lassign $origin clock net
-  set target [expr {[dict get $register_mean $clock] - $sram_clock_advance}]
+  set target [expr {[dict get $register_mean $clock] - $sram_clock_advance - $sram_buffer_delay}]
   set iterm [$block findITerm $pin]
   worst_slack -max
   # The radius doubles while no tree net lies within it: in run e2 the PDU
@@ -430,6 +440,12 @@ dict for {pin origin} $sram_pins {
     }
   }
   $iterm connect $best
+  # The connection bypasses the estimator, and insert_buffer would stop with
+  # EST-0104 (probe s1): estimate again first
+  estimate_parasitics -placement
+  set driver [$best getFirstOutput]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $pin] \
+    -location [pin_place $driver] -buffer_name sram_clock
 }
 
 # scan_clk to the four muxes: a trunk from the port to the muxes' centroid,

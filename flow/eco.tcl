@@ -58,8 +58,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every net on a new cell loses its wires and is routed again
-set rerouted 0
+# Every net on a new cell loses its wires and is routed again. The repair's
+# edits already take the wires off most of them (run g1's ECO trial destroyed
+# none here, and its SS database held 895 nets on hold cells without wires), so
+# the count is of the nets left without wires, whichever step took them.
+set rerouted {}
 foreach inst [$block getInsts] {
   if {[dict exists $existing [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
@@ -68,11 +71,11 @@ foreach inst [$block getInsts] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr rerouted
     }
+    dict set rerouted [$net getName] 1
   }
 }
-puts "nets routed again: $rerouted"
+puts "nets routed again: [dict size $rerouted]"
 global_route -end_incremental -allow_congestion
 # Padding is a placement preference, not a legality rule: the global-route
 # stage's legalization left 436 cells closer than it (run g1's ECO trial, whose

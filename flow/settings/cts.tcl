@@ -26,6 +26,8 @@ set gate_cluster_size 12
 set gate_cluster_diameter 60.0
 # A clock gate drives at most this many registers; larger ones are cloned
 set gate_fanout_limit 24
+# and a group whose registers span more than this half-perimeter (um) is halved
+set gate_span_limit 100.0
 # Legalization reach (sites, rows) when the default leaves cells unplaced: with
 # the gates amid their registers, eight of the scheduler's cells found no site
 # (run c2)
@@ -42,6 +44,10 @@ set balance_rounds 12
 # SRAM clock pins join their register trees this much ahead of the registers' mean (ps),
 # on a tree net whose driver lies within the radius (um)
 set sram_clock_advance 40.0
+# Each SRAM clock pin has a buffer of its own beside its tree net's driver,
+# whose delay (ps, with the wire to the memory) the choice of net allows for
+set sram_clock_buffer BUFx12_ASAP7_75t_SL
+set sram_buffer_delay 25.0
 set sram_tap_radius 80.0
 
 # Scan clock: arrival at the four clock muxes matched within the tolerance (ps)
