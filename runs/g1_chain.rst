@@ -244,3 +244,76 @@ whose net sign-off's extraction loads with 107.0 fF for 14 sinks (the launching 
 reads 150.1 ps against 28.8 ps for the launching gate's. The views' SS SPEF, extracted by OpenRCX, gives no clock
 net over 72.6 fF, so the two extractions differ most on this net. The same hold figure stood at every corner in
 run b3 (-101 to -110 ps).
+
+Sign-off's remaining groups
+---------------------------
+
+In the next session, with run g1's build folder intact, ``signoff run signoff/dervock_ntw.toml --only
+timing,power,ir,crossings,goals -j 4 --out build/signoff/g1_rest`` ran from the checkout of ``acaee77`` (no flow
+file changed since the layout). It was stopped after 2 h 15 min, during the shift-mode SS audit of the
+constrained check, because run r1's detailed routing needed the memory. What had reported:
+
+=============  =====================  ===========================================================
+group          verdict                notes
+=============  =====================  ===========================================================
+power          PASS 6 of 6            activity without cell delays (no glitch power); the
+                                      memories' power only as Liberty and ``power.macro_mw`` state
+electrical     OPEN 0 of 13           slew: 1,246 pins over at SS, 192 at TT, 97 at FF (worst
+                                      ``_184851_/B2`` 866.5 ps against 320 ps), the same in both
+                                      modes; capacitance: 3 pins over at each corner (worst
+                                      ``_250108_/Y`` 28.2 fF against 23.04 fF)
+parasitics     PASS 3 of 3
+slack          OPEN 29 of 36          see below
+corners        PASS 11 of 11          one set of RC rules serves both corners
+=============  =====================  ===========================================================
+
+Slack (``timing/MODE/CORNER``): setup misses only in func at SS, -183.2 ps on
+``u_issue_scheduler.g_window[61].window_value[20]`` to ``upper_same_lower_covers`` (1,911 of 131,327 endpoints,
+TNS -66.8 ns); setup at FF and TT is met. Hold misses everywhere:
+
+======  ======  ===================  ===============================================================
+mode    corner  worst hold           endpoints missing (of 87,198 func, 87,209 shift), sum
+======  ======  ===================  ===============================================================
+func    SS      -97.4 ps             206, -4.0 ns
+func    TT      -102.3 ps            319, -8.1 ns
+func    FF      -107.7 ps            828, -18.5 ns
+shift   SS      -139.7 ps            1,040, -44.9 ns
+shift   TT      -102.3 ps            1,171, -33.7 ns
+shift   FF      -107.7 ps            1,550, -33.7 ns
+======  ======  ===================  ===============================================================
+
+The func and shift hold paths at TT and FF, and func at SS, are the scan hop into
+``u_pdu_assembler.g_queue_entry[1].entry_beat[104]/SI``. The shift SS path starts at input ``host_db_tail[13]``,
+whose shift-mode budget is taken at a core register's clock pin (``at_mean_arrival scan_clk`` picks one near the
+mean of all scan-clocked registers), and ends at the D pin of a host register: in this layout scan_clk reaches
+the host clock mux 80 ps after the core mux (0.312 ns against 0.231 ns at the muxes' outputs), so the host tree
+arrives 180 ps after that reference pin. The SDFH D pin's hold arcs include one without a ``when`` condition, so
+it is timed in shift mode too. The flow's constraints do not give functional inputs a scan_clk budget
+(``constraints/flow.sdc`` sources no shift-mode port file), so no repair has seen these paths.
+
+IR drop did not report; its tool log (``ir/VDD.log``, not a verdict) shows VDD at 12.3 mV worst (1.76%) for
+0.147 W in all. VSS, clocks, sdc, constrained, exceptions, crossings and goals did not report.
+
+Correction, and where the core tree's skew comes from
+-----------------------------------------------------
+
+The last section said that the views' SPEF gives no clock net over 72.6 fF and that the two extractions differ
+most on the 107 fF leaf. That is wrong: the views' SS SPEF and sign-off's ``parasitics/SS.spef`` of this layout
+differ only in their date line (``cmp``: five bytes). The 150.1 ps at ``gate_clone3/GCLK`` holds the wire delay from
+the leaf buffer to the gate's CLK pin as well as the gate's own delay.
+
+``scripts/probes/clock_leaves.tcl`` (``236bc89``) on ``6_final.odb`` with the views' SS SPEF, nominal delays,
+lists for each clock gate the arrival at its tree driver, its CLK and GCLK pins and its registers, and for each
+core leaf buffer its memory clock pins and latest wire delay:
+
+* 9 of 166 core leaves carry memory clock pins (7 one, 2 two). Their latest wire delay to a clock gate is 38.3
+  ps on average (``clkbuf_leaf_85_core_clock``, two memory pins, 125.9 ps; ``clkbuf_leaf_80``, 64.2 ps), against
+  6.3 ps on the other 157. The tree stage hung each memory pin straight on a leaf net within 80 um, so the wire to
+  the memory (35 to 56 um away for leaf 85) lies on the leaf net.
+* Over the 1,982 core clock gates: leaf-driver arrival 317.1 to 388.0 ps (median 331.6), gate delay median 48.0
+  ps (max 101.9), latest register behind a gate median 393.6 ps and max 565.0 ps.
+* The latest registers sit behind the 64 scheduler window gates (``u_issue_scheduler.g_window[*].u_window_gate``),
+  each driving 24 registers over about 100 by 27 um (half-perimeter 121 um on average, measured on the final
+  placement): gate delay 75 to 90 ps and up to 112 ps of gated net. Only 66 of the 2,174 gates span over 100 um.
+
+Both causes go to the tree stage in ``236bc89`` (probe s1, ``runs/s1_tree_probe.rst``).
