@@ -12,9 +12,9 @@ grt_inputs := $(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/common.tcl flow/s
   flow/settings/cts_repair.tcl flow/settings/place.tcl flow/settings/route.tcl $(PLATFORM) $(SDC_FLOW)
 route_inputs := $(FLOW_DIR)/5_1_grt.odb flow/detailed_route.tcl flow/common.tcl flow/settings/route.tcl \
   flow/settings/detailed_route.tcl $(PLATFORM)
-eco_inputs := $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/common.tcl flow/settings/cts.tcl flow/settings/cts_repair.tcl \
+eco_inputs := $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_extract.tcl flow/common.tcl flow/settings/cts.tcl flow/settings/cts_repair.tcl \
   flow/settings/place.tcl flow/settings/route.tcl flow/settings/detailed_route.tcl $(PLATFORM) $(SDC_FLOW)
-final_inputs := $(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/gds.py flow/common.tcl flow/settings/finish.tcl $(PLATFORM)
+final_inputs := $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl flow/gds.py flow/common.tcl flow/settings/finish.tcl $(PLATFORM)
 views_inputs := $(FLOW_DIR)/6_final.odb flow/views.tcl flow/common.tcl $(PLATFORM) $(SDC_FLOW)
 
 $(eval $(call stage_key,tree,$(tree_inputs),,$(FLOW_DIR)/3_place.odb))
@@ -22,7 +22,7 @@ $(eval $(call stage_key,cts,$(cts_inputs),,$(FLOW_DIR)/4_1_cts.odb))
 $(eval $(call stage_key,grt,$(grt_inputs),,$(FLOW_DIR)/4_cts.odb))
 $(eval $(call stage_key,route,$(route_inputs),,$(FLOW_DIR)/5_1_grt.odb))
 $(eval $(call stage_key,eco,$(eco_inputs),,$(FLOW_DIR)/5_2_route.odb))
-$(eval $(call stage_key,final,$(final_inputs),,$(FLOW_DIR)/5_2_route.odb))
+$(eval $(call stage_key,final,$(final_inputs),,$(FLOW_DIR)/5_3_eco.odb))
 $(eval $(call stage_key,views,$(views_inputs),$(DESIGN_TOP),$(FLOW_DIR)/6_final.gds))
 
 .PHONY: 4_cts 5_1_grt 5_2_route 5_3_eco 6_final views signoff stage-reports
@@ -71,11 +71,21 @@ $(FLOW_DIR)/5_2_route.odb: $(KEY_DIR)/route.key
 	$(call picture,5_2_route)
 	grep -h 'violation' $(FLOW_DIR)/reports/5_2_route_drc.rpt | tail -n 1 || true
 
-# Hold ECO on the routed layout, one corner a session. Not yet part of the chain
-# to the final layout, which reads 5_2_route.odb.
+# ECO on the routed layout, one corner a session: slew and load, then hold; the
+# final layout reads its database
+# Each session reads the SPEF that a session of flow/eco_extract.tcl wrote from
+# its input database.
+define eco_session
+$(call logged,SESSION_INPUT=$(2) $(OPENROAD) flow/eco_extract.tcl,$(3)_extract.log)
+$(call logged,SESSION_CORNER=$(1) SESSION_INPUT=$(2) SESSION_OUTPUT=$(3) $(OPENROAD) flow/eco.tcl,$(3).log)
+mv $(FLOW_DIR)/$(3).odb.tmp $(FLOW_DIR)/$(3).odb
+endef
+
 $(FLOW_DIR)/5_3_eco.odb: $(KEY_DIR)/eco.key
 	rm -f $(FLOW_DIR)/reports/5_3_eco_slack.txt
-	$(call corner_sessions,flow/eco.tcl,5_2_route,5_3_eco,5_3_eco)
+	$(call eco_session,SS,5_2_route,5_3_eco_SS)
+	$(call eco_session,FF,5_3_eco_SS,5_3_eco_FF)
+	$(call eco_session,TT,5_3_eco_FF,5_3_eco)
 
 $(FLOW_DIR)/6_final.odb: $(KEY_DIR)/final.key
 	$(call logged,$(OPENROAD) flow/finish.tcl,6_final.log)

@@ -1,6 +1,7 @@
-# ECO on the routed layout: hold repair at one corner on extracted parasitics,
-# with the cells already placed held where they stand and only the nets of new
-# cells routed again
+# ECO on the routed layout: slew and load repair in the first session, hold
+# repair at one corner a session, on extracted parasitics, with the cells
+# already placed held where they stand and only the nets of new cells routed
+# again, in the last session
 
 source [pwd]/flow/common.tcl
 source $root/flow/settings/cts.tcl
@@ -13,12 +14,10 @@ read_stage $flow_dir/$::env(SESSION_INPUT).odb $corner
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 
-# This corner's parasitics from the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $flow_dir/5_3_eco_$corner.spef
-write_spef $spef
-read_spef $spef
+# Parasitics of the routed wires, extracted from this session's input in a
+# session of its own (flow/eco_extract.tcl): a database saved after extraction
+# no longer holds the router's wires
+read_spef $flow_dir/$::env(SESSION_INPUT).spef
 
 set ::clock_tree_built 1
 read_constraints
@@ -45,6 +44,14 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Slew and load repair once, in the first session, on the extracted wires: run
+# g1's routed layout had 1,246 pins over the slew limit at SS in sign-off (the
+# worst 867 ps against 320) and 3 over the capacitance limit, after the repair
+# at global route on that stage's estimates
+if {$::env(SESSION_INPUT) eq "5_2_route"} {
+  repair_design
+  slack_summary "after repair_design"
+}
 unset_dont_use $hold_delay_cells
 set_dont_use [get_lib_cells $hold_barred_buffers]
 repair_hold_rounds $hold_rounds -hold_margin $hold_margin -max_passes $eco_hold_passes \
@@ -92,9 +99,20 @@ if {$::env(SESSION_OUTPUT) eq "5_3_eco"} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   detailed_route -output_drc $reports/5_3_eco_drc.rpt \
     -droute_end_iter $droute_end_iteration -verbose 1
+  global_connect
+  # Saved ahead of the extraction, which rewrites the wires it measures
+  save_stage $::env(SESSION_OUTPUT)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $flow_dir/5_3_eco_routed.spef
+  read_spef $flow_dir/5_3_eco_routed.spef
+  slack_summary "after (extracted)"
+} else {
+  global_connect
+  save_stage $::env(SESSION_OUTPUT)
+  # The new nets have guides but no wires yet; these figures are estimates
+  # throughout, and read hold some 100 ps worse than extraction does (run g1's
+  # ECO trial: -98.5 ps here at SS after a repair to +5.1 ps on extraction)
+  estimate_parasitics -global_routing
+  slack_summary "after (global-route parasitics)"
 }
-global_connect
-estimate_parasitics -global_routing
-slack_summary "after (global-route parasitics)"
-
-save_stage $::env(SESSION_OUTPUT)
