@@ -97,7 +97,13 @@ First review
        run e2's placement, trees on the four root nets only: 522, 510 and 479 ps, skew 124, 115 and 64 ps. Run g1
        (the same trees routed; own check on the final layout with the views' SS SPEF, muxes beside their
        ports): latest register 565.0 ps core (mean 391.2), 488.3 host and 466.9 net, skew 227.0, 95.2 and
-       52.8 ps. Open, since every tree misses 350 ps and the core tree misses 80 ps of skew in every run
+       52.8 ps. The core tree's latest registers sit behind the scheduler's window gates (24 registers over 121
+       um of half-perimeter, up to 112 ps of gated net) and behind the leaves that also carried memory clock pins
+       (up to 126 ps of leaf wire), by ``scripts/probes/clock_leaves.tcl`` on that layout. Probe s1 (tree stage
+       of ``236bc89``: memory pins on buffers of their own, gate groups over 100 um halved; run r1's placement;
+       tree stage's estimate): 498.2, 484.9 and 476.4 ps, skew 100.5, 90.5 and 61.3 ps (run r1: 521.7, 509.7,
+       478.8; 123.9, 115.2, 63.7), not routed. Open, since every tree misses 350 ps and the core tree misses 80
+       ps of skew in every run
    * - R10
      - The locked ceiling of 100,000 cells lets a far larger netlist pass.
      - none
@@ -115,7 +121,13 @@ First review
        register; the flow's estimate of shift hold at FF is -24 ps (TNS -1.8 ns) on the host AR FIFO's pointer
        synchronizers. Sign-off on run b3's final layout (``--only timing``): shift hold at FF -110 ps, 1,680 of
        87,215 endpoints, worst ``window_write[5]`` to ``g_window[20].window_value[5]`` across the routed core skew,
-       the same pair as in func; open until the hold ECO runs
+       the same pair as in func; open until the hold ECO runs. Sign-off on run g1's final layout (``--only
+       timing,power,ir,crossings,goals``, stopped before its constrained check ended): shift hold at FF -107.7
+       ps, 1,550 of 87,209 endpoints, worst the scan hop into
+       ``u_pdu_assembler.g_queue_entry[1].entry_beat[104]/SI`` behind a leaf that also carried two memory clock
+       pins; at SS -139.7 ps on input ``host_db_tail[13]``, since scan_clk reached the host mux 80 ps after the
+       core mux in that layout. Open: the ECO stage, now in the chain (``49ed281``), has not run on a layout that
+       went to sign-off
    * - R12
      - CPDA of 23 or more adds beats to a 4 KiB PDU.
      - minor

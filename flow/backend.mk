@@ -4,7 +4,7 @@
 VIEWS_DIR ?= build/views
 export VIEWS_DIR
 
-tree_inputs := $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/common.tcl flow/settings/cts.tcl flow/settings/place.tcl \
+tree_inputs := $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/common.tcl flow/settings/cts.tcl flow/settings/place.tcl \
   $(PLATFORM) constraints/clocks.sdc constraints/scan_clock.sdc
 cts_inputs := $(FLOW_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/common.tcl flow/settings/cts.tcl \
   flow/settings/cts_repair.tcl flow/settings/place.tcl $(PLATFORM) $(SDC_FLOW)
@@ -12,7 +12,7 @@ grt_inputs := $(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/common.tcl flow/s
   flow/settings/cts_repair.tcl flow/settings/place.tcl flow/settings/route.tcl $(PLATFORM) $(SDC_FLOW)
 route_inputs := $(FLOW_DIR)/5_1_grt.odb flow/detailed_route.tcl flow/common.tcl flow/settings/route.tcl \
   flow/settings/detailed_route.tcl $(PLATFORM)
-eco_inputs := $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_extract.tcl flow/common.tcl flow/settings/cts.tcl flow/settings/cts_repair.tcl \
+eco_inputs := $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_extract.tcl flow/clock_balance.tcl flow/common.tcl flow/settings/cts.tcl flow/settings/cts_repair.tcl \
   flow/settings/place.tcl flow/settings/route.tcl flow/settings/detailed_route.tcl $(PLATFORM) $(SDC_FLOW)
 final_inputs := $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl flow/gds.py flow/common.tcl flow/settings/finish.tcl $(PLATFORM)
 views_inputs := $(FLOW_DIR)/6_final.odb flow/views.tcl flow/common.tcl $(PLATFORM) $(SDC_FLOW)

@@ -44,6 +44,40 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The four trees and the scan clock's branches balanced again on the extracted
+# wires, in the first session, by the tree stage's delay buffers behind each
+# clock mux and ahead of each mux's scan input. The tree stage balances them on
+# placement estimates, and routing moved them apart: in run g1's routed layout
+# the core tree's mean register came at 391 ps and the host, net and reg trees'
+# about 45 ps later, and scan_clk reached the host mux 80 ps after the core mux,
+# so in shift mode host inputs, whose budget counts from a register near the
+# mean of all scan-clocked registers, missed hold by 140 ps at SS.
+if {$::env(SESSION_INPUT) eq "5_2_route"} {
+  set balance_parasitics annotated
+  source $root/flow/clock_balance.tcl
+  set domains {core core_clk host host_clk net net_clk reg reg_clk}
+  set tree_items {}
+  set scan_items {}
+  foreach {domain clock} $domains {
+    # The port's one load is its clock mux (the tree stage checks that)
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set mux [$iterm getInst]
+      }
+    }
+    lappend tree_items clock_$domain [$mux getName] {} \
+      [list apply {{clock} {mean [register_latencies $clock]}} $clock]
+    lappend scan_items scan_clock_$domain {} [$mux getName]/A1 \
+      [list arrival [get_pins [$mux getName]/A1] scan_clk]
+  }
+  set before [llength [get_cells -quiet *_delay*]]
+  balance $tree_items $insertion_tolerance $balance_rounds
+  balance $scan_items $scan_tolerance $balance_rounds
+  puts "clock delay buffers: $before before, [llength [get_cells -quiet *_delay*]] after"
+  slack_summary "after clock balance"
+}
+
 # Slew and load repair once, in the first session, on the extracted wires: run
 # g1's routed layout had 1,246 pins over the slew limit at SS in sign-off (the
 # worst 867 ps against 320) and 3 over the capacitance limit, after the repair
@@ -75,6 +109,15 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted [$net getName] 1
+  }
+}
+if {[info exists balance_touched_nets]} {
+  foreach net $balance_touched_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
