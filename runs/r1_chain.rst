@@ -27,3 +27,15 @@ Global routing (``reports/5_1_grt.txt``): 19 overflow (8 on M2, 7 on M4, 4 on M6
 global-route parasitics after the stage's repair: setup -97.1 ps (TNS -13.5 ns) and hold -63.3 ps at SS (run
 g1: -115.5 ps, -22.7 ns, -96.4 ps; run h1, without ``2cc5e43``'s padding in the stage's legalization: -95.4 ps,
 -14.1 ns, -74.9 ps).
+
+Detailed routing (``logs/5_2_route.log``), 14 threads, bounded at sixteen iterations: violations after each
+iteration 78,922, 18,908, 17,850, 1,569, 264, 80, 52, 44, 42, 42, 30, 8, 3, 3 and 0, so it ended clean after
+fifteen, in 1 h 23 min, at a peak of 34.2 GB (run g1: 24 violations left after eight). Fill placed 724,256
+filler cells; the GDS is 360 MB.
+
+.. image:: r1_detailed_route.png
+   :alt: Run r1 after detailed routing
+
+Sign-off (``make signoff SIGNOFF_ARGS=--record``) started at 12:12 with the views; its verdict is recorded
+below when it ends. The ECO stage (``49ed281``, ``40a111f``) came after this run's flow, so this layout has no
+routed repair: its hold and slew figures at sign-off are expected near run g1's.

@@ -8,7 +8,7 @@ runs at 1.125 GHz, with the host (1.0 GHz), network (800 MHz) and register (200 
 and twelve SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Layout of run c1 after detailed routing (sixth-round RTL of commit ed4f129, flow of 1e4eda9, make from an empty build folder): landing FIFO memories on the north edge, PDU FIFO memories in the north-east, slot memories on the south edge, context memory on the west edge, keep-out at the south-west](runs/c1_detailed_route.png)
+![Layout of run r1 after detailed routing (flow of 0a086e4, make from an empty build folder): landing and PDU FIFO memories in the north row, slot memories on the south edge, context memory on the west edge, keep-out at the south-west](runs/r1_detailed_route.png)
 
 ## Status
 
@@ -19,38 +19,40 @@ the sixth timing round (commit `ed4f129`, merged as `755bd16`, READ_TRACKER_DEPT
 -1.09 ns (run `b4`), within the goal of -45 ps ([runs/b4_placement.rst](runs/b4_placement.rst)). **The design is
 not signed off.**
 
-Run `g1` ([runs/g1_chain.rst](runs/g1_chain.rst)) is the first layout of the north-row floorplan to be
-routed, filled, streamed and signed off. It took run `e2`'s placement (floorplan of `431bd81`) through the tree
-stage of `16f15be` (trees on the four root nets, each ICGx4 clock gate driving its registers directly), post-tree
-repair of `9004017` (HB delay cells for hold, plain buffers barred), global routing, detailed routing of
-`225fdca` (eight iterations), fill, GDS and the views, all at 12 threads, with `make` from worktrees of those
-commits, and then `make signoff SIGNOFF_ARGS=--record`. Global routing left 19 overflow (run `e2`, with plain
-hold buffers: 17,576), detailed routing 24 violations (run `b3`: 2,672), and sign-off's DRC found nothing on its
-132 windows, so its pending row goes. Setup on global-route parasitics read -115.5 ps at SS and hold -96.4 ps;
-the routed core tree's skew is 227 ps by the own check. When this was written, sign-off had passed size,
-design, bench, structure, placement, coverage, grid, equiv, mutants, gatesim and rtl, found 3 LVS shorts (OPEN
-under its pending row), and failed DRC only because its pending row named nothing that fails (the row is gone
-from `0a086e4`); its timing, power, IR drop, electrical and record groups had not reported, and
-`runs/signoff.csv` has not been renewed from it. Sign-off's func FF hold report shows the scan hop into
-`u_pdu_assembler.g_queue_entry[1].entry_beat[104]` at -107.7 ps, behind a clock leaf that sign-off's extraction
-loads with 107 fF ([runs/g1_chain.rst](runs/g1_chain.rst)).
+Run `r1` ([runs/r1_chain.rst](runs/r1_chain.rst)) is the first run of the north-row floorplan from an empty
+build folder: `make` with the flow of `0a086e4` (the same flow files as `acaee77`), synthesis to global routing
+at 8 threads, detailed routing, fill and GDS at 14, then `make signoff SIGNOFF_ARGS=--record` from a worktree of
+`acaee77` with the pending rows of `cbdd5b6`. Synthesis and the tree stage repeated run `g1`'s figures exactly.
+Global routing left 19 overflow, with setup -97.1 ps (TNS -13.5 ns) and hold -63.3 ps at SS on its parasitics;
+detailed routing ended clean after fifteen iterations (1 h 23 min). **Its sign-off had not ended when this was
+written**; the record gets its verdict.
 
-Older runs: run `b3` (sixth-round RTL, old floorplan; [runs/b3_backend.rst](runs/b3_backend.rst)) was routed and
-signed off with setup -648 ps at SS, hold -101 to -110 ps, 11 DRC rules and 202 LVS shorts; runs `c1`, `d1`, `e1`
-and `e2` ([runs/c1_chain.rst](runs/c1_chain.rst), [runs/d1_chain.rst](runs/d1_chain.rst),
-[runs/e1_chain.rst](runs/e1_chain.rst), [runs/e2_floorplan.rst](runs/e2_floorplan.rst)) found the congestion
-that the north-row floorplan, the root-net trees and the delay cells removed. Their build folders are lost.
+Run `g1` ([runs/g1_chain.rst](runs/g1_chain.rst)), the same design from run `e2`'s placement, is the last layout
+with sign-off verdicts: size, design, bench, structure, placement, coverage, grid, equiv, mutants, gatesim, rtl,
+macros, power, parasitics and corners passed; LVS found 3 shorts; slack failed with setup -183.2 ps in func at
+SS (met at TT and FF) and hold -97.4 to -139.7 ps in both modes at every corner; electrical failed with 1,246
+pins over the slew limit at SS (192 at TT, 97 at FF) and 3 over the capacitance limit. IR drop did not report
+(the tool's log: 1.76% on VDD for 0.147 W); the run was stopped before its clocks, sdc, constrained, exceptions,
+crossings and goals groups reported.
 
-After run `g1`'s flow, main changes the back end for the next run: scan flops free for sizing and Vt swaps in
-setup repair (`9c72412`; a second setup pass on run `g1`'s global-route database reached -54.8 ps with them,
--109.5 ps without), sixteen detailed-route iterations (`83bf652`), the global-route stage's legalization with the
-placement's padding and the ECO stage's placement check without it (`2cc5e43`). Run `h1`, that flow of `9c72412`
-from run `g1`'s tree database at four threads, routed globally with 19 overflow at setup -95.4 ps (TNS -14.1 ns)
-and hold -74.9 ps at SS, against run `g1`'s -115.5 ps (-22.7 ns) and -96.4 ps; its post-tree setup after hold
-repair was worse (-41.6 ps against -16.3), and it has not been routed in detail
-([runs/g1_chain.rst](runs/g1_chain.rst)).
+Since run `r1`'s flow, main has changed the back end for the next run, each change from a finding on run `g1`'s
+routed layout:
 
-Figures come from these commits. Run `g1` as above; the own checks on its layout ran from `1dba646`'s clock-tree
+* Tree stage (`236bc89`): each SRAM clock pin on a buffer of its own beside its tree net's driver (leaves that
+  carried memory pins reached their gates up to 126 ps late), and clock-gate groups over 100 um of
+  half-perimeter halved (the scheduler's window gates held the latest registers, 565 ps). Probe `s1` on run
+  `r1`'s placement: core latest register 498.2 ps and skew 100.5 ps against 521.7 and 123.9, host skew 90.5
+  against 115.2, SS setup after hold repair -3.6 ps against -41.6 ([runs/s1_tree_probe.rst](runs/s1_tree_probe.rst)).
+* ECO stage in the chain (`49ed281`, `40a111f`): the final layout reads `5_3_eco.odb`. Each ECO session reads
+  a SPEF extracted in a session of its own, since extraction rewrites the routed wires it measures (OpenROAD
+  issue 11471); the earlier ECO trials saved after extracting, so their databases were not the router's. The
+  first session balances the four trees and the scan clock's branches again on the extracted wires (routing
+  had left the host, net and reg trees about 45 ps after the core tree, and scan_clk 80 ps later at the host
+  mux than at the core mux), then repairs slew and load, then hold; the last routes the new nets. Trial `x3` on
+  run `g1`'s routed database: 35 clock delay buffers to 28, hold TNS at SS -5.90 to -3.77 ns before hold repair,
+  which then inserted 182 cells; its TT session with detailed routing had not run when this was written.
+
+Figures come from these commits. Run `r1` from the flow of `0a086e4` and its sign-off from `acaee77`; probe `s1` from `236bc89`'s tree stage; trial `x3` from `40a111f`'s ECO stage. Run `g1` as in its record, its remaining sign-off groups from `acaee77`; the own checks on its layout ran from `1dba646`'s clock-tree
 check (the one of `225fdca` could not run on gated registers that the gates drive directly). Run `b4` placed with
 the flow of `9b8e8ba`; runs `b1` to `e2` name their commits in their records. The bench figures come from a clean
 `.ci/run` on `04f03db` (the RTL and bench of `755bd16`), the mutant figures from signoff `--only mutants` on
@@ -71,16 +73,16 @@ an earlier history that this repository does not hold. Records are in [runs/](ru
 | SLVT share of cells | at most 32% | 11.61% (20,977 of 180,725; run `b3`: 12.5%) | own check on run `g1`'s final layout |
 | clock insertion at SS, core, host, net | under 350 ps | 565.0, 488.3 and 466.9 ps at the latest register (core mean 391.2 ps), extracted parasitics; open. Tree stage of the same trees: 521.7, 509.7 and 478.8 ps (run `b3`, routed: 716, 595 and 565 ps) | own check on run `g1`'s final layout with the views' SS SPEF |
 | clock skew at SS | within 80 ps | core 227.0, host 95.2, net 52.8 ps; core and host open. Tree stage: 123.9, 115.2 and 63.7 ps (run `b3`, routed: 234, 118, 68 ps) | own check on run `g1`'s final layout |
-| setup at SS after the tree, flow constraints | met | -16.3 ps, TNS -0.35 ns (run `e2`: -89.1 ps, -3.7 ns); run `h1`, scan flops sized: -41.6 ps | run `g1`, post-tree repair |
-| hold after the tree, SS, FF, TT | met | -2.7, +1.4 and +5.3 ps after legalization, each corner in its own session; setup at TT +9.9 ps; 8,270 delay cells | run `g1`, post-tree repair |
+| setup at SS after the tree, flow constraints | met | -41.6 ps, TNS -0.46 ns, scan flops sized (run `g1`, not sized: -16.3 ps); probe `s1` with the tree stage of `236bc89`: -3.6 ps | run `r1`, post-tree repair |
+| hold after the tree, SS, FF, TT | met | -1.0, +1.4 and +5.3 ps after legalization, each corner in its own session; setup at TT -12.7 ps; 8,286 delay cells (probe `s1`: -1.7, -2.2, +5.5 ps, 7,297 cells) | run `r1`, post-tree repair |
 | hold-buffer share of cell area | under 10% | 2.79% (336 buffers and 7,934 delay cells, 843 um2 of 30,251) | own check on run `g1`'s final layout |
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains of 5,241 to 5,242 flops | own check on run `g1`'s final layout |
 | scan shift through every chain | all 8 | 8 of 8 (5,754 shift cycles on the routed netlist) | own check on run `g1`'s final netlist |
 | control outputs known after reset | 0 unknown | 0 unknown of 15 control bits | own check on run `g1`'s final netlist |
-| global route overflow, M1 to M7 | none | 19 after post-tree repair (run `e2`, plain hold buffers: 17,576; run `d1`: 68,664; run `b3`: 522) | run `g1` |
-| setup and hold at SS on global-route parasitics, flow constraints | met | -115.5 ps (TNS -22.7 ns) and -96.4 ps after slew, load and one setup repair (run `d1`: -276 and -123 ps) | run `g1` |
-| detailed routing | no violation | 24 router violations after eight iterations, 1 h 43 min at 12 threads (run `b3`: 2,672 after four; run `c1`: 33,516 after six) | run `g1` |
-| DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | DRC: nothing on sign-off's 132 of 660 windows; LVS: 3 shorts, where the router left 4 short markers (run `b3`: 11 DRC rules, 202 shorts). Timing, power and IR drop had not reported when this was written (run `b3`: setup in func -648, -288 and -110 ps at SS, TT and FF, hold -101 to -110 ps) | signoff on run `g1` |
+| global route overflow, M1 to M7 | none | 19 after post-tree repair (run `g1`: 19; run `e2`, plain hold buffers: 17,576; run `b3`: 522) | run `r1` |
+| setup and hold at SS on global-route parasitics, flow constraints | met | -97.1 ps (TNS -13.5 ns) and -63.3 ps after slew, load and one setup repair (run `g1`: -115.5 ps, -22.7 ns, -96.4 ps) | run `r1` |
+| detailed routing | no violation | 0 after fifteen of sixteen iterations, 1 h 23 min at 14 threads (run `g1`: 24 after eight; run `b3`: 2,672 after four) | run `r1` |
+| DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | Run `g1`: DRC nothing on 132 of 660 windows; LVS 3 shorts; power PASS; setup in func -183.2 ps at SS (met at TT and FF); hold in func -97.4, -102.3, -107.7 ps and in shift -139.7, -102.3, -107.7 ps at SS, TT, FF; 1,246 pins over the slew limit at SS; IR drop not judged (tool log 1.76% on VDD). Run `r1`: sign-off running when this was written | signoff on runs `g1` and `r1` |
 
 Open items that sign-off judges stand in `signoff/pending` with their figures.
 
@@ -96,29 +98,29 @@ input by `make own-tests`).
 
 Open:
 
-* `make signoff` from a clean checkout. Run `g1` reached sign-off by `make`, but in stages: its placement came
-  from run `e2`'s folder, and its FF and TT repair sessions were run again by hand with the Makefile's commands
-  after a session ended. From an empty folder the chain takes about two hours to global routing at 12 threads,
-  detailed routing 1 h 45 min (run `g1`), and sign-off more than two hours. No run has yet gone from an empty
-  folder to sign-off in one piece.
-* Routing. Run `g1` routed globally with 19 overflow and in detail with 24 router violations (10 end-of-line
-  keep-out, 4 cut spacing, 4 shorts, 2 end-of-line spacing, 2 metal spacing, 2 rechecks); sign-off's DRC found
-  nothing on its 132 of 660 windows. LVS found 3 shorts (`_032325_` to `_038345_` to `_147300_`, `_005095_` to
-  `_147376_`, `_147380_` to `_147385_`), where the router had left 4 short markers. The next run routes in detail
-  for up to sixteen iterations.
-* Timing after routing. On run `g1`'s global-route parasitics setup reads -115.5 ps at SS (the worst path loses
-  76 ps to the core tree's skew, and starts at an SDFHx1 that the platform's don't-use list kept from being
-  sized) and hold -96.4 ps. An ECO trial on its routed database (SS session of `2cc5e43`, extracted
-  parasitics) read setup -183.1 ps (TNS -66.8 ns) and hold -97.4 ps (367 endpoints) before repair, and took hold
-  to +5.1 ps with 261 delay cells and buffers; its first try stopped on the placement padding check (fixed in
-  `2cc5e43`), and the stage reports 0 nets routed again, which is not yet understood. The ECO stage is not yet in
-  the chain to `6_final`, so run `g1`'s sign-off reads the layout without it.
+* `make signoff` from a clean checkout. Run `r1` went from an empty folder through every stage by `make`, in two
+  sessions (the first ended in its tree stage; the second went on by the same keys), and its `make signoff`
+  rebuilt only the views before sign-off. Its verdict had not arrived when this was written. The chain takes
+  about 36 minutes to placement, 65 to the repaired trees and 47 to global routing at 8 threads, 1 h 23 min of
+  detailed routing at 14, and sign-off over two hours.
+* Timing after routing. No layout yet has had the ECO stage: on run `g1`, sign-off read setup -183.2 ps in func
+  at SS on the scheduler's window registers (1,911 endpoints, TNS -66.8 ns) and hold -97.4 to -139.7 ps at every
+  corner in both modes, and 1,246 pins over the slew limit at SS. The shift-mode hold miss at SS (-139.7 ps) is on
+  functional inputs into scan flops' D pins, which the SDFH Liberty times in shift mode too, with the host tree
+  180 ps after the core register that sets their budget; the flow's constraints give those inputs no scan_clk
+  budget, so only the ECO's clock balance addresses them. The ECO stage's TT session, which routes the new nets,
+  has not yet run in its present form (`40a111f`); the first trial's TT session was killed by the out-of-memory
+  killer beside sign-off.
+* Routing. Run `r1` routed in detail to no violation; run `g1`'s LVS found 3 shorts where its router, bounded at
+  eight iterations, left 4 short markers. Run `r1`'s DRC and LVS verdicts are pending.
 * The clock trees miss 350 ps of insertion, and the core and host trees miss 80 ps of skew (R9 in the review
   table). On run `g1`'s routed layout the core tree's latest register (`u_issue_scheduler.credit_target[63]`)
   comes at 565 ps against the tree stage's 522, and its earliest at 338 ps, so the skew grew from 124 to 227 ps
   in routing; the host tree's skew is 95 ps. Larger leaf and gate clusters in the tree builder moved the
   insertion by 3 to 5 ps (probes `e4a` and `e4b`): the mux and the trunk to the die centre take about 145 ps of
-  the estimate and nine BUFx12 levels the rest. The host and net trees are padded to the core tree's mean.
+  the estimate and nine BUFx12 levels the rest. The host and net trees are padded to the core tree's mean. The
+  tree stage of `236bc89` took the core tree's latest register to 498 ps and its skew to 101 ps at the tree
+  stage's estimate (probe `s1`), not yet routed.
 * Synthesis moves the whole netlist with each RTL change, since ABC recovers area on every path shorter than its
   own critical delay (about 1,030 to 1,060 ps, above the 888 ps period), so RTL rounds gain less than their
   paths suggest ([runs/p8_placement.rst](runs/p8_placement.rst)).
