@@ -36,6 +36,28 @@ filler cells; the GDS is 360 MB.
 .. image:: r1_detailed_route.png
    :alt: Run r1 after detailed routing
 
-Sign-off (``make signoff SIGNOFF_ARGS=--record``) started at 12:12 with the views; its verdict is recorded
-below when it ends. The ECO stage (``49ed281``, ``40a111f``) came after this run's flow, so this layout has no
+Sign-off (``make signoff SIGNOFF_ARGS=--record``, from ``c28caec``: ``acaee77`` with the pending rows of
+``cbdd5b6``) started at 12:12 with the views. At 15:00, when this was written, it had reported: PASS lock, size,
+design, bench, structure, coverage, equiv, gatesim, mutants, rtl, placement, crossings, parasitics, corners,
+grid, power and drc (the deck found nothing judged); OPEN slack and electrical under their pending rows. Not yet
+reported: routing, ir, lvs, clocks, sdc, constrained, exceptions, macros, goals and record, and the own checks.
+
+Slack (OPEN, 29 of 36): setup in func at SS -175.2 ps (``g_window[61].window_value[20]`` to ``upper_more``), met
+at TT and FF; hold in func -60.1, -75.2 and -87.6 ps at SS, TT and FF (``u_issue_scheduler.g_next_group[4]``),
+in shift -137.9 ps at SS (781 of 87,209 endpoints) and -80.0 ps at TT on input ``host_db_tail[11]`` into a
+doorbell register's D pin, and -87.6 ps at FF. Electrical (OPEN, 0 of 13): 1,046 pins over the slew limit at
+SS (worst 628.5 ps against 320), 3 over the capacitance limit (27.1 fF against 23.04). The ECO stage (``49ed281``, ``40a111f``) came after this run's flow, so this layout has no
 routed repair: its hold and slew figures at sign-off are expected near run g1's.
+
+Probe s1 at global route and trial x3's last session
+----------------------------------------------------
+
+Probe s1 (``runs/s1_tree_probe.rst``) went on to global routing with ``236bc89``'s flow, 4 threads, after run
+r1's detailed routing: 27 overflow (run r1: 19), setup -69.7 ps (TNS -9.6 ns) and hold -102.2 ps at SS on
+global-route parasitics (run r1: -97.1 ps, -13.5 ns, -63.3 ps). Hold reads worse there; the ECO stage repairs
+it on the extracted wires.
+
+Trial x3's TT session (the ECO's detailed routing, 6 threads) was killed by the out-of-memory killer at 36.6 GB
+beside run r1's sign-off (13 GB): the router took 29 GB at 20% of its first pass over the whole die. The ECO
+stage's detailed routing needs the machine to itself, as the chain gives it; it has not yet finished on any
+layout.

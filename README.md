@@ -22,10 +22,14 @@ not signed off.**
 Run `r1` ([runs/r1_chain.rst](runs/r1_chain.rst)) is the first run of the north-row floorplan from an empty
 build folder: `make` with the flow of `0a086e4` (the same flow files as `acaee77`), synthesis to global routing
 at 8 threads, detailed routing, fill and GDS at 14, then `make signoff SIGNOFF_ARGS=--record` from a worktree of
-`acaee77` with the pending rows of `cbdd5b6`. Synthesis and the tree stage repeated run `g1`'s figures exactly.
+`c28caec` (`acaee77` with the pending rows of `cbdd5b6`). Synthesis and the tree stage repeated run `g1`'s figures exactly.
 Global routing left 19 overflow, with setup -97.1 ps (TNS -13.5 ns) and hold -63.3 ps at SS on its parasitics;
 detailed routing ended clean after fifteen iterations (1 h 23 min). **Its sign-off had not ended when this was
-written**; the record gets its verdict.
+written** (15:00): it had passed lock, size, design, bench, structure, coverage, equiv, gatesim, mutants, rtl,
+placement, crossings, parasitics, corners, grid, power and DRC, and found slack and electrical OPEN under their
+pending rows: setup -175.2 ps in func at SS, hold -60.1 to -87.6 ps in func and -80.0 to -137.9 ps in shift,
+1,046 pins over the slew limit at SS. Routing, IR drop, LVS, clocks, sdc, constrained, exceptions, macros, goals,
+record and the own checks had not reported.
 
 Run `g1` ([runs/g1_chain.rst](runs/g1_chain.rst)), the same design from run `e2`'s placement, is the last layout
 with sign-off verdicts: size, design, bench, structure, placement, coverage, grid, equiv, mutants, gatesim, rtl,
@@ -50,7 +54,8 @@ routed layout:
   had left the host, net and reg trees about 45 ps after the core tree, and scan_clk 80 ps later at the host
   mux than at the core mux), then repairs slew and load, then hold; the last routes the new nets. Trial `x3` on
   run `g1`'s routed database: 35 clock delay buffers to 28, hold TNS at SS -5.90 to -3.77 ns before hold repair,
-  which then inserted 182 cells; its TT session with detailed routing had not run when this was written.
+  which then inserted 182 cells; its TT session, whose detailed routing reached 36.6 GB, was killed by the
+  out-of-memory killer beside run `r1`'s sign-off, so the ECO's routing has not yet finished on any layout.
 
 Figures come from these commits. Run `r1` from the flow of `0a086e4` and its sign-off from `acaee77`; probe `s1` from `236bc89`'s tree stage; trial `x3` from `40a111f`'s ECO stage. Run `g1` as in its record, its remaining sign-off groups from `acaee77`; the own checks on its layout ran from `1dba646`'s clock-tree
 check (the one of `225fdca` could not run on gated registers that the gates drive directly). Run `b4` placed with
