@@ -39,8 +39,9 @@ filler cells; the GDS is 360 MB.
 Sign-off (``make signoff SIGNOFF_ARGS=--record``, from ``c28caec``: ``acaee77`` with the pending rows of
 ``cbdd5b6``) started at 12:12 with the views. At 15:00, when this was written, it had reported: PASS lock, size,
 design, bench, structure, coverage, equiv, gatesim, mutants, rtl, placement, crossings, parasitics, corners,
-grid, power and drc (the deck found nothing judged); OPEN slack and electrical under their pending rows. Not yet
-reported: routing, ir, lvs, clocks, sdc, constrained, exceptions, macros, goals and record, and the own checks.
+grid, power and drc (the deck found nothing judged); OPEN slack and electrical under their pending rows. By 15:52 it had
+also reported LVS, FAIL 7 of 8 only because the pending row named nothing that fails (no short and no open;
+the row is removed), and IR drop, PASS 2 of 2. Not yet reported then: routing, clocks, sdc, constrained, exceptions, macros, goals and record, and the own checks.
 
 Slack (OPEN, 29 of 36): setup in func at SS -175.2 ps (``g_window[61].window_value[20]`` to ``upper_more``), met
 at TT and FF; hold in func -60.1, -75.2 and -87.6 ps at SS, TT and FF (``u_issue_scheduler.g_next_group[4]``),

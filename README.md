@@ -28,7 +28,8 @@ detailed routing ended clean after fifteen iterations (1 h 23 min). **Its sign-o
 written** (15:00): it had passed lock, size, design, bench, structure, coverage, equiv, gatesim, mutants, rtl,
 placement, crossings, parasitics, corners, grid, power and DRC, and found slack and electrical OPEN under their
 pending rows: setup -175.2 ps in func at SS, hold -60.1 to -87.6 ps in func and -80.0 to -137.9 ps in shift,
-1,046 pins over the slew limit at SS. Routing, IR drop, LVS, clocks, sdc, constrained, exceptions, macros, goals,
+1,046 pins over the slew limit at SS. By 15:52 LVS had found nothing (it failed only on its
+now-removed pending row) and IR drop passed; routing, clocks, sdc, constrained, exceptions, macros, goals,
 record and the own checks had not reported.
 
 Run `g1` ([runs/g1_chain.rst](runs/g1_chain.rst)), the same design from run `e2`'s placement, is the last layout
