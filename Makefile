@@ -35,6 +35,9 @@ logged = $(1) > $(LOG_DIR)/$(2) 2>&1 || { tail -n 40 $(LOG_DIR)/$(2); exit 1; }
 
 PLATFORM := flow/settings/platform.tcl
 SDC_FLOW := constraints/flow.sdc $(filter-out constraints/flow.sdc,$(wildcard constraints/*.sdc))
+# Placement reads no hold, and its stages leave out the functional ports'
+# scan_clk budgets, which the stages from the tree on read
+SDC_PLACE := $(filter-out constraints/flow_shift_ports.sdc,$(SDC_FLOW))
 
 # $(call stage_key,NAME,FILES,TEXT,UPSTREAM): a key file that is rewritten only
 # when the files' content or the text changes, once the upstream stage is made.
@@ -50,9 +53,9 @@ synth_inputs := $(RTL_FILES) flow/synth.tcl flow/synth_steps.tcl flow/settings/s
 floorplan_inputs := $(FLOW_DIR)/1_synth.v flow/floorplan.py flow/common.py flow/settings/floorplan.tcl $(PLATFORM)
 pdn_inputs := $(FLOW_DIR)/2_1_floorplan.odb flow/pdn.tcl flow/common.tcl flow/settings/pdn.tcl $(PLATFORM)
 swap_inputs := $(FLOW_DIR)/2_2_pdn.odb flow/scan_swap.py flow/common.py $(PLATFORM)
-gpl_inputs := $(FLOW_DIR)/2_3_scan_swap.odb flow/global_place.tcl flow/common.tcl flow/settings/place.tcl $(PLATFORM) $(SDC_FLOW)
-scan_inputs := $(FLOW_DIR)/3_1_global_place.odb flow/scan.py flow/common.py flow/settings/place.tcl $(PLATFORM) $(SDC_FLOW)
-place_inputs := $(FLOW_DIR)/3_2_scan.odb flow/place.tcl flow/common.tcl flow/settings/place.tcl flow/settings/repair.tcl $(PLATFORM) $(SDC_FLOW)
+gpl_inputs := $(FLOW_DIR)/2_3_scan_swap.odb flow/global_place.tcl flow/common.tcl flow/settings/place.tcl $(PLATFORM) $(SDC_PLACE)
+scan_inputs := $(FLOW_DIR)/3_1_global_place.odb flow/scan.py flow/common.py flow/settings/place.tcl $(PLATFORM) $(SDC_PLACE)
+place_inputs := $(FLOW_DIR)/3_2_scan.odb flow/place.tcl flow/common.tcl flow/settings/place.tcl flow/settings/repair.tcl $(PLATFORM) $(SDC_PLACE)
 
 $(eval $(call stage_key,synth,$(synth_inputs),$(DESIGN_TOP) $(RTL_FILES),$(FLOW_DIR)/lib/SS/.done))
 $(eval $(call stage_key,floorplan,$(floorplan_inputs),,$(FLOW_DIR)/1_synth.v))

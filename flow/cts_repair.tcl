@@ -15,6 +15,8 @@ set_wire_rc -clock {*}$cts_wire_rc
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
+# The functional ports against scan_clk too, for hold repair in shift
+read_sdc $root/constraints/flow_shift_ports.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,4 +1,4 @@
-# ECO on the routed layout: slew and load repair in the first session, hold
+# ECO on the routed layout: slew, load and setup repair in the first session, hold
 # repair at one corner a session, on extracted parasitics, with the cells
 # already placed held where they stand and only the nets of new cells routed
 # again, in the last session
@@ -21,6 +21,8 @@ read_spef $flow_dir/$::env(SESSION_INPUT).spef
 
 set ::clock_tree_built 1
 read_constraints
+# The functional ports against scan_clk too, for hold repair in shift
+read_sdc $root/constraints/flow_shift_ports.sdc
 set_propagated_clock [all_clocks]
 
 proc slack_summary {label} {
@@ -32,14 +34,28 @@ proc slack_summary {label} {
 }
 slack_summary before
 
-# Fixed cells stay put; detailed placement moves only the new ones
+# Fixed cells stay put; detailed placement moves only the new ones. They are
+# kept by name, since the clock balance may remove delay buffers among them.
+proc held_cells {} {
+  global block locked
+  set cells {}
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
 set existing {}
 set locked {}
+set masters {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -86,6 +102,23 @@ if {$::env(SESSION_INPUT) eq "5_2_route"} {
   repair_design
   slack_summary "after repair_design"
 }
+# Setup at SS on the extracted wires, in the first session: run r1's sign-off
+# missed setup in func at SS by 175.2 ps on the scheduler's window registers
+# (1,074 endpoints), after a repair at global route on that stage's estimates.
+# The held cells are freed for it, so that it may resize them.
+if {$::env(SESSION_INPUT) eq "5_2_route" && $eco_setup_passes > 0} {
+  foreach inst [held_cells] {
+    $inst setPlacementStatus PLACED
+  }
+  unset_dont_use [get_lib_cells $setup_sized_flops]
+  repair_timing -setup -setup_margin $cts_setup_margin -max_passes $eco_setup_passes \
+    -repair_tns $eco_setup_tns_pct -sequence $eco_setup_sequence
+  set_dont_use $dont_use
+  foreach inst [held_cells] {
+    $inst setPlacementStatus LOCKED
+  }
+  slack_summary "after setup"
+}
 unset_dont_use $hold_delay_cells
 set_dont_use [get_lib_cells $hold_barred_buffers]
 repair_hold_rounds $hold_rounds -hold_margin $hold_margin -max_passes $eco_hold_passes \
@@ -93,9 +126,19 @@ repair_hold_rounds $hold_rounds -hold_margin $hold_margin -max_passes $eco_hold_
 unset_dont_use [get_lib_cells $hold_barred_buffers]
 set_dont_use $dont_use
 set_dont_use $hold_delay_cells
+# A held cell that a repair resized may move in legalization, and its nets are
+# routed again
+set resized {}
+foreach inst [held_cells] {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend resized $inst
+  }
+}
+puts "held cells resized: [llength $resized]"
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
-foreach inst $locked {
+foreach inst [held_cells] {
   $inst setPlacementStatus PLACED
 }
 
@@ -106,6 +149,17 @@ foreach inst $locked {
 set rerouted {}
 foreach inst [$block getInsts] {
   if {[dict exists $existing [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted [$net getName] 1
+  }
+}
+foreach inst $resized {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue

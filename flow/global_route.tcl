@@ -9,6 +9,8 @@ read_stage $flow_dir/4_cts.odb SS
 set_wire_rc -clock {*}$cts_wire_rc
 set ::clock_tree_built 1
 read_constraints
+# The functional ports against scan_clk too, for hold repair in shift
+read_sdc $root/constraints/flow_shift_ports.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

@@ -28,3 +28,10 @@ set view_corners {SS TT FF}
 
 # Hold repair passes of the ECO stage on the routed layout, one corner a session
 set eco_hold_passes 5
+
+# Setup repair of the ECO stage, at SS in its first session, on the extracted
+# wires: one pass by sizing and Vt swaps over the worst 5%, without pin swaps,
+# which rewire a cell without changing its master, and without buffering
+set eco_setup_passes 1
+set eco_setup_tns_pct 5
+set eco_setup_sequence "sizeup,vt_swap"
