@@ -112,7 +112,8 @@ if {$::env(SESSION_INPUT) eq "5_2_route" && $eco_setup_passes > 0} {
   }
   unset_dont_use [get_lib_cells $setup_sized_flops]
   repair_timing -setup -setup_margin $cts_setup_margin -max_passes $eco_setup_passes \
-    -repair_tns $eco_setup_tns_pct -sequence $eco_setup_sequence
+    -repair_tns $eco_setup_tns_pct -sequence $eco_setup_sequence \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
   set_dont_use $dont_use
   foreach inst [held_cells] {
     $inst setPlacementStatus LOCKED
@@ -126,16 +127,37 @@ repair_hold_rounds $hold_rounds -hold_margin $hold_margin -max_passes $eco_hold_
 unset_dont_use [get_lib_cells $hold_barred_buffers]
 set_dont_use $dont_use
 set_dont_use $hold_delay_cells
-# A held cell that a repair resized may move in legalization, and its nets are
-# routed again
+# A held cell that a repair resized to another footprint may move in
+# legalization, and its nets are routed again. A Vt swap keeps the outline and
+# the pin shapes (the kit's LEF views of a cell's Vt flavours differ only in
+# their implant layer), so its cell stays and keeps its wires.
+proc pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
 set resized {}
+set swapped 0
 foreach inst [held_cells] {
-  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+  set before [dict get $masters [$inst getName]]
+  set master [$inst getMaster]
+  if {$before eq [$master getName]} continue
+  set old [[ord::get_db] findMaster $before]
+  if {[pin_shapes $old] eq [pin_shapes $master]} {
+    incr swapped
+  } else {
     $inst setPlacementStatus PLACED
     lappend resized $inst
   }
 }
-puts "held cells resized: [llength $resized]"
+puts "held cells resized: [llength $resized] to another footprint, $swapped to another Vt"
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 foreach inst [held_cells] {
