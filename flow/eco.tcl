@@ -111,6 +111,9 @@ if {$::env(SESSION_INPUT) eq "5_2_route" && $eco_setup_passes > 0} {
     $inst setPlacementStatus PLACED
   }
   unset_dont_use [get_lib_cells $setup_sized_flops]
+  # Pin swaps (which repair_timing makes even when the sequence leaves them
+  # out: 34 in trial x4), cloning, buffering and buffer removal are barred,
+  # since each rewires held cells whose routed wires stay
   repair_timing -setup -setup_margin $cts_setup_margin -max_passes $eco_setup_passes \
     -repair_tns $eco_setup_tns_pct -sequence $eco_setup_sequence \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal

@@ -30,10 +30,8 @@ set view_corners {SS TT FF}
 set eco_hold_passes 5
 
 # Setup repair of the ECO stage, at SS in its first session, on the extracted
-# wires: one pass by sizing and Vt swaps over the worst 5%. Pin swaps (which
-# repair_timing makes even when the sequence leaves them out: 34 in trial x4),
-# cloning, buffering and buffer removal are barred, since each rewires held
-# cells whose routed wires stay
+# wires: one pass by sizing and Vt swaps over the worst 5%, without pin swaps,
+# which rewire a cell without changing its master, and without buffering
 set eco_setup_passes 1
 set eco_setup_tns_pct 5
 set eco_setup_sequence "sizeup,vt_swap"
