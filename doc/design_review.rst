@@ -126,8 +126,15 @@ First review
        ps, 1,550 of 87,209 endpoints, worst the scan hop into
        ``u_pdu_assembler.g_queue_entry[1].entry_beat[104]/SI`` behind a leaf that also carried two memory clock
        pins; at SS -139.7 ps on input ``host_db_tail[13]``, since scan_clk reached the host mux 80 ps after the
-       core mux in that layout. Open: the ECO stage, now in the chain (``49ed281``), has not run on a layout that
-       went to sign-off
+       core mux in that layout. Sign-off on run r1's final layout (flow of ``0a086e4``): shift hold -137.9 ps at
+       SS on input ``host_db_tail[11]`` into a doorbell register's D pin (781 endpoints), -80.0 ps at TT, -87.6
+       ps at FF. The flow's constraints timed functional inputs against their functional clocks only, which
+       scan_clk excludes, so no repair saw these paths; from ``84c11ad`` the stages from the tree on also read
+       ``constraints/flow_shift_ports.sdc``, which gives the functional ports shift mode's scan_clk budgets. On
+       run r2's tree database the path reads -83.3 ps at SS before repair, and the hold figure before repair
+       went from -126.5 ps (TNS -59.0 ns, probe s1) to -185.5 ps (TNS -118.6 ns); after repair and
+       legalization -1.4 ps at SS, -2.2 ps at FF (run r2, ``reports/4_cts_slack.txt``). Open: the ECO stage,
+       now in the chain (``49ed281``), has not run on a layout that went to sign-off
    * - R12
      - CPDA of 23 or more adds beats to a 4 KiB PDU.
      - minor

@@ -57,6 +57,20 @@ routed layout:
   run `g1`'s routed database: 35 clock delay buffers to 28, hold TNS at SS -5.90 to -3.77 ns before hold repair,
   which then inserted 182 cells; its TT session, whose detailed routing reached 36.6 GB, was killed by the
   out-of-memory killer beside run `r1`'s sign-off, so the ECO's routing has not yet finished on any layout.
+* Shift budgets of the functional ports in the flow (`84c11ad`): from the tree stage on, the flow also reads
+  `constraints/flow_shift_ports.sdc`, which times the functional ports against scan_clk as shift mode does.
+  Without it no repair saw the shift hold paths from functional inputs into scan flops' D pins (run `r1`'s
+  sign-off: -137.9 ps at SS on `host_db_tail[11]`, 781 endpoints). On run `r2`'s tree database that path reads
+  -83.3 ps before repair, and the post-tree repair ended at hold -1.4, -2.2 and +5.5 ps at SS, FF and TT with
+  7,637 delay cells (probe `s1`: 7,297).
+* Setup repair in the ECO's first session (`84c11ad`, `2d165cf`, `bb08c2c`): one pass by sizing and Vt swaps
+  over the worst 5% of endpoints, on the extracted wires, with pin swaps, cloning and buffer changes barred
+  (repair_timing swapped pins on 34 held cells with them only left out of the sequence, which would have left
+  routed wires on the wrong pins). A cell resized to another footprint is freed for legalization and its nets
+  are routed again; a Vt swap keeps its cell and wires, since the kit's views of a cell's Vt flavours differ
+  only in their implant layer. Trial `x4` on run `g1`'s routed database (SS session only): setup -182.4 to
+  -102.8 ps (TNS -57.3 to -3.7 ns), 276 held cells to another footprint and 1,494 to another Vt, 1,693 nets to
+  route again.
 
 Figures come from these commits. Run `r1` from the flow of `0a086e4` and its sign-off from `acaee77`; probe `s1` from `236bc89`'s tree stage; trial `x3` from `40a111f`'s ECO stage. Run `g1` as in its record, its remaining sign-off groups from `acaee77`; the own checks on its layout ran from `1dba646`'s clock-tree
 check (the one of `225fdca` could not run on gated registers that the gates drive directly). Run `b4` placed with
