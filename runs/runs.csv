@@ -70,3 +70,5 @@ r1,5_1_grt after repair_design and one setup pass (SS global-route parasitics; 8
 s1,4_cts post-tree repair with memory clock buffers and wide gate groups halved (236bc89 on run r1's placement; 4 threads),149561,not measured,-3.6,-4,-1.7 (SS) / -2.2 (FF) / +5.5 (TT),not run,not run,not measured,runs/s1_tree_probe.rst
 r1,5_2_route detailed route (sixteen-iteration bound; 14 threads),149561,not measured,not measured,not measured,not measured,19,0 router violations after fifteen iterations,not measured,runs/r1_chain.rst
 s1,5_1_grt after repair_design and one setup pass (236bc89; 4 threads; SS global-route parasitics),149561,not measured,-69.7,-9593,-102.2 (SS),27,not run,not measured,runs/r1_chain.rst
+r2,4_cts post-tree repair with the functional ports' shift budgets (84c11ad on run r1's placement; 4 threads),149561,not measured,-20.0,-25,-1.4 (SS) / -2.2 (FF) / +5.5 (TT),not run,not run,not measured,runs/r2_chain.rst
+r2,5_1_grt after repair_design and one setup pass (84c11ad; 4 threads; SS global-route parasitics),149561,not measured,-48.2,-4653,-58.6 (SS),32,not run,not measured,runs/r2_chain.rst
