@@ -21,16 +21,25 @@ not signed off.**
 
 Run `r1` ([runs/r1_chain.rst](runs/r1_chain.rst)) is the first run of the north-row floorplan from an empty
 build folder: `make` with the flow of `0a086e4` (the same flow files as `acaee77`), synthesis to global routing
-at 8 threads, detailed routing, fill and GDS at 14, then `make signoff SIGNOFF_ARGS=--record` from a worktree of
-`c28caec` (`acaee77` with the pending rows of `cbdd5b6`). Synthesis and the tree stage repeated run `g1`'s figures exactly.
-Global routing left 19 overflow, with setup -97.1 ps (TNS -13.5 ns) and hold -63.3 ps at SS on its parasitics;
-detailed routing ended clean after fifteen iterations (1 h 23 min). **Its sign-off had not ended when this was
-written** (15:00): it had passed lock, size, design, bench, structure, coverage, equiv, gatesim, mutants, rtl,
-placement, crossings, parasitics, corners, grid, power and DRC, and found slack and electrical OPEN under their
-pending rows: setup -175.2 ps in func at SS, hold -60.1 to -87.6 ps in func and -80.0 to -137.9 ps in shift,
-1,046 pins over the slew limit at SS. By 15:52 LVS had found nothing (it failed only on its
-now-removed pending row) and IR drop passed; routing, clocks, sdc, constrained, exceptions, macros, goals,
-record and the own checks had not reported.
+at 8 threads, detailed routing, fill and GDS at 14. Synthesis and the tree stage repeated run `g1`'s figures
+exactly. Global routing left 19 overflow, with setup -97.1 ps (TNS -13.5 ns) and hold -63.3 ps at SS on its
+parasitics; detailed routing ended clean after fifteen iterations (1 h 23 min). Its first `make signoff
+SIGNOFF_ARGS=--record` (from `c28caec`) ended with its session before its verdict, having passed lock, size,
+design, bench, structure, coverage, equiv, gatesim, mutants, rtl, placement, crossings, parasitics, corners,
+grid, power, DRC and IR drop, found no short or open in LVS (which failed only on a pending row that named
+nothing, since removed), and found slack and electrical OPEN under their pending rows:
+setup -175.2 ps in func at SS, hold -60.1 to -87.6 ps in func and -80.0 to -137.9 ps in shift, 1,046 pins over
+the slew limit at SS. **A second `make signoff SIGNOFF_ARGS="--record -j 11"`, from `cc4c148` (the same flow,
+with pending rows that give run `r1`'s own figures), was running when this was written**; by 21:00 it had
+repeated every figure above up to crossings and power, and routing, clocks, sdc, constrained, exceptions,
+macros, goals, record, DRC, LVS and IR drop had not reported. Sign-off runs its OpenROAD steps on this layout one
+at a time, by its own memory estimate for a database of this size, so the whole run takes six hours or more.
+
+Run `r2` ([runs/r2_chain.rst](runs/r2_chain.rst)) takes run `r1`'s placement through main's back end (`84c11ad`
+to `bb08c2c`): the tree stage of `236bc89`, the post-tree repair with the functional ports' shift budgets (hold
+-1.4, -2.2 and +5.5 ps at SS, FF and TT, 7,637 delay cells), global routing with 32 overflow and setup -48.2 ps
+(TNS -4.65 ns) and hold -58.6 ps at SS on its parasitics (run `r1`: -97.1 ps, -13.5 ns, -63.3 ps). Its detailed
+routing was running when this was written; the ECO stage, fill, views and sign-off come after it.
 
 Run `g1` ([runs/g1_chain.rst](runs/g1_chain.rst)), the same design from run `e2`'s placement, is the last layout
 with sign-off verdicts: size, design, bench, structure, placement, coverage, grid, equiv, mutants, gatesim, rtl,
@@ -72,7 +81,7 @@ routed layout:
   -102.8 ps (TNS -57.3 to -3.7 ns), 276 held cells to another footprint and 1,494 to another Vt, 1,693 nets to
   route again.
 
-Figures come from these commits. Run `r1` from the flow of `0a086e4` and its sign-off from `acaee77`; probe `s1` from `236bc89`'s tree stage; trial `x3` from `40a111f`'s ECO stage. Run `g1` as in its record, its remaining sign-off groups from `acaee77`; the own checks on its layout ran from `1dba646`'s clock-tree
+Figures come from these commits. Run `r1` from the flow of `0a086e4`, its first sign-off and own checks from `c28caec` (the flow of `acaee77`), its second sign-off from `cc4c148`; run `r2` from `84c11ad` (tree stage to global routing); trial `x4` from `2d165cf`'s ECO stage; probe `s1` from `236bc89`'s tree stage; trial `x3` from `40a111f`'s ECO stage. Run `g1` as in its record, its remaining sign-off groups from `acaee77`; the own checks on its layout ran from `1dba646`'s clock-tree
 check (the one of `225fdca` could not run on gated registers that the gates drive directly). Run `b4` placed with
 the flow of `9b8e8ba`; runs `b1` to `e2` name their commits in their records. The bench figures come from a clean
 `.ci/run` on `04f03db` (the RTL and bench of `755bd16`), the mutant figures from signoff `--only mutants` on
@@ -89,20 +98,20 @@ an earlier history that this repository does not hold. Records are in [runs/](ru
 | coverage, lines and branches | at least 90% each | 98.98% and 96.62%, no exclusions | signoff coverage on `755bd16` |
 | mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20 (28 of 30 on `04f03db`) | signoff mutants on `dd6f0d5` |
 | setup at SS, placed, ideal clocks | WNS within -45 ps | -17.3 ps, TNS -0.35 ns, with the PDU FIFO on the north edge (runs `d1` and `e1`: -47.6 ps; run `b4`: -29 ps) | run `e2` |
-| starting utilization | 54% | 53.97% (299.754 x 214.110 um); the final cells cover 63.5% | own check on run `g1`'s final layout |
-| SLVT share of cells | at most 32% | 11.61% (20,977 of 180,725; run `b3`: 12.5%) | own check on run `g1`'s final layout |
-| clock insertion at SS, core, host, net | under 350 ps | 565.0, 488.3 and 466.9 ps at the latest register (core mean 391.2 ps), extracted parasitics; open. Tree stage of the same trees: 521.7, 509.7 and 478.8 ps (run `b3`, routed: 716, 595 and 565 ps) | own check on run `g1`'s final layout with the views' SS SPEF |
-| clock skew at SS | within 80 ps | core 227.0, host 95.2, net 52.8 ps; core and host open. Tree stage: 123.9, 115.2 and 63.7 ps (run `b3`, routed: 234, 118, 68 ps) | own check on run `g1`'s final layout |
-| setup at SS after the tree, flow constraints | met | -41.6 ps, TNS -0.46 ns, scan flops sized (run `g1`, not sized: -16.3 ps); probe `s1` with the tree stage of `236bc89`: -3.6 ps | run `r1`, post-tree repair |
-| hold after the tree, SS, FF, TT | met | -1.0, +1.4 and +5.3 ps after legalization, each corner in its own session; setup at TT -12.7 ps; 8,286 delay cells (probe `s1`: -1.7, -2.2, +5.5 ps, 7,297 cells) | run `r1`, post-tree repair |
-| hold-buffer share of cell area | under 10% | 2.79% (336 buffers and 7,934 delay cells, 843 um2 of 30,251) | own check on run `g1`'s final layout |
-| lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains of 5,241 to 5,242 flops | own check on run `g1`'s final layout |
-| scan shift through every chain | all 8 | 8 of 8 (5,754 shift cycles on the routed netlist) | own check on run `g1`'s final netlist |
-| control outputs known after reset | 0 unknown | 0 unknown of 15 control bits | own check on run `g1`'s final netlist |
-| global route overflow, M1 to M7 | none | 19 after post-tree repair (run `g1`: 19; run `e2`, plain hold buffers: 17,576; run `b3`: 522) | run `r1` |
-| setup and hold at SS on global-route parasitics, flow constraints | met | -97.1 ps (TNS -13.5 ns) and -63.3 ps after slew, load and one setup repair (run `g1`: -115.5 ps, -22.7 ns, -96.4 ps) | run `r1` |
+| starting utilization | 54% | 53.97% (299.754 x 214.110 um); the final cells cover 63.5% | own check on run `r1`'s final layout (the same as run `g1`'s) |
+| SLVT share of cells | at most 32% | 11.50% (20,783 of 180,782; run `g1`: 11.61%) | own check on run `r1`'s final layout |
+| clock insertion at SS, core, host, net | under 350 ps | 534.5, 499.9 and 474.5 ps at the latest register, extracted parasitics; open (run `g1`: 565.0, 488.3, 466.9). Tree stage of the same trees: 521.7, 509.7 and 478.8 ps; run `r2`'s tree stage: 498.2, 484.9 and 476.4 ps | own check on run `r1`'s final layout with the views' SS SPEF |
+| clock skew at SS | within 80 ps | core 181.0, host 87.1, net 54.3 ps; core and host open (run `g1`: 227.0, 95.2, 52.8). Tree stage: 123.9, 115.2 and 63.7 ps; run `r2`'s tree stage: 100.5, 90.5 and 61.3 ps | own check on run `r1`'s final layout |
+| setup at SS after the tree, flow constraints | met | -41.6 ps, TNS -0.46 ns (run `r1`, flow of `0a086e4`); run `r2` (tree stage of `236bc89`, shift budgets of `84c11ad`): -20.0 ps, TNS -25 ps | post-tree repair, runs `r1` and `r2` |
+| hold after the tree, SS, FF, TT | met | run `r1`: -1.0, +1.4 and +5.3 ps after legalization, 8,286 delay cells; run `r2`, with the functional ports' shift budgets: -1.4, -2.2 and +5.5 ps, 7,637 delay cells | post-tree repair, runs `r1` and `r2` |
+| hold-buffer share of cell area | under 10% | 2.79% (345 buffers and 7,941 delay cells, 845 um2 of 30,264; run `g1`: 2.79%) | own check on run `r1`'s final layout |
+| lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains of 5,241 to 5,242 flops | own check on run `r1`'s final layout |
+| scan shift through every chain | all 8 | 8 of 8 (5,754 shift cycles on the routed netlist) | own check on run `r1`'s final netlist |
+| control outputs known after reset | 0 unknown | 0 unknown of 15 control bits | own check on run `r1`'s final netlist |
+| global route overflow, M1 to M7 | none | run `r1`: 19 after post-tree repair; run `r2`: 32 (10 on M2, 13 on M4, 1 on M5, 8 on M6) | runs `r1` and `r2` |
+| setup and hold at SS on global-route parasitics, flow constraints | met | run `r1`: -97.1 ps (TNS -13.5 ns) and -63.3 ps; run `r2`: -48.2 ps (TNS -4.65 ns) and -58.6 ps, after slew, load and one setup repair | runs `r1` and `r2` |
 | detailed routing | no violation | 0 after fifteen of sixteen iterations, 1 h 23 min at 14 threads (run `g1`: 24 after eight; run `b3`: 2,672 after four) | run `r1` |
-| DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | Run `g1`: DRC nothing on 132 of 660 windows; LVS 3 shorts; power PASS; setup in func -183.2 ps at SS (met at TT and FF); hold in func -97.4, -102.3, -107.7 ps and in shift -139.7, -102.3, -107.7 ps at SS, TT, FF; 1,246 pins over the slew limit at SS; IR drop not judged (tool log 1.76% on VDD). Run `r1`: sign-off running when this was written | signoff on runs `g1` and `r1` |
+| DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | Run `r1` (first sign-off, no verdict): DRC nothing judged on 132 of 660 windows; LVS no short or open; IR drop PASS (static, ideal supplies on the M7 pins); power PASS; setup in func -175.2 ps at SS (met at TT and FF); hold in func -60.1, -75.2, -87.6 ps and in shift -137.9, -80.0, -87.6 ps at SS, TT, FF; 1,046 pins over the slew limit at SS (127 at TT, 63 at FF), 3 over the capacitance limit. Run `g1`: LVS 3 shorts, setup -183.2 ps, 1,246 slew pins | signoff on runs `r1` and `g1` |
 
 Open items that sign-off judges stand in `signoff/pending` with their figures.
 
@@ -120,23 +129,33 @@ Open:
 
 * `make signoff` from a clean checkout. Run `r1` went from an empty folder through every stage by `make`, in two
   sessions (the first ended in its tree stage; the second went on by the same keys), and its `make signoff`
-  rebuilt only the views before sign-off. Its verdict had not arrived when this was written. The chain takes
-  about 36 minutes to placement, 65 to the repaired trees and 47 to global routing at 8 threads, 1 h 23 min of
-  detailed routing at 14, and sign-off over two hours.
-* Timing after routing. No layout yet has had the ECO stage: on run `g1`, sign-off read setup -183.2 ps in func
-  at SS on the scheduler's window registers (1,911 endpoints, TNS -66.8 ns) and hold -97.4 to -139.7 ps at every
-  corner in both modes, and 1,246 pins over the slew limit at SS. The shift-mode hold miss at SS (-139.7 ps) is on
-  functional inputs into scan flops' D pins, which the SDFH Liberty times in shift mode too, with the host tree
-  180 ps after the core register that sets their budget; the flow's constraints give those inputs no scan_clk
-  budget, so only the ECO's clock balance addresses them. The ECO stage's TT session, which routes the new nets,
-  has not yet run in its present form (`40a111f`); the first trial's TT session was killed by the out-of-memory
-  killer beside sign-off.
-* Routing. Run `r1` routed in detail to no violation; run `g1`'s LVS found 3 shorts where its router, bounded at
-  eight iterations, left 4 short markers. Run `r1`'s DRC and LVS verdicts are pending.
+  rebuilt only the views before sign-off. Its first sign-off ended with its session before a verdict; the second
+  (from `cc4c148`) had not ended when this was written. The chain takes about 36 minutes to placement, 65 to the
+  repaired trees and 47 to global routing at 8 threads, 1 h 23 min of detailed routing at 14, and sign-off six
+  hours or more, since it runs its OpenROAD steps on a routed database of this size one at a time. The own
+  checks fail on the clock trees' insertion and skew (pending rows), so `make signoff` exits 1 even when sign-off
+  itself ends OPEN.
+* Timing after routing. No layout that went to sign-off has had the ECO stage: on run `r1`, sign-off read setup
+  -175.2 ps in func at SS on the scheduler's window registers (1,074 endpoints, TNS -32.2 ns), hold -60.1 to
+  -137.9 ps at every corner in both modes, and 1,046 pins over the slew limit at SS. On run `g1`'s layout the
+  worst setup path is launched through a window clock gate that drives 24 registers with 77 fF and 285 ps of
+  slew, 129 ps after its capture register's clock; the tree stage of `236bc89` halves such gate groups. The
+  shift-mode hold miss at SS (-137.9 ps) is on functional inputs into scan flops' D pins, which the SDFH
+  Liberty times in shift mode too, with the host tree 180 ps after the core register that sets their budget;
+  from `84c11ad` the flow times those inputs against scan_clk from the tree stage on, so its hold repair sees
+  them (run `r2`). The ECO's setup repair took run `g1`'s routed database from -182.4 to -102.8 ps at SS (trial
+  `x4`, one session, not routed), so about 100 ps of setup would remain on that layout. The ECO stage's TT
+  session, which routes the new nets, has not yet finished on any layout: the first trial's was killed by the
+  out-of-memory killer beside sign-off.
+* Routing. Run `r1` routed in detail to no violation, and its first sign-off's DRC (132 of 660 windows) and LVS
+  found nothing; run `g1`'s LVS found 3 shorts where its router, bounded at eight iterations, left 4 short
+  markers. Run `r2` routes with 32 global-route overflow against run `r1`'s 19. Sign-off's routing group has not
+  reported on any layout.
 * The clock trees miss 350 ps of insertion, and the core and host trees miss 80 ps of skew (R9 in the review
   table). On run `g1`'s routed layout the core tree's latest register (`u_issue_scheduler.credit_target[63]`)
   comes at 565 ps against the tree stage's 522, and its earliest at 338 ps, so the skew grew from 124 to 227 ps
-  in routing; the host tree's skew is 95 ps. Larger leaf and gate clusters in the tree builder moved the
+  in routing; the host tree's skew is 95 ps. On run `r1`'s routed layout: core 534.5 ps latest, skew 181.0 ps;
+  host 499.9 and 87.1; net 474.5 and 54.3. Larger leaf and gate clusters in the tree builder moved the
   insertion by 3 to 5 ps (probes `e4a` and `e4b`): the mux and the trunk to the die centre take about 145 ps of
   the estimate and nine BUFx12 levels the rest. The host and net trees are padded to the core tree's mean. The
   tree stage of `236bc89` took the core tree's latest register to 498 ps and its skew to 101 ps at the tree
