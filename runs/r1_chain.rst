@@ -50,6 +50,21 @@ doorbell register's D pin, and -87.6 ps at FF. Electrical (OPEN, 0 of 13): 1,046
 SS (worst 628.5 ps against 320), 3 over the capacitance limit (27.1 fF against 23.04). The ECO stage (``49ed281``, ``40a111f``) came after this run's flow, so this layout has no
 routed repair: its hold and slew figures at sign-off are expected near run g1's.
 
+That sign-off ended with its session, before its verdict and before ``runs/signoff.csv`` was written. A second
+``make signoff SIGNOFF_ARGS="--record -j 11"`` started at 16:58 the next session from ``cc4c148`` (``c28caec``
+with pending rows that give run r1's figures, and the LVS row removed), on the same folder; make rebuilt
+nothing. By 21:00 it had repeated the first run's verdicts and figures, group for group, up to crossings and
+power. Sign-off schedules its OpenROAD steps by its own estimate of their memory, which grows with the routed
+database (724,256 fill cells are most of this one's instances), so on this layout they run one at a time; the
+timing audits took about an hour each.
+
+Own checks beside that sign-off (``make own-checks``, same results in both sign-off runs): utilization 53.97%
+(PASS), core_clk insertion 534.5 ps at the latest register ``u_issue_scheduler.g_window[22].window_value[5]``
+(mean 403.6 ps) and skew 181.0 ps, host_clk 499.9 and 87.1 ps, net_clk 474.5 and 54.3 ps, reg_clk 432.0 and 2.7
+ps (insertion and core and host skew FAIL, under pending rows), hold-buffer share 2.79% (345 buffers and 7,941
+delay cells), SLVT share 11.50% (20,783 of 180,782 cells), 3 lockup crossings, 8 of 8 chains shift
+(5,754 cycles), 0 unknown control bits after reset (each PASS).
+
 Probe s1 at global route and trial x3's last session
 ----------------------------------------------------
 
