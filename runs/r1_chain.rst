@@ -58,6 +58,19 @@ power. Sign-off schedules its OpenROAD steps by its own estimate of their memory
 database (724,256 fill cells are most of this one's instances), so on this layout they run one at a time; the
 timing audits took about an hour each.
 
+Later groups of the second run: sdc PASS (24 of 24); LVS PASS (7 of 7, no short or open, the pending row
+gone); macros PASS (19 of 19); clocks FAIL (14 of 16): 5,252 of 41,937 register clock pins over the
+specification's 60 ps slew limit at TT, in each mode, worst 336 ps at
+``u_issue_scheduler.g_window[55].window_value[0]``. The clocks group had not reported on any earlier layout, and
+no pending row covered it, so this run cannot end better than FAIL. Every clock gate of this flow drives its
+registers directly (ICGx4, up to 24 registers each in this run's tree stage). The row
+``dervock_ntw:clocks`` now stands in ``signoff/pending`` for later runs.
+
+A probe of register clock-pin slew at TT on placement estimates (``scripts/probes/clock_pin_slew.tcl``; the
+numbers are an estimate before routing, not sign-off's) on run r2's tree database (tree stage of
+``236bc89``, gate groups over 100 um halved): 2,304 of 41,934 pins over 60 ps, worst 107.7 ps, 2,252 of them
+behind clock gates and 52 behind tree buffers.
+
 Own checks beside that sign-off (``make own-checks``, same results in both sign-off runs): utilization 53.97%
 (PASS), core_clk insertion 534.5 ps at the latest register ``u_issue_scheduler.g_window[22].window_value[5]``
 (mean 403.6 ps) and skew 181.0 ps, host_clk 499.9 and 87.1 ps, net_clk 474.5 and 54.3 ps, reg_clk 432.0 and 2.7
