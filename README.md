@@ -30,9 +30,11 @@ grid, power, DRC and IR drop, found no short or open in LVS (which failed only o
 nothing, since removed), and found slack and electrical OPEN under their pending rows:
 setup -175.2 ps in func at SS, hold -60.1 to -87.6 ps in func and -80.0 to -137.9 ps in shift, 1,046 pins over
 the slew limit at SS. **A second `make signoff SIGNOFF_ARGS="--record -j 11"`, from `cc4c148` (the same flow,
-with pending rows that give run `r1`'s own figures), was running when this was written**; by 21:00 it had
-repeated every figure above up to crossings and power, and routing, clocks, sdc, constrained, exceptions,
-macros, goals, record, DRC, LVS and IR drop had not reported. Sign-off runs its OpenROAD steps on this layout one
+with pending rows that give run `r1`'s own figures), was running when this was written**. It repeated every
+figure above, passed sdc, LVS (7 of 7) and macros, and **failed clocks**: 5,252 of 41,937 register clock pins
+over the specification's 60 ps slew limit at TT, worst 336 ps, all but a few behind clock gates that drive
+their registers directly. No earlier run had reached that group, and no pending row covered it, so this run
+ends FAIL; the row now stands for later runs. Sign-off runs its OpenROAD steps on this layout one
 at a time, by its own memory estimate for a database of this size, so the whole run takes six hours or more.
 
 Run `r2` ([runs/r2_chain.rst](runs/r2_chain.rst)) takes run `r1`'s placement through main's back end (`84c11ad`
@@ -147,6 +149,11 @@ Open:
   `x4`, one session, not routed), so about 100 ps of setup would remain on that layout. The ECO stage's TT
   session, which routes the new nets, has not yet finished on any layout: the first trial's was killed by the
   out-of-memory killer beside sign-off.
+* Clock slew at the registers. The flow's clock gates drive their registers with no tree below them, and on
+  run `r1`'s layout 5,252 register clock pins exceed 60 ps at TT (sign-off's clocks group). The tree stage of
+  `236bc89` halves wide gate groups; on run `r2`'s tree database a probe on placement estimates
+  (`scripts/probes/clock_pin_slew.tcl`) still finds 2,304 pins over, worst 107.7 ps, 2,252 of them behind
+  gates. Smaller gate groups or buffers below the gates are the next tree-stage change.
 * Routing. Run `r1` routed in detail to no violation, and its first sign-off's DRC (132 of 660 windows) and LVS
   found nothing; run `g1`'s LVS found 3 shorts where its router, bounded at eight iterations, left 4 short
   markers. Run `r2` routes with 32 global-route overflow against run `r1`'s 19. Sign-off's routing group has not
