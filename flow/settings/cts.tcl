@@ -21,13 +21,21 @@ set delay_step 30.0
 
 # Clock gates are sized up before the tree, and the tree builder groups them
 # (as its macro sinks) into clusters of this size and diameter (um)
-set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_gate_master ICGx4_ASAP7_75t_SL
 set gate_cluster_size 12
 set gate_cluster_diameter 60.0
 # A clock gate drives at most this many registers; larger ones are cloned
-set gate_fanout_limit 24
-# and a group whose registers span more than this half-perimeter (um) is halved
-set gate_span_limit 100.0
+# and a group whose registers span more than this half-perimeter (um) is
+# halved. The gates drive their registers with no tree between, and the
+# specification limits slew at a register's clock pin to 60 ps at TT. Run r1's
+# sign-off (gates of ICGx4 LVT over up to 24 registers) found 5,252 clock pins
+# over, worst 336 ps; on run r2's placement the tree stage with groups of up to
+# 24 registers and 100 um left 2,252 gated pins over 60 ps by
+# scripts/probes/clock_pin_slew.tcl (placement estimates), and probe t1 with
+# SLVT gates, 8 registers and 40 um left none (5,033 clones; 52 pins over,
+# all behind tree buffers)
+set gate_fanout_limit 8
+set gate_span_limit 40.0
 # Legalization reach (sites, rows) when the default leaves cells unplaced: with
 # the gates amid their registers, eight of the scheduler's cells found no site
 # (run c2)
