@@ -195,8 +195,8 @@ puts "core root [$core_root getName] at $die_centre"
 # taking it off 267 of the scheduler's gate nets without clearing the overflow.
 # The hand-placed trunks keep the default rule.
 #
-# Trees on the four root nets alone: each clock gate (ICGx4, at most 24
-# registers) drives its registers directly. Left to itself the builder gave
+# Trees on the four root nets alone: each clock gate (ICGx4, at most
+# gate_fanout_limit registers) drives its registers directly. Left to itself the builder gave
 # each of the 998 gated nets a root and two leaf buffers (run e2): 2,994
 # BUFx12 and two more nets a gate, through the scheduler's corner. On run e2's
 # placement, trees on the root nets alone (probe e3) took global routing from
