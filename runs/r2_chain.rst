@@ -37,4 +37,18 @@ parasitics after the stage's repair: setup -48.2 ps (TNS -4.65 ns) and hold -58.
 -13.5 ns, -63.3 ps; probe s1: -69.7 ps, -9.6 ns, -102.2 ps).
 
 Detailed routing started at 19:46 at 8 threads, beside run r1's sign-off, with the router marked as the
-out-of-memory killer's first choice so that the sign-off would survive a shortage.
+out-of-memory killer's first choice so that the sign-off would survive a shortage. Its first iteration ended
+at 20:38 with 80,382 violations (run r1: 78,922); the killer stopped it at 21:15 in the second iteration, at
+32.7 GB, and sign-off went on.
+
+Probe t1: the tree stage with smaller gate groups
+-------------------------------------------------
+
+Run r1's sign-off failed its clocks group on register clock-pin slew at TT (5,252 pins over 60 ps). On this
+run's tree database ``scripts/probes/clock_pin_slew.tcl`` (TT, placement estimates) found 2,304 of 41,934
+pins over 60 ps, worst 107.7 ps: 2,252 behind clock gates (ICGx4 LVT, up to 24 registers and 100 um each) and 52
+behind tree buffers. Probe t1 ran the tree stage alone on the same placement with SLVT gates over at most 8
+registers and 40 um (``8b9cd76``'s settings; worktree with that change, ``build/flow_t1``, 4 threads): 5,033
+gate clones (this run: 1,082), and on the same probe no gated pin over 60 ps; the 52 pins behind tree buffers
+stay, worst 107.7 ps. The tree stage's figures: core_clk latest 485.0 ps, mean 435.8 ps, skew 88.2 ps; host_clk
+477.6 and 90.6 ps; net_clk 470.1 and 56.8 ps. Post-tree repair, routing and sign-off have not run on it.

@@ -41,7 +41,9 @@ Run `r2` ([runs/r2_chain.rst](runs/r2_chain.rst)) takes run `r1`'s placement thr
 to `bb08c2c`): the tree stage of `236bc89`, the post-tree repair with the functional ports' shift budgets (hold
 -1.4, -2.2 and +5.5 ps at SS, FF and TT, 7,637 delay cells), global routing with 32 overflow and setup -48.2 ps
 (TNS -4.65 ns) and hold -58.6 ps at SS on its parasitics (run `r1`: -97.1 ps, -13.5 ns, -63.3 ps). Its detailed
-routing was running when this was written; the ECO stage, fill, views and sign-off come after it.
+routing, at 8 threads beside run `r1`'s sign-off, was killed by the out-of-memory killer in its second
+iteration (32.7 GB), as it had been marked to be so that sign-off would survive. Its tree stage is now out of
+date (`8b9cd76`), so the next run starts from the tree stage.
 
 Run `g1` ([runs/g1_chain.rst](runs/g1_chain.rst)), the same design from run `e2`'s placement, is the last layout
 with sign-off verdicts: size, design, bench, structure, placement, coverage, grid, equiv, mutants, gatesim, rtl,
@@ -83,7 +85,7 @@ routed layout:
   -102.8 ps (TNS -57.3 to -3.7 ns), 276 held cells to another footprint and 1,494 to another Vt, 1,693 nets to
   route again.
 
-Figures come from these commits. Run `r1` from the flow of `0a086e4`, its first sign-off and own checks from `c28caec` (the flow of `acaee77`), its second sign-off from `cc4c148`; run `r2` from `84c11ad` (tree stage to global routing); trial `x4` from `2d165cf`'s ECO stage; probe `s1` from `236bc89`'s tree stage; trial `x3` from `40a111f`'s ECO stage. Run `g1` as in its record, its remaining sign-off groups from `acaee77`; the own checks on its layout ran from `1dba646`'s clock-tree
+Figures come from these commits. Run `r1` from the flow of `0a086e4`, its first sign-off and own checks from `c28caec` (the flow of `acaee77`), its second sign-off from `cc4c148`; run `r2` from `84c11ad` (tree stage to global routing); probe `t1` from `8b9cd76`'s tree settings (`eb5f555` differs only in a comment); trial `x4` from `2d165cf`'s ECO stage; probe `s1` from `236bc89`'s tree stage; trial `x3` from `40a111f`'s ECO stage. Run `g1` as in its record, its remaining sign-off groups from `acaee77`; the own checks on its layout ran from `1dba646`'s clock-tree
 check (the one of `225fdca` could not run on gated registers that the gates drive directly). Run `b4` placed with
 the flow of `9b8e8ba`; runs `b1` to `e2` name their commits in their records. The bench figures come from a clean
 `.ci/run` on `04f03db` (the RTL and bench of `755bd16`), the mutant figures from signoff `--only mutants` on
@@ -153,7 +155,10 @@ Open:
   run `r1`'s layout 5,252 register clock pins exceed 60 ps at TT (sign-off's clocks group). The tree stage of
   `236bc89` halves wide gate groups; on run `r2`'s tree database a probe on placement estimates
   (`scripts/probes/clock_pin_slew.tcl`) still finds 2,304 pins over, worst 107.7 ps, 2,252 of them behind
-  gates. Smaller gate groups or buffers below the gates are the next tree-stage change.
+  gates. From `8b9cd76` the tree stage uses SLVT gates over at most 8 registers and 40 um: probe `t1` (that
+  tree stage on run `r2`'s placement) left no gated pin over 60 ps on the same probe, with 5,033 gate clones,
+  and 52 pins behind tree buffers at up to 107.7 ps, as before; core latest register 485.0 ps, skew 88.2 ps
+  (estimate). Not yet repaired, routed or signed off.
 * Routing. Run `r1` routed in detail to no violation, and its first sign-off's DRC (132 of 660 windows) and LVS
   found nothing; run `g1`'s LVS found 3 shorts where its router, bounded at eight iterations, left 4 short
   markers. Run `r2` routes with 32 global-route overflow against run `r1`'s 19. Sign-off's routing group has not
