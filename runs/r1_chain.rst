@@ -62,9 +62,13 @@ Later groups of the second run: sdc PASS (24 of 24); LVS PASS (7 of 7, no short 
 gone); macros PASS (19 of 19); clocks FAIL (14 of 16): 5,252 of 41,937 register clock pins over the
 specification's 60 ps slew limit at TT, in each mode, worst 336 ps at
 ``u_issue_scheduler.g_window[55].window_value[0]``. The clocks group had not reported on any earlier layout, and
-no pending row covered it, so this run cannot end better than FAIL. Every clock gate of this flow drives its
+no pending row covered it. Every clock gate of this flow drives its
 registers directly (ICGx4, up to 24 registers each in this run's tree stage). The row
-``dervock_ntw:clocks`` now stands in ``signoff/pending`` for later runs.
+``dervock_ntw:clocks`` now stands in ``signoff/pending`` for later runs. Then exceptions PASS (3 of 3),
+constrained PASS (19 of 19), IR drop PASS (2 of 2), DRC PASS, routing PASS (5 of 5), goals PASS; the run
+ended at 22:05, after 5 h 7 min: **SIGNOFF FAIL**, 25 groups passed, clocks failed, slack and electrical open
+(``runs/r1_signoff.txt``; figures in ``runs/signoff.csv``, written by ``--record``: power 146.6 mW, wire
+2,049,570 um, setup -175.2 ps, hold -137.9 ps).
 
 A probe of register clock-pin slew at TT on placement estimates (``scripts/probes/clock_pin_slew.tcl``; the
 numbers are an estimate before routing, not sign-off's) on run r2's tree database (tree stage of

@@ -29,13 +29,16 @@ design, bench, structure, coverage, equiv, gatesim, mutants, rtl, placement, cro
 grid, power, DRC and IR drop, found no short or open in LVS (which failed only on a pending row that named
 nothing, since removed), and found slack and electrical OPEN under their pending rows:
 setup -175.2 ps in func at SS, hold -60.1 to -87.6 ps in func and -80.0 to -137.9 ps in shift, 1,046 pins over
-the slew limit at SS. **A second `make signoff SIGNOFF_ARGS="--record -j 11"`, from `cc4c148` (the same flow,
-with pending rows that give run `r1`'s own figures), was running when this was written**. It repeated every
-figure above, passed sdc, LVS (7 of 7) and macros, and **failed clocks**: 5,252 of 41,937 register clock pins
-over the specification's 60 ps slew limit at TT, worst 336 ps, all but a few behind clock gates that drive
-their registers directly. No earlier run had reached that group, and no pending row covered it, so this run
-ends FAIL; the row now stands for later runs. Sign-off runs its OpenROAD steps on this layout one
-at a time, by its own memory estimate for a database of this size, so the whole run takes six hours or more.
+the slew limit at SS. A second `make signoff SIGNOFF_ARGS="--record -j 11"`, from `cc4c148` (the same flow,
+with pending rows that give run `r1`'s figures), ran to its end in 5 h 7 min (16:58 to 22:05) and is the first
+complete sign-off of a full-size layout: **SIGNOFF FAIL**, 25 groups passed (among them DRC, LVS 7 of 7,
+routing 5 of 5, IR drop, power, exceptions, constrained, sdc, macros and goals); **clocks failed**: 5,252 of
+41,937 register clock pins over the specification's 60 ps slew limit at TT, worst 336 ps, behind clock gates
+that drive their registers directly. No earlier run had reached that group, and no pending row covered it; the
+row now stands for later runs. Slack and electrical are OPEN under their pending rows, and the own checks fail
+on the clock trees' insertion and skew as listed there. Its figures are in [runs/signoff.csv](runs/signoff.csv)
+(written by `signoff run --record`) and an excerpt in [runs/r1_signoff.txt](runs/r1_signoff.txt). Sign-off runs
+its OpenROAD steps on this layout one at a time, by its own memory estimate for a database of this size.
 
 Run `r2` ([runs/r2_chain.rst](runs/r2_chain.rst)) takes run `r1`'s placement through main's back end (`84c11ad`
 to `bb08c2c`): the tree stage of `236bc89`, the post-tree repair with the functional ports' shift budgets (hold
@@ -115,7 +118,7 @@ an earlier history that this repository does not hold. Records are in [runs/](ru
 | global route overflow, M1 to M7 | none | run `r1`: 19 after post-tree repair; run `r2`: 32 (10 on M2, 13 on M4, 1 on M5, 8 on M6) | runs `r1` and `r2` |
 | setup and hold at SS on global-route parasitics, flow constraints | met | run `r1`: -97.1 ps (TNS -13.5 ns) and -63.3 ps; run `r2`: -48.2 ps (TNS -4.65 ns) and -58.6 ps, after slew, load and one setup repair | runs `r1` and `r2` |
 | detailed routing | no violation | 0 after fifteen of sixteen iterations, 1 h 23 min at 14 threads (run `g1`: 24 after eight; run `b3`: 2,672 after four) | run `r1` |
-| DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | Run `r1` (first sign-off, no verdict): DRC nothing judged on 132 of 660 windows; LVS no short or open; IR drop PASS (static, ideal supplies on the M7 pins); power PASS; setup in func -175.2 ps at SS (met at TT and FF); hold in func -60.1, -75.2, -87.6 ps and in shift -137.9, -80.0, -87.6 ps at SS, TT, FF; 1,046 pins over the slew limit at SS (127 at TT, 63 at FF), 3 over the capacitance limit. Run `g1`: LVS 3 shorts, setup -183.2 ps, 1,246 slew pins | signoff on runs `r1` and `g1` |
+| DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | Run `r1` (SIGNOFF FAIL on clocks): DRC PASS (132 of 660 windows); LVS PASS 7 of 7; routing PASS; clock slew at registers 5,252 pins over 60 ps at TT, worst 336 ps (FAIL); IR drop PASS (static, ideal supplies on the M7 pins); power PASS; setup in func -175.2 ps at SS (met at TT and FF); hold in func -60.1, -75.2, -87.6 ps and in shift -137.9, -80.0, -87.6 ps at SS, TT, FF; 1,046 pins over the slew limit at SS (127 at TT, 63 at FF), 3 over the capacitance limit; power 146.6 mW. Run `g1`: LVS 3 shorts, setup -183.2 ps, 1,246 slew pins | signoff on runs `r1` (`cc4c148`) and `g1` |
 
 Open items that sign-off judges stand in `signoff/pending` with their figures.
 
@@ -134,8 +137,8 @@ Open:
 * `make signoff` from a clean checkout. Run `r1` went from an empty folder through every stage by `make`, in two
   sessions (the first ended in its tree stage; the second went on by the same keys), and its `make signoff`
   rebuilt only the views before sign-off. Its first sign-off ended with its session before a verdict; the second
-  (from `cc4c148`) had not ended when this was written. The chain takes about 36 minutes to placement, 65 to the
-  repaired trees and 47 to global routing at 8 threads, 1 h 23 min of detailed routing at 14, and sign-off six
+  (from `cc4c148`) ended SIGNOFF FAIL on the clocks group, with slack and electrical open. The chain takes about 36 minutes to placement, 65 to the
+  repaired trees and 47 to global routing at 8 threads, 1 h 23 min of detailed routing at 14, and sign-off five
   hours or more, since it runs its OpenROAD steps on a routed database of this size one at a time. The own
   checks fail on the clock trees' insertion and skew (pending rows), so `make signoff` exits 1 even when sign-off
   itself ends OPEN.
@@ -161,8 +164,8 @@ Open:
   (estimate). Not yet repaired, routed or signed off.
 * Routing. Run `r1` routed in detail to no violation, and its first sign-off's DRC (132 of 660 windows) and LVS
   found nothing; run `g1`'s LVS found 3 shorts where its router, bounded at eight iterations, left 4 short
-  markers. Run `r2` routes with 32 global-route overflow against run `r1`'s 19. Sign-off's routing group has not
-  reported on any layout.
+  markers; run `r1`'s second sign-off passed routing (5 of 5), DRC and LVS. Run `r2` routes with 32
+  global-route overflow against run `r1`'s 19.
 * The clock trees miss 350 ps of insertion, and the core and host trees miss 80 ps of skew (R9 in the review
   table). On run `g1`'s routed layout the core tree's latest register (`u_issue_scheduler.credit_target[63]`)
   comes at 565 ps against the tree stage's 522, and its earliest at 338 ps, so the skew grew from 124 to 227 ps
