@@ -102,8 +102,12 @@ First review
        (up to 126 ps of leaf wire), by ``scripts/probes/clock_leaves.tcl`` on that layout. Probe s1 (tree stage
        of ``236bc89``: memory pins on buffers of their own, gate groups over 100 um halved; run r1's placement;
        tree stage's estimate): 498.2, 484.9 and 476.4 ps, skew 100.5, 90.5 and 61.3 ps (run r1: 521.7, 509.7,
-       478.8; 123.9, 115.2, 63.7), not routed. Open, since every tree misses 350 ps and the core tree misses 80
-       ps of skew in every run
+       478.8; 123.9, 115.2, 63.7), not routed. Run r1's routed layout (own check): core 534.5 ps latest, skew
+       181.0 ps; host 499.9 and 87.1 ps; net 474.5 and 54.3 ps. Its sign-off failed the clocks group on slew at
+       the registers' clock pins (5,252 pins over 60 ps at TT), behind gates that drive their registers directly;
+       probe t1 (gates of at most 8 registers and 40 um, ``8b9cd76``; tree stage only) left no gated pin over 60
+       ps on placement estimates, with the core tree at 485.0 ps latest and 88.2 ps of skew. Open, since every
+       tree misses 350 ps and the core tree misses 80 ps of skew in every run
    * - R10
      - The locked ceiling of 100,000 cells lets a far larger netlist pass.
      - none

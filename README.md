@@ -46,7 +46,8 @@ to `bb08c2c`): the tree stage of `236bc89`, the post-tree repair with the functi
 (TNS -4.65 ns) and hold -58.6 ps at SS on its parasitics (run `r1`: -97.1 ps, -13.5 ns, -63.3 ps). Its detailed
 routing, at 8 threads beside run `r1`'s sign-off, was killed by the out-of-memory killer in its second
 iteration (32.7 GB), as it had been marked to be so that sign-off would survive. Its tree stage is now out of
-date (`8b9cd76`), so the next run starts from the tree stage.
+date (`8b9cd76`), so the next run starts from the tree stage: run `r3`, main's flow of `74ff010` from the same
+placement at 8 threads, started its tree stage at 22:12 and was running when this was written.
 
 Run `g1` ([runs/g1_chain.rst](runs/g1_chain.rst)), the same design from run `e2`'s placement, is the last layout
 with sign-off verdicts: size, design, bench, structure, placement, coverage, grid, equiv, mutants, gatesim, rtl,
