@@ -12,7 +12,7 @@ grt_inputs := $(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/common.tcl flow/s
   flow/settings/cts_repair.tcl flow/settings/place.tcl flow/settings/route.tcl $(PLATFORM) $(SDC_FLOW)
 route_inputs := $(FLOW_DIR)/5_1_grt.odb flow/detailed_route.tcl flow/common.tcl flow/settings/route.tcl \
   flow/settings/detailed_route.tcl $(PLATFORM)
-eco_inputs := $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_extract.tcl flow/clock_balance.tcl flow/common.tcl flow/settings/cts.tcl flow/settings/cts_repair.tcl \
+eco_inputs := $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/common.tcl flow/settings/cts.tcl flow/settings/cts_repair.tcl \
   flow/settings/place.tcl flow/settings/route.tcl flow/settings/detailed_route.tcl $(PLATFORM) $(SDC_FLOW)
 final_inputs := $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl flow/gds.py flow/common.tcl flow/settings/finish.tcl $(PLATFORM)
 views_inputs := $(FLOW_DIR)/6_final.odb flow/views.tcl flow/common.tcl $(PLATFORM) $(SDC_FLOW)
@@ -71,8 +71,9 @@ $(FLOW_DIR)/5_2_route.odb: $(KEY_DIR)/route.key
 	$(call picture,5_2_route)
 	grep -h 'violation' $(FLOW_DIR)/reports/5_2_route_drc.rpt | tail -n 1 || true
 
-# ECO on the routed layout, one corner a session: slew and load, then hold; the
-# final layout reads its database
+# ECO on the routed layout, one corner a session: slew, load and setup, then
+# hold; then the new nets' detailed routing in a session of its own. The final
+# layout reads its database.
 # Each session reads the SPEF that a session of flow/eco_extract.tcl wrote from
 # its input database.
 define eco_session
@@ -85,7 +86,9 @@ $(FLOW_DIR)/5_3_eco.odb: $(KEY_DIR)/eco.key
 	rm -f $(FLOW_DIR)/reports/5_3_eco_slack.txt
 	$(call eco_session,SS,5_2_route,5_3_eco_SS)
 	$(call eco_session,FF,5_3_eco_SS,5_3_eco_FF)
-	$(call eco_session,TT,5_3_eco_FF,5_3_eco)
+	$(call eco_session,TT,5_3_eco_FF,5_3_eco_TT)
+	$(call logged,$(OPENROAD) flow/eco_route.tcl,5_3_eco_route.log)
+	mv $@.tmp $@
 
 $(FLOW_DIR)/6_final.odb: $(KEY_DIR)/final.key
 	$(call logged,$(OPENROAD) flow/finish.tcl,6_final.log)

@@ -1,7 +1,7 @@
 # ECO on the routed layout: slew, load and setup repair in the first session, hold
 # repair at one corner a session, on extracted parasitics, with the cells
-# already placed held where they stand and only the nets of new cells routed
-# again, in the last session
+# already placed held where they stand; flow/eco_route.tcl then routes the nets
+# of new and moved cells again
 
 source [pwd]/flow/common.tcl
 source $root/flow/settings/cts.tcl
@@ -212,29 +212,14 @@ global_route -end_incremental -allow_congestion
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
-# Detailed routing once, in the last corner's session. The earlier sessions
-# leave the new nets with guides and no wires, so the next corner's extraction
-# gives them no wire load, which makes its hold figures pessimistic on them.
-# The router takes its layer range from set_routing_layers, since its default
-# reaches M9.
-if {$::env(SESSION_OUTPUT) eq "5_3_eco"} {
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt \
-    -droute_end_iter $droute_end_iteration -verbose 1
-  global_connect
-  # Saved ahead of the extraction, which rewrites the wires it measures
-  save_stage $::env(SESSION_OUTPUT)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $flow_dir/5_3_eco_routed.spef
-  read_spef $flow_dir/5_3_eco_routed.spef
-  slack_summary "after (extracted)"
-} else {
-  global_connect
-  save_stage $::env(SESSION_OUTPUT)
-  # The new nets have guides but no wires yet; these figures are estimates
-  # throughout, and read hold some 100 ps worse than extraction does (run g1's
-  # ECO trial: -98.5 ps here at SS after a repair to +5.1 ps on extraction)
-  estimate_parasitics -global_routing
-  slack_summary "after (global-route parasitics)"
-}
+# The sessions leave the new nets with guides and no wires, so the next
+# corner's extraction gives them no wire load, which makes its hold figures
+# pessimistic on them; flow/eco_route.tcl routes them after the last session,
+# in a process of its own.
+global_connect
+save_stage $::env(SESSION_OUTPUT)
+# These figures are estimates throughout, and read hold some 100 ps worse than
+# extraction does (run g1's ECO trial: -98.5 ps here at SS after a repair to
+# +5.1 ps on extraction)
+estimate_parasitics -global_routing
+slack_summary "after (global-route parasitics)"

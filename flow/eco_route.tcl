@@ -1,0 +1,35 @@
+# Detailed routing of the ECO's new and rerouted nets, in a session of its own
+# after the last corner's session, then the routed layout's slack at TT on its
+# extracted wires. The ECO sessions hold the extracted parasitics, the timing
+# graph and the repair's state; trial x3's last session, which routed in the
+# same process, reached 36.6 GB at a fifth of the router's first pass and was
+# killed. Here the router works before any timing is loaded.
+
+source [pwd]/flow/common.tcl
+source $root/flow/settings/route.tcl
+source $root/flow/settings/detailed_route.tcl
+read_stage $flow_dir/5_3_eco_TT.odb TT
+set reports $flow_dir/reports
+
+# The router takes its layer range from set_routing_layers, since its default
+# reaches M9
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+  -droute_end_iter $droute_end_iteration -verbose 1
+global_connect
+# Saved ahead of the extraction, which rewrites the wires it measures
+save_stage 5_3_eco
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/5_3_eco_routed.spef
+read_spef $flow_dir/5_3_eco_routed.spef
+set ::clock_tree_built 1
+read_constraints
+read_sdc $root/constraints/flow_shift_ports.sdc
+set_propagated_clock [all_clocks]
+set channel [open $reports/5_3_eco_slack.txt a]
+puts $channel [format "%-3s %-10s setup_wns %9.1f setup_tns %12.1f hold_wns %8.1f hold_tns %10.1f" TT \
+  "after (extracted)" [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
+  [total_negative_slack -min]]
+close $channel
