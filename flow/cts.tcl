@@ -213,6 +213,64 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
   -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter
 report_cts -out_file $reports/4_1_cts_builder.txt
 
+# Leaf buffers amid their registers. The builder leaves a leaf buffer of a
+# sparse tree at its branch point rather than amid its sinks: on run r4's tree
+# the net tree's leaf buffers for the registers along the east edge stood 28 to
+# 81 um from their loads' centroid, stacked at two points, and drove groups up
+# to 148 um across, and their 52 register clock pins read up to 107.7 ps of slew
+# at TT against the specification's 60 ps (scripts/probes/clock_pin_slew.tcl,
+# placement estimates). A leaf buffer that drives registers and stands more than
+# leaf_offset_limit from its loads' centroid is placed amid its loads, and
+# cloned (on the same input net) for each further group wider than
+# gate_span_limit, as the clock gates are. The builder's cluster buffers stand
+# amid their clusters already; splitting those too (probe t2: 16 moves, 30
+# clones) loaded their parent nets and took the core tree's latest register
+# from 485.0 to 499.3 ps.
+set leaf_moves 0
+set leaf_clones 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $cts_buffers || ![string match clkbuf* [$inst getName]]} continue
+  set net [output_net $inst]
+  set sinks {}
+  set registers 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $cts_buffers} {
+      set leaf 0
+      break
+    }
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr registers
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  if {!$leaf || !$registers} continue
+  if {[distance [centre [$inst getBBox]] [group_centre $sinks]] <= $leaf_offset_limit} continue
+  set groups [sink_groups $sinks [llength $sinks] $gate_span_limit]
+  place_at $inst [group_centre [lindex $groups 0]]
+  incr leaf_moves
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set name [$inst getName]_split[incr index]
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    set clone_net [odb::dbNet_create $block ${name}_net]
+    $clone_net setSigType CLOCK
+    [$clone findITerm Y] connect $clone_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    place_at $clone [group_centre $group]
+    incr leaf_clones
+  }
+}
+puts "$leaf_moves leaf buffers placed amid their loads, $leaf_clones leaf buffer clones"
+
 # One insertion target for the four trees, by delay buffers behind the
 # earlier trees' muxes
 set tree_items {}

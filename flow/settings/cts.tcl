@@ -36,6 +36,9 @@ set gate_cluster_diameter 60.0
 # all behind tree buffers)
 set gate_fanout_limit 8
 set gate_span_limit 40.0
+# A tree leaf buffer that drives registers stands within this distance (um)
+# of its loads' centroid, or is moved there (flow/cts.tcl)
+set leaf_offset_limit 20.0
 # Legalization reach (sites, rows) when the default leaves cells unplaced: with
 # the gates amid their registers, eight of the scheduler's cells found no site
 # (run c2)
