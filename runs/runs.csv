@@ -72,3 +72,5 @@ r1,5_2_route detailed route (sixteen-iteration bound; 14 threads),149561,not mea
 s1,5_1_grt after repair_design and one setup pass (236bc89; 4 threads; SS global-route parasitics),149561,not measured,-69.7,-9593,-102.2 (SS),27,not run,not measured,runs/r1_chain.rst
 r2,4_cts post-tree repair with the functional ports' shift budgets (84c11ad on run r1's placement; 4 threads),149561,not measured,-20.0,-25,-1.4 (SS) / -2.2 (FF) / +5.5 (TT),not run,not run,not measured,runs/r2_chain.rst
 r2,5_1_grt after repair_design and one setup pass (84c11ad; 4 threads; SS global-route parasitics),149561,not measured,-48.2,-4653,-58.6 (SS),32,not run,not measured,runs/r2_chain.rst
+r4,3_place of b9f3704 from an empty build folder on a new machine (SS func ideal clocks; 8 threads),149561,not measured,-17.3,-354,-9.3 (ideal),not run,not run,not measured,runs/r4_chain.rst
+r4,4_cts post-tree repair with 5033 gate clones (8b9cd76 tree settings; 8 threads),149561,not measured,-20.2,-25,-0.5 (SS) / -3.1 (FF) / +5.7 (TT),not run,not run,not measured,runs/r4_chain.rst
