@@ -14,8 +14,34 @@ set reports $flow_dir/reports
 # The router takes its layer range from set_routing_layers, since its default
 # reaches M9
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $reports/5_3_eco_drc.rpt \
-  -droute_end_iter $droute_end_iteration -verbose 1
+# On a routed block the router can stop in pin access with DRT-1231 (a pin
+# without an access point) on a net that the ECO did not touch ('signoff help
+# closing' reports 40 hold buffers routed clean once those nets' wires were
+# destroyed too); that net's wires are then destroyed and the routing starts
+# again, three times at most
+set block [ord::get_db_block]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+      -droute_end_iter $droute_end_iteration -verbose 1} message]} {
+    break
+  }
+  # The error's message is its code alone; the pin is named in the log line
+  # before it, which make writes to the stage's log
+  set channel [open $flow_dir/logs/5_3_eco_route.log]
+  set log [read $channel]
+  close $channel
+  set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log]
+  if {$attempt > 3 || ![string match *DRT-1231* $message] || ![llength $found]} {
+    error $message
+  }
+  lassign [lrange $found end-2 end] -> inst_name pin
+  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+  puts "DRT-1231 on $inst_name/$pin: the wires of [$net getName] destroyed, routing again"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 global_connect
 # Saved ahead of the extraction, which rewrites the wires it measures
 save_stage 5_3_eco
