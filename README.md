@@ -46,11 +46,23 @@ to `bb08c2c`): the tree stage of `236bc89`, the post-tree repair with the functi
 (TNS -4.65 ns) and hold -58.6 ps at SS on its parasitics (run `r1`: -97.1 ps, -13.5 ns, -63.3 ps). Its detailed
 routing, at 8 threads beside run `r1`'s sign-off, was killed by the out-of-memory killer in its second
 iteration (32.7 GB), as it had been marked to be so that sign-off would survive. Its tree stage is now out of
-date (`8b9cd76`), so the next run starts from the tree stage: run `r3`, main's flow of `74ff010` from the same
-placement at 8 threads, started its tree stage at 22:12 and was running when this was written.
+date (`8b9cd76`).
 
-Run `g1` ([runs/g1_chain.rst](runs/g1_chain.rst)), the same design from run `e2`'s placement, is the last layout
-with sign-off verdicts: size, design, bench, structure, placement, coverage, grid, equiv, mutants, gatesim, rtl,
+Run `r4` ([runs/r4_chain.rst](runs/r4_chain.rst)) rebuilt the chain from an empty folder on a new machine,
+whose build folder held none of the earlier runs' databases (runs `r1` to `r3` have none left; run `r3` had
+ended in its tree stage). With main's flow of `b9f3704` at 8 threads it repeated synthesis (161,704 cells),
+placement (-17.3 ps at SS, ideal clocks) and probe `t1`'s tree (core latest register 485.0 ps, skew 88.2 ps;
+5,033 gate clones), and its post-tree repair ended at setup -20.2 ps and hold -0.5, -3.1 and +5.7 ps at SS,
+FF and TT (8,207 delay cells). On its tree the 52 register clock pins over 60 ps at TT (placement estimates,
+worst 107.7 ps) were all behind the net tree's eight leaf buffers, which the tree builder had left at its
+branch points, 28 to 81 um from their registers. From `ac4cd1a` the tree stage places such a leaf buffer amid
+its loads and clones it for each group wider than 40 um. Run `r5`, that tree stage on run `r4`'s placement,
+has no register clock pin over 60 ps on the same probe (worst 46.5 ps) and the same core and host trees; it
+is the run now going through post-tree repair, routing, the ECO, fill and the views
+([runs/r4_chain.rst](runs/r4_chain.rst)).
+
+Run `g1` ([runs/g1_chain.rst](runs/g1_chain.rst)), the same design from run `e2`'s placement, is the layout
+before run `r1` with sign-off verdicts: size, design, bench, structure, placement, coverage, grid, equiv, mutants, gatesim, rtl,
 macros, power, parasitics and corners passed; LVS found 3 shorts; slack failed with setup -183.2 ps in func at
 SS (met at TT and FF) and hold -97.4 to -139.7 ps in both modes at every corner; electrical failed with 1,246
 pins over the slew limit at SS (192 at TT, 97 at FF) and 3 over the capacitance limit. IR drop did not report
@@ -80,6 +92,12 @@ routed layout:
   sign-off: -137.9 ps at SS on `host_db_tail[11]`, 781 endpoints). On run `r2`'s tree database that path reads
   -83.3 ps before repair, and the post-tree repair ended at hold -1.4, -2.2 and +5.5 ps at SS, FF and TT with
   7,637 delay cells (probe `s1`: 7,297).
+* Leaf buffers amid their registers (`ac4cd1a`): a tree leaf buffer that drives registers from more than 20 um
+  off its loads' centroid is placed amid them and cloned for each group wider than 40 um (runs `r4` and `r5`
+  above).
+* The ECO's detailed routing in a session of its own (`4ff7a1b`, `b5f4366`): `flow/eco_route.tcl` routes the
+  new nets after the last corner's session, before any parasitics or timing are loaded, and on DRT-1231 (a pin
+  without an access point) destroys that pin's net's wires and routes again, three times at most.
 * Setup repair in the ECO's first session (`84c11ad`, `2d165cf`, `bb08c2c`): one pass by sizing and Vt swaps
   over the worst 5% of endpoints, on the extracted wires, with pin swaps, cloning and buffer changes barred
   (repair_timing swapped pins on 34 held cells with them only left out of the sequence, which would have left
@@ -89,7 +107,7 @@ routed layout:
   -102.8 ps (TNS -57.3 to -3.7 ns), 276 held cells to another footprint and 1,494 to another Vt, 1,693 nets to
   route again.
 
-Figures come from these commits. Run `r1` from the flow of `0a086e4`, its first sign-off and own checks from `c28caec` (the flow of `acaee77`), its second sign-off from `cc4c148`; run `r2` from `84c11ad` (tree stage to global routing); probe `t1` from `8b9cd76`'s tree settings (`eb5f555` differs only in a comment); trial `x4` from `2d165cf`'s ECO stage; probe `s1` from `236bc89`'s tree stage; trial `x3` from `40a111f`'s ECO stage. Run `g1` as in its record, its remaining sign-off groups from `acaee77`; the own checks on its layout ran from `1dba646`'s clock-tree
+Figures come from these commits. Run `r4` from `b9f3704` (synthesis to post-tree repair); run `r5`'s tree stage from `ac4cd1a`; the probes of leaf offsets and clock-pin slew on their trees from `7171cea`. Run `r1` from the flow of `0a086e4`, its first sign-off and own checks from `c28caec` (the flow of `acaee77`), its second sign-off from `cc4c148`; run `r2` from `84c11ad` (tree stage to global routing); probe `t1` from `8b9cd76`'s tree settings (`eb5f555` differs only in a comment); trial `x4` from `2d165cf`'s ECO stage; probe `s1` from `236bc89`'s tree stage; trial `x3` from `40a111f`'s ECO stage. Run `g1` as in its record, its remaining sign-off groups from `acaee77`; the own checks on its layout ran from `1dba646`'s clock-tree
 check (the one of `225fdca` could not run on gated registers that the gates drive directly). Run `b4` placed with
 the flow of `9b8e8ba`; runs `b1` to `e2` name their commits in their records. The bench figures come from a clean
 `.ci/run` on `04f03db` (the RTL and bench of `755bd16`), the mutant figures from signoff `--only mutants` on
@@ -162,7 +180,10 @@ Open:
   gates. From `8b9cd76` the tree stage uses SLVT gates over at most 8 registers and 40 um: probe `t1` (that
   tree stage on run `r2`'s placement) left no gated pin over 60 ps on the same probe, with 5,033 gate clones,
   and 52 pins behind tree buffers at up to 107.7 ps, as before; core latest register 485.0 ps, skew 88.2 ps
-  (estimate). Not yet repaired, routed or signed off.
+  (estimate). Run `r4` repeated probe `t1`'s tree; its 52 pins over 60 ps were behind the net tree's eight
+  leaf buffers, left by the tree builder 28 to 81 um from their registers. Run `r5` (`ac4cd1a`, such leaf
+  buffers moved amid their loads and split) has no register clock pin over 60 ps on that probe, worst 46.5 ps.
+  Not yet routed or signed off; sign-off judges the slew on extracted wires.
 * Routing. Run `r1` routed in detail to no violation, and its first sign-off's DRC (132 of 660 windows) and LVS
   found nothing; run `g1`'s LVS found 3 shorts where its router, bounded at eight iterations, left 4 short
   markers; run `r1`'s second sign-off passed routing (5 of 5), DRC and LVS. Run `r2` routes with 32
