@@ -1,15 +1,22 @@
 # Probe: register clock-pin slew at TT on a database, with placement estimates,
 # against the specification's 60 ps limit (sign-off judges it on extracted wires).
 # PROBE_DB names the database; run with FLOW_DIR set, from the project's root.
+# PROBE_SPEF, if set, names a SPEF of that database (a routed one's TT view),
+# read in place of the estimates.
 source [pwd]/flow/common.tcl
 source $root/flow/settings/cts.tcl
 read_stage $::env(PROBE_DB) TT
-set_wire_rc -clock {*}$cts_wire_rc
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(PROBE_SPEF)] && $::env(PROBE_SPEF) ne ""} {
+  read_spef $::env(PROBE_SPEF)
+  set source "SPEF $::env(PROBE_SPEF)"
+} else {
+  set_wire_rc -clock {*}$cts_wire_rc
+  estimate_parasitics -placement
+  set source "placement estimates"
+}
 set over 0
 set total 0
 set worst 0
@@ -28,5 +35,5 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
   if {$slew > $worst} { set worst $slew }
 }
-puts "PROBE register clock pins $total, over 60 ps at TT: $over, worst [format %.1f $worst] ps"
+puts "PROBE register clock pins $total, over 60 ps at TT: $over, worst [format %.1f $worst] ps ($source)"
 puts "PROBE over by driver: $by"
