@@ -62,3 +62,18 @@ buffers placed amid their loads and 17 clones; ``scripts/probes/clock_pin_slew.t
 over 60 ps, worst 46.5 ps; ``scripts/probes/clock_leaf_offsets.tcl``: no register leaf buffer over 20 um off
 (worst 17.2 um). Tree figures: core_clk and host_clk as in run r4; net_clk latest 472.5 ps, mean 438.1 ps,
 skew 59.2 ps; reg_clk as in run r4.
+
+Post-tree repair of run r5, one corner a session, 8 threads (01:28 to 02:33 with its tree stage), after
+legalization: setup -20.2 ps (TNS -25 ps) and hold -0.5 ps at SS, hold +3.1 ps at FF, setup +17.0 ps and hold
++6.6 ps at TT; hold repair inserted 8,224 delay cells (2,082 at SS, 6,142 at FF, none at TT).
+
+Global routing of run r4 (its post-tree database, 6 threads, beside run r5, 01:45 to 03:15; for an early
+reading only, not routed further): 57 overflow (17 on M2, 30 on M4, 1 on M5, 9 on M6; run r1 19, run r2 32),
+2,525,351 um of wire. On global-route parasitics after the stage's repair (1,231 cells resized, 1,062 of them
+Vt swaps): setup -103.8 ps (TNS -15.6 ns) and hold -113.5 ps at SS (run r2: -48.2 ps, -4.65 ns, -58.6 ps).
+The worst setup path ends at the command context memory's write data (``u_slot_table.u_command_context.memory/wd_in[94]``,
+from ``u_slot_table.job_next[45]``): about 190 ps of its delay is in five hold buffers that the post-tree hold
+repair placed on segments shared with short paths into the memory's inputs, and the memory's clock pin is
+reached 52 ps before the launching register's (the tree stage hangs memory clock pins 40 ps ahead of their
+registers' mean) through 38.9 ps of wire from its clock buffer. The ECO's setup repair (sizing and Vt swaps
+only) cannot take hold buffers out.
