@@ -77,3 +77,9 @@ repair placed on segments shared with short paths into the memory's inputs, and 
 reached 52 ps before the launching register's (the tree stage hangs memory clock pins 40 ps ahead of their
 registers' mean) through 38.9 ps of wire from its clock buffer. The ECO's setup repair (sizing and Vt swaps
 only) cannot take hold buffers out.
+
+Global routing of run r5 (8 threads, 02:33 to 03:41 with its repair): 59 overflow (20 on M2, 27 on M4, 2 on M5,
+10 on M6), 2,509,424 um of wire. Slew repair inserted 371 buffers on 198 nets and the setup pass resized 1,198
+cells (146 up, 1,052 Vt swaps). On global-route parasitics after the repair: setup -82.3 ps (TNS -11.5 ns) and
+hold -154.1 ps at SS, the worst setup endpoint again on the command context memory's write data
+(``wd_in[73]``). Detailed routing started at 03:41 at 14 threads.

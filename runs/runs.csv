@@ -74,3 +74,6 @@ r2,4_cts post-tree repair with the functional ports' shift budgets (84c11ad on r
 r2,5_1_grt after repair_design and one setup pass (84c11ad; 4 threads; SS global-route parasitics),149561,not measured,-48.2,-4653,-58.6 (SS),32,not run,not measured,runs/r2_chain.rst
 r4,3_place of b9f3704 from an empty build folder on a new machine (SS func ideal clocks; 8 threads),149561,not measured,-17.3,-354,-9.3 (ideal),not run,not run,not measured,runs/r4_chain.rst
 r4,4_cts post-tree repair with 5033 gate clones (8b9cd76 tree settings; 8 threads),149561,not measured,-20.2,-25,-0.5 (SS) / -3.1 (FF) / +5.7 (TT),not run,not run,not measured,runs/r4_chain.rst
+r5,4_cts post-tree repair with leaf buffers amid their registers (ac4cd1a on run r4's placement; 8 threads),149561,not measured,-20.2,-25,-0.5 (SS) / +3.1 (FF) / +6.6 (TT),not run,not run,not measured,runs/r4_chain.rst
+r4,5_1_grt after repair_design and one setup pass (b9f3704 flow; 6 threads; SS global-route parasitics),149561,not measured,-103.8,-15594,-113.5 (SS),57,not run,not measured,runs/r4_chain.rst
+r5,5_1_grt after repair_design and one setup pass (ac4cd1a; 8 threads; SS global-route parasitics),149561,not measured,-82.3,-11510,-154.1 (SS),59,not run,not measured,runs/r4_chain.rst
