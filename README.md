@@ -126,16 +126,16 @@ an earlier history that this repository does not hold. Records are in [runs/](ru
 | setup at SS, placed, ideal clocks | WNS within -45 ps | -17.3 ps, TNS -0.35 ns, with the PDU FIFO on the north edge (runs `d1` and `e1`: -47.6 ps; run `b4`: -29 ps) | run `e2` |
 | starting utilization | 54% | 53.97% (299.754 x 214.110 um); the final cells cover 63.5% | own check on run `r1`'s final layout (the same as run `g1`'s) |
 | SLVT share of cells | at most 32% | 11.50% (20,783 of 180,782; run `g1`: 11.61%) | own check on run `r1`'s final layout |
-| clock insertion at SS, core, host, net | under 350 ps | 534.5, 499.9 and 474.5 ps at the latest register, extracted parasitics; open (run `g1`: 565.0, 488.3, 466.9). Tree stage of the same trees: 521.7, 509.7 and 478.8 ps; run `r2`'s tree stage: 498.2, 484.9 and 476.4 ps | own check on run `r1`'s final layout with the views' SS SPEF |
-| clock skew at SS | within 80 ps | core 181.0, host 87.1, net 54.3 ps; core and host open (run `g1`: 227.0, 95.2, 52.8). Tree stage: 123.9, 115.2 and 63.7 ps; run `r2`'s tree stage: 100.5, 90.5 and 61.3 ps | own check on run `r1`'s final layout |
-| setup at SS after the tree, flow constraints | met | -41.6 ps, TNS -0.46 ns (run `r1`, flow of `0a086e4`); run `r2` (tree stage of `236bc89`, shift budgets of `84c11ad`): -20.0 ps, TNS -25 ps | post-tree repair, runs `r1` and `r2` |
-| hold after the tree, SS, FF, TT | met | run `r1`: -1.0, +1.4 and +5.3 ps after legalization, 8,286 delay cells; run `r2`, with the functional ports' shift budgets: -1.4, -2.2 and +5.5 ps, 7,637 delay cells | post-tree repair, runs `r1` and `r2` |
+| clock insertion at SS, core, host, net | under 350 ps | 534.5, 499.9 and 474.5 ps at the latest register, extracted parasitics; open (run `g1`: 565.0, 488.3, 466.9). Tree stage of the same trees: 521.7, 509.7 and 478.8 ps; run `r2`'s tree stage: 498.2, 484.9 and 476.4 ps; run `r5`'s tree stage: 485.0, 477.6 and 472.5 ps | own check on run `r1`'s final layout with the views' SS SPEF |
+| clock skew at SS | within 80 ps | core 181.0, host 87.1, net 54.3 ps; core and host open (run `g1`: 227.0, 95.2, 52.8). Tree stage: 123.9, 115.2 and 63.7 ps; run `r2`'s tree stage: 100.5, 90.5 and 61.3 ps; run `r5`'s tree stage: 88.2, 90.6 and 59.2 ps | own check on run `r1`'s final layout |
+| setup at SS after the tree, flow constraints | met | -41.6 ps, TNS -0.46 ns (run `r1`, flow of `0a086e4`); run `r2` (tree stage of `236bc89`, shift budgets of `84c11ad`): -20.0 ps, TNS -25 ps; run `r5` (`ac4cd1a`): -20.2 ps, TNS -25 ps | post-tree repair, runs `r1`, `r2` and `r5` |
+| hold after the tree, SS, FF, TT | met | run `r1`: -1.0, +1.4 and +5.3 ps after legalization, 8,286 delay cells; run `r2`, with the functional ports' shift budgets: -1.4, -2.2 and +5.5 ps, 7,637 delay cells; run `r5`: -0.5, +3.1 and +6.6 ps, 8,224 delay cells | post-tree repair, runs `r1`, `r2` and `r5` |
 | hold-buffer share of cell area | under 10% | 2.79% (345 buffers and 7,941 delay cells, 845 um2 of 30,264; run `g1`: 2.79%) | own check on run `r1`'s final layout |
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains of 5,241 to 5,242 flops | own check on run `r1`'s final layout |
 | scan shift through every chain | all 8 | 8 of 8 (5,754 shift cycles on the routed netlist) | own check on run `r1`'s final netlist |
 | control outputs known after reset | 0 unknown | 0 unknown of 15 control bits | own check on run `r1`'s final netlist |
-| global route overflow, M1 to M7 | none | run `r1`: 19 after post-tree repair; run `r2`: 32 (10 on M2, 13 on M4, 1 on M5, 8 on M6) | runs `r1` and `r2` |
-| setup and hold at SS on global-route parasitics, flow constraints | met | run `r1`: -97.1 ps (TNS -13.5 ns) and -63.3 ps; run `r2`: -48.2 ps (TNS -4.65 ns) and -58.6 ps, after slew, load and one setup repair | runs `r1` and `r2` |
+| global route overflow, M1 to M7 | none | run `r1`: 19 after post-tree repair; run `r2`: 32 (10 on M2, 13 on M4, 1 on M5, 8 on M6); run `r5`: 59 (20 on M2, 27 on M4, 2 on M5, 10 on M6) | runs `r1`, `r2` and `r5` |
+| setup and hold at SS on global-route parasitics, flow constraints | met | run `r1`: -97.1 ps (TNS -13.5 ns) and -63.3 ps; run `r2`: -48.2 ps (TNS -4.65 ns) and -58.6 ps, after slew, load and one setup repair; run `r5`: -82.3 ps (TNS -11.5 ns) and -154.1 ps | runs `r1`, `r2` and `r5` |
 | detailed routing | no violation | 0 after fifteen of sixteen iterations, 1 h 23 min at 14 threads (run `g1`: 24 after eight; run `b3`: 2,672 after four) | run `r1` |
 | DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | Run `r1` (SIGNOFF FAIL on clocks): DRC PASS (132 of 660 windows); LVS PASS 7 of 7; routing PASS; clock slew at registers 5,252 pins over 60 ps at TT, worst 336 ps (FAIL); IR drop PASS (static, ideal supplies on the M7 pins); power PASS; setup in func -175.2 ps at SS (met at TT and FF); hold in func -60.1, -75.2, -87.6 ps and in shift -137.9, -80.0, -87.6 ps at SS, TT, FF; 1,046 pins over the slew limit at SS (127 at TT, 63 at FF), 3 over the capacitance limit; power 146.6 mW. Run `g1`: LVS 3 shorts, setup -183.2 ps, 1,246 slew pins | signoff on runs `r1` (`cc4c148`) and `g1` |
 
@@ -173,6 +173,10 @@ Open:
   `x4`, one session, not routed), so about 100 ps of setup would remain on that layout. The ECO stage's TT
   session, which routes the new nets, has not yet finished on any layout: the first trial's was killed by the
   out-of-memory killer beside sign-off.
+  On run `r5`'s global-route parasitics setup at SS reads -82.3 ps and hold -154.1 ps; the worst setup paths
+  end at the command context memory's write data, and on run `r4`'s the worst carried about 190 ps of hold
+  buffers that the post-tree hold repair placed on segments shared with short paths into the memory, which
+  the ECO's sizing and Vt swaps cannot remove.
 * Clock slew at the registers. The flow's clock gates drive their registers with no tree below them, and on
   run `r1`'s layout 5,252 register clock pins exceed 60 ps at TT (sign-off's clocks group). The tree stage of
   `236bc89` halves wide gate groups; on run `r2`'s tree database a probe on placement estimates
@@ -187,7 +191,8 @@ Open:
 * Routing. Run `r1` routed in detail to no violation, and its first sign-off's DRC (132 of 660 windows) and LVS
   found nothing; run `g1`'s LVS found 3 shorts where its router, bounded at eight iterations, left 4 short
   markers; run `r1`'s second sign-off passed routing (5 of 5), DRC and LVS. Run `r2` routes with 32
-  global-route overflow against run `r1`'s 19.
+  global-route overflow against run `r1`'s 19; run `r5` with 59 (run `r4`, the flow before the leaf-buffer change: 57),
+  a rise that came with the smaller clock-gate groups (5,033 clones).
 * The clock trees miss 350 ps of insertion, and the core and host trees miss 80 ps of skew (R9 in the review
   table). On run `g1`'s routed layout the core tree's latest register (`u_issue_scheduler.credit_target[63]`)
   comes at 565 ps against the tree stage's 522, and its earliest at 338 ps, so the skew grew from 124 to 227 ps
