@@ -106,7 +106,13 @@ First review
        181.0 ps; host 499.9 and 87.1 ps; net 474.5 and 54.3 ps. Its sign-off failed the clocks group on slew at
        the registers' clock pins (5,252 pins over 60 ps at TT), behind gates that drive their registers directly;
        probe t1 (gates of at most 8 registers and 40 um, ``8b9cd76``; tree stage only) left no gated pin over 60
-       ps on placement estimates, with the core tree at 485.0 ps latest and 88.2 ps of skew. Open, since every
+       ps on placement estimates, with the core tree at 485.0 ps latest and 88.2 ps of skew. Run r4 (the same
+       tree stage, rebuilt from an empty folder) repeated those figures; its 52 register clock pins over 60 ps
+       sat behind the net tree's eight leaf buffers, which the builder left at its branch points 28 to 81 um
+       from their registers (``scripts/probes/clock_leaf_offsets.tcl``). Run r5 (``ac4cd1a``, such leaves
+       placed amid their loads and split) has no register clock pin over 60 ps on placement estimates (worst
+       46.5 ps), core 485.0 ps latest and 88.2 ps of skew, host 477.6 and 90.6 ps, net 472.5 and 59.2 ps; not
+       yet routed. Open, since every
        tree misses 350 ps and the core tree misses 80 ps of skew in every run
    * - R10
      - The locked ceiling of 100,000 cells lets a far larger netlist pass.
