@@ -57,9 +57,13 @@ FF and TT (8,207 delay cells). On its tree the 52 register clock pins over 60 ps
 worst 107.7 ps) were all behind the net tree's eight leaf buffers, which the tree builder had left at its
 branch points, 28 to 81 um from their registers. From `ac4cd1a` the tree stage places such a leaf buffer amid
 its loads and clones it for each group wider than 40 um. Run `r5`, that tree stage on run `r4`'s placement,
-has no register clock pin over 60 ps on the same probe (worst 46.5 ps) and the same core and host trees; it
-is the run now going through post-tree repair, routing, the ECO, fill and the views
-([runs/r4_chain.rst](runs/r4_chain.rst)).
+has no register clock pin over 60 ps on the same probe (worst 46.5 ps) and the same core and host trees. Its
+post-tree repair ended at setup -20.2 ps and hold -0.5, +3.1 and +6.6 ps (8,224 delay cells), its global
+route at 59 overflow with setup -82.3 ps and hold -154.1 ps at SS on its parasitics. Its detailed routing
+(14 threads, from 03:41) had left 87,659 and then 25,360 violations after its first two iterations (run `r1`:
+78,922 and 18,908) and was in its third when this was written; the session's end stops it, and the next
+session routes again from the global-route database by `make`. The ECO, fill, views and sign-off have not
+run on it ([runs/r4_chain.rst](runs/r4_chain.rst)).
 
 Run `g1` ([runs/g1_chain.rst](runs/g1_chain.rst)), the same design from run `e2`'s placement, is the layout
 before run `r1` with sign-off verdicts: size, design, bench, structure, placement, coverage, grid, equiv, mutants, gatesim, rtl,
