@@ -83,6 +83,10 @@ Global routing of run r5 (8 threads, 02:33 to 03:41 with its repair): 59 overflo
 cells (146 up, 1,052 Vt swaps). On global-route parasitics after the repair: setup -82.3 ps (TNS -11.5 ns) and
 hold -154.1 ps at SS, the worst setup endpoint again on the command context memory's write data
 (``wd_in[73]``). Detailed routing started at 03:41 at 14 threads.
+
+.. image:: r5_global_route.png
+   :alt: Run r5 after global routing (flow/picture.py of its database)
+
 Violations after its first iteration 87,659 and after its second 25,360 (run r1: 78,922 and 18,908), at about
 33 GB; it was in its third iteration at 05:00, when this record was last written, and the session's end stops
 it. Routing, the ECO, fill, views and sign-off of run r5 are for the next session, by ``make`` from its
