@@ -111,7 +111,7 @@ routed layout:
   -102.8 ps (TNS -57.3 to -3.7 ns), 276 held cells to another footprint and 1,494 to another Vt, 1,693 nets to
   route again.
 
-Figures come from these commits. Run `r4` from `b9f3704` (synthesis to post-tree repair); run `r5`'s tree stage from `ac4cd1a`; the probes of leaf offsets and clock-pin slew on their trees from `7171cea`. Run `r1` from the flow of `0a086e4`, its first sign-off and own checks from `c28caec` (the flow of `acaee77`), its second sign-off from `cc4c148`; run `r2` from `84c11ad` (tree stage to global routing); probe `t1` from `8b9cd76`'s tree settings (`eb5f555` differs only in a comment); trial `x4` from `2d165cf`'s ECO stage; probe `s1` from `236bc89`'s tree stage; trial `x3` from `40a111f`'s ECO stage. Run `g1` as in its record, its remaining sign-off groups from `acaee77`; the own checks on its layout ran from `1dba646`'s clock-tree
+Figures come from these commits. Run `r4` from `b9f3704` (synthesis to post-tree repair); run `r5` from `ac4cd1a`'s flow (tree stage to detailed routing; its worktree moved to `b5f4366` during post-tree repair, a change to the ECO and probes only); run `r4`'s global route from `4ff7a1b`; the probes of leaf offsets and clock-pin slew on their trees from `7171cea`. Run `r1` from the flow of `0a086e4`, its first sign-off and own checks from `c28caec` (the flow of `acaee77`), its second sign-off from `cc4c148`; run `r2` from `84c11ad` (tree stage to global routing); probe `t1` from `8b9cd76`'s tree settings (`eb5f555` differs only in a comment); trial `x4` from `2d165cf`'s ECO stage; probe `s1` from `236bc89`'s tree stage; trial `x3` from `40a111f`'s ECO stage. Run `g1` as in its record, its remaining sign-off groups from `acaee77`; the own checks on its layout ran from `1dba646`'s clock-tree
 check (the one of `225fdca` could not run on gated registers that the gates drive directly). Run `b4` placed with
 the flow of `9b8e8ba`; runs `b1` to `e2` name their commits in their records. The bench figures come from a clean
 `.ci/run` on `04f03db` (the RTL and bench of `755bd16`), the mutant figures from signoff `--only mutants` on
