@@ -87,7 +87,7 @@ hold -154.1 ps at SS, the worst setup endpoint again on the command context memo
 .. image:: r5_global_route.png
    :alt: Run r5 after global routing (flow/picture.py of its database)
 
-Violations after its first iteration 87,659 and after its second 25,360 (run r1: 78,922 and 18,908), at about
-33 GB; it was in its third iteration at 05:00, when this record was last written, and the session's end stops
+Violations after its first three iterations 87,659, 25,360 and 24,502 (run r1: 78,922, 18,908 and 17,850), at
+about 33 GB; it was in its fourth iteration at 05:13, when this record was last written, and the session's end stops
 it. Routing, the ECO, fill, views and sign-off of run r5 are for the next session, by ``make`` from its
 global-route database.

@@ -60,8 +60,8 @@ its loads and clones it for each group wider than 40 um. Run `r5`, that tree sta
 has no register clock pin over 60 ps on the same probe (worst 46.5 ps) and the same core and host trees. Its
 post-tree repair ended at setup -20.2 ps and hold -0.5, +3.1 and +6.6 ps (8,224 delay cells), its global
 route at 59 overflow with setup -82.3 ps and hold -154.1 ps at SS on its parasitics. Its detailed routing
-(14 threads, from 03:41) had left 87,659 and then 25,360 violations after its first two iterations (run `r1`:
-78,922 and 18,908) and was in its third when this was written; the session's end stops it, and the next
+(14 threads, from 03:41) had left 87,659, 25,360 and 24,502 violations after its first three iterations (run
+`r1`: 78,922, 18,908 and 17,850) and was in its fourth when this was written; the session's end stops it, and the next
 session routes again from the global-route database by `make`. The ECO, fill, views and sign-off have not
 run on it ([runs/r4_chain.rst](runs/r4_chain.rst)).
 
