@@ -141,10 +141,10 @@ flow-clean:
 
 .PHONY: ci bench model unit-tests model-tests
 
-# The landing checks: sign-off's lock, design, bench and mutants groups, the model's
-# tests, and the flow through the scan step with its checks and the early run
+# The landing checks: sign-off's lock, design, bench, coverage and mutants groups, the
+# model's tests, and the flow through the scan step with its checks and the early run
 ci: model-tests
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory ci-flow
 
 bench:

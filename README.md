@@ -134,7 +134,7 @@ an earlier history that this repository does not hold. Records are in [runs/](ru
 | clock skew at SS | within 80 ps | core 181.0, host 87.1, net 54.3 ps; core and host open (run `g1`: 227.0, 95.2, 52.8). Tree stage: 123.9, 115.2 and 63.7 ps; run `r2`'s tree stage: 100.5, 90.5 and 61.3 ps; run `r5`'s tree stage: 88.2, 90.6 and 59.2 ps | own check on run `r1`'s final layout |
 | setup at SS after the tree, flow constraints | met | -41.6 ps, TNS -0.46 ns (run `r1`, flow of `0a086e4`); run `r2` (tree stage of `236bc89`, shift budgets of `84c11ad`): -20.0 ps, TNS -25 ps; run `r5` (`ac4cd1a`): -20.2 ps, TNS -25 ps | post-tree repair, runs `r1`, `r2` and `r5` |
 | hold after the tree, SS, FF, TT | met | run `r1`: -1.0, +1.4 and +5.3 ps after legalization, 8,286 delay cells; run `r2`, with the functional ports' shift budgets: -1.4, -2.2 and +5.5 ps, 7,637 delay cells; run `r5`: -0.5, +3.1 and +6.6 ps, 8,224 delay cells | post-tree repair, runs `r1`, `r2` and `r5` |
-| hold-buffer share of cell area | under 10% | 2.79% (345 buffers and 7,941 delay cells, 845 um2 of 30,264; run `g1`: 2.79%) | own check on run `r1`'s final layout |
+| hold-buffer share of cell area, hold closed | under 10% | open: 2.79% (345 buffers and 7,941 delay cells, 845 um2 of 30,264) on a layout whose hold fails in both modes at SS, TT and FF, so the cells that would close those endpoints are not counted | own check on run `r1`'s final layout |
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains of 5,241 to 5,242 flops | own check on run `r1`'s final layout |
 | scan shift through every chain | all 8 | 8 of 8 (5,754 shift cycles on the routed netlist) | own check on run `r1`'s final netlist |
 | control outputs known after reset | 0 unknown | 0 unknown of 15 control bits | own check on run `r1`'s final netlist |
@@ -143,7 +143,7 @@ an earlier history that this repository does not hold. Records are in [runs/](ru
 | detailed routing | no violation | 0 after fifteen of sixteen iterations, 1 h 23 min at 14 threads (run `g1`: 24 after eight; run `b3`: 2,672 after four) | run `r1` |
 | DRC, LVS, IR drop, power, timing on extracted parasitics | see the specification | Run `r1` (SIGNOFF FAIL on clocks): DRC PASS (132 of 660 windows); LVS PASS 7 of 7; routing PASS; clock slew at registers 5,252 pins over 60 ps at TT, worst 336 ps (FAIL); IR drop PASS (static, ideal supplies on the M7 pins); power PASS; setup in func -175.2 ps at SS (met at TT and FF); hold in func -60.1, -75.2, -87.6 ps and in shift -137.9, -80.0, -87.6 ps at SS, TT, FF; 1,046 pins over the slew limit at SS (127 at TT, 63 at FF), 3 over the capacitance limit; power 146.6 mW. Run `g1`: LVS 3 shorts, setup -183.2 ps, 1,246 slew pins | signoff on runs `r1` (`cc4c148`) and `g1` |
 
-Open items that sign-off judges stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures: each of sign-off's rows names the items that missed on run `r1`'s sign-off (for example `dervock_ntw:slack:hold/func/*`), so an item that no row names fails sign-off, and the rows without a colon are the project's own checks, the hold-buffer share among them.
 
 ## What is closed and what is open
 
@@ -151,7 +151,7 @@ Closed: the specification and its review table ([doc/design_review.rst](doc/desi
 with no errors ([doc/model_checking.rst](doc/model_checking.rst)), the Python reference model (31 pytest tests),
 unit benches of every unit, all twelve top-level bench runs ([doc/testbench.rst](doc/testbench.rst)), mutants,
 the cell ceiling (149,561 logic cells in run `d1`, against 181,548 at the start of the timing rounds), placed setup timing
-(run `b4`), the utilization, SLVT and hold-buffer shares, the lockup crossings, the scan shift simulation on the
+(run `b4`), the utilization and SLVT share, the lockup crossings, the scan shift simulation on the
 netlist after the tree, sign-off's structure, crossings and rtl groups on run `b3`'s final netlist, and the project's own sign-off scripts (`make own-checks`, each seen to fail on a bad
 input by `make own-tests`).
 
@@ -253,7 +253,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the model's pytest tests, `signoff run signoff/dervock_ntw.toml --only lock,design,bench,mutants`, and the flow
+It runs the model's pytest tests, `signoff run signoff/dervock_ntw.toml --only lock,design,bench,coverage,mutants`, and the flow
 through global placement and scan stitching with its landing checks, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed database. Other targets:
 
