@@ -53,7 +53,12 @@ reg_clk     5.000 ns   management          register port
 scan_clk    10.00 ns   tester              every flop, in scan shift only
 ==========  =========  ==================  ==========================================================
 
-The four functional clocks are mutually asynchronous. There are two modes. In ``func``, test_mode is 0. In
+The four functional clocks are mutually asynchronous. Each clock may run at any frequency up to its rated one, at
+any phase. The rate figures, the 40 ns reset pulse and the net port's rule on idle cycles inside a PDU hold at the
+rated clocks. A reset of one domain also needs the read clock period of each FIFO crossing to be at most 1.5 times
+its write clock period, which the rated clocks meet (1.41 for the PDU FIFO). Otherwise the read side can see the
+write side's cleared pointer before its own copy of the reset, and read entries that were never written. There
+are two modes. In ``func``, test_mode is 0. In
 ``shift``, test_mode and scan_en are 1, and each functional clock is replaced by scan_clk in its clock mux
 (``ntw_clock_mux``) beside its own clock port. The design is fully scanned, with eight chains. Each chain ends
 on a reset leaf register in the core domain, so that every scan_out is known once the block has been reset in
@@ -197,17 +202,17 @@ software through the register window of :doc:`interface`. The engine reads SQ_BA
 for every SQE fetch. MAXH2CDATA, CPDA and the digest enables are copied into flops when the connection is enabled,
 because the scheduler needs them for every connection in every cycle.
 
-===============  =====  ==============================================================================
-field            bits   meaning
-===============  =====  ==============================================================================
-SQ_BASE          63:0   SQ address, 64-byte aligned (bits 5 to 0 are ignored)
-SQ_ENTRIES       79:64  number of SQ entries minus one (1 to 65535)
-MAXH2CDATA       119:96 largest H2CData data length, 4096 to 131072, a multiple of 4
-ICD_SIZE         151:128 in-capsule data size in bytes, 0 to 16 MiB - 1 (0: never in capsule)
-HDGST_ENABLE     160    header digests on
-DDGST_ENABLE     161    data digests on
-CPDA             166:162 data alignment code, 0 to 31
-===============  =====  ==============================================================================
+===============  =======  ==============================================================================
+field            bits     meaning
+===============  =======  ==============================================================================
+SQ_BASE          63:0     SQ address, 64-byte aligned (bits 5 to 0 are ignored)
+SQ_ENTRIES       79:64    number of SQ entries minus one (1 to 65535)
+MAXH2CDATA       119:96   largest H2CData data length, 4096 to 131072, a multiple of 4
+ICD_SIZE         151:128  in-capsule data size in bytes, 0 to 16 MiB - 256 (0: never in capsule)
+HDGST_ENABLE     160      header digests on
+DDGST_ENABLE     161      data digests on
+CPDA             166:162  data alignment code, 0 to 31
+===============  =======  ==============================================================================
 
 The other bits are stored and read back, and are not used. The flop copy of MAXH2CDATA keeps its bits 17 to 2
 only, so a value outside the stated range is not supported. Software writes a context only while the connection is
@@ -255,6 +260,7 @@ The TCP engine must be able to give each connection a window of at least the lar
 With a smaller window a connection can reach a PDU that is never granted, and it then stops. For MAXH2CDATA 4096,
 ICD_SIZE 4096, CPDA 0 and both digests, the largest capsule is 4176 bytes and the largest H2CData PDU is 4128 bytes,
 so the window must reach 4176 bytes. For MAXH2CDATA 131072 and CPDA 31 it must reach 128 + 131072 + 4 = 131204 bytes.
+The range of ICD_SIZE keeps the largest capsule at most 2^24 - 124 bytes (PDO 128, DD 4), within the 24-bit window.
 
 Command slots
 -------------
@@ -336,7 +342,9 @@ SQ_ENTRIES. It holds up to eight SQE reads at once, each with its own 64-byte SQ
 
 SQEs are parsed in the order they return. For each, the builder checks the slot, decides whether the data goes in
 the capsule, reads a Last Segment list of 16 or 32 bytes for an in-capsule write, and then writes the slot record
-(setup) and queues a capsule job at the tail of the connection's job list. An SGL1 of Segment or Last Segment type
+(setup) and queues a capsule job at the tail of the connection's job list. A control read stays within one 64-byte
+block, so a 32-byte list that starts 48 bytes into a 64-byte block is read as two 16-byte reads, both outstanding at
+once. An SGL1 of Segment or Last Segment type
 for a write without in-capsule data is written as the list pointer, and the segment walker starts reading the list
 at once, so that the first blocks are at hand when the first R2T comes.
 
@@ -518,7 +526,9 @@ the pipeline nor data_beat_ready waits on it within the cycle.
 
 A data beat that returns with SLVERR or DECERR is taken as zeros. The PDU is still sent to its PLEN, with the
 bitwise inverse of its data digest (or, without a data digest, as it is) and net_pdu_error on its last beat, and
-DATA_READ_ERROR is set. The same happens to a PDU whose data will never come because of a host reset.
+DATA_READ_ERROR is set. A failed beat of a capsule's SQE read is taken as zeros in the same way, with MPTR and
+SGL1 still replaced. A PDU whose data will never come because of a host reset gets zeros for the missing beats, the
+inverted data digest and net_pdu_error in the same way, but DATA_READ_ERROR is not set (HOST_RESET_ABORT is).
 
 Net port
 ~~~~~~~~
@@ -610,6 +620,13 @@ cycle  step
 7      the tracker takes an entry for the registered read and writes it into the AR FIFO
 =====  ==============================================================================================
 
+At the ports, such an R2T raises host_axi_arvalid within 1 net_clk, 12 core_clk and 4 host_clk cycles, counted
+from the start of the net_clk cycle in which net_r2t takes it (15.9 ns at the rated clocks), when the intake's
+register, the AR FIFO and the AR output register are empty. The R2T FIFO's synchronizer and the intake's register
+start cycle 0 at the third core_clk edge after the net_clk edge, and the AR FIFO's synchronizer and the host port's
+output register raise host_axi_arvalid at the third host_clk edge after the core_clk edge that ends cycle 7. Each
+crossing takes one cycle more when its synchronizer takes the pointer a cycle late.
+
 A job that joins a list that is not empty waits for the plan operation when it reaches the head.
 
 The window unit takes one operand per cycle, a granted PLEN ahead of a credit, as `Window credit`_ states.
@@ -632,7 +649,8 @@ that had started on the stream: it sends zero bytes to the PDU's PLEN, with the 
 it sent when DDGSTF is set, and net_pdu_error on the last beat. The next PDU on the stream starts with a new header.
 Software enables a connection again (which zeroes its window) and then has the TCP engine restart it, and the TCP
 engine's first credit then sets the window. A doorbell or credit for a disabled connection is accepted and
-discarded.
+discarded. A register access waits and is done after the core leaves reset. An access in flight when the reset
+arrives may already have been done, and is done again after it, against the reset registers.
 
 Host reset alone
 ~~~~~~~~~~~~~~~~
