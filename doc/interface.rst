@@ -110,7 +110,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at byte addresses. A read of an address not listed returns 0, and a write to it does
-nothing. RW fields read back what was written. W1C bits are cleared by writing 1. Reset values are 0 unless given.
+nothing. Bits outside the listed fields read 0 and ignore writes. RW fields read back what was written. W1C bits
+are cleared by writing 1. Any write to a WC register clears its counts (in TRACKER_STATUS, the peaks) to 0, whatever
+the data. Reset values are 0 unless given.
 
 =======  ==================  ====  =========================================================================
 address  name                type  fields
@@ -120,8 +122,8 @@ address  name                type  fields
 0x008    PARAMETERS          RO    [7:0] READ_TRACKER_DEPTH, [15:8] control queue depth (32),
                                    [23:16] SQE buffers (8)
 0x010    CONN_SELECT         RW    [5:0] connection for the registers below
-0x014    CONN_COMMAND        RW    write [2:0]: 1 read context, 2 write context, 3 enable, 4 disable;
-                                   read [0]: command busy
+0x014    CONN_COMMAND        RW    write [2:0]: 1 read context, 2 write context, 3 enable, 4 disable,
+                                   other codes do nothing; read [0]: command busy
 0x018    CONN_STATE          RO    [0] enabled
 0x01C    CONN_SQ_HEAD        RO    [15:0] head, [31:16] fetch index
 0x020    CONN_SQ_TAIL        RO    [15:0] tail
@@ -129,24 +131,26 @@ address  name                type  fields
 0x040    CONTEXT_DATA0..7    RW    the 256-bit context word, bits 31:0 at 0x040 up to 255:224 at 0x05C
 0x060    ENABLED_LOW         RO    enabled bits of connections 31 to 0
 0x064    ENABLED_HIGH        RO    enabled bits of connections 63 to 32
-0x080    SLOT_RELEASE        WO    [7:0] slot to release; acknowledged once the release has reached the slot
+0x080    SLOT_RELEASE        WO    [7:0] slot to release; acknowledged once the release has reached the slot;
+                                   reads 0
 0x0A0    SLOT_BUSY0..7       RO    busy bits of slots 31:0 at 0x0A0 up to 255:224 at 0x0BC
 0x0C0    ERROR_STATUS        W1C   [0] DATA_READ_ERROR, [1] SQE_READ_ERROR, [2] DESCRIPTOR_READ_ERROR,
                                    [3] BAD_R2T, [4] SGL_ERROR, [5] HOST_RESET_ABORT, [6] NET_RESET_ABORT;
                                    [8] CID_WAIT (RO, live)
-0x0C4    BAD_R2T_COUNT       RW    dropped R2Ts, saturating; any write clears it
-0x0C8    CAPSULE_COUNT       RW    capsules sent; any write clears it
-0x0CC    H2C_COUNT           RW    H2CData PDUs sent; any write clears it
-0x0D0    TRACKER_STATUS      RW    [7:0] data entries in use, [15:8] control entries in use,
-                                   [23:16] peak data entries, [31:24] peak control entries;
-                                   any write clears the peaks
+0x0C4    BAD_R2T_COUNT       WC    dropped R2Ts, saturating
+0x0C8    CAPSULE_COUNT       WC    capsules written whole into the PDU FIFO (one that a net reset drops there is
+                                   counted)
+0x0CC    H2C_COUNT           WC    H2CData PDUs written whole into the PDU FIFO, counted as CAPSULE_COUNT
+0x0D0    TRACKER_STATUS      WC    [7:0] data entries in use, [15:8] control entries in use,
+                                   [23:16] peak data entries, [31:24] peak control entries
 0x0D4    ERROR_CONNECTION    RO    [5:0] connection of the last SQE read error
 =======  ==================  ====  =========================================================================
 
 Connection commands
 ~~~~~~~~~~~~~~~~~~~
 
-CONN_COMMAND acts on the connection in CONN_SELECT. Read copies the context word into CONTEXT_DATA0..7. Write
+CONN_COMMAND acts on the connection that CONN_SELECT held when CONN_COMMAND was written. Read copies the context
+word into CONTEXT_DATA0..7. Write
 copies CONTEXT_DATA0..7 into the context word. Enable sets the connection's tail, fetch index and head to 0, copies
 MAXH2CDATA, CPDA and the digest enables into the scheduler, sets the window to zero, and enables the connection. Disable stops SQE fetches
 and grants for the connection. Its queued jobs, slots and window stay, and its PDUs already granted are sent. A
@@ -186,6 +190,10 @@ CONN_COMMAND enable on an enabled connection    the SQ indices are reset; softwa
 two SQEs with the same CID[7:0]                 the second waits until the first's slot is free (CID_WAIT is set)
                                                 and all SQEs behind it wait too
 SLOT_RELEASE of a FREE slot                     nothing happens
+a dropped R2T and a write that clears BAD_R2T   the order is free, except that a drop in the core cycle of the
+or BAD_R2T_COUNT                                clearing write sets BAD_R2T again but is not counted in
+                                                BAD_R2T_COUNT (CAPSULE_COUNT and H2C_COUNT likewise miss a PDU
+                                                written in the cycle of their clearing write)
 ==============================================  ====================================================================
 
 Integration requirements
