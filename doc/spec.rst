@@ -55,10 +55,7 @@ scan_clk    10.00 ns   tester              every flop, in scan shift only
 
 The four functional clocks are mutually asynchronous. Each clock may run at any frequency up to its rated one, at
 any phase. The rate figures, the 40 ns reset pulse and the net port's rule on idle cycles inside a PDU hold at the
-rated clocks. A reset of one domain also needs the read clock period of each FIFO crossing to be at most 1.5 times
-its write clock period, which the rated clocks meet (1.41 for the PDU FIFO). Otherwise the read side can see the
-write side's cleared pointer before its own copy of the reset, and read entries that were never written. There
-are two modes. In ``func``, test_mode is 0. In
+rated clocks. There are two modes. In ``func``, test_mode is 0. In
 ``shift``, test_mode and scan_en are 1, and each functional clock is replaced by scan_clk in its clock mux
 (``ntw_clock_mux``) beside its own clock port. The design is fully scanned, with eight chains. Each chain ends
 on a reset leaf register in the core domain, so that every scan_out is known once the block has been reset in
