@@ -24,6 +24,20 @@ sources[host_port]="rtl/ntw_pkg.sv tests/unit/ports/host_port_tb.sv rtl/ntw_sync
   rtl/ntw_sram_2c_128x64.sv rtl/models/fakeregfile_128x64.sv rtl/ntw_landing_fifo.sv rtl/ntw_host_port.sv"
 sources[reg_port]="tests/unit/ports/reg_port_tb.sv rtl/ntw_sync.sv rtl/ntw_reset_sync.sv rtl/ntw_reg_port.sv"
 
+# The crossing runs of async_fifo model the AR and R2T entry paths at the bounds that the constraints give them
+declare -A plusargs
+for fifo in r2t:u_net_port.r2t_fifo ar:u_host_port.ar_fifo; do
+  name=${fifo%%:*}
+  cells=${fifo#*:}
+  bound=$(sed -n -E "s/^set_max_delay -ignore_clock_latency ([0-9]+) -from \[get_cells ${cells//./\\.}\.g_entry\*\.value\*\] .*/\1/p" \
+    constraints/crossings.sdc)
+  if [[ "$bound" =~ ^[0-9]+$ ]]; then
+    plusargs[async_fifo]+=" +${name}_entry_bound_ps=$bound"
+  else
+    echo "no single entry bound for the $name FIFO in constraints/crossings.sdc"
+  fi
+done
+
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
   benches=(crc32c async_fifo landing_fifo net_port host_port reg_port)
@@ -44,7 +58,8 @@ for bench in "${benches[@]}"; do
     continue
   fi
   set +e
-  timeout 300 vvp -n "$out/$bench.vvp" >>"$log" 2>&1
+  # shellcheck disable=SC2086
+  timeout 300 vvp -n "$out/$bench.vvp" ${plusargs[$bench]:-} >>"$log" 2>&1
   status=$?
   set -e
   verdict="$(grep -E "^(PASS|FAIL) $bench" "$log" | tail -n 1 || true)"
