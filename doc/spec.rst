@@ -401,11 +401,10 @@ bit (which also holds off the builder's setup of that slot) clears in the cycle 
 R2T intake
 ~~~~~~~~~~
 
-The R2T crossing ends at a register in the intake, which takes each R2T from the FIFO's read data before any core
-logic uses it, so the crossing's bound covers only the FIFO's read multiplexer. An R2T leaves the crossing when
-that register hands it to the slot table. The register loads only while it is empty, so the table's accept of an
-R2T reaches the register's valid bit alone, and an R2T right behind an accepted one is taken from the FIFO one
-cycle later. While the core sees a host or net reset, the intake takes R2Ts from the
+The intake takes each R2T from the FIFO's read data into a register of its own (the intake's crossing register)
+before any core logic uses it. An R2T leaves the crossing when that register hands it to the slot table. The
+register loads only while it is empty, so the table's accept of an R2T reaches the register's valid bit alone, and
+an R2T right behind an accepted one is taken from the FIFO one cycle later. While the core sees a host or net reset, the intake takes R2Ts from the
 FIFO and discards them with the aborted work, without counting them. An R2T that arrives after the abort is checked
 against the freed slots, so one for an aborted command is dropped and counted then.
 
@@ -569,6 +568,30 @@ and the head pointer picks between the two. The R2T crossing therefore ends at t
 the intake in the same cycle as it would straight from the FIFO's flops. The AR FIFO is read in the same way into
 registers of the host clock, so the host port works out the burst lengths and the 4 KiB split from flops, and a
 read request is presented on the AXI port in the same cycle as before.
+
+Because these output registers load in every cycle, the reader uses the sample taken on the edge where the write
+pointer's second synchronizer stage first shows the entry. That edge comes one read period after the first stage
+caught the pointer, so the entry's data has one read period plus the pointer's own delay to arrive. It also starts
+later than the pointer, because each entry is written through its own clock gate, and the two trees add their skew.
+The constraints therefore bound the paths from the entries to the output registers, without clock latency, at the
+reader's period less 488 ps, which is 400 ps for the R2T FIFO and 512 ps for the AR FIFO. The 488 ps are shared
+out as follows:
+
+=============================================  ==========
+share                                          ps
+=============================================  ==========
+latency of the entry's clock gate              90
+skew of the writing tree                       80
+skew of the reading tree                       80
+setup of the output register                   about 20
+left for gated net, skew above target, OCV     about 218
+=============================================  ==========
+
+The gate's latency is the 75 to 90 ps that run g1 measured for an ICGx4 over 24 registers.
+
+Every other crossing path, the Gray pointers included, is bounded at the smaller of the two periods. The other
+FIFOs use a word no earlier than one read cycle after the edge where the synchronized pointer first shows it, so
+their words have at least two read periods.
 
 Core pipeline
 -------------

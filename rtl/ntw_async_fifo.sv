@@ -153,9 +153,11 @@ module ntw_async_fifo #(
     // The head entry and the one after it lie in different halves, even and odd addresses (DEPTH is 4 or
     // more). Each half is read in every cycle, at an index held in registers, into a register of the read
     // clock, and the head's lowest pointer bit picks between the two. The crossing therefore ends at these
-    // registers and read_valid comes no later than without them. An entry shows only once the write pointer
-    // that covers it has been synchronized, so it was written at least a read cycle before it is sampled.
-    // Indices and the pick are kept in one copy per 64 bits of the data.
+    // registers and read_valid comes no later than without them. The sample that the reader uses is taken on
+    // the edge where the second synchronizer stage first shows the entry, so the entry's data has one read
+    // period plus the pointer's delay, less the latency of its clock gate. The constraints therefore hold the
+    // paths from the entries to these registers well inside the read period. Indices and the pick are kept in
+    // one copy per 64 bits of the data.
     logic [ADDRESS_WIDTH:0]   following;
     logic [ADDRESS_WIDTH:0]   after_following;
     logic [ADDRESS_WIDTH-2:0] even_index [SLICES];

@@ -41,9 +41,8 @@ module ntw_r2t_intake
                       || length_word == 32'd0;
   end
 
-  // The FIFO's read data comes from flops of the net domain, so it is registered here before any core logic
-  // uses it; the crossing's bound then ends at this register. While the core aborts, R2Ts are taken from the
-  // FIFO and discarded uncounted with the rest of the aborted work.
+  // Each R2T waits here until the table takes it. While the core aborts, R2Ts are taken from the FIFO and
+  // discarded uncounted with the rest of the aborted work.
   //
   // The register loads only while it is empty, so the table's late R2T accept reaches one flop and not the 81
   // of the header or the FIFO's read side. An R2T right behind an accepted one waits one more cycle.
