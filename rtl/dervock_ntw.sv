@@ -601,6 +601,7 @@ module dervock_ntw
   logic                   plan_ready;
   logic [5:0]             plan_connection;
   logic [7:0]             plan_slot;
+  logic                   plan_drop;
   logic                   issue_valid;
   logic                   issue_ready;
   logic [5:0]             issue_connection;
@@ -675,6 +676,7 @@ module dervock_ntw
     .plan_ready(plan_ready),
     .plan_connection(plan_connection),
     .plan_slot(plan_slot),
+    .plan_drop(plan_drop),
     .issue_valid(issue_valid),
     .issue_ready(issue_ready),
     .issue_connection(issue_connection),
@@ -715,6 +717,7 @@ module dervock_ntw
     .plan_ready(plan_ready),
     .plan_connection(plan_connection),
     .plan_slot(plan_slot),
+    .plan_drop(plan_drop),
     .issue_valid(issue_valid),
     .issue_ready(issue_ready),
     .issue_connection(issue_connection),

@@ -186,6 +186,7 @@ module ntw_capsule_builder
   } parse_state_t;
 
   parse_state_t parse_state;
+  logic parse_drop;
   logic [15:0] parse_command_id;
   logic [31:0] parse_data_length;
   logic [31:0] list_data_length;
@@ -932,6 +933,16 @@ module ntw_capsule_builder
     assign buffer_sgl_high[b] = second_beat;
   end
 
+  // buffers of the connection that a disable or an SQE read error stops
+  logic [BUFFERS-1:0] stop_here;
+
+  always_comb begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      stop_here[b] = (disable_valid && buffer_connection[b] == disable_connection)
+                  || (error_now && buffer_connection[b] == error_connection);
+    end
+  end
+
   // buffer states
   always_ff @(posedge clock) begin
     if (reset || abort) begin
@@ -954,8 +965,8 @@ module ntw_capsule_builder
             buffer_ready[b] <= !completion_drop && !completion_error;
           end
 
-          // SQE reads of the failed connection still under way are dropped as they return
-          if (error_now && buffer_reading[b] && buffer_connection[b] == error_connection) begin
+          // SQEs of a disabled or failed connection are dropped, as they return or when the parser takes them
+          if ((buffer_reading[b] || buffer_ready[b]) && stop_here[b]) begin
             buffer_drop[b] <= 1'b1;
           end
         end
@@ -1117,12 +1128,14 @@ module ntw_capsule_builder
           parse_state <= PARSE_SLOT;
         end
         PARSE_SLOT: begin
-          if (!slot_taken) begin
+          if (parse_drop) begin
+            parse_state <= PARSE_IDLE;
+          end else if (!slot_taken) begin
             parse_state <= PARSE_SETUP;
           end
         end
         PARSE_SETUP: begin
-          if (setup_ready) begin
+          if (setup_ready || parse_drop) begin
             parse_state <= PARSE_IDLE;
           end
         end
@@ -1156,6 +1169,26 @@ module ntw_capsule_builder
       popped_icd_size |= buffer_icd_size[b] & {24{head_buffer[1][b]}};
       popped_sgl[127:64] |= buffer_sgl_high[b] & {64{head_buffer[2][b]}};
       popped_address |= buffer_address[b] & {58{head_buffer[3][b]}};
+    end
+  end
+
+  // An SQE is dropped before its slot check or setup when its connection is disabled or fails while the parser
+  // has it, or had already when it was popped. A list read of its own is still awaited.
+  logic popped_drop;
+  logic popped_stop;
+
+  assign popped_drop = |(buffer_drop & head_buffer[0]);
+  assign popped_stop = (disable_valid && popped_connection == disable_connection)
+                    || (error_now && popped_connection == error_connection);
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      parse_drop <= 1'b0;
+    end else if (queue_pop) begin
+      parse_drop <= popped_drop || popped_stop;
+    end else if ((disable_valid && parse_connection == disable_connection)
+                 || (error_now && parse_connection == error_connection)) begin
+      parse_drop <= 1'b1;
     end
   end
 
@@ -1456,7 +1489,7 @@ module ntw_capsule_builder
     end
   end
 
-  assign cid_wait = parse_state == PARSE_SLOT && slot_taken;
+  assign cid_wait = parse_state == PARSE_SLOT && slot_taken && !parse_drop;
 
   // ---------------------------------------------------------------------------------------------------------------
   // slot record
@@ -1534,7 +1567,7 @@ module ntw_capsule_builder
     end
   end
 
-  assign setup_valid = parse_state == PARSE_SETUP;
+  assign setup_valid = parse_state == PARSE_SETUP && !parse_drop;
 
   // error events, one per SQE when its setup is taken
   always_ff @(posedge clock) begin

@@ -36,6 +36,7 @@ module ntw_issue_scheduler
   input  logic                         plan_ready,
   output logic [5:0]                   plan_connection,
   output logic [7:0]                   plan_slot,
+  output logic                         plan_drop,
   output logic                         issue_valid,
   input  logic                         issue_ready,
   output logic [5:0]                   issue_connection,
@@ -410,15 +411,18 @@ module ntw_issue_scheduler
     end
   end
 
+  // A plan request for a disabled connection asks the table to drop the job from its list without a PDU.
   always_ff @(posedge clock) begin
     if (reset || abort) begin
       plan_connection <= '0;
       plan_slot <= '0;
+      plan_drop <= 1'b0;
       plan_request <= '0;
       plan_after <= '0;
     end else if (!plan_valid) begin
       plan_connection <= plan_load_index;
       plan_slot <= plan_load_slot;
+      plan_drop <= |(plan_load & ~enabled_local);
       plan_request <= plan_load;
       if (|plan_load) begin
         plan_after <= plan_load_after;
@@ -711,8 +715,13 @@ module ntw_issue_scheduler
         eligible_copy[c] <= settled.state == PLAN_READY && fits[c] && enabled[c];
         eligible_masked[c] <= settled.state == PLAN_READY && fits[c] && enabled[c] && grant_after_next[c];
 
-        // the late handshakes and the grant come last
+        // A disabled connection keeps no plan, so that its head job is planned again and dropped.
         state = settled.state;
+        if (!enabled_local[c] && (state == PLAN_READY || state == PLAN_WAIT)) begin
+          state = PLAN_NONE;
+        end
+
+        // the late handshakes and the grant come last
         if (!settled.hit && issue_ready && issue_select[c]) begin
           state = PLAN_ISSUING;
         end

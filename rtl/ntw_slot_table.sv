@@ -62,6 +62,7 @@ module ntw_slot_table
   output logic                         plan_ready,
   input  logic [5:0]                   plan_connection,
   input  logic [7:0]                   plan_slot,
+  input  logic                         plan_drop,
   input  logic                         issue_valid,
   output logic                         issue_ready,
   input  logic [5:0]                   issue_connection,
@@ -251,6 +252,8 @@ module ntw_slot_table
   // copy selects one half of one flag array, about 128 loads.
   logic [3:0][7:0] s2_lookup_slot;
   logic [5:0] s2_connection;
+
+  logic s2_drop;
 
   logic s3_valid;
   operation_t s3_kind;
@@ -512,7 +515,9 @@ module ntw_slot_table
       s2_lookup_slot <= '0;
       s2_connection <= '0;
       s2_capsule <= 1'b0;
+      s2_drop <= 1'b0;
     end else begin
+      s2_drop <= plan_drop;
       s2_slot <= start_slot;
       s2_lookup_slot <= {4{start_slot}};
       s2_capsule <= issue_can && issue_capsule;
@@ -798,6 +803,7 @@ module ntw_slot_table
   operation_setting_t s3_setting;
   logic [LENGTH_WIDTH-1:0] s3_granted_length;
   logic s3_capsule;
+  logic s3_drop;
   logic [4:1] s3_carry0_one;
   logic [4:1] s3_carry0_two;
   logic [4:1] s3_carry1_one;
@@ -851,6 +857,7 @@ module ntw_slot_table
       s3_transfer_left <= transfer2.bytes_left;
     end
     s3_capsule <= s2_capsule;
+    s3_drop <= s2_drop;
     fill_sum <= {1'b0, fill_length[0]} + {1'b0, fill_length[1]};
 
     // a fill's block ends less DATA_LENGTH, in carry-save form; the subtraction adds the inverse and a carry in
@@ -1361,7 +1368,17 @@ module ntw_slot_table
       OP_PLAN: begin
         report_head = 1'b1;
         head_next.connection = s3_connection;
-        if (record.capsule_pending && (record.state == SLOT_CAPSULE || record.state == SLOT_FAILED)) begin
+        if (s3_drop) begin
+          // a job of a disabled connection leaves its list without a PDU, and its command fails
+          head_next.action = HEAD_POP;
+          updated.queued = 1'b0;
+          updated.capsule_pending = 1'b0;
+          if (record.release_request) begin
+            retire = 1'b1;
+          end else if (record.state == SLOT_CAPSULE || record.state == SLOT_ACTIVE) begin
+            updated.state = SLOT_FAILED;
+          end
+        end else if (record.capsule_pending && (record.state == SLOT_CAPSULE || record.state == SLOT_FAILED)) begin
           head_next.action = HEAD_READY;
           head_next.capsule = 1'b1;
           if (capsule_data) begin
@@ -1477,6 +1494,7 @@ module ntw_slot_table
         want_fetch = s3_valid
                   && record_live
                   && !retire
+                  && !(s3_kind == OP_PLAN && s3_drop)
                   && (!record.block[0].valid || !record.block[1].valid || fetch_drop)
                   && record.list.count != '0
                   && !covered;

@@ -768,6 +768,34 @@ module tb_capsule_builder;
       fail("CID_WAIT still high");
     end
 
+    // A disable drops the SQE that waits on its slot and the connection's SQE read behind it, and the other
+    // connections' SQEs go on.
+    set_context(10, 64'h0000_00AA_0000_0000, 7, 4096);
+    enable(10);
+    write_sqe(3, 2, 16'h0377, 0, 8'h00, 0, 0);
+    write_sqe(3, 3, 16'h037B, 0, 8'h00, 0, 0);
+    write_sqe(10, 0, 16'h0A7A, 0, 8'h00, 0, 0);
+    setups_before = setups;
+    ring(3, 4);
+    wait_cycles(100);
+    ring(10, 1);
+    wait_cycles(100);
+    if (!cid_wait || setups != setups_before) begin
+      fail("SQE on busy slot 0x77 did not wait");
+    end
+    disable_connection_command(3);
+    wait_cycles(4);
+    if (cid_wait) begin
+      fail("CID_WAIT still high after the waiting SQE's connection was disabled");
+    end
+    expected.push_back(base_record(10, 0, 16'h0A7A, 0));
+    wait_expected(500);
+    wait_cycles(50);
+    if (setups != setups_before + 1) begin
+      fail($sformatf("%0d setups after the disable, expected only connection 10's", setups - setups_before));
+    end
+    enable(3);
+
     // a walker read in flight keeps a free slot busy
     busy[8'h77] <= 1'b0;
     busy[8'h78] <= 1'b0;
@@ -820,16 +848,18 @@ module tb_capsule_builder;
       check_status(5, 0, 2, 2);
     end
 
+    // the SQE whose read is under way at the disable is dropped when it returns
     for (int offset = 0; offset < 4; offset++) begin
       logic [15:0] first_id;
       int reads_before;
+      int setups_before;
       first_id = 16'h6AE8 + 16'(offset);
       set_context(6, 64'h0000_0066_0000_0000, 15, 0);
       enable(6);
       write_sqe(6, 0, first_id, 0, 8'h00, 0, 0);
       write_sqe(6, 1, first_id + 16'h0100, 0, 8'h00, 0, 0);
-      expected.push_back(base_record(6, 0, first_id, 0));
       reads_before = builder_reads;
+      setups_before = setups;
       ring(6, 2);
       while (!dut.fetch_handoff) begin
         tick();
@@ -841,6 +871,9 @@ module tb_capsule_builder;
       if (builder_reads != reads_before + 1) begin
         fail($sformatf("%0d SQE reads for a connection disabled %0d cycles after its first hand-off",
                        builder_reads - reads_before, offset + 1));
+      end
+      if (setups != setups_before) begin
+        fail($sformatf("setup of an SQE whose connection was disabled %0d cycles after its hand-off", offset + 1));
       end
     end
     $display("doorbell and disable races around the index check checked");
@@ -978,7 +1011,7 @@ module tb_capsule_builder;
     cid_wait_case();
     fetch_race_case();
 
-    // disable in mid-fetch: reads stop, SQEs already read still go, later doorbells are discarded
+    // disable in mid-fetch: reads stop, SQEs already read are dropped, later doorbells are discarded
     begin
       int reads_before;
       int setups_before;

@@ -67,6 +67,7 @@ module ntw_control_b_core
   logic                   plan_ready;
   logic [5:0]             plan_connection;
   logic [7:0]             plan_slot;
+  logic                   plan_drop;
   logic                   issue_valid;
   logic                   issue_ready;
   logic [5:0]             issue_connection;
@@ -141,6 +142,7 @@ module ntw_control_b_core
     .plan_ready(plan_ready),
     .plan_connection(plan_connection),
     .plan_slot(plan_slot),
+    .plan_drop(plan_drop),
     .issue_valid(issue_valid),
     .issue_ready(issue_ready),
     .issue_connection(issue_connection),
@@ -181,6 +183,7 @@ module ntw_control_b_core
     .plan_ready(plan_ready),
     .plan_connection(plan_connection),
     .plan_slot(plan_slot),
+    .plan_drop(plan_drop),
     .issue_valid(issue_valid),
     .issue_ready(issue_ready),
     .issue_connection(issue_connection),

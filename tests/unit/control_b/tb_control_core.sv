@@ -104,6 +104,7 @@ module tb_control_core;
   logic credit_fifo_ready;
   credit_t credit_fifo_data;
   logic sequencer_can_take;
+  logic plan_drop;
   logic grant;
   logic [5:0] status_connection = '0;
   logic [WINDOW_WIDTH-1:0] status_window;
@@ -140,6 +141,7 @@ module tb_control_core;
     .window_query(window_query),
     .window_query_stale(window_query_stale),
     .plan_valid(plan_valid), .plan_ready(plan_ready), .plan_connection(plan_connection), .plan_slot(plan_slot),
+    .plan_drop(plan_drop),
     .issue_valid(issue_valid), .issue_ready(issue_ready), .issue_connection(issue_connection),
     .issue_slot(issue_slot), .issue_length(issue_length), .issue_capsule(issue_capsule),
     .slot_planned(slot_planned),
@@ -156,6 +158,7 @@ module tb_control_core;
     .push_valid(push_valid), .push(push), .head_valid(head_valid), .head_event(head_event),
     .next_valid(next_valid), .next_event(next_event),
     .plan_valid(plan_valid), .plan_ready(plan_ready), .plan_connection(plan_connection), .plan_slot(plan_slot),
+    .plan_drop(plan_drop),
     .issue_valid(issue_valid), .issue_ready(issue_ready), .issue_connection(issue_connection),
     .issue_slot(issue_slot), .issue_length(issue_length), .issue_capsule(issue_capsule),
     .slot_planned(slot_planned),

@@ -291,6 +291,44 @@
     expect_idle_slots("enable");
   endtask
 
+  // A disabled connection's jobs leave its list without PDUs: a released CAPSULE or ACTIVE slot is freed, even behind
+  // another job, and a slot without a release fails and waits for one.
+  task automatic test_disable();
+    start_test("disable");
+    configure(12, 4096, 0, 1, 1);
+    give_credit(12, 76);
+    post(130, 12, 0, 12288, 0, 64'h1_2000, 0, 64'h1400_0000, 12288, 0);
+    wait_idle(300);
+    open_r2t(130, 7, 0, 12288);
+    post(131, 12, 0, 0, 0, 64'h1_2040, 0, 0, 0, 0);
+    post(132, 12, 0, 0, 0, 64'h1_2080, 0, 0, 0, 0);
+    wait_idle(300);
+    expect_equal(pdu_count, 1, "PDUs before the disable");
+    enabled[12] <= 1'b0;
+    repeat (2) tick();
+    release_and_wait(131);
+    release_and_wait(130);
+    wait_idle(200);
+    expect_busy(130, 0, "ACTIVE slot released on a disabled connection");
+    expect_busy(131, 0, "CAPSULE slot behind it released");
+    expect_busy(132, 1, "CAPSULE slot of a disabled connection without a release");
+    release_and_wait(132);
+    repeat (2) tick();
+    expect_busy(132, 0, "dropped CAPSULE slot released");
+    expect_equal(pdu_count, 1, "PDUs after the disable");
+    command[130].r2t_open = 1'b0;
+    command[131].active = 1'b0;
+    command[132].active = 1'b0;
+
+    // the connection's next life sends only its own capsule
+    enable(12);
+    give_credit(12, 1000);
+    post(131, 12, 1, 0, 0, 64'h1_20C0, 0, 0, 0, 0);
+    wait_idle(300);
+    expect_equal(pdu_count, 2, "PDUs after the enable");
+    expect_idle_slots("disable");
+  endtask
+
   // M1: a FAILED slot with its capsule job queued keeps its release until the capsule is issued
   task automatic test_m1();
     start_test("m1_failed_release");
@@ -625,6 +663,7 @@
     test_failed_setup();
     test_abort();
     test_enable();
+    test_disable();
     test_m1();
     test_m5();
     test_m6();

@@ -62,6 +62,7 @@ module tb_reset_state;
   logic credit_ready;
   logic can_take;
   logic grant;
+  logic plan_drop;
   logic [WINDOW_WIDTH-1:0] status_window;
   logic data_request_valid;
   data_request_t data_request;
@@ -90,6 +91,7 @@ module tb_reset_state;
     .window_query_valid(window_query_valid), .window_query_connection(window_query_connection),
     .window_query(window_query), .window_query_stale(window_query_stale),
     .plan_valid(plan_valid), .plan_ready(plan_ready), .plan_connection(plan_connection), .plan_slot(plan_slot),
+    .plan_drop(plan_drop),
     .issue_valid(issue_valid), .issue_ready(issue_ready), .issue_connection(issue_connection),
     .issue_slot(issue_slot), .issue_length(issue_length), .issue_capsule(issue_capsule),
     .slot_planned(slot_planned),
@@ -106,6 +108,7 @@ module tb_reset_state;
     .push_valid(push_valid), .push(push), .head_valid(head_valid), .head_event(head_event),
     .next_valid(next_valid), .next_event(next_event),
     .plan_valid(plan_valid), .plan_ready(plan_ready), .plan_connection(plan_connection), .plan_slot(plan_slot),
+    .plan_drop(plan_drop),
     .issue_valid(issue_valid), .issue_ready(issue_ready), .issue_connection(issue_connection),
     .issue_slot(issue_slot), .issue_length(issue_length), .issue_capsule(issue_capsule),
     .slot_planned(slot_planned),
@@ -153,6 +156,7 @@ module tb_reset_state;
       check_known("next_valid", next_valid, 1);
       check_known("granted_valid", granted_valid, 1);
       check_known("plan_valid", plan_valid, 1);
+      check_known("plan_drop", plan_drop, 1);
       check_known("issue_valid", issue_valid, 1);
       check_known("slot_planned", slot_planned, SLOTS);
       check_known("credit_ready", credit_ready, 1);
