@@ -341,6 +341,7 @@ module dervock_ntw
   logic [5:0]             enable_connection;
   logic                   disable_valid;
   logic [5:0]             disable_connection;
+  logic                   drained;
   logic                   config_write_valid;
   logic [5:0]             config_write_connection;
   connection_config_t     config_write;
@@ -429,6 +430,7 @@ module dervock_ntw
     .enable_connection(enable_connection),
     .disable_valid(disable_valid),
     .disable_connection(disable_connection),
+    .drained(drained),
     .config_write_valid(config_write_valid),
     .config_write_connection(config_write_connection),
     .config_write(config_write),
@@ -730,6 +732,10 @@ module dervock_ntw
     .window_query_stale(window_query_stale),
     .sequencer_can_take(sequencer_can_take),
     .grant(grant),
+    .pdu_written(capsule_sent || h2c_sent),
+    .drain_start(disable_valid),
+    .drain_connection(disable_connection),
+    .drained(drained),
     .status_connection(selected_connection),
     .status_window(selected_window)
   );

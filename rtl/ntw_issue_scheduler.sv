@@ -54,6 +54,12 @@ module ntw_issue_scheduler
   input  logic                         sequencer_can_take,
   output logic                         grant,
 
+  // PDUs written whole into the PDU FIFO, and the wait of an enable for the connection's earlier life
+  input  logic                         pdu_written,
+  input  logic                         drain_start,
+  input  logic [5:0]                   drain_connection,
+  output logic                         drained,
+
   // window of the selected connection for the registers
   input  logic [5:0]                   status_connection,
   output logic [WINDOW_WIDTH-1:0]      status_window
@@ -172,6 +178,7 @@ module ntw_issue_scheduler
   logic [CONNECTIONS-1:0] issue_select;
   logic decrement_valid;
   logic [7:0] decrement_group;
+  logic flight_room;
 
   always_comb begin
     for (int c = 0; c < CONNECTIONS; c++) begin
@@ -242,7 +249,7 @@ module ntw_issue_scheduler
   assign winner_capsule = !bypass_wins && pick_capsule;
 
   // Whether a grant may be made at all is applied to the pick's result.
-  assign grant_allowed = !issue_valid && sequencer_can_take && !abort && !reset;
+  assign grant_allowed = !issue_valid && sequencer_can_take && flight_room && !abort && !reset;
   assign grant_found = pick_found && grant_allowed;
   assign winner = grant_allowed ? pick : '0;
   assign grant = grant_found;
@@ -1176,9 +1183,108 @@ module ntw_issue_scheduler
     end
   end
 
+  // ---------------------------------------------------------------------------------------------------------------
+  // the wait of an enable for the connection's earlier life
+
+  // The connection of every PDU granted and not yet written whole into the PDU FIFO, in grant order, which is the
+  // order the assembler writes them. Each is recorded from the issue request in the cycle after its grant, so the
+  // grant's late select drives no entry. The grant waits while the list is nearly full, which the sequencer and
+  // assembler never let it reach.
+  localparam int FLIGHT_DEPTH = 32;
+
+  logic [5:0] flight_connection [FLIGHT_DEPTH];
+  logic [FLIGHT_DEPTH-1:0] flight_valid;
+  logic [4:0] flight_write;
+  logic [4:0] flight_read;
+  logic [5:0] flight_count;
+  logic flight_pop;
+
+  // After a host abort the assembler may still finish PDUs that the abort took off the list.
+  assign flight_pop = pdu_written && flight_valid[flight_read];
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      flight_valid <= '0;
+      flight_write <= '0;
+      flight_read <= '0;
+      flight_count <= '0;
+      flight_room <= 1'b1;
+    end else begin
+      for (int e = 0; e < FLIGHT_DEPTH; e++) begin
+        if (decrement_valid && flight_write == 5'(e)) begin
+          flight_valid[e] <= 1'b1;
+        end else if (flight_pop && flight_read == 5'(e)) begin
+          flight_valid[e] <= 1'b0;
+        end
+      end
+      if (decrement_valid) begin
+        flight_write <= flight_write + 5'd1;
+      end
+      if (flight_pop) begin
+        flight_read <= flight_read + 5'd1;
+      end
+      flight_count <= flight_count + 6'(decrement_valid) - 6'(flight_pop);
+      flight_room <= flight_count < 6'd28;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int e = 0; e < FLIGHT_DEPTH; e++) begin
+      if (decrement_valid && flight_write == 5'(e)) begin
+        flight_connection[e] <= issue_connection;
+      end
+    end
+  end
+
+  // The enable disables its connection first. Its last grant can come a cycle after the disable and enters the
+  // list two cycles later, and a job can still be pushed four cycles after the disable, so the list of PDUs and
+  // the job list are looked at from the sixth cycle after it.
+  logic [2:0] drain_settle;
+  logic [5:0] drain_number;
+  logic [CONNECTIONS-1:0] drain_select;
+  logic flight_match;
+  logic drain_idle;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      drain_number <= '0;
+      drain_select <= '0;
+    end else if (drain_start) begin
+      drain_number <= drain_connection;
+      drain_select <= connection_decode(drain_connection);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    logic match;
+    match = 1'b0;
+    for (int e = 0; e < FLIGHT_DEPTH; e++) begin
+      match = match || (flight_valid[e] && flight_connection[e] == drain_number);
+    end
+    flight_match <= match;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      drain_settle <= '0;
+      drain_idle <= 1'b1;
+    end else begin
+      if (drain_start) begin
+        drain_settle <= 3'd5;
+      end else if (drain_settle != '0) begin
+        drain_settle <= drain_settle - 3'd1;
+      end
+      drain_idle <= !drain_start && drain_settle == '0 && !flight_match && |(empty & drain_select);
+    end
+  end
+
+  assign drained = drain_idle && !drain_start;
+
 `ifndef SYNTHESIS
   always @(posedge clock) begin
     if (!reset && !abort) begin
+      assert (!(decrement_valid && flight_count == 6'(FLIGHT_DEPTH)))
+        else $error("grant with the list of PDUs in flight full");
       assert (push_here == (push_valid ? connection_decode(push.connection) : '0))
         else $error("pushed connection %0d differs from its one-hot copy", push.connection);
       assert (push_valid_copy == {8{push_valid}})

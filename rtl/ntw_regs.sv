@@ -2,8 +2,9 @@
 //
 // An access from the register port is registered, decoded and answered with done two cycles later. The context
 // memory has one port, which the capsule builder's SQE fetch may take in any cycle but never two in a row, so a
-// connection command waits at most one cycle for it. Enable reads the context word, loads the scheduler's copy of
-// MAXH2CDATA, CPDA and the digest enables, and then enables the connection in the builder.
+// connection command waits at most one cycle for it. Enable first disables the connection and waits until the
+// scheduler reports its earlier life gone, then reads the context word, loads the scheduler's copy of MAXH2CDATA,
+// CPDA and the digest enables, and enables the connection in the builder.
 module ntw_regs
   import ntw_pkg::*;
 #(
@@ -33,6 +34,7 @@ module ntw_regs
   output logic [5:0]               enable_connection,
   output logic                     disable_valid,
   output logic [5:0]               disable_connection,
+  input  logic                     drained,
   output logic                     config_write_valid,
   output logic [5:0]               config_write_connection,
   output connection_config_t       config_write,
@@ -191,11 +193,12 @@ module ntw_regs
   // ---------------------------------------------------------------------------------------------------------------
   // connection commands
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     COMMAND_IDLE,
     COMMAND_READ_REQUEST,
     COMMAND_READ_DATA,
     COMMAND_WRITE_REQUEST,
+    COMMAND_ENABLE_DRAIN,
     COMMAND_ENABLE_REQUEST,
     COMMAND_ENABLE_DATA,
     COMMAND_ENABLE_CONFIG,
@@ -233,7 +236,7 @@ module ntw_regs
               COMMAND_WRITE: command_state <= COMMAND_WRITE_REQUEST;
               COMMAND_ENABLE: begin
                 if (!abort) begin
-                  command_state <= COMMAND_ENABLE_REQUEST;
+                  command_state <= COMMAND_ENABLE_DRAIN;
                 end
               end
               default: command_state <= COMMAND_IDLE;
@@ -251,6 +254,11 @@ module ntw_regs
         COMMAND_WRITE_REQUEST: begin
           if (memory_write) begin
             command_state <= COMMAND_IDLE;
+          end
+        end
+        COMMAND_ENABLE_DRAIN: begin
+          if (drained) begin
+            command_state <= COMMAND_ENABLE_REQUEST;
           end
         end
         COMMAND_ENABLE_REQUEST: begin
@@ -299,7 +307,7 @@ module ntw_regs
       disable_valid <= 1'b0;
       disable_connection <= '0;
     end else begin
-      disable_valid <= command_start && command_code == COMMAND_DISABLE;
+      disable_valid <= command_start && (command_code == COMMAND_DISABLE || command_code == COMMAND_ENABLE);
       if (command_start) begin
         disable_connection <= conn_select;
       end

@@ -33,6 +33,7 @@ module tb_regs;
   logic [5:0] enable_connection;
   logic disable_valid;
   logic [5:0] disable_connection;
+  logic drained;
   logic config_write_valid;
   logic [5:0] config_write_connection;
   connection_config_t config_write;
@@ -91,6 +92,7 @@ module tb_regs;
     .enable_connection(enable_connection),
     .disable_valid(disable_valid),
     .disable_connection(disable_connection),
+    .drained(drained),
     .config_write_valid(config_write_valid),
     .config_write_connection(config_write_connection),
     .config_write(config_write),
@@ -217,6 +219,28 @@ module tb_regs;
     end
   end
 
+  // The scheduler reports the earlier life gone some cycles after a disable, and never in the disable's own cycle.
+  int drain_cycles = 6;
+  bit drain_hold = 1'b0;
+  int drain_left = 0;
+  logic drain_done;
+
+  always @(posedge clock) begin
+    if (reset) begin
+      drain_done <= 1'b1;
+      drain_left = 0;
+    end else if (disable_valid) begin
+      drain_done <= 1'b0;
+      drain_left = drain_cycles;
+    end else if (drain_left > 0) begin
+      drain_left--;
+    end else if (!drain_hold) begin
+      drain_done <= 1'b1;
+    end
+  end
+
+  assign drained = drain_done && !disable_valid;
+
   // status of the selected connection, registered once as the builder and scheduler do
   always @(posedge clock) begin
     sq_head <= 16'h1000 + 16'(selected_connection);
@@ -236,6 +260,7 @@ module tb_regs;
   connection_config_t last_config;
   logic [7:0] last_release;
   longint config_cycle;
+  longint disable_cycle;
 
   always @(posedge clock) begin
     if (enable_valid) begin
@@ -244,10 +269,14 @@ module tb_regs;
       if (cycle != config_cycle + 1) begin
         fail("enable did not follow its configuration write");
       end
+      if (last_disable != enable_connection || cycle <= disable_cycle + drain_cycles) begin
+        fail("enable did not wait for the disable of its connection to drain");
+      end
     end
     if (disable_valid) begin
       disables++;
       last_disable = disable_connection;
+      disable_cycle = cycle;
     end
     if (config_write_valid) begin
       configs++;
@@ -413,8 +442,8 @@ module tb_regs;
     if (configs != 1 || enables != 1 || last_enable != 37 || last_config_connection != 37) begin
       fail($sformatf("enable: %0d configs, %0d enables, connection %0d", configs, enables, last_enable));
     end
-    if (disables != 0) begin
-      fail("disable written while busy was taken");
+    if (disables != 1) begin
+      fail("enable sent no disable first, or a disable written while busy was taken");
     end
     if (last_config.max_h2c_data != 24'd131072 || last_config.cpda != 5'd23 || !last_config.header_digest
         || last_config.data_digest) begin
@@ -430,10 +459,24 @@ module tb_regs;
     end
     poll_command();
     expect_register(10'h060, 32'h0000_0008, "ENABLED_LOW");
+
+    // an enable stays busy until the scheduler reports the connection's earlier life gone
+    drain_hold = 1'b1;
+    write_register(10'h014, 32'd3);
+    wait_cycles(100);
+    read_register(10'h014, data);
+    if (!data[0] || enables != 2) begin
+      fail("enable did not wait for the drain");
+    end
+    drain_hold = 1'b0;
+    poll_command();
+    if (enables != 3 || disables != 3) begin
+      fail($sformatf("enable after the drain: %0d enables, %0d disables", enables, disables));
+    end
     write_register(10'h010, 32'd37);
     write_register(10'h014, 32'd4);
     poll_command();
-    if (disables != 1 || last_disable != 37) begin
+    if (disables != 4 || last_disable != 37) begin
       fail("disable not sent");
     end
     expect_register(10'h018, 0, "CONN_STATE of 37 after disable");
@@ -441,7 +484,7 @@ module tb_regs;
     poll_command();
     write_register(10'h014, 32'd0);
     poll_command();
-    if (configs != 2 || enables != 2 || disables != 1) begin
+    if (configs != 3 || enables != 3 || disables != 4) begin
       fail("unknown command codes had effects");
     end
 
@@ -454,7 +497,7 @@ module tb_regs;
     write_register(10'h014, 32'd3);
     poll_command();
     net_abort <= 1'b0;
-    if (enables != 2) begin
+    if (enables != 3) begin
       fail("enable taken during an abort");
     end
     $display("connection commands checked");

@@ -135,6 +135,7 @@ module tb_reset_state;
     .enable_connection(regs_enable_connection),
     .disable_valid(regs_disable_valid),
     .disable_connection(regs_disable_connection),
+    .drained(1'b1),
     .config_write_valid(regs_config_write_valid),
     .config_write_connection(regs_config_write_connection),
     .config_write(regs_config_write),

@@ -40,6 +40,10 @@ module ntw_control_b_core
   input  logic [63:0]            enabled,
   input  logic                   enable_valid,
   input  logic [5:0]             enable_connection,
+  input  logic                   disable_valid,
+  input  logic [5:0]             disable_connection,
+  output logic                   drained,
+  input  logic                   pdu_written,
   input  logic                   credit_valid,
   output logic                   credit_ready,
   input  credit_t                credit,
@@ -196,6 +200,10 @@ module ntw_control_b_core
     .window_query_stale(window_query_stale),
     .sequencer_can_take(sequencer_can_take),
     .grant(grant),
+    .pdu_written(pdu_written),
+    .drain_start(disable_valid),
+    .drain_connection(disable_connection),
+    .drained(drained),
     .status_connection(selected_connection),
     .status_window(selected_window)
   );

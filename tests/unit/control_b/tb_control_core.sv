@@ -105,6 +105,9 @@ module tb_control_core;
   credit_t credit_fifo_data;
   logic sequencer_can_take;
   logic plan_drop;
+  logic drain_start = 1'b0;
+  logic [5:0] drain_connection = '0;
+  logic drained;
   logic grant;
   logic [5:0] status_connection = '0;
   logic [WINDOW_WIDTH-1:0] status_window;
@@ -166,6 +169,8 @@ module tb_control_core;
     .window_query(window_query),
     .window_query_stale(window_query_stale),
     .sequencer_can_take(sequencer_can_take), .grant(grant),
+    .pdu_written(job_valid && job_ready), .drain_start(drain_start), .drain_connection(drain_connection),
+    .drained(drained),
     .status_connection(status_connection), .status_window(status_window)
   );
 

@@ -326,6 +326,29 @@
     post(131, 12, 1, 0, 0, 64'h1_20C0, 0, 0, 0, 0);
     wait_idle(300);
     expect_equal(pdu_count, 2, "PDUs after the enable");
+
+    // The drain that an enable waits for ends only when the list is empty and the connection's PDUs have reached
+    // the assembler, which the bench counts as written. The sequencer takes two, and the third capsule is dropped.
+    assembler_stall = 1'b1;
+    post(132, 12, 1, 0, 0, 64'h1_2100, 0, 0, 0, 0);
+    post(133, 12, 1, 0, 0, 64'h1_2140, 0, 0, 0, 0);
+    post(134, 12, 1, 0, 0, 64'h1_2180, 0, 0, 0, 0);
+    repeat (40) tick();
+    enabled[12] <= 1'b0;
+    drain_start <= 1'b1;
+    drain_connection <= 6'd12;
+    tick();
+    drain_start <= 1'b0;
+    repeat (60) tick();
+    expect_equal(int'(drained), 0, "drained with PDUs of the connection in the sequencer");
+    expect_busy(134, 1, "dropped capsule's slot");
+    assembler_stall = 1'b0;
+    wait_idle(300);
+    expect_equal(int'(drained), 1, "drained once the PDUs have gone");
+    expect_equal(pdu_count, 4, "PDUs of a connection disabled with two granted");
+    release_and_wait(134);
+    command[134].active = 1'b0;
+    repeat (2) tick();
     expect_idle_slots("disable");
   endtask
 

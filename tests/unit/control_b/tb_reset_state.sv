@@ -63,6 +63,7 @@ module tb_reset_state;
   logic can_take;
   logic grant;
   logic plan_drop;
+  logic drained;
   logic [WINDOW_WIDTH-1:0] status_window;
   logic data_request_valid;
   data_request_t data_request;
@@ -115,6 +116,7 @@ module tb_reset_state;
     .window_query_connection(window_query_connection),
     .window_query(window_query), .window_query_stale(window_query_stale),
     .sequencer_can_take(can_take), .grant(grant),
+    .pdu_written(1'b0), .drain_start(1'b0), .drain_connection(6'd0), .drained(drained),
     .status_connection(6'd0), .status_window(status_window)
   );
 
@@ -157,6 +159,7 @@ module tb_reset_state;
       check_known("granted_valid", granted_valid, 1);
       check_known("plan_valid", plan_valid, 1);
       check_known("plan_drop", plan_drop, 1);
+      check_known("drained", drained, 1);
       check_known("issue_valid", issue_valid, 1);
       check_known("slot_planned", slot_planned, SLOTS);
       check_known("credit_ready", credit_ready, 1);
