@@ -147,15 +147,34 @@ Connection commands
 ~~~~~~~~~~~~~~~~~~~
 
 CONN_COMMAND acts on the connection in CONN_SELECT. Read copies the context word into CONTEXT_DATA0..7. Write
-copies CONTEXT_DATA0..7 into the context word. Enable sets the connection's tail, fetch index and head to 0, copies
-MAXH2CDATA, CPDA and the digest enables into the scheduler, sets the window to zero, and enables the connection. Disable stops SQE fetches
-and grants for the connection. Its queued jobs, slots and window stay, and its PDUs already granted are sent. A
-command is done when CONN_COMMAND reads 0. A write to CONN_COMMAND while a command is busy is ignored. An enable
+copies CONTEXT_DATA0..7 into the context word.
+
+Disable ends the connection's life. It stops SQE fetches and grants for the connection, and the engine drops every
+SQE of the connection that it has read but not yet set up in a slot. Every job in the connection's list then leaves
+the list without a PDU, and its command becomes FAILED (or is freed, if a SLOT_RELEASE for it came first). PDUs
+granted before the disable are still sent in full. The disable frees no slot and leaves the window as it is. The
+connection's commands keep their slots until software releases them with SLOT_RELEASE, which on a disabled
+connection frees a slot in any state (:doc:`spec`, Releasing a slot). An SQE read error disables the connection
+in the same way.
+
+Enable first disables the connection as above, and waits until the connection's job list is empty and every PDU
+granted to it has been written into the PDU FIFO. It then sets the connection's tail, fetch index and head to 0,
+copies MAXH2CDATA, CPDA and the digest enables into the scheduler, sets the window to zero, and enables the
+connection. Nothing that was queued in the connection's earlier life is sent after the enable, and the SQ indices
+count only the SQEs of the new life. The wait takes about ten core cycles when the list is already empty and no
+PDU of the connection is in flight, and otherwise lasts until its jobs have left the list and its PDUs the
+assembler.
+
+A command is done when CONN_COMMAND reads 0. A write to CONN_COMMAND while a command is busy is ignored. An enable
 command is ignored while the core sees a host or net reset.
 
 A typical bring-up of a connection: write CONTEXT_DATA0..7, write CONN_SELECT, write CONN_COMMAND = 2, poll it to 0,
 write CONN_COMMAND = 3, poll it to 0, then have the TCP engine start the connection and ring doorbells. Credits
 that arrive before the enable are discarded.
+
+A typical teardown, when the TCP connection is gone: write CONN_SELECT and CONN_COMMAND = 4, then write SLOT_RELEASE
+for every command of the connection that software has not seen complete. Each CID can be used again, on any
+connection, once its SLOT_RELEASE write has been acknowledged. The connection is brought up again as above.
 
 Where requests meet
 -------------------
@@ -181,8 +200,13 @@ builder reads the context                       frees at least every other cycle
                                                 new SQ fields is free
 a doorbell for a disabled connection            accepted and discarded
 a credit for a disabled connection              accepted and discarded
-CONN_COMMAND enable on an enabled connection    the SQ indices are reset; software must not do this with SQEs
+CONN_COMMAND enable on an enabled connection    the enable ends the connection's earlier life as a disable does,
+                                                then resets the SQ indices; software must not do this with SQEs
                                                 outstanding
+a disable or an SQE read error while the        the SQE is dropped, also while it waits on its slot (CID_WAIT), and
+builder holds an SQE of the connection          one whose in-capsule list is being read once the list has returned
+an R2T for a slot in WAIT on a disabled         accepted; its H2C job leaves the list without a PDU and the command
+connection                                      becomes FAILED
 two SQEs with the same CID[7:0]                 the second waits until the first's slot is free (CID_WAIT is set)
                                                 and all SQEs behind it wait too
 SLOT_RELEASE of a FREE slot                     nothing happens

@@ -215,9 +215,9 @@ delays lies on that path when no other grant or request waits.
 Neither model covers the resets of one domain, which are left to the testbench. Neither has connection enable
 and disable either. The zeroing of a window on an enable and the drop of a credit for a disabled connection are
 left to the unit bench (enable test) and the testbench, and no run checks the bypass that is closed after an
-enable. Earlier versions of the message
-model with a fault budget per kind, unbounded slot reuse and a separate credit step ran past five minutes, and
-were cut down to the sizes above.
+enable. The drop of a disabled connection's SQEs and jobs and the enable's wait for them are left to the unit
+benches and the testbench too. Earlier versions of the message model with a fault budget per kind, unbounded slot
+reuse and a separate credit step ran past five minutes, and were cut down to the sizes above.
 The message model also leaves out the SQ ring and head, doorbells, capsules whose in-capsule data spans more than
 two blocks, host data read errors, the assembler and digests, and the timing of the credit FIFO (a credit is
 added to the window when the TCP engine sends the PDU). It allows one fault per run and three commands.

@@ -273,7 +273,8 @@ FREE       no command
 CAPSULE    the capsule job is queued or being issued
 WAIT       the capsule has been issued and the command waits for an R2T
 ACTIVE     an R2T has been accepted and its H2C job is queued or being issued
-FAILED     an SGL error or a descriptor read error was found; R2Ts for the slot are dropped
+FAILED     an SGL error or a descriptor read error was found, or the command's job was dropped on a disabled
+           connection; R2Ts for the slot are dropped
 =========  ===============================================================================================
 
 A slot becomes CAPSULE when its SQE is set up. It is freed when the capsule is issued, for a command without data
@@ -296,6 +297,13 @@ PDU is granted after the release has been written. A slot in CAPSULE is freed wh
 release of a FREE slot does nothing. PDUs already granted are sent in full, because their reads are tracked by the
 PDU, not by the slot. An R2T for a slot with a release request is dropped. SLOT_BUSY shows which slots are not
 FREE.
+
+A disable does not free slots. On a disabled connection every job leaves its list at the head without a PDU
+(`Issue scheduler`_), so a release there frees a slot in any state: a slot in CAPSULE or ACTIVE when its job
+leaves the list, which happens within a few cycles per job ahead of it, and a slot whose job has already left at
+once, in both cases after a descriptor read in flight has returned. A command whose job leaves without a release
+request becomes FAILED and waits for its release, and a command in WAIT stays in WAIT. Software therefore releases
+every command of a connection that it tears down, and may use the CIDs again after the acknowledges.
 
 The register write to SLOT_RELEASE is acknowledged only after the release operation has read the slot. Software
 posts the slot's next SQE only after that acknowledge, so a release can never hit the next command of the slot.
@@ -344,8 +352,10 @@ The head of a connection advances by one when the assembler has taken the SQE by
 of the SQE), so software never overwrites an SQE that the engine has still to read.
 
 An SQE read that returns SLVERR or DECERR disables its connection, sets SQE_READ_ERROR and records the connection in
-ERROR_CONNECTION. The connection's fetch index is set back to the failed entry, and SQEs of that connection already
-in flight behind it are dropped when they return.
+ERROR_CONNECTION. The connection's fetch index is set back to the failed entry. After an SQE read error or a
+disable, the builder sets up no more SQEs of the connection: SQE reads in flight are dropped when they return,
+SQEs waiting to be parsed when the parser takes them, and the SQE in the parser before its slot check or setup. An
+in-capsule list read of that SQE is still awaited first.
 
 The indices sit in 64 clock-gated registers each, spread over a large area, so we keep every path into them short.
 An enable is registered with its connection decoded to one bit per connection, so it takes effect in the cycle after
@@ -466,6 +476,22 @@ The slot table sends the connection of each push, plan result and next plan both
 per connection, and with a push also the mask of the connections numbered below it, all from its own registers.
 The scheduler reads the pushed or reported connection's list, enable and round-robin state through AND-OR trees of
 these bits, so no register bit selects a 64-way multiplexer on the path from a push to the grant.
+
+A disabled connection keeps no plan. A ready or waiting plan of a disabled connection goes back to none, and the
+plan request for its head job then asks the table to drop the job. The plan operation takes the job off the list
+without a PDU and puts its slot in FAILED, or frees it when a release request is set. The list of a disabled
+connection therefore drains one plan operation per job, and a grant made in the cycle after the disable is the
+last PDU of the connection.
+
+An enable waits for the connection's earlier life to leave. The register file disables the connection at the start
+of the command, and the scheduler reports the connection drained once its job list is empty and none of its PDUs
+is on the way to the PDU FIFO. For this the scheduler lists the connection of every PDU from the cycle after its
+grant until the assembler has written the PDU's last beat, 32 entries in grant order, which is also the order the
+assembler writes them. A grant waits while 28 are listed, a number the sequencer and the assembler do not let the
+list reach. The last grant of the connection can come a cycle after the disable, and a setup or R2T of the cycle
+of the disable pushes its job four cycles later, so the scheduler looks at both lists from the sixth cycle after
+the disable. Only then does the enable reset the SQ indices and the window, so a capsule of the earlier life can
+no longer move the new life's head.
 
 Read sequencer
 ~~~~~~~~~~~~~~
