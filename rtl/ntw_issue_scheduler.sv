@@ -1228,12 +1228,23 @@ module ntw_issue_scheduler
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int e = 0; e < FLIGHT_DEPTH; e++) begin
-      if (decrement_valid && flight_write == 5'(e)) begin
-        flight_connection[e] <= issue_connection;
-      end
+  for (genvar e = 0; e < FLIGHT_DEPTH; e++) begin : g_flight
+    logic flight_clock;
+
+    ntw_clock_gate u_flight_gate (
+      .clock(clock),
+      .enable(decrement_valid && flight_write == 5'(e)),
+      .test_enable(scan_enable),
+      .gated_clock(flight_clock)
+    );
+
+    logic [5:0] value;
+
+    always_ff @(posedge flight_clock) begin
+      value <= issue_connection;
     end
+
+    assign flight_connection[e] = value;
   end
 
   // The enable disables its connection first. Its last grant can come a cycle after the disable and enters the
