@@ -152,7 +152,7 @@ copies CONTEXT_DATA0..7 into the context word.
 Disable ends the connection's life. It stops SQE fetches and grants for the connection, and the engine drops every
 SQE of the connection that it has read but not yet set up in a slot. Every job in the connection's list then leaves
 the list without a PDU, and its command becomes FAILED (or is freed, if a SLOT_RELEASE for it came first). PDUs
-granted before the disable are still sent in full. The disable frees no slot and leaves the window as it is. The
+already granted, the last of them in the cycle after the disable, are still sent in full. The disable frees no slot and leaves the window as it is. The
 connection's commands keep their slots until software releases them with SLOT_RELEASE, which on a disabled
 connection frees a slot in any state (:doc:`spec`, Releasing a slot). An SQE read error disables the connection
 in the same way.
