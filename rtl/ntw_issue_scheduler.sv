@@ -787,6 +787,114 @@ module ntw_issue_scheduler
   end
 
   // ---------------------------------------------------------------------------------------------------------------
+  // the wait of an enable for the connection's earlier life
+
+  // The connection of every PDU granted and not yet written whole into the PDU FIFO, in grant order, which is the
+  // order the assembler writes them. Each is recorded from the issue request in the cycle after its grant, so the
+  // grant's late select drives no entry. The grant waits while the list is nearly full, which the sequencer and
+  // assembler never let it reach.
+  localparam int FLIGHT_DEPTH = 32;
+
+  logic [5:0] flight_connection [FLIGHT_DEPTH];
+  logic [FLIGHT_DEPTH-1:0] flight_valid;
+  logic [4:0] flight_write;
+  logic [4:0] flight_read;
+  logic [5:0] flight_count;
+  logic flight_pop;
+
+  // After a host abort the assembler may still finish PDUs that the abort took off the list.
+  assign flight_pop = pdu_written && flight_valid[flight_read];
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      flight_valid <= '0;
+      flight_write <= '0;
+      flight_read <= '0;
+      flight_count <= '0;
+      flight_room <= 1'b1;
+    end else begin
+      for (int e = 0; e < FLIGHT_DEPTH; e++) begin
+        if (decrement_valid && flight_write == 5'(e)) begin
+          flight_valid[e] <= 1'b1;
+        end else if (flight_pop && flight_read == 5'(e)) begin
+          flight_valid[e] <= 1'b0;
+        end
+      end
+      if (decrement_valid) begin
+        flight_write <= flight_write + 5'd1;
+      end
+      if (flight_pop) begin
+        flight_read <= flight_read + 5'd1;
+      end
+      flight_count <= flight_count + 6'(decrement_valid) - 6'(flight_pop);
+      flight_room <= flight_count < 6'd28;
+    end
+  end
+
+  for (genvar e = 0; e < FLIGHT_DEPTH; e++) begin : g_flight
+    logic flight_clock;
+
+    ntw_clock_gate u_flight_gate (
+      .clock(clock),
+      .enable(decrement_valid && flight_write == 5'(e)),
+      .test_enable(scan_enable),
+      .gated_clock(flight_clock)
+    );
+
+    logic [5:0] value;
+
+    always_ff @(posedge flight_clock) begin
+      value <= issue_connection;
+    end
+
+    assign flight_connection[e] = value;
+  end
+
+  // The enable disables its connection first. Its last grant can come a cycle after the disable and enters the
+  // list two cycles later, and a job can still be pushed four cycles after the disable, so the list of PDUs and
+  // the job list are looked at from the sixth cycle after it.
+  logic [2:0] drain_settle;
+  logic [5:0] drain_number;
+  logic [CONNECTIONS-1:0] drain_select;
+  logic flight_match;
+  logic drain_idle;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      drain_number <= '0;
+      drain_select <= '0;
+    end else if (drain_start) begin
+      drain_number <= drain_connection;
+      drain_select <= connection_decode(drain_connection);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    logic match;
+    match = 1'b0;
+    for (int e = 0; e < FLIGHT_DEPTH; e++) begin
+      match = match || (flight_valid[e] && flight_connection[e] == drain_number);
+    end
+    flight_match <= match;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      drain_settle <= '0;
+      drain_idle <= 1'b1;
+    end else begin
+      if (drain_start) begin
+        drain_settle <= 3'd5;
+      end else if (drain_settle != '0) begin
+        drain_settle <= drain_settle - 3'd1;
+      end
+      drain_idle <= !drain_start && drain_settle == '0 && !flight_match && |(empty & drain_select);
+    end
+  end
+
+  assign drained = drain_idle && !drain_start;
+
+  // ---------------------------------------------------------------------------------------------------------------
   // windows: one read-modify-write unit for every connection
   //
   // Each operation is read in one cycle, added in the next and written in the one after. The cycle after a grant
@@ -1182,114 +1290,6 @@ module ntw_issue_scheduler
       end
     end
   end
-
-  // ---------------------------------------------------------------------------------------------------------------
-  // the wait of an enable for the connection's earlier life
-
-  // The connection of every PDU granted and not yet written whole into the PDU FIFO, in grant order, which is the
-  // order the assembler writes them. Each is recorded from the issue request in the cycle after its grant, so the
-  // grant's late select drives no entry. The grant waits while the list is nearly full, which the sequencer and
-  // assembler never let it reach.
-  localparam int FLIGHT_DEPTH = 32;
-
-  logic [5:0] flight_connection [FLIGHT_DEPTH];
-  logic [FLIGHT_DEPTH-1:0] flight_valid;
-  logic [4:0] flight_write;
-  logic [4:0] flight_read;
-  logic [5:0] flight_count;
-  logic flight_pop;
-
-  // After a host abort the assembler may still finish PDUs that the abort took off the list.
-  assign flight_pop = pdu_written && flight_valid[flight_read];
-
-  always_ff @(posedge clock) begin
-    if (reset || abort) begin
-      flight_valid <= '0;
-      flight_write <= '0;
-      flight_read <= '0;
-      flight_count <= '0;
-      flight_room <= 1'b1;
-    end else begin
-      for (int e = 0; e < FLIGHT_DEPTH; e++) begin
-        if (decrement_valid && flight_write == 5'(e)) begin
-          flight_valid[e] <= 1'b1;
-        end else if (flight_pop && flight_read == 5'(e)) begin
-          flight_valid[e] <= 1'b0;
-        end
-      end
-      if (decrement_valid) begin
-        flight_write <= flight_write + 5'd1;
-      end
-      if (flight_pop) begin
-        flight_read <= flight_read + 5'd1;
-      end
-      flight_count <= flight_count + 6'(decrement_valid) - 6'(flight_pop);
-      flight_room <= flight_count < 6'd28;
-    end
-  end
-
-  for (genvar e = 0; e < FLIGHT_DEPTH; e++) begin : g_flight
-    logic flight_clock;
-
-    ntw_clock_gate u_flight_gate (
-      .clock(clock),
-      .enable(decrement_valid && flight_write == 5'(e)),
-      .test_enable(scan_enable),
-      .gated_clock(flight_clock)
-    );
-
-    logic [5:0] value;
-
-    always_ff @(posedge flight_clock) begin
-      value <= issue_connection;
-    end
-
-    assign flight_connection[e] = value;
-  end
-
-  // The enable disables its connection first. Its last grant can come a cycle after the disable and enters the
-  // list two cycles later, and a job can still be pushed four cycles after the disable, so the list of PDUs and
-  // the job list are looked at from the sixth cycle after it.
-  logic [2:0] drain_settle;
-  logic [5:0] drain_number;
-  logic [CONNECTIONS-1:0] drain_select;
-  logic flight_match;
-  logic drain_idle;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      drain_number <= '0;
-      drain_select <= '0;
-    end else if (drain_start) begin
-      drain_number <= drain_connection;
-      drain_select <= connection_decode(drain_connection);
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    logic match;
-    match = 1'b0;
-    for (int e = 0; e < FLIGHT_DEPTH; e++) begin
-      match = match || (flight_valid[e] && flight_connection[e] == drain_number);
-    end
-    flight_match <= match;
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset || abort) begin
-      drain_settle <= '0;
-      drain_idle <= 1'b1;
-    end else begin
-      if (drain_start) begin
-        drain_settle <= 3'd5;
-      end else if (drain_settle != '0) begin
-        drain_settle <= drain_settle - 3'd1;
-      end
-      drain_idle <= !drain_start && drain_settle == '0 && !flight_match && |(empty & drain_select);
-    end
-  end
-
-  assign drained = drain_idle && !drain_start;
 
 `ifndef SYNTHESIS
   always @(posedge clock) begin
