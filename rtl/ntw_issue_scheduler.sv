@@ -1294,8 +1294,6 @@ module ntw_issue_scheduler
 `ifndef SYNTHESIS
   always @(posedge clock) begin
     if (!reset && !abort) begin
-      assert (!(decrement_valid && flight_count == 6'(FLIGHT_DEPTH)))
-        else $error("grant with the list of PDUs in flight full");
       assert (push_here == (push_valid ? connection_decode(push.connection) : '0))
         else $error("pushed connection %0d differs from its one-hot copy", push.connection);
       assert (push_valid_copy == {8{push_valid}})
@@ -1352,6 +1350,8 @@ module ntw_issue_scheduler
       end
       assert (!(grant_found && decrement_valid))
         else $error("grant of connection %0d in the cycle after a grant", winner_index);
+      assert (!(decrement_valid && flight_count == 6'(FLIGHT_DEPTH)))
+        else $error("grant with the list of PDUs in flight full");
       assert (!(enable_valid && zero_held && decrement_valid))
         else $error("enable of connection %0d while a zeroing still waits", enable_connection);
       if (grant_found) begin
