@@ -40,6 +40,10 @@ module ntw_control_b_core
   input  logic [63:0]            enabled,
   input  logic                   enable_valid,
   input  logic [5:0]             enable_connection,
+  input  logic                   disable_valid,
+  input  logic [5:0]             disable_connection,
+  output logic                   drained,
+  input  logic                   pdu_written,
   input  logic                   credit_valid,
   output logic                   credit_ready,
   input  credit_t                credit,
@@ -67,6 +71,7 @@ module ntw_control_b_core
   logic                   plan_ready;
   logic [5:0]             plan_connection;
   logic [7:0]             plan_slot;
+  logic                   plan_drop;
   logic                   issue_valid;
   logic                   issue_ready;
   logic [5:0]             issue_connection;
@@ -141,6 +146,7 @@ module ntw_control_b_core
     .plan_ready(plan_ready),
     .plan_connection(plan_connection),
     .plan_slot(plan_slot),
+    .plan_drop(plan_drop),
     .issue_valid(issue_valid),
     .issue_ready(issue_ready),
     .issue_connection(issue_connection),
@@ -181,6 +187,7 @@ module ntw_control_b_core
     .plan_ready(plan_ready),
     .plan_connection(plan_connection),
     .plan_slot(plan_slot),
+    .plan_drop(plan_drop),
     .issue_valid(issue_valid),
     .issue_ready(issue_ready),
     .issue_connection(issue_connection),
@@ -193,6 +200,10 @@ module ntw_control_b_core
     .window_query_stale(window_query_stale),
     .sequencer_can_take(sequencer_can_take),
     .grant(grant),
+    .pdu_written(pdu_written),
+    .drain_start(disable_valid),
+    .drain_connection(disable_connection),
+    .drained(drained),
     .status_connection(selected_connection),
     .status_window(selected_window)
   );
