@@ -749,23 +749,26 @@ module ntw_tb;
       if (head[31:16] != 1 || head[15:0] > 1)
         fail($sformatf("errors: CONN_SQ_HEAD %08h after SQE 1 failed, expected fetch index 1 and head 0 or 1", head));
 
-      // The capsule of SQE 0 may still wait in the disabled connection's list. It leaves after the
-      // enable, and reads its SQE again, so SQ entry 0 is rewritten only once it has gone.
+      // SQE 0's command may still wait in the disabled connection's list, as a capsule job or, once its capsule
+      // has left, as an H2C job. It belongs to the earlier life, so software releases it and nothing of it may
+      // leave after the enable.
       wait_ns(600);
+      registers::write(REG_SLOT_RELEASE, command.cid & 255);
+      registers::wait_slot_free(command.cid & 255, 2, "errors: SQE 0 of the disabled connection");
+      slots[command.cid & 255] = null;
       slots[failed.cid & 255] = null;
       slots[behind.cid & 255] = null;
       capsule_order[connection].delete();
-      if (command.state == STATE_CAPSULE)
-        capsule_order[connection].push_back(command.cid);
       error_words.delete();
       registers::write(REG_ERROR_STATUS, 1 << ERROR_SQE_READ);
       registers::command(connection, COMMAND_ENABLE);
       give_credit(connection, 65536);
-      drain_one(command, 10);
       host::sq_tail[connection] = 0;
       void'(host::post_command(connection, failed.cid, 0, host::data_descriptor(0, 0), 0, 0, 0));
       void'(host::post_list_write(connection, 2, 16));
     end
+
+    sqe_error_restart();
 
     // descriptor reads: SLVERR on a list at setup, DECERR on the second list of a chain
     descriptor_failure(4, RESP_SLVERR);
@@ -789,6 +792,63 @@ module ntw_tb;
     // ERROR_STATUS bits clear by writing 1
     registers::write(REG_ERROR_STATUS, 32'h09);
     registers::expect_value(REG_ERROR_STATUS, 0, 32'h1FF, "errors: ERROR_STATUS after W1C");
+  endtask
+
+  // Six SQEs without data, SQE reads after 400 ns, and SLVERR on SQE 2. SQE 1 is set up before the error, and
+  // its capsule job is still queued when the connection is disabled. After the enable, the indices read 0 and
+  // only the new life's SQEs are sent.
+  task automatic sqe_error_restart();
+    localparam int CONNECTION = 39;
+    command_c commands[$];
+    command_c command;
+    int released[$];
+    int received_before;
+    u_memory.latency_ns = 400.0;
+    bring_up(CONNECTION, host::settings(CONNECTION, 4096, 4096), 65536);
+    for (int index = 0; index < 6; index++)
+      commands.push_back(host::post_command(CONNECTION, host::allocate_cid(), 0, host::data_descriptor(0, 0), 0, 0,
+                                            index == 5));
+    model::set_error(connections[CONNECTION].sq_base + 128, RESP_SLVERR);
+    registers::wait_error_bit(ERROR_SQE_READ, 5);
+    registers::expect_value(REG_ERROR_CONNECTION, CONNECTION, 32'h3F, "SQE error restart: ERROR_CONNECTION");
+    registers::select(CONNECTION);
+    registers::expect_value(REG_CONN_STATE, 0, 32'h1, "SQE error restart: connection disabled");
+
+    // Capsules granted before the disable leave now. SQEs 2 to 5 never reach a slot.
+    wait_ns(600);
+    for (int index = 0; index < 2; index++)
+      if (slots[commands[index].cid & 255] == commands[index]) begin
+        registers::write(REG_SLOT_RELEASE, commands[index].cid & 255);
+        released.push_back(commands[index].cid & 255);
+      end
+    foreach (commands[index])
+      if (slots[commands[index].cid & 255] == commands[index])
+        slots[commands[index].cid & 255] = null;
+    capsule_order[CONNECTION].delete();
+    error_words.delete();
+    registers::write(REG_ERROR_STATUS, 1 << ERROR_SQE_READ);
+
+    // enable and credit: nothing of the earlier life leaves
+    received_before = u_target.received_per_connection[CONNECTION];
+    registers::command(CONNECTION, COMMAND_ENABLE);
+    host::sq_tail[CONNECTION] = 0;
+    give_credit(CONNECTION, 65536);
+    wait_ns(600);
+    if (u_target.received_per_connection[CONNECTION] != received_before)
+      fail($sformatf("SQE error restart: %0d PDUs of the earlier life left after the enable",
+                     u_target.received_per_connection[CONNECTION] - received_before));
+    registers::expect_value(REG_CONN_SQ_HEAD, 0, '1, "SQE error restart: CONN_SQ_HEAD after the enable");
+    registers::expect_value(REG_CONN_SQ_TAIL, 0, '1, "SQE error restart: CONN_SQ_TAIL after the enable");
+    foreach (released[index])
+      registers::wait_slot_free(released[index], 1, "SQE error restart");
+
+    // the new life's first SQE
+    u_memory.latency_ns = 100.0;
+    command = host::post_command(CONNECTION, host::allocate_cid(), 0, host::data_descriptor(0, 0));
+    drain_one(command, 2);
+    registers::select(CONNECTION);
+    registers::expect_value(REG_CONN_SQ_HEAD, 32'h0001_0001, '1, "SQE error restart: CONN_SQ_HEAD after one SQE");
+    registers::expect_value(REG_CONN_SQ_TAIL, 1, '1, "SQE error restart: CONN_SQ_TAIL after one SQE");
   endtask
 
   task automatic drain_one(command_c command, int limit_us);
@@ -1279,7 +1339,74 @@ module ntw_tb;
     give_credit(RELEASE_CONNECTION, 8192);
     wait_ns(400);
     registers::expect_window(RELEASE_CONNECTION, 8192, "ACTIVE release: window untouched");
+
+    teardown(CAPSULE_CONNECTION);
+    if (failures != 0)
+      return;
     expect_end(1 << ERROR_BAD_R2T, "controls");
+  endtask
+
+  // A connection is torn down with a write by R2T in ACTIVE and two capsules queued in front of its H2C job.
+  // Software disables it and releases the three slots, which must become free. One CID is reused on another
+  // connection, and after the enable only the new life's SQEs are sent.
+  task automatic teardown(int other);
+    localparam int CONNECTION = 43;
+    localparam int LIFE_ENDS_US = 2;
+    connection_t c = host::settings(CONNECTION, 4096, 4096);
+    command_c commands[4];
+    command_c reused[2];
+    int received_before;
+
+    // A window of 160 bytes takes the capsule of the write by R2T (76) and the one with 4 bytes in it (84)
+    bring_up(CONNECTION, c, capsule_length(c, 0) + capsule_length(c, 4), 0);
+    commands[0] = host::post_block_write(CONNECTION, 5000, 0, 0, 1);
+    commands[1] = host::post_block_write(CONNECTION, 4, 0);
+    commands[2] = host::post_block_write(CONNECTION, 10, 0);
+    commands[3] = host::post_block_write(CONNECTION, 2000, 0);
+    drain_one(commands[1], 3);
+    wait_state(commands[0], STATE_WAIT, 3);
+    wait_slot_busy(commands[3].cid & 255, "teardown");
+    issue_r2t(commands[0], CONNECTION, 0, 5000, 1);
+    wait_ns(100);
+
+    // disable, and release the ACTIVE slot and both CAPSULE slots
+    received_before = u_target.received_per_connection[CONNECTION];
+    registers::command(CONNECTION, COMMAND_DISABLE);
+    for (int index = 0; index < 4; index++)
+      if (index != 1)
+        registers::write(REG_SLOT_RELEASE, commands[index].cid & 255);
+    registers::wait_slot_free(commands[2].cid & 255, LIFE_ENDS_US, "teardown: CAPSULE slot");
+    registers::wait_slot_free(commands[3].cid & 255, LIFE_ENDS_US, "teardown: CAPSULE slot");
+    registers::wait_slot_free(commands[0].cid & 255, LIFE_ENDS_US, "teardown: ACTIVE slot behind two capsules");
+    foreach (commands[index])
+      slots[commands[index].cid & 255] = null;
+    capsule_order[CONNECTION].delete();
+
+    // the CID of a released CAPSULE slot on another connection, with an SQE behind it
+    reused[0] = host::post_command(other, ((host::cid_high + 1) & 8'hFF) << 8 | (commands[2].cid & 255), 0,
+                                   host::data_descriptor(0, 0), 0, 0, 0);
+    reused[1] = host::post_command(other, host::allocate_cid(), 0, host::data_descriptor(0, 0));
+    foreach (reused[index])
+      drain_one(reused[index], 3);
+    registers::expect_value(REG_ERROR_STATUS, 0, 32'h100, "teardown: CID_WAIT after the reuse");
+    if (failures != 0)
+      return;
+
+    // the new life: nothing of the old one leaves, and the indices start at 0
+    registers::command(CONNECTION, COMMAND_ENABLE);
+    host::sq_tail[CONNECTION] = 0;
+    credit_return[CONNECTION] = 1;
+    give_credit(CONNECTION, 100000);
+    wait_ns(400);
+    if (u_target.received_per_connection[CONNECTION] != received_before)
+      fail($sformatf("teardown: %0d PDUs of the earlier life left", u_target.received_per_connection[CONNECTION]
+                                                                      - received_before));
+    registers::expect_value(REG_CONN_SQ_HEAD, 0, '1, "teardown: CONN_SQ_HEAD after the enable");
+    registers::expect_value(REG_CONN_SQ_TAIL, 0, '1, "teardown: CONN_SQ_TAIL after the enable");
+    reused[0] = host::post_block_write(CONNECTION, 10, 0);
+    drain_one(reused[0], 2);
+    registers::select(CONNECTION);
+    registers::expect_value(REG_CONN_SQ_HEAD, 32'h0001_0001, '1, "teardown: CONN_SQ_HEAD after one SQE");
   endtask
 
   // ------------------------------------------------------------------

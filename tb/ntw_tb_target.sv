@@ -145,7 +145,8 @@ module ntw_tb_target (
       int next = capsule_order[pdu_connection].size() != 0 ? capsule_order[pdu_connection][0] : -1;
       if (cid != next) begin
         if (!cut_allowed || next < 0) begin
-          fail($sformatf("unexpected capsule of CID %04h on connection %0d, expected CID %04h", cid, pdu_conn, next));
+          fail($sformatf("unexpected capsule of CID %04h on connection %0d, expected %s", cid, pdu_conn,
+                         next < 0 ? "none" : $sformatf("CID %04h", next)));
           return;
         end
         cid = next;
