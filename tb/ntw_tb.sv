@@ -1140,7 +1140,120 @@ module ntw_tb;
     registers::write(REG_SLOT_RELEASE, failed.cid & 255);
     registers::wait_slot_free(failed.cid & 255, 5, "short list");
     slots[failed.cid & 255] = null;
+
+    fill_behind_window(36, 37);
+    fill_behind_disable(37);
     expect_end(0, "lists");
+  endtask
+
+  // ------------------------------------------------------------------
+  // fills of the segment walker while one connection waits
+
+  // descriptor reads of two lists, counted as the host takes them
+  longint unsigned watched_list[2];
+  int watched_length[2];
+  int watched_reads[2];
+
+  always @(posedge host_clk)
+    if (host_axi_arvalid && host_axi_arready && host_axi_arid)
+      foreach (watched_list[index])
+        if (watched_length[index] != 0 && host_axi_araddr >= watched_list[index]
+            && host_axi_araddr < watched_list[index] + 64'(watched_length[index]))
+          watched_reads[index]++;
+
+  task automatic wait_connection_pdus(int connection, int count, int limit_us, string what);
+    realtime deadline = $realtime + limit_us * 1000.0;
+    while (u_target.received_per_connection[connection] < count) begin
+      wait_ns(20);
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: %0d PDUs on connection %0d after %0d us, waiting for %0d", what,
+                       u_target.received_per_connection[connection], connection, limit_us, count));
+        return;
+      end
+    end
+  endtask
+
+  // a write in one Data Block and one in a list of five blocks, each with an R2T for all of it
+  task automatic writes_beside(int connection, string what);
+    command_c writes[2];
+    string kinds[2] = '{"Data Block", "list"};
+    writes[0] = host::post_block_write(connection, 5000, 0);
+    writes[1] = host::post_command(connection, host::allocate_cid(), 5000, host::block_list(5, 1000, 0));
+    foreach (writes[index]) begin
+      drain_one(writes[index], 4);
+      if (slots[writes[index].cid & 255] == writes[index])
+        fail($sformatf("%s: connection %0d's write by %s not complete", what, connection, kinds[index]));
+    end
+  endtask
+
+  // Connection A has credit for its capsule and one 4 KiB H2CData PDU of a 60,000-byte write over twenty blocks,
+  // so after that PDU its next plan is ready and not granted while the walker fills its next block.
+  task automatic fill_behind_window(int waiting, int other);
+    connection_t c = host::settings(waiting, 4096, 0);
+    command_c command;
+    u_memory.latency_ns = 60.0;
+    u_memory.control_latency_ns = 400.0;
+    bring_up(waiting, c, capsule_length(c, 0) + h2c_length(c, 4096), 0);
+    bring_up(other, host::settings(other, 4096, 0), 1 << 20);
+    command = host::post_command(waiting, host::allocate_cid(), 60000, host::block_list(20, 3000, 0));
+    wait_connection_pdus(waiting, 2, 5, "fill behind a short window");
+    wait_ns(500);
+    writes_beside(other, "fill behind a short window");
+
+    // A's descriptor reads then come back after 60 ns too, which shortens the rest of its write
+    u_memory.control_latency_ns = 0.0;
+    credit_return[waiting] = 1;
+    give_credit(waiting, 65536);
+    drain_one(command, 10);
+    u_memory.latency_ns = 100.0;
+  endtask
+
+  // Connections A1 and A2 each write 64 blocks of 700 bytes, and software disables A1 just after A1's second
+  // descriptor read is issued and A2 just after A2's third. Each list starts 16 bytes past a 64-byte boundary, so
+  // reads of one and of two descriptors alternate. Software then ends both commands by a release.
+  task automatic fill_behind_disable(int other);
+    int disabled[2] = '{40, 41};
+    int moments[2] = '{2, 3};
+    command_c commands[2];
+    descriptor_t list;
+    realtime deadline;
+    u_memory.latency_ns = 60.0;
+    u_memory.control_latency_ns = 400.0;
+    foreach (disabled[index])
+      bring_up(disabled[index], host::settings(disabled[index], 4096, 0), 1 << 20);
+    foreach (disabled[index]) begin
+      list = host::block_list(64, 700, 0, 16);
+      watched_list[index] = list.address;
+      watched_length[index] = list.length;
+      watched_reads[index] = 0;
+      commands[index] = host::post_command(disabled[index], host::allocate_cid(), 64 * 700, list);
+    end
+    registers::select(disabled[0]);
+    foreach (disabled[index]) begin
+      deadline = $realtime + 5000.0;
+      while (watched_reads[index] < moments[index] && $realtime < deadline)
+        @(posedge host_clk);
+      if (watched_reads[index] < moments[index])
+        fail($sformatf("fill behind a disable: %0d descriptor reads of connection %0d's list, waiting for %0d",
+                       watched_reads[index], disabled[index], moments[index]));
+      registers::command(disabled[index], COMMAND_DISABLE);
+      watched_length[index] = 0;
+      $display("%0t fill behind a disable: connection %0d disabled after descriptor read %0d and %0d PDUs", $time,
+               disabled[index], moments[index], u_target.received_per_connection[disabled[index]]);
+      if (index == 0)
+        registers::select(disabled[1]);
+    end
+    writes_beside(other, "fill behind a disable");
+
+    foreach (commands[index])
+      registers::write(REG_SLOT_RELEASE, commands[index].cid & 255);
+    foreach (commands[index])
+      registers::wait_slot_free(commands[index].cid & 255, 2, "fill behind a disable: release");
+    wait_stream_idle(100, 2);
+    foreach (commands[index])
+      slots[commands[index].cid & 255] = null;
+    u_memory.latency_ns = 100.0;
+    u_memory.control_latency_ns = 0.0;
   endtask
 
   // ------------------------------------------------------------------

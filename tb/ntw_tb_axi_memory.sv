@@ -31,6 +31,9 @@ module ntw_tb_axi_memory (
   burst_t bursts[2][$];
   int beat_index[2];
   realtime latency_ns;
+
+  // SQE and descriptor reads (ID 1) take this latency instead when it is set
+  realtime control_latency_ns;
   int ar_ready_percent = 100;
   int outstanding[2];
   int peak_outstanding[2];
@@ -81,7 +84,7 @@ module ntw_tb_axi_memory (
         automatic longint unsigned first = araddr >> 5;
         burst.word = first;
         burst.beats = int'(arlen) + 1;
-        burst.due = $realtime + latency_ns;
+        burst.due = $realtime + (arid && control_latency_ns > 0.0 ? control_latency_ns : latency_ns);
         if (arsize != 3'b101 || arburst != 2'b01 || arcache != 4'b0011 || arprot != 3'b000)
           fail($sformatf("AXI: read at %h with size %0d burst %0d cache %h prot %h", araddr, arsize, arburst,
                          arcache, arprot));
