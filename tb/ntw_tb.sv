@@ -304,46 +304,36 @@ module ntw_tb;
   // runs
 
   task automatic run_workload();
-    int connections_used = 16;
-    int outstanding = 6;
+    int connections_used = 32;
+    int outstanding = 2;
+    int warm_ns = 8000;
     int window = 8000;
-    int pool = 32768;
     int posted[64];
+    int used[$];
+    command_c open[$];
     bit [31:0] tracker;
     bit [31:0] parameters;
+    realtime started;
+    realtime deadline;
     real rate;
-    int stride;
-    int first;
-    int used[$];
     bit set_up;
     void'($value$plusargs("connections=%d", connections_used));
     void'($value$plusargs("outstanding=%d", outstanding));
+    void'($value$plusargs("warm_ns=%d", warm_ns));
     void'($value$plusargs("window_cycles=%d", window));
-    void'($value$plusargs("pool=%d", pool));
 
-    // With +spread the connections lie over all 64, even numbers in the lower half and odd in the upper.
-    // Otherwise fewer than 32 end at connection 31, so that with the other runs, which use 0 to 7, every
-    // connection up to 31 carries traffic. The commands take slots from 200 up, which the other runs seldom use.
-    stride = !$test$plusargs("spread") || connections_used >= 64 ? 1 : 64 / connections_used;
-    first = stride == 1 && connections_used < 32 ? 32 - connections_used : 0;
+    // Connections (37 i + 5) mod 64 lie over the whole range. Each is started as soon as it is enabled, and the
+    // rate window opens once every connection has started and the first has run for warm_ns.
     for (int index = 0; index < connections_used; index++)
-      used.push_back(first + stride * index + (stride > 1 && index >= connections_used / 2 ? 1 : 0));
-    repeat (200)
-      host::free_slots.push_back(host::free_slots.pop_front());
-
-    // connections with in-capsule data first, so that consecutive context writes differ only in SQ_BASE
-    used.sort() with (item % 2);
-
-    // Each connection starts as soon as it is set up. The rate window opens once 64 KiB more have arrived after
-    // the last one, and a command completed before then is followed by the connection's next. The commands open
-    // at that point hold more data than the window takes, so none is added in the window, which leaves less to
-    // drain after it.
+      used.push_back((37 * index + 5) % 64);
     registers::write(REG_TRACKER_STATUS, 0);
     refill = 1;
     fork
       begin
         foreach (used[index]) begin
-          bring_up(used[index], host::settings(used[index], 8192, used[index] % 2 == 0 ? 4096 : 0), pool);
+          bring_up(used[index], host::settings(used[index], 4096, 0), 1 << 20);
+          if (index == 0)
+            started = $realtime;
           for (int round = 0; round < outstanding; round++) begin
             workload_command(used[index], posted[used[index]]);
             posted[used[index]]++;
@@ -352,68 +342,94 @@ module ntw_tb;
         set_up = 1;
       end
       begin
-        longint warm;
-        while (!set_up)
-          wait_ns(20);
-        warm = u_target.bytes_received + 65536;
-        while (u_target.bytes_received < warm)
+        while (!set_up || $realtime < started + warm_ns)
           wait_ns(20);
         u_target.window_request = window;
         while (!u_target.window_done)
           wait_ns(20);
-
-        // what is left after the window drains with the short latency of the other runs
-        u_memory.latency_ns = 100.0;
       end
       begin
         while (!u_target.window_done) begin
           @(posedge host_clk);
           while (refill_queue.size() != 0) begin
             int connection = refill_queue.pop_front();
-            if (u_target.window_request == 0) begin
-              workload_command(connection, posted[connection]);
-              posted[connection]++;
-            end
+            workload_command(connection, posted[connection]);
+            posted[connection]++;
           end
         end
         refill = 0;
       end
     join
-    expect_end(0, "workload");
+    rate = 100.0 * real'(u_target.window_beats) / real'(u_target.window_cycles);
     registers::read(REG_PARAMETERS, parameters);
     registers::read(REG_TRACKER_STATUS, tracker);
+
+    // The engine holds about 20 us of this workload, so rather than drain it software releases every open slot.
+    // The target sends no more R2Ts, and the releases wait until every command whose capsule has not yet left
+    // shows its slot busy, which means that its SQE has been set up.
+    for (int slot = 0; slot < 256; slot++)
+      if (slots[slot] != null) begin
+        slots[slot].r2t_hold = 1;
+        open.push_back(slots[slot]);
+      end
+    deadline = $realtime + 3000.0;
+    for (int word = 0; word < 8; word++) begin
+      bit [31:0] busy;
+      bit [31:0] wanted;
+      do begin
+        registers::read(REG_SLOT_BUSY + 10'(4 * word), busy);
+        wanted = 0;
+        foreach (open[index])
+          if ((open[index].cid & 255) / 32 == word && open[index].state == STATE_CAPSULE)
+            wanted[open[index].cid % 32] = 1;
+      end while ((busy & wanted) != wanted && $realtime < deadline);
+      if ((busy & wanted) != wanted)
+        fail($sformatf("workload end: SLOT_BUSY%0d reads %08h, open commands in %08h", word, busy, wanted));
+    end
+    foreach (open[index])
+      registers::write(REG_SLOT_RELEASE, open[index].cid & 255);
+    deadline = $realtime + 3000.0;
+    for (int word = 0; word < 8; word++) begin
+      bit [31:0] busy;
+      do
+        registers::read(REG_SLOT_BUSY + 10'(4 * word), busy);
+      while (busy != 0 && $realtime < deadline);
+      if (busy != 0)
+        fail($sformatf("workload end: SLOT_BUSY%0d reads %08h after the releases", word, busy));
+    end
+    wait_stream_idle(100, 2);
+    foreach (open[index])
+      if (slots[open[index].cid & 255] == open[index])
+        slots[open[index].cid & 255] = null;
+    foreach (used[index])
+      capsule_order[used[index]].delete();
+    expect_end(0, "workload");
+
     if (tracker[23:16] > parameters[7:0] || tracker[31:24] > parameters[15:8])
       fail($sformatf("TRACKER_STATUS peaks %0d and %0d above the depths %0d and %0d in PARAMETERS", tracker[23:16],
                      tracker[31:24], parameters[7:0], parameters[15:8]));
-    rate = 100.0 * real'(u_target.window_beats) / real'(u_target.window_cycles);
     $display("FIGURE net_rate_pct %.2f", rate);
-    $display("rate window: %0d beats in %0d net_clk cycles", u_target.window_beats, u_target.window_cycles);
+    $display("rate window: %0d beats in %0d net_clk cycles, from %.1f us", u_target.window_beats,
+             u_target.window_cycles, (started + warm_ns) / 1000.0);
     $display("tracker depth %0d data entries, %0d control entries", parameters[7:0], parameters[15:8]);
     $display("tracker peak data entries %0d", tracker[23:16]);
     $display("tracker peak control entries %0d", tracker[31:24]);
     $display("host reads peak outstanding: data %0d, control %0d", u_memory.peak_outstanding[0],
              u_memory.peak_outstanding[1]);
-    $display("PDUs %0d (%0d capsules, %0d H2CData), %0d bytes", u_target.pdus_received, capsules_received,
-             h2c_received, u_target.bytes_received);
+    $display("PDUs %0d (%0d capsules, %0d H2CData), %0d bytes, %0d slots released", u_target.pdus_received,
+             capsules_received, h2c_received, u_target.bytes_received, open.size());
+    if (rate < 99.0)
+      fail($sformatf("workload: net rate %.2f%%, below 99%%", rate));
   endtask
 
-  // the workload's mix on one connection; connections alternate ICD_SIZE 4096 and 0
+  // An 8 KiB write of eight 1 KiB blocks at a byte alignment that moves with every write, listed in one Last
+  // Segment list at a 16-byte position that also moves, so that half the lists start 16 bytes past a 32-byte
+  // boundary.
   task automatic workload_command(int connection, int number);
-    int offsets[4] = '{0, 512, 16, 512 + 16};
-    int offset = offsets[connection % 4];
-    command_c command;
-    case (number % 8)
-      2: command = host::post_list_write(connection, 2, offset);
-      5: begin
-        if (number % 16 == 13)
-          command = host::post_command(connection, host::allocate_cid(), 0, host::data_descriptor(0, 0));
-        else
-          command = host::post_block_write(connection, 1024, offset);
-      end
-      6: command = host::post_list_write(connection, 8, offset, 0, 1);
-      3: command = host::post_list_write(connection, 8, offset, 3072);
-      default: command = host::post_list_write(connection, 8, offset);
-    endcase
+    int block_offset = 97 * (connection + 3 * number) % 1024;
+    int list_offset = 16 * ((connection + number) % 4);
+    void'(host::post_command(connection, host::allocate_cid(), 8192, host::block_list(8, 1024, block_offset,
+                                                                                      list_offset)));
   endtask
 
   task automatic run_rate();
@@ -736,7 +752,7 @@ module ntw_tb;
     for (int connection = 2; connection < 4; connection++) begin
       command_c failed;
       command_c behind;
-      command = host::post_list_write(connection, 1, 0);
+      command = host::post_list_write(connection, 1, 0, 0, 0, 1);
       failed = host::post_command(connection, host::allocate_cid(), 0, host::data_descriptor(0, 0), 0, 0, 0);
       behind = host::post_command(connection, host::allocate_cid(), 0, host::data_descriptor(0, 0));
       model::set_error(connections[connection].sq_base + 64 + (connection == 3 ? 32 : 0),
@@ -749,9 +765,9 @@ module ntw_tb;
       if (head[31:16] != 1 || head[15:0] > 1)
         fail($sformatf("errors: CONN_SQ_HEAD %08h after SQE 1 failed, expected fetch index 1 and head 0 or 1", head));
 
-      // SQE 0's command may still wait in the disabled connection's list, as a capsule job or, once its capsule
-      // has left, as an H2C job. It belongs to the earlier life, so software releases it and nothing of it may
-      // leave after the enable.
+      // SQE 0's command, by R2T, may still wait in the disabled connection's list as a capsule job, or wait for
+      // an R2T that the target holds back. It belongs to the earlier life, so software releases it and nothing
+      // of it may leave after the enable.
       wait_ns(600);
       registers::write(REG_SLOT_RELEASE, command.cid & 255);
       registers::wait_slot_free(command.cid & 255, 2, "errors: SQE 0 of the disabled connection");
@@ -814,7 +830,8 @@ module ntw_tb;
     registers::select(CONNECTION);
     registers::expect_value(REG_CONN_STATE, 0, 32'h1, "SQE error restart: connection disabled");
 
-    // Capsules granted before the disable leave now. SQEs 2 to 5 never reach a slot.
+    // Capsules granted before the disable leave now, behind their second SQE read. SQEs 2 to 5 never reach a slot.
+    u_memory.latency_ns = 100.0;
     wait_ns(600);
     for (int index = 0; index < 2; index++)
       if (slots[commands[index].cid & 255] == commands[index]) begin
@@ -833,7 +850,7 @@ module ntw_tb;
     registers::command(CONNECTION, COMMAND_ENABLE);
     host::sq_tail[CONNECTION] = 0;
     give_credit(CONNECTION, 65536);
-    wait_ns(600);
+    wait_ns(300);
     if (u_target.received_per_connection[CONNECTION] != received_before)
       fail($sformatf("SQE error restart: %0d PDUs of the earlier life left after the enable",
                      u_target.received_per_connection[CONNECTION] - received_before));
@@ -843,7 +860,6 @@ module ntw_tb;
       registers::wait_slot_free(released[index], 1, "SQE error restart");
 
     // the new life's first SQE
-    u_memory.latency_ns = 100.0;
     command = host::post_command(CONNECTION, host::allocate_cid(), 0, host::data_descriptor(0, 0));
     drain_one(command, 2);
     registers::select(CONNECTION);
@@ -1200,12 +1216,15 @@ module ntw_tb;
     wait_ns(500);
     writes_beside(other, "fill behind a short window");
 
-    // A's descriptor reads then come back after 60 ns too, which shortens the rest of its write
-    u_memory.control_latency_ns = 0.0;
-    credit_return[waiting] = 1;
-    give_credit(waiting, 65536);
-    drain_one(command, 10);
+    // A release ends A's write, without a PDU after it
+    registers::write(REG_SLOT_RELEASE, command.cid & 255);
+    registers::wait_slot_free(command.cid & 255, 2, "fill behind a short window: release");
+    slots[command.cid & 255] = null;
+    give_credit(waiting, 8192);
+    wait_ns(200);
+    registers::expect_window(waiting, 8192, "fill behind a short window: window untouched after the release");
     u_memory.latency_ns = 100.0;
+    u_memory.control_latency_ns = 0.0;
   endtask
 
   // Connections A1 and A2 each write 64 blocks of 700 bytes, and software disables A1 just after A1's second
