@@ -814,7 +814,7 @@ module ntw_tb;
   // its capsule job is still queued when the connection is disabled. After the enable, the indices read 0 and
   // only the new life's SQEs are sent.
   task automatic sqe_error_restart();
-    localparam int CONNECTION = 39;
+    localparam int CONNECTION = 46;
     command_c commands[$];
     command_c command;
     int released[$];
@@ -1157,8 +1157,8 @@ module ntw_tb;
     registers::wait_slot_free(failed.cid & 255, 5, "short list");
     slots[failed.cid & 255] = null;
 
-    fill_behind_window(36, 37);
-    fill_behind_disable(37);
+    fill_behind_window(50, 53);
+    fill_behind_disable(53);
     expect_end(0, "lists");
   endtask
 
@@ -1231,7 +1231,7 @@ module ntw_tb;
   // descriptor read is issued and A2 just after A2's third. Each list starts 16 bytes past a 64-byte boundary, so
   // reads of one and of two descriptors alternate. Software then ends both commands by a release.
   task automatic fill_behind_disable(int other);
-    int disabled[2] = '{40, 41};
+    int disabled[2] = '{56, 57};
     int moments[2] = '{2, 3};
     command_c commands[2];
     descriptor_t list;
@@ -1482,7 +1482,7 @@ module ntw_tb;
   // Software disables it and releases the three slots, which must become free. One CID is reused on another
   // connection, and after the enable only the new life's SQEs are sent.
   task automatic teardown(int other);
-    localparam int CONNECTION = 43;
+    localparam int CONNECTION = 47;
     localparam int LIFE_ENDS_US = 2;
     connection_t c = host::settings(CONNECTION, 4096, 4096);
     command_c commands[4];
