@@ -2,33 +2,36 @@ Testbench
 =========
 
 The top-level testbench ``ntw_tb`` drives the engine through models of its three neighbours. Host memory is an
-AXI4 read slave that answers each ID in order after a set latency. Host software writes connection contexts and
+AXI4 read slave that answers each ID in order after a set latency, which SQE and descriptor reads may take apart
+from data reads. Host software writes connection contexts and
 commands over the register port, builds SQEs, SGL lists and data blocks in host memory and rings doorbells. The
 TCP engine takes the PDU stream, checks every byte of every PDU against the bench's model of :doc:`spec`, sends
 the R2Ts of each command and returns window credit as PDUs leave. The bench's model is compared once with the
 Python reference model, through the PDUs that the reference model wrote into ``tests/cases/ntw_vectors``. At the
-end of a run the bench drains every command and checks the PDU counters, ERROR_STATUS and that every slot is free.
+end of a run the bench drains every command (the workload releases them instead) and checks the PDU counters,
+ERROR_STATUS and that every slot is free.
 
 A run is one plusargs entry of ``design.json``, and ``signoff run --only bench`` builds the bench once and runs
 all twelve. A run passes when it prints BENCH PASS. The watchdog ends a run after 30 us of simulated time (60 us
-for the workload), about three times its usual length, so a run that hangs under a mutant ends early.
+for the workload), at least twice its usual length, so a run that hangs under a mutant ends early.
 
 Runs
 ----
 
-The workload keeps every clock at its period and, until its rate window closes, the 1 us host latency that the
-read tracker is sized for. The other runs take 100 ns of host latency, which keeps them short, except the rate
-run (500 ns) and the host reset run (700 ns, for 16 data reads outstanding). The times below are simulated time
-in signoff run ``bench`` (``--only design,bench``) on commit ``dd6f0d5``. Together the runs took 88 us of
-simulated time and 34.3 s of CPU time there (38.2 s in signoff run ``final`` on ``ba8528b``), under the 40 s
-that gate-level and mutant runs want. Most of the rest is register accesses, which take about 8 reg_clk cycles
-each, and the workload's data.
+The workload keeps every clock at its period and the 1 us host latency that the read tracker is sized for. The
+other runs take 100 ns of host latency, which keeps them short, except the rate run (500 ns), the host reset run
+(700 ns, for 16 data reads outstanding) and the cases below that set their own. The times below are simulated
+time on commit ``494b79f``, where the errors, controls, lists and workload runs fail, and the first three of them
+end after their failures. Together the runs took 123 us of simulated time, and 42.6 s in signoff run ``bench``
+(``--only design,bench``), which starts them side by side. A simulated microsecond costs about 0.34 s whatever
+the traffic, because every clock edge evaluates the whole design. Most of the simulated time goes to register
+accesses, which take about 8 reg_clk cycles each, and to the workload's data.
 
 ==============  ===========================================================================================  ====
 run             contents                                                                                     us
 ==============  ===========================================================================================  ====
-workload        24 connections (8 to 31), two commands each, lists of 1 KiB blocks; FIGURE net_rate_pct      21.1
-                over 8000 net_clk cycles; the tracker's peaks against PARAMETERS
+workload        the rate workload below; FIGURE net_rate_pct; every open slot released at the end; the       22.8
+                tracker's peaks against PARAMETERS
 rate            host_clk and net_clk at the core period; FIGURE h2c_pdu_cycles over 16 H2CData PDUs of       6.3
                 4 KiB at four alignments; a burst of 16 R2Ts into the R2T FIFO
 reset_core      core reset at beat 50 of a 129-beat PDU, a doorbell and a credit in the first cycle after     6.3
@@ -38,14 +41,47 @@ reset_host      host reset with 16 data reads outstanding, an R2T during the abo
                 restart
 reset_net       net reset in a PDU, a stale R2T and a credit in the first net cycle after it; restart        4.9
 reset_reg       reg reset with a read in flight, a read in the first reg cycle after it                      3.1
-errors          SLVERR and DECERR on data, SQE and descriptor reads; bad R2Ts; 70% ready on the PDU stream   7.7
+errors          SLVERR and DECERR on data, SQE and descriptor reads; the restart after an SQE read error;    13.4
+                bad R2Ts; 70% ready on the PDU stream
 review_capsule  review cases R3 and R5 and the second review's cases 1, 2, 3 and 5; PDO past 64 bytes        6.0
 review_window   review case R4: a 128 KiB PDU on a pool of exactly the minimum window                        7.4
 vectors         the reference model's stimulus and PDUs                                                      6.2
-controls        credit FIFO full, SQ wrap, window saturation, R2T burst, disable, SGL errors, releases       8.4
-lists           SQE fetch order, the push-to-pop sweep of a connection's list, four queued capsules, an      5.5
-                SGL length error
+controls        credit FIFO full, SQ wrap, window saturation, R2T burst, disable, SGL errors, releases, a    21.0
+                teardown
+lists           SQE fetch order, the push-to-pop sweep of a connection's list, four queued capsules, an      20.2
+                SGL length error, walker fills behind a short window and behind a disable
 ==============  ===========================================================================================  ====
+
+Rate workload
+-------------
+
+The workload run measures the stream rate on the workload of the rate requirement. 32 connections, numbered
+(37 i + 5) mod 64, each have HD and DD on, CPDA 0, MAXH2CDATA 4096, ICD_SIZE 0 and 1 MiB of window that the
+target returns as PDUs leave. Each keeps two 8 KiB writes outstanding and posts a new one as each ends. A write
+has eight 1 KiB blocks at a byte alignment that moves from write to write, listed in one 128-byte Last Segment list
+at 0, 16, 32 or 48 bytes past a 64-byte boundary in turn, so half the lists start 16 bytes past a 32-byte
+boundary. The target sends an R2T for the whole write as soon as the capsule has left, and net_pdu_ready stays
+high. The rate is the share of net_clk cycles with a beat taken, over 8000 cycles (10 us) that start once every
+connection has been brought up and the first has run 8 us. The run fails below 99%. ``+window_cycles=12800``
+gives a window of 16 us, which makes the run 6 us longer.
+
+The engine holds about 20 us of this workload, so the run does not drain it. The target stops sending R2Ts,
+software waits until every command whose capsule has not left shows its slot busy, releases every open slot, and
+the run then makes the usual end checks.
+
+Connection lifetime and walker cases
+------------------------------------
+
+After an SQE read error or a disable, nothing queued in the connection's earlier life may leave after its next
+enable, and CONN_SQ_HEAD and CONN_SQ_TAIL must read 0. A slot of a disabled connection that software releases must
+read free within 2 us of the acknowledge, whether it is in CAPSULE or in ACTIVE behind other jobs, and its CID must
+then be usable on another connection. The errors run covers the SQE read error (connection 46, SQE reads after
+400 ns, SLVERR on SQE 2 of six), and the controls run the teardown (connection 47, CID reuse on 11).
+
+The segment walker serves every slot, so a fill for a connection that waits must not hold up the others. In the
+lists run, connection 50 waits for window with its next plan ready and a fill due, and connections 56 and 57 are
+disabled just after their second and third descriptor reads are issued. Each time, a write of connection 53 in
+one Data Block and one in a list of five blocks must complete within 4 us.
 
 Surviving mutants
 -----------------
@@ -92,7 +128,7 @@ In signoff run ``mutants`` (``--only mutants``) on commit ``dd6f0d5`` the bench 
 The same 54 mutants were drawn as on ``04f03db``, and apart from mutant 1 each has the same verdict. Survivors
 28 and 92 remain, and the reasoning above still holds for both.
 
-The survivor shows a gap that is still open. Counted from the PDUs that the target model received in each run
-(a bench build of ``dd6f0d5`` with a print added), connections 33, 36 to 47, 50, 51, 53 and 55 to 62 carry no
-traffic in any run. A mutant confined to one of their per-connection bits, in the builder's SQ indices or the
-scheduler's lists, would survive in the same way.
+The survivor shows a gap that is still open. Going by the connections that each run sends on, connections 9, 10,
+12, 13, 19, 20, 22, 23, 26, 29, 30, 33, 36, 37, 39, 40, 43, 59 and 60 carry no traffic in any run. A mutant
+confined to one of their per-connection bits, in the builder's SQ indices or the scheduler's lists, would survive
+in the same way.
