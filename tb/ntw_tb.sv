@@ -314,6 +314,7 @@ module ntw_tb;
     bit [31:0] tracker;
     bit [31:0] parameters;
     realtime started;
+    realtime opened;
     realtime deadline;
     real rate;
     bit set_up;
@@ -344,6 +345,7 @@ module ntw_tb;
       begin
         while (!set_up || $realtime < started + warm_ns)
           wait_ns(20);
+        opened = $realtime;
         u_target.window_request = window;
         while (!u_target.window_done)
           wait_ns(20);
@@ -410,7 +412,7 @@ module ntw_tb;
                      tracker[31:24], parameters[7:0], parameters[15:8]));
     $display("FIGURE net_rate_pct %.2f", rate);
     $display("rate window: %0d beats in %0d net_clk cycles, from %.1f us", u_target.window_beats,
-             u_target.window_cycles, (started + warm_ns) / 1000.0);
+             u_target.window_cycles, opened / 1000.0);
     $display("tracker depth %0d data entries, %0d control entries", parameters[7:0], parameters[15:8]);
     $display("tracker peak data entries %0d", tracker[23:16]);
     $display("tracker peak control entries %0d", tracker[31:24]);
@@ -1193,13 +1195,16 @@ module ntw_tb;
   task automatic writes_beside(int connection, string what);
     command_c writes[2];
     string kinds[2] = '{"Data Block", "list"};
+    realtime deadline = $realtime + 4000.0;
     writes[0] = host::post_block_write(connection, 5000, 0);
     writes[1] = host::post_command(connection, host::allocate_cid(), 5000, host::block_list(5, 1000, 0));
-    foreach (writes[index]) begin
-      drain_one(writes[index], 4);
+    while ((slots[writes[0].cid & 255] == writes[0] || slots[writes[1].cid & 255] == writes[1])
+           && $realtime < deadline)
+      wait_ns(50);
+    foreach (writes[index])
       if (slots[writes[index].cid & 255] == writes[index])
-        fail($sformatf("%s: connection %0d's write by %s not complete", what, connection, kinds[index]));
-    end
+        fail($sformatf("%s: connection %0d's write by %s (CID %04h) not complete after 4 us", what, connection,
+                       kinds[index], writes[index].cid));
   endtask
 
   // Connection A has credit for its capsule and one 4 KiB H2CData PDU of a 60,000-byte write over twenty blocks,
@@ -1213,6 +1218,8 @@ module ntw_tb;
     bring_up(other, host::settings(other, 4096, 0), 1 << 20);
     command = host::post_command(waiting, host::allocate_cid(), 60000, host::block_list(20, 3000, 0));
     wait_connection_pdus(waiting, 2, 5, "fill behind a short window");
+
+    // the descriptor read that A's first H2CData PDU left behind returns meanwhile
     wait_ns(500);
     writes_beside(other, "fill behind a short window");
 
