@@ -21,8 +21,8 @@ Runs
 The workload keeps every clock at its period and the 1 us host latency that the read tracker is sized for. The
 other runs take 100 ns of host latency, which keeps them short, except the rate run (500 ns), the host reset run
 (700 ns, for 16 data reads outstanding) and the cases below that set their own. The times below are simulated
-time on commit ``494b79f``, where the errors, controls, lists and workload runs fail, and the first three of them
-end after their failures. Together the runs took 123 us of simulated time, and 42.6 s in signoff run ``bench``
+time on commit ``6b381da``, where the errors, controls, lists and workload runs fail, and the first three of them
+end after their failures. Together the runs took 121 us of simulated time, and 41.9 s in signoff run ``bench``
 (``--only design,bench``), which starts them side by side. A simulated microsecond costs about 0.34 s whatever
 the traffic, because every clock edge evaluates the whole design. Most of the simulated time goes to register
 accesses, which take about 8 reg_clk cycles each, and to the workload's data.
@@ -48,7 +48,7 @@ review_window   review case R4: a 128 KiB PDU on a pool of exactly the minimum w
 vectors         the reference model's stimulus and PDUs                                                      6.2
 controls        credit FIFO full, SQ wrap, window saturation, R2T burst, disable, SGL errors, releases, a    21.0
                 teardown
-lists           SQE fetch order, the push-to-pop sweep of a connection's list, four queued capsules, an      20.2
+lists           SQE fetch order, the push-to-pop sweep of a connection's list, four queued capsules, an      18.4
                 SGL length error, walker fills behind a short window and behind a disable
 ==============  ===========================================================================================  ====
 
