@@ -1169,7 +1169,7 @@ module ntw_tb;
 
   // descriptor reads of two lists, counted as the host takes them
   longint unsigned watched_list[2];
-  int watched_length[2];
+  int watched_length[2] = '{0, 0};
   int watched_reads[2];
 
   always @(posedge host_clk)

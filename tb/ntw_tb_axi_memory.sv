@@ -42,6 +42,7 @@ module ntw_tb_axi_memory (
 
   initial begin
     latency_ns = 1000.0;
+    control_latency_ns = 0.0;
     void'($value$plusargs("host_latency_ns=%f", latency_ns));
     arready = 1'b0;
     rvalid = 1'b0;
