@@ -304,46 +304,37 @@ module ntw_tb;
   // runs
 
   task automatic run_workload();
-    int connections_used = 16;
-    int outstanding = 6;
+    int connections_used = 32;
+    int outstanding = 2;
+    int warm_ns = 8000;
     int window = 8000;
-    int pool = 32768;
     int posted[64];
+    int used[$];
+    command_c open[$];
     bit [31:0] tracker;
     bit [31:0] parameters;
+    realtime started;
+    realtime opened;
+    realtime deadline;
     real rate;
-    int stride;
-    int first;
-    int used[$];
     bit set_up;
     void'($value$plusargs("connections=%d", connections_used));
     void'($value$plusargs("outstanding=%d", outstanding));
+    void'($value$plusargs("warm_ns=%d", warm_ns));
     void'($value$plusargs("window_cycles=%d", window));
-    void'($value$plusargs("pool=%d", pool));
 
-    // With +spread the connections lie over all 64, even numbers in the lower half and odd in the upper.
-    // Otherwise fewer than 32 end at connection 31, so that with the other runs, which use 0 to 7, every
-    // connection up to 31 carries traffic. The commands take slots from 200 up, which the other runs seldom use.
-    stride = !$test$plusargs("spread") || connections_used >= 64 ? 1 : 64 / connections_used;
-    first = stride == 1 && connections_used < 32 ? 32 - connections_used : 0;
+    // Connections (37 i + 5) mod 64 lie over the whole range. Each is started as soon as it is enabled, and the
+    // rate window opens once every connection has started and the first has run for warm_ns.
     for (int index = 0; index < connections_used; index++)
-      used.push_back(first + stride * index + (stride > 1 && index >= connections_used / 2 ? 1 : 0));
-    repeat (200)
-      host::free_slots.push_back(host::free_slots.pop_front());
-
-    // connections with in-capsule data first, so that consecutive context writes differ only in SQ_BASE
-    used.sort() with (item % 2);
-
-    // Each connection starts as soon as it is set up. The rate window opens once 64 KiB more have arrived after
-    // the last one, and a command completed before then is followed by the connection's next. The commands open
-    // at that point hold more data than the window takes, so none is added in the window, which leaves less to
-    // drain after it.
+      used.push_back((37 * index + 5) % 64);
     registers::write(REG_TRACKER_STATUS, 0);
     refill = 1;
     fork
       begin
         foreach (used[index]) begin
-          bring_up(used[index], host::settings(used[index], 8192, used[index] % 2 == 0 ? 4096 : 0), pool);
+          bring_up(used[index], host::settings(used[index], 4096, 0), 1 << 20);
+          if (index == 0)
+            started = $realtime;
           for (int round = 0; round < outstanding; round++) begin
             workload_command(used[index], posted[used[index]]);
             posted[used[index]]++;
@@ -352,68 +343,95 @@ module ntw_tb;
         set_up = 1;
       end
       begin
-        longint warm;
-        while (!set_up)
+        while (!set_up || $realtime < started + warm_ns)
           wait_ns(20);
-        warm = u_target.bytes_received + 65536;
-        while (u_target.bytes_received < warm)
-          wait_ns(20);
+        opened = $realtime;
         u_target.window_request = window;
         while (!u_target.window_done)
           wait_ns(20);
-
-        // what is left after the window drains with the short latency of the other runs
-        u_memory.latency_ns = 100.0;
       end
       begin
         while (!u_target.window_done) begin
           @(posedge host_clk);
           while (refill_queue.size() != 0) begin
             int connection = refill_queue.pop_front();
-            if (u_target.window_request == 0) begin
-              workload_command(connection, posted[connection]);
-              posted[connection]++;
-            end
+            workload_command(connection, posted[connection]);
+            posted[connection]++;
           end
         end
         refill = 0;
       end
     join
-    expect_end(0, "workload");
+    rate = 100.0 * real'(u_target.window_beats) / real'(u_target.window_cycles);
     registers::read(REG_PARAMETERS, parameters);
     registers::read(REG_TRACKER_STATUS, tracker);
+
+    // The engine holds about 20 us of this workload, so rather than drain it software releases every open slot.
+    // The target sends no more R2Ts, and the releases wait until every command whose capsule has not yet left
+    // shows its slot busy, which means that its SQE has been set up.
+    for (int slot = 0; slot < 256; slot++)
+      if (slots[slot] != null) begin
+        slots[slot].r2t_hold = 1;
+        open.push_back(slots[slot]);
+      end
+    deadline = $realtime + 3000.0;
+    for (int word = 0; word < 8; word++) begin
+      bit [31:0] busy;
+      bit [31:0] wanted;
+      do begin
+        registers::read(REG_SLOT_BUSY + 10'(4 * word), busy);
+        wanted = 0;
+        foreach (open[index])
+          if ((open[index].cid & 255) / 32 == word && open[index].state == STATE_CAPSULE)
+            wanted[open[index].cid % 32] = 1;
+      end while ((busy & wanted) != wanted && $realtime < deadline);
+      if ((busy & wanted) != wanted)
+        fail($sformatf("workload end: SLOT_BUSY%0d reads %08h, open commands in %08h", word, busy, wanted));
+    end
+    foreach (open[index])
+      registers::write(REG_SLOT_RELEASE, open[index].cid & 255);
+    deadline = $realtime + 3000.0;
+    for (int word = 0; word < 8; word++) begin
+      bit [31:0] busy;
+      do
+        registers::read(REG_SLOT_BUSY + 10'(4 * word), busy);
+      while (busy != 0 && $realtime < deadline);
+      if (busy != 0)
+        fail($sformatf("workload end: SLOT_BUSY%0d reads %08h after the releases", word, busy));
+    end
+    wait_stream_idle(100, 2);
+    foreach (open[index])
+      if (slots[open[index].cid & 255] == open[index])
+        slots[open[index].cid & 255] = null;
+    foreach (used[index])
+      capsule_order[used[index]].delete();
+    expect_end(0, "workload");
+
     if (tracker[23:16] > parameters[7:0] || tracker[31:24] > parameters[15:8])
       fail($sformatf("TRACKER_STATUS peaks %0d and %0d above the depths %0d and %0d in PARAMETERS", tracker[23:16],
                      tracker[31:24], parameters[7:0], parameters[15:8]));
-    rate = 100.0 * real'(u_target.window_beats) / real'(u_target.window_cycles);
     $display("FIGURE net_rate_pct %.2f", rate);
-    $display("rate window: %0d beats in %0d net_clk cycles", u_target.window_beats, u_target.window_cycles);
+    $display("rate window: %0d beats in %0d net_clk cycles, from %.1f us", u_target.window_beats,
+             u_target.window_cycles, opened / 1000.0);
     $display("tracker depth %0d data entries, %0d control entries", parameters[7:0], parameters[15:8]);
     $display("tracker peak data entries %0d", tracker[23:16]);
     $display("tracker peak control entries %0d", tracker[31:24]);
     $display("host reads peak outstanding: data %0d, control %0d", u_memory.peak_outstanding[0],
              u_memory.peak_outstanding[1]);
-    $display("PDUs %0d (%0d capsules, %0d H2CData), %0d bytes", u_target.pdus_received, capsules_received,
-             h2c_received, u_target.bytes_received);
+    $display("PDUs %0d (%0d capsules, %0d H2CData), %0d bytes, %0d slots released", u_target.pdus_received,
+             capsules_received, h2c_received, u_target.bytes_received, open.size());
+    if (rate < 99.0)
+      fail($sformatf("workload: net rate %.2f%%, below 99%%", rate));
   endtask
 
-  // the workload's mix on one connection; connections alternate ICD_SIZE 4096 and 0
+  // An 8 KiB write of eight 1 KiB blocks at a byte alignment that moves with every write, listed in one Last
+  // Segment list at a 16-byte position that also moves, so that half the lists start 16 bytes past a 32-byte
+  // boundary.
   task automatic workload_command(int connection, int number);
-    int offsets[4] = '{0, 512, 16, 512 + 16};
-    int offset = offsets[connection % 4];
-    command_c command;
-    case (number % 8)
-      2: command = host::post_list_write(connection, 2, offset);
-      5: begin
-        if (number % 16 == 13)
-          command = host::post_command(connection, host::allocate_cid(), 0, host::data_descriptor(0, 0));
-        else
-          command = host::post_block_write(connection, 1024, offset);
-      end
-      6: command = host::post_list_write(connection, 8, offset, 0, 1);
-      3: command = host::post_list_write(connection, 8, offset, 3072);
-      default: command = host::post_list_write(connection, 8, offset);
-    endcase
+    int block_offset = 97 * (connection + 3 * number) % 1024;
+    int list_offset = 16 * ((connection + number) % 4);
+    void'(host::post_command(connection, host::allocate_cid(), 8192, host::block_list(8, 1024, block_offset,
+                                                                                      list_offset)));
   endtask
 
   task automatic run_rate();
@@ -736,7 +754,7 @@ module ntw_tb;
     for (int connection = 2; connection < 4; connection++) begin
       command_c failed;
       command_c behind;
-      command = host::post_list_write(connection, 1, 0);
+      command = host::post_list_write(connection, 1, 0, 0, 0, 1);
       failed = host::post_command(connection, host::allocate_cid(), 0, host::data_descriptor(0, 0), 0, 0, 0);
       behind = host::post_command(connection, host::allocate_cid(), 0, host::data_descriptor(0, 0));
       model::set_error(connections[connection].sq_base + 64 + (connection == 3 ? 32 : 0),
@@ -749,23 +767,26 @@ module ntw_tb;
       if (head[31:16] != 1 || head[15:0] > 1)
         fail($sformatf("errors: CONN_SQ_HEAD %08h after SQE 1 failed, expected fetch index 1 and head 0 or 1", head));
 
-      // The capsule of SQE 0 may still wait in the disabled connection's list. It leaves after the
-      // enable, and reads its SQE again, so SQ entry 0 is rewritten only once it has gone.
+      // SQE 0's command, by R2T, may still wait in the disabled connection's list as a capsule job, or wait for
+      // an R2T that the target holds back. It belongs to the earlier life, so software releases it and nothing
+      // of it may leave after the enable.
       wait_ns(600);
+      registers::write(REG_SLOT_RELEASE, command.cid & 255);
+      registers::wait_slot_free(command.cid & 255, 2, "errors: SQE 0 of the disabled connection");
+      slots[command.cid & 255] = null;
       slots[failed.cid & 255] = null;
       slots[behind.cid & 255] = null;
       capsule_order[connection].delete();
-      if (command.state == STATE_CAPSULE)
-        capsule_order[connection].push_back(command.cid);
       error_words.delete();
       registers::write(REG_ERROR_STATUS, 1 << ERROR_SQE_READ);
       registers::command(connection, COMMAND_ENABLE);
       give_credit(connection, 65536);
-      drain_one(command, 10);
       host::sq_tail[connection] = 0;
       void'(host::post_command(connection, failed.cid, 0, host::data_descriptor(0, 0), 0, 0, 0));
       void'(host::post_list_write(connection, 2, 16));
     end
+
+    sqe_error_restart();
 
     // descriptor reads: SLVERR on a list at setup, DECERR on the second list of a chain
     descriptor_failure(4, RESP_SLVERR);
@@ -789,6 +810,63 @@ module ntw_tb;
     // ERROR_STATUS bits clear by writing 1
     registers::write(REG_ERROR_STATUS, 32'h09);
     registers::expect_value(REG_ERROR_STATUS, 0, 32'h1FF, "errors: ERROR_STATUS after W1C");
+  endtask
+
+  // Six SQEs without data, SQE reads after 400 ns, and SLVERR on SQE 2. SQE 1 is set up before the error, and
+  // its capsule job is still queued when the connection is disabled. After the enable, the indices read 0 and
+  // only the new life's SQEs are sent.
+  task automatic sqe_error_restart();
+    localparam int CONNECTION = 46;
+    command_c commands[$];
+    command_c command;
+    int released[$];
+    int received_before;
+    u_memory.latency_ns = 400.0;
+    bring_up(CONNECTION, host::settings(CONNECTION, 4096, 4096), 65536);
+    for (int index = 0; index < 6; index++)
+      commands.push_back(host::post_command(CONNECTION, host::allocate_cid(), 0, host::data_descriptor(0, 0), 0, 0,
+                                            index == 5));
+    model::set_error(connections[CONNECTION].sq_base + 128, RESP_SLVERR);
+    registers::wait_error_bit(ERROR_SQE_READ, 5);
+    registers::expect_value(REG_ERROR_CONNECTION, CONNECTION, 32'h3F, "SQE error restart: ERROR_CONNECTION");
+    registers::select(CONNECTION);
+    registers::expect_value(REG_CONN_STATE, 0, 32'h1, "SQE error restart: connection disabled");
+
+    // Capsules granted before the disable leave now, behind their second SQE read. SQEs 2 to 5 never reach a slot.
+    u_memory.latency_ns = 100.0;
+    wait_ns(600);
+    for (int index = 0; index < 2; index++)
+      if (slots[commands[index].cid & 255] == commands[index]) begin
+        registers::write(REG_SLOT_RELEASE, commands[index].cid & 255);
+        released.push_back(commands[index].cid & 255);
+      end
+    foreach (commands[index])
+      if (slots[commands[index].cid & 255] == commands[index])
+        slots[commands[index].cid & 255] = null;
+    capsule_order[CONNECTION].delete();
+    error_words.delete();
+    registers::write(REG_ERROR_STATUS, 1 << ERROR_SQE_READ);
+
+    // enable and credit: nothing of the earlier life leaves
+    received_before = u_target.received_per_connection[CONNECTION];
+    registers::command(CONNECTION, COMMAND_ENABLE);
+    host::sq_tail[CONNECTION] = 0;
+    give_credit(CONNECTION, 65536);
+    wait_ns(300);
+    if (u_target.received_per_connection[CONNECTION] != received_before)
+      fail($sformatf("SQE error restart: %0d PDUs of the earlier life left after the enable",
+                     u_target.received_per_connection[CONNECTION] - received_before));
+    registers::expect_value(REG_CONN_SQ_HEAD, 0, '1, "SQE error restart: CONN_SQ_HEAD after the enable");
+    registers::expect_value(REG_CONN_SQ_TAIL, 0, '1, "SQE error restart: CONN_SQ_TAIL after the enable");
+    foreach (released[index])
+      registers::wait_slot_free(released[index], 1, "SQE error restart");
+
+    // the new life's first SQE
+    command = host::post_command(CONNECTION, host::allocate_cid(), 0, host::data_descriptor(0, 0));
+    drain_one(command, 2);
+    registers::select(CONNECTION);
+    registers::expect_value(REG_CONN_SQ_HEAD, 32'h0001_0001, '1, "SQE error restart: CONN_SQ_HEAD after one SQE");
+    registers::expect_value(REG_CONN_SQ_TAIL, 1, '1, "SQE error restart: CONN_SQ_TAIL after one SQE");
   endtask
 
   task automatic drain_one(command_c command, int limit_us);
@@ -1080,7 +1158,128 @@ module ntw_tb;
     registers::write(REG_SLOT_RELEASE, failed.cid & 255);
     registers::wait_slot_free(failed.cid & 255, 5, "short list");
     slots[failed.cid & 255] = null;
+
+    fill_behind_window(50, 53);
+    fill_behind_disable(53);
     expect_end(0, "lists");
+  endtask
+
+  // ------------------------------------------------------------------
+  // fills of the segment walker while one connection waits
+
+  // descriptor reads of two lists, counted as the host takes them
+  longint unsigned watched_list[2];
+  int watched_length[2] = '{0, 0};
+  int watched_reads[2];
+
+  always @(posedge host_clk)
+    if (host_axi_arvalid && host_axi_arready && host_axi_arid)
+      foreach (watched_list[index])
+        if (watched_length[index] != 0 && host_axi_araddr >= watched_list[index]
+            && host_axi_araddr < watched_list[index] + 64'(watched_length[index]))
+          watched_reads[index]++;
+
+  task automatic wait_connection_pdus(int connection, int count, int limit_us, string what);
+    realtime deadline = $realtime + limit_us * 1000.0;
+    while (u_target.received_per_connection[connection] < count) begin
+      wait_ns(20);
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: %0d PDUs on connection %0d after %0d us, waiting for %0d", what,
+                       u_target.received_per_connection[connection], connection, limit_us, count));
+        return;
+      end
+    end
+  endtask
+
+  // a write in one Data Block and one in a list of five blocks, each with an R2T for all of it
+  task automatic writes_beside(int connection, string what);
+    command_c writes[2];
+    string kinds[2] = '{"Data Block", "list"};
+    realtime deadline = $realtime + 4000.0;
+    writes[0] = host::post_block_write(connection, 5000, 0);
+    writes[1] = host::post_command(connection, host::allocate_cid(), 5000, host::block_list(5, 1000, 0));
+    while ((slots[writes[0].cid & 255] == writes[0] || slots[writes[1].cid & 255] == writes[1])
+           && $realtime < deadline)
+      wait_ns(50);
+    foreach (writes[index])
+      if (slots[writes[index].cid & 255] == writes[index])
+        fail($sformatf("%s: connection %0d's write by %s (CID %04h) not complete after 4 us", what, connection,
+                       kinds[index], writes[index].cid));
+  endtask
+
+  // Connection A has credit for its capsule and one 4 KiB H2CData PDU of a 60,000-byte write over twenty blocks,
+  // so after that PDU its next plan is ready and not granted while the walker fills its next block.
+  task automatic fill_behind_window(int waiting, int other);
+    connection_t c = host::settings(waiting, 4096, 0);
+    command_c command;
+    u_memory.latency_ns = 60.0;
+    u_memory.control_latency_ns = 400.0;
+    bring_up(waiting, c, capsule_length(c, 0) + h2c_length(c, 4096), 0);
+    bring_up(other, host::settings(other, 4096, 0), 1 << 20);
+    command = host::post_command(waiting, host::allocate_cid(), 60000, host::block_list(20, 3000, 0));
+    wait_connection_pdus(waiting, 2, 5, "fill behind a short window");
+
+    // the descriptor read that A's first H2CData PDU left behind returns meanwhile
+    wait_ns(500);
+    writes_beside(other, "fill behind a short window");
+
+    // A release ends A's write, without a PDU after it
+    registers::write(REG_SLOT_RELEASE, command.cid & 255);
+    registers::wait_slot_free(command.cid & 255, 2, "fill behind a short window: release");
+    slots[command.cid & 255] = null;
+    give_credit(waiting, 8192);
+    wait_ns(200);
+    registers::expect_window(waiting, 8192, "fill behind a short window: window untouched after the release");
+    u_memory.latency_ns = 100.0;
+    u_memory.control_latency_ns = 0.0;
+  endtask
+
+  // Connections A1 and A2 each write 64 blocks of 700 bytes, and software disables A1 just after A1's second
+  // descriptor read is issued and A2 just after A2's third. Each list starts 16 bytes past a 64-byte boundary, so
+  // reads of one and of two descriptors alternate. Software then ends both commands by a release.
+  task automatic fill_behind_disable(int other);
+    int disabled[2] = '{56, 57};
+    int moments[2] = '{2, 3};
+    command_c commands[2];
+    descriptor_t list;
+    realtime deadline;
+    u_memory.latency_ns = 60.0;
+    u_memory.control_latency_ns = 400.0;
+    foreach (disabled[index])
+      bring_up(disabled[index], host::settings(disabled[index], 4096, 0), 1 << 20);
+    foreach (disabled[index]) begin
+      list = host::block_list(64, 700, 0, 16);
+      watched_list[index] = list.address;
+      watched_length[index] = list.length;
+      watched_reads[index] = 0;
+      commands[index] = host::post_command(disabled[index], host::allocate_cid(), 64 * 700, list);
+    end
+    registers::select(disabled[0]);
+    foreach (disabled[index]) begin
+      deadline = $realtime + 5000.0;
+      while (watched_reads[index] < moments[index] && $realtime < deadline)
+        @(posedge host_clk);
+      if (watched_reads[index] < moments[index])
+        fail($sformatf("fill behind a disable: %0d descriptor reads of connection %0d's list, waiting for %0d",
+                       watched_reads[index], disabled[index], moments[index]));
+      registers::command(disabled[index], COMMAND_DISABLE);
+      watched_length[index] = 0;
+      $display("%0t fill behind a disable: connection %0d disabled after descriptor read %0d and %0d PDUs", $time,
+               disabled[index], moments[index], u_target.received_per_connection[disabled[index]]);
+      if (index == 0)
+        registers::select(disabled[1]);
+    end
+    writes_beside(other, "fill behind a disable");
+
+    foreach (commands[index])
+      registers::write(REG_SLOT_RELEASE, commands[index].cid & 255);
+    foreach (commands[index])
+      registers::wait_slot_free(commands[index].cid & 255, 2, "fill behind a disable: release");
+    wait_stream_idle(100, 2);
+    foreach (commands[index])
+      slots[commands[index].cid & 255] = null;
+    u_memory.latency_ns = 100.0;
+    u_memory.control_latency_ns = 0.0;
   endtask
 
   // ------------------------------------------------------------------
@@ -1279,7 +1478,74 @@ module ntw_tb;
     give_credit(RELEASE_CONNECTION, 8192);
     wait_ns(400);
     registers::expect_window(RELEASE_CONNECTION, 8192, "ACTIVE release: window untouched");
+
+    teardown(CAPSULE_CONNECTION);
+    if (failures != 0)
+      return;
     expect_end(1 << ERROR_BAD_R2T, "controls");
+  endtask
+
+  // A connection is torn down with a write by R2T in ACTIVE and two capsules queued in front of its H2C job.
+  // Software disables it and releases the three slots, which must become free. One CID is reused on another
+  // connection, and after the enable only the new life's SQEs are sent.
+  task automatic teardown(int other);
+    localparam int CONNECTION = 47;
+    localparam int LIFE_ENDS_US = 2;
+    connection_t c = host::settings(CONNECTION, 4096, 4096);
+    command_c commands[4];
+    command_c reused[2];
+    int received_before;
+
+    // A window of 160 bytes takes the capsule of the write by R2T (76) and the one with 4 bytes in it (84)
+    bring_up(CONNECTION, c, capsule_length(c, 0) + capsule_length(c, 4), 0);
+    commands[0] = host::post_block_write(CONNECTION, 5000, 0, 0, 1);
+    commands[1] = host::post_block_write(CONNECTION, 4, 0);
+    commands[2] = host::post_block_write(CONNECTION, 10, 0);
+    commands[3] = host::post_block_write(CONNECTION, 2000, 0);
+    drain_one(commands[1], 3);
+    wait_state(commands[0], STATE_WAIT, 3);
+    wait_slot_busy(commands[3].cid & 255, "teardown");
+    issue_r2t(commands[0], CONNECTION, 0, 5000, 1);
+    wait_ns(100);
+
+    // disable, and release the ACTIVE slot and both CAPSULE slots
+    received_before = u_target.received_per_connection[CONNECTION];
+    registers::command(CONNECTION, COMMAND_DISABLE);
+    for (int index = 0; index < 4; index++)
+      if (index != 1)
+        registers::write(REG_SLOT_RELEASE, commands[index].cid & 255);
+    registers::wait_slot_free(commands[2].cid & 255, LIFE_ENDS_US, "teardown: CAPSULE slot");
+    registers::wait_slot_free(commands[3].cid & 255, LIFE_ENDS_US, "teardown: CAPSULE slot");
+    registers::wait_slot_free(commands[0].cid & 255, LIFE_ENDS_US, "teardown: ACTIVE slot behind two capsules");
+    foreach (commands[index])
+      slots[commands[index].cid & 255] = null;
+    capsule_order[CONNECTION].delete();
+
+    // the CID of a released CAPSULE slot on another connection, with an SQE behind it
+    reused[0] = host::post_command(other, ((host::cid_high + 1) & 8'hFF) << 8 | (commands[2].cid & 255), 0,
+                                   host::data_descriptor(0, 0), 0, 0, 0);
+    reused[1] = host::post_command(other, host::allocate_cid(), 0, host::data_descriptor(0, 0));
+    foreach (reused[index])
+      drain_one(reused[index], 3);
+    registers::expect_value(REG_ERROR_STATUS, 0, 32'h100, "teardown: CID_WAIT after the reuse");
+    if (failures != 0)
+      return;
+
+    // the new life: nothing of the old one leaves, and the indices start at 0
+    registers::command(CONNECTION, COMMAND_ENABLE);
+    host::sq_tail[CONNECTION] = 0;
+    credit_return[CONNECTION] = 1;
+    give_credit(CONNECTION, 100000);
+    wait_ns(400);
+    if (u_target.received_per_connection[CONNECTION] != received_before)
+      fail($sformatf("teardown: %0d PDUs of the earlier life left", u_target.received_per_connection[CONNECTION]
+                                                                      - received_before));
+    registers::expect_value(REG_CONN_SQ_HEAD, 0, '1, "teardown: CONN_SQ_HEAD after the enable");
+    registers::expect_value(REG_CONN_SQ_TAIL, 0, '1, "teardown: CONN_SQ_TAIL after the enable");
+    reused[0] = host::post_block_write(CONNECTION, 10, 0);
+    drain_one(reused[0], 2);
+    registers::select(CONNECTION);
+    registers::expect_value(REG_CONN_SQ_HEAD, 32'h0001_0001, '1, "teardown: CONN_SQ_HEAD after one SQE");
   endtask
 
   // ------------------------------------------------------------------
