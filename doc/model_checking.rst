@@ -159,7 +159,7 @@ clean. Each row is also a directed test for the testbench.
      - R2T for three MAXH2CDATA PDUs, window for one PDU. After the first PDU is issued, write SLOT_RELEASE, then give credit. Expected: no H2C PDU of the slot is granted after the release operation, and SLOT_BUSY clears.
    * - M5
      - A descriptor read of the same slot returns in cycle 1 to 3 of an R2T. Its fill operation starts in the grant cycle, the issue operation waits two cycles, and the R2T reaches the AR FIFO in 10 cycles.
-     - A fill does not start on a slot whose head plan is ready or granted and not yet issued. The 8-cycle bound also assumes no SLOT_RELEASE of the slot while the R2T is in flight.
+     - A fill starts only in the second cycle of its offer, and the scheduler keeps a connection out of the grant while a fill for its head slot is offered, so no grant of the slot comes in the fill's first two cycles. The 8-cycle bound also assumes no SLOT_RELEASE of the slot while the R2T is in flight.
      - List write with 1 KiB blocks, R2T within the known blocks. Return the slot's next descriptor read 1, 2 and 3 cycles after the R2T leaves the R2T FIFO. Expected: the first read enters the AR FIFO in cycle 7 in each case.
    * - M6
      - An R2T starts in the current block and runs past it while the next block is not known yet. The plan waits for the walker for a host latency, so the 8-cycle bound fails although the R2T offset is in the current block.

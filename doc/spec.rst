@@ -450,11 +450,12 @@ The H2C job of a FAILED slot leaves its list at the head without a PDU. The caps
 issued, without data, so that every SQE becomes a capsule and the SQ head moves on. The target's R2Ts for the
 command are then dropped, and the command ends by the target's time-out and a SLOT_RELEASE.
 
-A connection is eligible when it is enabled, its head plan is ready and its window is at least the plan's PLEN.
+A connection is eligible when it is enabled, its head plan is ready, its window is at least the plan's PLEN, and
+the walker is not offering a fill for its head slot.
 The grant picks the eligible connection next after the last winner, round robin over 64, and moves the winner's
 plan to granted in the same cycle. Eligibility is one register per connection, loaded from the plan state as the
-table's reports leave it, the compare and the enable bit, so a connection can still be granted in the cycle after
-its enable bit falls. The register sees neither the grant nor the table's accept of an issue or plan request,
+table's reports leave it, the compare, the enable bit and the compare of the offered fill's slot with the head
+slot, so a connection can still be granted in the cycle after its enable bit falls. The register sees neither the grant nor the table's accept of an issue or plan request,
 because those only meet a connection that is granted or has no plan. The winner's eligibility clears a cycle after its grant, and that cycle makes no
 grant because the issue request waits, so no grant picks a stale plan. The window loses the PLEN
 at the end of the third cycle after the grant, as `Window credit`_ states. A grant is made only when the read
@@ -578,7 +579,12 @@ operation per cycle, in this priority order: issue (sequencer), R2T (intake), fi
 setup (builder), release (registers). Each operation reads the record in its first cycle and, if it changes it, writes it
 back in its third. An operation on a slot waits while another operation on the same slot is in its second or third
 cycle, and an operation that writes holds the port in its third cycle, so no other operation may start then. A fill
-does not start on a slot whose head plan is ready, or granted and not yet issued, because it would delay the issue.
+starts only in the second cycle in which the walker offers it, and not in a cycle in which the table pushes a job
+of the same slot with a ready plan. The scheduler keeps a connection out of the grant while a fill for its head
+slot is offered (see `Issue scheduler`_), so no grant of the slot can come in the fill's first two cycles, and an
+issue that was requested before the fill starts ahead of it. A fill therefore never delays an issue, and it waits
+for no plan, so a plan that is ready but not granted (its window is short or its connection disabled) holds back
+no fill. A fill only adds blocks behind the known ones, so it leaves a ready or granted plan valid.
 The arbiter passes over a request that waits and starts the next one in priority, with one exception: an R2T
 operation does not start while the issue request waits, nor a plan operation while the issue or R2T request
 waits, so that the connection settings that the second cycle needs are chosen from the request valids alone. A

@@ -608,7 +608,6 @@ module dervock_ntw
   logic [LENGTH_WIDTH-1:0] issue_length;
   logic                   issue_capsule;
   logic                   window_query_valid;
-  logic [SLOTS-1:0]       slot_planned;
   logic                   push_valid;
   job_push_t              push;
   logic                   head_valid;
@@ -681,7 +680,6 @@ module dervock_ntw
     .issue_slot(issue_slot),
     .issue_length(issue_length),
     .issue_capsule(issue_capsule),
-    .slot_planned(slot_planned),
     .push_valid(push_valid),
     .push(push),
     .head_valid(head_valid),
@@ -721,7 +719,8 @@ module dervock_ntw
     .issue_slot(issue_slot),
     .issue_length(issue_length),
     .issue_capsule(issue_capsule),
-    .slot_planned(slot_planned),
+    .fill_valid(fill_valid),
+    .fill_request(fill_request),
     .window_query_connection(window_query_connection),
     .window_query(window_query),
     .window_query_stale(window_query_stale),

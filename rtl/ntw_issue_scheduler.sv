@@ -42,7 +42,10 @@ module ntw_issue_scheduler
   output logic [7:0]                   issue_slot,
   output logic [LENGTH_WIDTH-1:0]      issue_length,
   output logic                         issue_capsule,
-  output logic [SLOTS-1:0]             slot_planned,
+
+  // descriptor fill offered to the slot table
+  input  logic                         fill_valid,
+  input  fill_request_t                fill_request,
 
   // window of the R2T's connection, looked up while an R2T waits
   input  logic [5:0]                   window_query_connection,
@@ -688,6 +691,17 @@ module ntw_issue_scheduler
     return result;
   endfunction
 
+  // A connection is kept out of the grant while a descriptor fill for its head slot is offered. The table starts a
+  // fill only in the offer's second cycle, so no grant of the slot falls in the fill's first two cycles, where its
+  // issue would wait for the fill. Each copy of the fill's slot serves 32 connections.
+  logic [CONNECTIONS-1:0] fill_hold;
+
+  always_comb begin
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      fill_hold[c] = fill_valid && head[c] == (c < 32 ? fill_request.lookup_slot[0] : fill_request.lookup_slot[1]);
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset || abort) begin
       for (int c = 0; c < CONNECTIONS; c++) begin
@@ -707,9 +721,10 @@ module ntw_issue_scheduler
         // The issue and plan handshakes are left out of the eligibility, because they only meet a connection
         // that is granted or without a plan (asserted below), and they come late from the table's arbiter.
         // The grant is left out too, since no grant can follow in the next cycle while the issue request waits.
-        eligible[c] <= settled.state == PLAN_READY && fits[c] && enabled[c];
-        eligible_copy[c] <= settled.state == PLAN_READY && fits[c] && enabled[c];
-        eligible_masked[c] <= settled.state == PLAN_READY && fits[c] && enabled[c] && grant_after_next[c];
+        eligible[c] <= settled.state == PLAN_READY && fits[c] && enabled[c] && !fill_hold[c];
+        eligible_copy[c] <= settled.state == PLAN_READY && fits[c] && enabled[c] && !fill_hold[c];
+        eligible_masked[c] <= settled.state == PLAN_READY && fits[c] && enabled[c] && !fill_hold[c]
+                           && grant_after_next[c];
 
         // the late handshakes and the grant come last
         state = settled.state;
@@ -1070,106 +1085,11 @@ module ntw_issue_scheduler
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------------
-  // slots whose head plan is ready or granted, where the table holds fills back
-
-  logic plan_set;
-  logic push_set;
-  logic head_clear;
-  logic next_clear;
-  logic [SLOTS-1:0] set_one_hot;
-  logic [SLOTS-1:0] head_one_hot;
-  logic [SLOTS-1:0] next_one_hot;
-
-  assign plan_set = plan_accept;
-  assign push_set = push_valid && push.plan_valid && push.plan_ready && push_empty;
-  assign head_clear = head_valid && (head_event.action == HEAD_WAIT || head_event.action == HEAD_POP);
-  assign next_clear = next_valid && next_event.action == HEAD_WAIT;
-  assign head_one_hot = slot_decode(head_event.slot);
-  assign next_one_hot = slot_decode(next_event.slot);
-
-  // The two late set flags (the table's plan accept and the push into an empty list) enter only the 16-way
-  // predecodes of the slots' high bits, so each drives 16 gates instead of 256 registers.
-  always_comb begin
-    logic [15:0] plan_high;
-    logic [15:0] plan_low;
-    logic [15:0] push_high;
-    logic [15:0] push_low;
-    for (int i = 0; i < 16; i++) begin
-      plan_high[i] = plan_set && plan_slot[7:4] == 4'(i);
-      plan_low[i] = plan_slot[3:0] == 4'(i);
-      push_high[i] = push_set && push.slot[7:4] == 4'(i);
-      push_low[i] = push.slot[3:0] == 4'(i);
-    end
-    for (int s = 0; s < SLOTS; s++) begin
-      set_one_hot[s] = (plan_high[s / 16] && plan_low[s % 16]) || (push_high[s / 16] && push_low[s % 16]);
-    end
-  end
-
-  // A release's clear is applied a cycle late, once the grant of that cycle is known from the registers. It is
-  // dropped when the connection was granted then, or when its slot was set in that cycle, because a set wins
-  // over a clear of the same cycle.
-  logic release_clear;
-  logic [7:0] release_slot;
-  logic [5:0] release_connection;
-  logic set_plan_last;
-  logic [7:0] set_plan_slot;
-  logic set_push_last;
-  logic [7:0] set_push_slot;
-  logic release_apply;
-  logic [SLOTS-1:0] release_one_hot;
-  logic [CONNECTIONS-1:0] plan_taken;
-
-  always_comb begin
-    for (int c = 0; c < CONNECTIONS; c++) begin
-      plan_taken[c] = plan_state[c] == PLAN_GRANTED || plan_state[c] == PLAN_ISSUING;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset || abort) begin
-      release_clear <= 1'b0;
-      set_plan_last <= 1'b0;
-      set_push_last <= 1'b0;
-    end else begin
-      release_clear <= head_valid && head_event.action == HEAD_CLEAR
-                    && !(|(head_here & plan_taken));
-      set_plan_last <= plan_set;
-      set_push_last <= push_set;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    release_slot <= head_event.slot;
-    release_connection <= head_event.connection;
-    set_plan_slot <= plan_slot;
-    set_push_slot <= push.slot;
-  end
-
-  assign release_apply = release_clear
-                      && !(decrement_valid && issue_connection == release_connection)
-                      && !(set_plan_last && set_plan_slot == release_slot)
-                      && !(set_push_last && set_push_slot == release_slot);
-  assign release_one_hot = slot_decode(release_slot);
-
-  always_ff @(posedge clock) begin
-    if (reset || abort) begin
-      slot_planned <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (set_one_hot[s]) begin
-          slot_planned[s] <= 1'b1;
-        end else if ((head_clear && head_one_hot[s]) || (next_clear && next_one_hot[s])
-                     || (release_apply && release_one_hot[s])) begin
-          slot_planned[s] <= 1'b0;
-        end
-      end
-    end
-  end
-
 `ifndef SYNTHESIS
   always @(posedge clock) begin
     if (!reset && !abort) begin
+      assert (!fill_valid || fill_request.lookup_slot == {2{fill_request.slot}})
+        else $error("copies of the fill slot %0d differ", fill_request.slot);
       assert (push_here == (push_valid ? connection_decode(push.connection) : '0))
         else $error("pushed connection %0d differs from its one-hot copy", push.connection);
       assert (push_valid_copy == {8{push_valid}})

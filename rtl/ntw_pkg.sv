@@ -215,8 +215,8 @@ package ntw_pkg;
     logic [1:0]  count;
   } walk_response_t;
 
-  // descriptors returned for a slot, in list order, with two copies of the slot for the table's lookup of its
-  // planned flag, one for each half of the flags
+  // descriptors returned for a slot, in list order, with two copies of the slot for the scheduler's compares
+  // with the head slots, one for each half of the connections
   typedef struct packed {
     logic [7:0]       slot;
     logic [1:0][7:0]  lookup_slot;

@@ -68,7 +68,6 @@ module ntw_slot_table
   input  logic [7:0]                   issue_slot,
   input  logic [LENGTH_WIDTH-1:0]      issue_length,
   input  logic                         issue_capsule,
-  input  logic [SLOTS-1:0]             slot_planned,
 
   // reports to the scheduler
   output logic                         push_valid,
@@ -288,8 +287,6 @@ module ntw_slot_table
   logic [7:0] r2t_slot;
   logic [7:0] release_head;
   logic fill_blocked;
-  logic fill_lookup;
-  logic [7:0] fill_lookup_slot;
 
   logic issue_start;
   logic r2t_start;
@@ -309,46 +306,21 @@ module ntw_slot_table
   assign r2t_slot = r2t_check.command_id[7:0];
   assign release_head = release_queue[release_read];
 
-  // A fill waits while its slot's head plan is ready or granted. The scheduler's vector is looked up a cycle
-  // ahead, and plans reported in this cycle and the one before, which it has not folded in yet, are checked here.
-  logic push_last_valid;
-  logic [7:0] push_last_slot;
-  logic head_last_valid;
-  logic [7:0] head_last_slot;
-  logic next_last_valid;
-  logic [7:0] next_last_slot;
+  // A fill starts only in the second cycle of its offer. The scheduler keeps a connection out of the grant while
+  // a fill for its head slot is offered, so no grant of that slot comes in the fill's first two cycles, and the
+  // issue of an earlier grant starts ahead of the fill. A job pushed with a ready plan can still win the grant's
+  // bypass, and holds the fill in the cycle of its push.
+  logic fill_offered;
 
   always_ff @(posedge clock) begin
     if (reset || abort) begin
-      fill_lookup <= 1'b0;
-      fill_lookup_slot <= '0;
-      push_last_valid <= 1'b0;
-      push_last_slot <= '0;
-      head_last_valid <= 1'b0;
-      head_last_slot <= '0;
-      next_last_valid <= 1'b0;
-      next_last_slot <= '0;
+      fill_offered <= 1'b0;
     end else begin
-      fill_lookup <= fill_request.lookup_slot[0][7] ? slot_planned[{1'b1, fill_request.lookup_slot[1][6:0]}]
-                                                    : slot_planned[{1'b0, fill_request.lookup_slot[0][6:0]}];
-      fill_lookup_slot <= fill_request.slot;
-      push_last_valid <= push_valid && push.plan_ready;
-      push_last_slot <= push.slot;
-      head_last_valid <= head_valid && head_event.action == HEAD_READY;
-      head_last_slot <= head_event.slot;
-      next_last_valid <= next_valid && next_event.action == HEAD_READY;
-      next_last_slot <= next_event.slot;
+      fill_offered <= fill_valid && !fill_ready;
     end
   end
 
-  assign fill_blocked = fill_lookup_slot != fill_request.slot
-                     || fill_lookup
-                     || (push_valid && push.plan_ready && push.slot == fill_request.slot)
-                     || (push_last_valid && push_last_slot == fill_request.slot)
-                     || (head_valid && head_event.action == HEAD_READY && head_event.slot == fill_request.slot)
-                     || (head_last_valid && head_last_slot == fill_request.slot)
-                     || (next_valid && next_event.action == HEAD_READY && next_event.slot == fill_request.slot)
-                     || (next_last_valid && next_last_slot == fill_request.slot);
+  assign fill_blocked = !fill_offered || (push_valid && push.plan_ready && push.slot == fill_request.slot);
 
   // A setup waits for every R2T already in the engine, so a stale R2T meets the old record or a FREE slot.
   logic issue_can;
@@ -1830,8 +1802,9 @@ module ntw_slot_table
       assert (!(issue_start && !use_issue_setting) && !(r2t_start && !use_r2t_setting)
               && !(plan_start && !use_plan_setting))
         else $error("operation started with the settings of another request");
-      assert (!fill_valid || fill_request.lookup_slot == {2{fill_request.slot}})
-        else $error("copies of the fill slot %0d differ", fill_request.slot);
+      assert (!(issue_valid && ((s2_valid && s2_kind == OP_FILL && s2_slot == issue_slot)
+                                || (s3_valid && s3_kind == OP_FILL && s3_slot == issue_slot))))
+        else $error("issue of slot %0d waits for a fill of the slot", issue_slot);
       if (setup_start) begin
         assert (!slot_busy[setup_request.slot])
           else $error("setup of busy slot %0d", setup_request.slot);

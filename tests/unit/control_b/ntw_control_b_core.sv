@@ -74,7 +74,6 @@ module ntw_control_b_core
   logic [LENGTH_WIDTH-1:0] issue_length;
   logic                   issue_capsule;
   logic                   window_query_valid;
-  logic [SLOTS-1:0]       slot_planned;
   logic                   push_valid;
   job_push_t              push;
   logic                   head_valid;
@@ -147,7 +146,6 @@ module ntw_control_b_core
     .issue_slot(issue_slot),
     .issue_length(issue_length),
     .issue_capsule(issue_capsule),
-    .slot_planned(slot_planned),
     .push_valid(push_valid),
     .push(push),
     .head_valid(head_valid),
@@ -187,7 +185,8 @@ module ntw_control_b_core
     .issue_slot(issue_slot),
     .issue_length(issue_length),
     .issue_capsule(issue_capsule),
-    .slot_planned(slot_planned),
+    .fill_valid(fill_valid),
+    .fill_request(fill_request),
     .window_query_connection(window_query_connection),
     .window_query(window_query),
     .window_query_stale(window_query_stale),

@@ -48,7 +48,6 @@ module tb_reset_state;
   logic [7:0] issue_slot;
   logic [LENGTH_WIDTH-1:0] issue_length;
   logic issue_capsule;
-  logic [SLOTS-1:0] slot_planned;
   logic push_valid;
   job_push_t push;
   logic head_valid;
@@ -92,7 +91,6 @@ module tb_reset_state;
     .plan_valid(plan_valid), .plan_ready(plan_ready), .plan_connection(plan_connection), .plan_slot(plan_slot),
     .issue_valid(issue_valid), .issue_ready(issue_ready), .issue_connection(issue_connection),
     .issue_slot(issue_slot), .issue_length(issue_length), .issue_capsule(issue_capsule),
-    .slot_planned(slot_planned),
     .push_valid(push_valid), .push(push), .head_valid(head_valid), .head_event(head_event),
     .next_valid(next_valid), .next_event(next_event),
     .granted_valid(granted_valid), .granted_reads(granted_reads), .granted_job(granted_job),
@@ -108,7 +106,8 @@ module tb_reset_state;
     .plan_valid(plan_valid), .plan_ready(plan_ready), .plan_connection(plan_connection), .plan_slot(plan_slot),
     .issue_valid(issue_valid), .issue_ready(issue_ready), .issue_connection(issue_connection),
     .issue_slot(issue_slot), .issue_length(issue_length), .issue_capsule(issue_capsule),
-    .slot_planned(slot_planned),
+    .fill_valid(1'b0),
+    .fill_request(fill_request),
     .window_query_connection(window_query_connection),
     .window_query(window_query), .window_query_stale(window_query_stale),
     .sequencer_can_take(can_take), .grant(grant),
@@ -154,7 +153,6 @@ module tb_reset_state;
       check_known("granted_valid", granted_valid, 1);
       check_known("plan_valid", plan_valid, 1);
       check_known("issue_valid", issue_valid, 1);
-      check_known("slot_planned", slot_planned, SLOTS);
       check_known("credit_ready", credit_ready, 1);
       check_known("grant", grant, 1);
       check_known("can_take", can_take, 1);
