@@ -380,7 +380,9 @@ Segment walker
 
 A slot's record holds two data blocks. When a block is used up, or the slot is set up with a list, the walker reads
 as many descriptors as there are empty blocks and as the list still holds, one or two, in one control read of 16 or
-32 bytes. A returned Data Block descriptor fills the next empty block. A Segment or Last Segment descriptor as the
+32 bytes. A read of two descriptors starts at any 16-byte position, so it may touch two 32-byte words, and the host
+port splits it when it crosses a 4 KiB page. A PDU that uses up both blocks is therefore always followed by a read
+of two. A returned Data Block descriptor fills the next empty block. A Segment or Last Segment descriptor as the
 last entry of a list becomes the new list pointer, and the walker reads again if a block is still empty. Each slot
 has at most one walker read in flight. A descriptor read that returns SLVERR or DECERR, or an SGL error, puts the
 slot in FAILED and sets DESCRIPTOR_READ_ERROR or SGL_ERROR.
@@ -394,9 +396,12 @@ A fetch_wanted from the table is registered before it sets the slot's pending bi
 Returned beats are registered once before they are stored with their read. The pick of a slot among 256 takes four
 cycles, each ending at a register: the group grant from group requests registered in the cycle before, the
 candidates of that group, the member grant, and the pick itself, which clears the slot's pending bit and sets its
-walk_in_flight bit. A slot stays a candidate until its own pick, so a granted group always yields a slot. A fill is
-loaded only into an empty output register, so fills leave at most every other cycle, and the slot's walk_in_flight
-bit (which also holds off the builder's setup of that slot) clears in the cycle after the table takes the fill.
+walk_in_flight bit. A slot stays a candidate until its own pick, so a granted group always yields a slot. The reads
+complete in issue order and are handed to the table as fills in the same order. A fill is loaded only into an empty
+output register and the table takes it in its second cycle of offer at the earliest, so fills leave at most every
+third cycle. No fill waits for a plan or a grant (see `Core pipeline`_), so a fill is offered for a few cycles at
+most and holds back no other slot's fill. The slot's walk_in_flight bit (which also holds off the builder's setup
+of that slot) clears in the cycle after the table takes the fill.
 
 R2T intake
 ~~~~~~~~~~
@@ -684,9 +689,26 @@ the latency with 25% to spare. With 1 KiB blocks that are not 32-byte aligned, e
 because a read may start anywhere and touch 33 beats. A 4 KiB block is read as four or five reads. Control reads
 use their own queue.
 
-Control queue. Each command needs one SQE read and, with a list, one descriptor read for every two blocks. At full
-rate with 1 KiB blocks, 25 blocks pass per microsecond, about 13 descriptor reads, plus the SQE reads, so 32 entries
-leave room. Eight SQE buffers allow eight commands per microsecond of host latency.
+Descriptor reads. With 1 KiB blocks, two blocks are known per slot, so an H2CData PDU carries at most 2 KiB and
+uses up both blocks, and the walker reads the next two in one read. An 8 KiB write in one list therefore takes four
+descriptor reads, one SQE read, a capsule and four H2CData PDUs of 65 beats, 263 stream beats in all, so the full
+stream carries 3.04 writes, 24.3 blocks and 12.2 descriptor reads per microsecond. A control read waits behind the
+data beats in the landing FIFO, which the host fills faster than the stream drains it, so at full rate a walker read
+lives for about 1.13 us from its issue to its fill with 1 us of host latency. The walker's 16 reads then carry
+28 blocks per microsecond, 16% above the 24.3 needed, but only if every read brings two descriptors, which is why a
+pair is read at any 16-byte position. The control queue holds the walker's 16 reads and up to eight SQE reads in
+its 32 entries, and eight SQE buffers allow eight commands per microsecond of host latency.
+
+PDU jobs. A granted PDU holds an entry of the sequencer's two-job queue or of the assembler's job queue until the
+assembler starts it, so the jobs in flight must cover the data that the tracker keeps in flight. With 1 KiB blocks
+a job averages 1,651 bytes (four 2 KiB H2CData PDUs and a capsule, whose SQE is read again, per 8 KiB write), and
+the assembler's 20 jobs with the sequencer's two cover about 36 KiB, as the 36 data tracker entries do.
+
+Workload. The stream holds full rate on 32 connections (HD and DD on, CPDA 0, MAXH2CDATA 4096, ICD_SIZE 0, window
+1 MiB), each keeping two 8 KiB writes outstanding, each write in eight 1 KiB blocks at any host alignment listed by
+one Last Segment list of 128 bytes at any 16-byte position, with every host read of either ID answered after 1 us
+and the target asking for each whole write at once. At this rate the walker's reads and the data tracker's
+entries are both nearly always in use, so the margin over 1 us of host latency is only a few percent.
 
 Landing FIFO. 128 beats (4 KiB) absorb the host's burst of one read while the assembler waits for the PDU FIFO.
 

@@ -36,7 +36,10 @@ module ntw_pdu_assembler
   output logic       data_read_error
 );
 
-  localparam int JOB_QUEUE_DEPTH = 16;
+  // 20 jobs with the read sequencer's two cover the data tracker's 36 KiB in 2 KiB H2CData PDUs with a capsule
+  // for every four of them, which is what 1 KiB data blocks give.
+  localparam int JOB_QUEUE_DEPTH = 20;
+  localparam int JOB_POINTER_WIDTH = $clog2(JOB_QUEUE_DEPTH);
 
   // Queued job. Capsules and H2CData PDUs share the last fields: field_length is the command length
   // of a capsule or the transfer offset of an H2CData PDU, and flag is in_capsule or last_pdu.
@@ -84,11 +87,11 @@ module ntw_pdu_assembler
 
   queued_job_t                        job_queue [JOB_QUEUE_DEPTH];
   logic [JOB_QUEUE_DEPTH-1:0]         job_starved;
-  logic [$clog2(JOB_QUEUE_DEPTH)-1:0] job_write_pointer;
-  logic [$clog2(JOB_QUEUE_DEPTH)-1:0] job_read_pointer;
+  logic [JOB_POINTER_WIDTH-1:0]       job_write_pointer;
+  logic [JOB_POINTER_WIDTH-1:0]       job_read_pointer;
   logic                               job_empty;
   logic                               job_full;
-  logic [$clog2(JOB_QUEUE_DEPTH)-1:0] read_following;
+  logic [JOB_POINTER_WIDTH-1:0]       read_following;
   queued_job_t                        incoming_job;
   queued_job_t                        queue_head;
   logic                               job_push;
@@ -113,10 +116,14 @@ module ntw_pdu_assembler
     end
   end
 
+  function automatic logic [JOB_POINTER_WIDTH-1:0] job_pointer_next(input logic [JOB_POINTER_WIDTH-1:0] pointer);
+    return (pointer == JOB_POINTER_WIDTH'(JOB_QUEUE_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
   // jobs are taken and dropped during a reset or a net abort
   assign job_ready = flush || !job_full;
   assign job_push = job_valid && job_ready && !flush;
-  assign read_following = job_read_pointer + 1'b1;
+  assign read_following = job_pointer_next(job_read_pointer);
 
   // Empty and full are registers, set from whether one job or one free entry is left, so that the
   // front stage and job_ready read no pointer compare.
@@ -124,7 +131,7 @@ module ntw_pdu_assembler
   logic job_one_free;
 
   assign job_single = read_following == job_write_pointer;
-  assign job_one_free = job_write_pointer + 1'b1 == job_read_pointer;
+  assign job_one_free = job_pointer_next(job_write_pointer) == job_read_pointer;
 
   always_ff @(posedge clock) begin
     if (flush) begin
@@ -134,7 +141,7 @@ module ntw_pdu_assembler
       job_full <= 1'b0;
     end else begin
       if (job_push) begin
-        job_write_pointer <= job_write_pointer + 1'b1;
+        job_write_pointer <= job_pointer_next(job_write_pointer);
       end
       if (job_pop) begin
         job_read_pointer <= read_following;
@@ -151,7 +158,7 @@ module ntw_pdu_assembler
 
     ntw_clock_gate u_entry_gate (
       .clock       (clock),
-      .enable      (job_push && (job_write_pointer == ($clog2(JOB_QUEUE_DEPTH))'(entry))),
+      .enable      (job_push && (job_write_pointer == JOB_POINTER_WIDTH'(entry))),
       .test_enable (scan_enable),
       .gated_clock (entry_clock)
     );
@@ -164,7 +171,7 @@ module ntw_pdu_assembler
   end
 
   // The head job is copied into its own register, loaded from the entry after it on a pop or from the
-  // incoming job when that goes into an empty queue, so that the front stage reads no 16-way multiplexer.
+  // incoming job when that goes into an empty queue, so that the front stage reads no 20-way multiplexer.
   logic                               head_clock;
   queued_job_t                        head_job;
 
@@ -176,7 +183,7 @@ module ntw_pdu_assembler
   );
 
   // The entry after the head is picked one-hot, with one copy of the select per half of the job, so that
-  // no pointer flop drives the whole 16-way multiplexer. The head's own select reads the starved bits.
+  // no pointer flop drives the whole 20-way multiplexer. The head's own select reads the starved bits.
   localparam int JOB_BITS = $bits(queued_job_t);
   localparam int JOB_HALF = (JOB_BITS + 1) / 2;
 
@@ -224,7 +231,7 @@ module ntw_pdu_assembler
     for (int entry = 0; entry < JOB_QUEUE_DEPTH; entry++) begin
       if (abort_host) begin
         job_starved[entry] <= 1'b1;
-      end else if (job_push && (job_write_pointer == ($clog2(JOB_QUEUE_DEPTH))'(entry))) begin
+      end else if (job_push && (job_write_pointer == JOB_POINTER_WIDTH'(entry))) begin
         job_starved[entry] <= 1'b0;
       end
     end

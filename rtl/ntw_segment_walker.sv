@@ -370,17 +370,16 @@ module ntw_segment_walker
     .gated_clock(request_clock)
   );
 
-  // two descriptors must not cross a 64-byte block, so the second is left for the next read
   always_ff @(posedge request_clock) begin
     if (reset) begin
       walk_two <= 1'b0;
       control_request <= '0;
     end else begin
-      walk_two <= walk_response.count == 2'd2 && walk_response.address[5:4] != 2'b11;
+      walk_two <= walk_response.count == 2'd2;
       control_request.consumer <= CONSUMER_WALKER;
       control_request.tag <= walk_slot;
       control_request.address <= walk_response.address;
-      control_request.bytes <= (walk_response.count == 2'd2 && walk_response.address[5:4] != 2'b11) ? 7'd32 : 7'd16;
+      control_request.bytes <= walk_response.count == 2'd2 ? 7'd32 : 7'd16;
     end
   end
 

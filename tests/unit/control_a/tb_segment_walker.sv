@@ -148,8 +148,7 @@ module tb_segment_walker;
       if (control_request.consumer != CONSUMER_WALKER) begin
         fail("walker read with the builder's consumer code");
       end
-      if ((control_request.bytes != 16 && control_request.bytes != 32)
-          || (address >> 6) != ((address + control_request.bytes - 1) >> 6) || address[3:0] != 0) begin
+      if ((control_request.bytes != 16 && control_request.bytes != 32) || address[3:0] != 0) begin
         fail($sformatf("descriptor read of %0d bytes at %h", control_request.bytes, address));
       end
       if (control_request.bytes == 16) begin
@@ -371,10 +370,6 @@ module tb_segment_walker;
       walk_queue.push_back(entry);
       slot[s].read_open = 1'b1;
       if (count != 0) begin
-        // the walker keeps two descriptors inside one 64-byte block
-        if (count == 2 && entry.address[5:4] == 2'b11) begin
-          count = 1;
-        end
         slot[s].expected_count = count;
         slot[s].expected_descriptor.delete();
         slot[s].expected_error = 1'b0;

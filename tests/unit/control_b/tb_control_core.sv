@@ -514,7 +514,7 @@ module tb_control_core;
         longint address;
         int count;
         address = walk_response.address;
-        count = (walk_response.count == 2'd2 && address[5:4] != 2'b11) ? 2 : 1;
+        count = walk_response.count == 2'd2 ? 2 : 1;
         entry.slot = picked;
         entry.due = cycle + walker_latency + walker_fill_delay[picked];
         entry.request = '0;

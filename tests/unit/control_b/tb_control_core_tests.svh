@@ -328,20 +328,23 @@
       walker_hold_until = cycle + 100000;
       post(30, 2, 0, 4096, 0, 64'h3_0000, 3, 64'h3000_0030, 64, 0);
       wait_idle(300);
+      // the first read brings both blocks, and a PDU that ends inside the second has the slot read again
+      open_r2t(30, 1, 0, 1536);
+      wait_idle(600);
       expect_equal(fill_queue.size(), 1, "descriptor reads held");
       fill_seen_slot = 30;
       // the intake's register hands the R2T to the idle table in the cycle after it is offered
       walker_hold_until = cycle + delay + 1;
-      open_r2t(30, 1, 0, 512);
+      open_r2t(30, 2, 1536, 256);
       tick();
-      while (r2t_pop_cycle.size() == 0) begin
+      while (r2t_pop_cycle.size() < 2) begin
         tick();
       end
-      pop = r2t_pop_cycle[0];
+      pop = r2t_pop_cycle[$];
       wait_idle(600);
       expect_equal(fill_seen_cycle - pop, delay, "cycles from the R2T pop to the fill");
       expect_latency($sformatf("m5 fill after %0d", delay));
-      open_r2t(30, 2, 512, 3584);
+      open_r2t(30, 3, 1792, 2304);
       wait_idle(1500);
       expect_idle_slots("m5");
     end
@@ -364,7 +367,7 @@
     expect_equal(h2c_count, 1, "H2C PDUs with the next block unknown");
     walker_hold_until = 0;
     wait_idle(2000);
-    expect_equal(h2c_count, 5, "H2C PDUs once the blocks are known");
+    expect_equal(h2c_count, 3, "H2C PDUs once the blocks are known");
     open_r2t(40, 2, 4608, 512);
     wait_idle(1000);
     expect_idle_slots("m6");
