@@ -195,9 +195,13 @@ What the models leave out
 The pipeline model follows the window unit step by step, but it applies an operation to the window in its write
 step as a whole, which is what the RTL's forwarding between the steps gives. The forwarding itself, the
 saturation of a credit and the byte arithmetic are left to the unit bench (window test and mix). The scheduler's
-copy of the slot after each head, and the release's clear of the fill hold one cycle late, are not in the model
-either. The RTL asserts at every pop that the copy equals the next table's entry, and the unit bench runs with
-those assertions.
+copy of the slot after each head is not in the model either. The RTL asserts at every pop that the copy equals
+the next table's entry, and the unit bench runs with those assertions.
+
+The pipeline model holds a fill while its slot's head plan is ready or granted. The RTL instead starts a fill in
+the second cycle of its offer and keeps the connection of the slot out of the grant while the fill is offered,
+so that a plan that is never granted holds back no fill. The models were not run again for this rule. The unit
+bench's M5 case and an RTL assertion that no issue request waits for a fill of its slot cover it.
 
 When the window unit's three steps and the registered compare went into the pipeline model, the model at
 DATA_LENGTH 3 ran past five minutes (more than 20 million states in 15 minutes on one thread), so it was cut to
