@@ -26,8 +26,9 @@ First review
      - Data reads use ID 0 and the data tracker alone; SQE and descriptor reads use ID 1 and a 32-entry control
        queue. One descriptor read refills both inline blocks of a slot.
      - workload (FIGURE net_rate_pct, peak tracker occupancy by kind from TRACKER_STATUS)
-     - run (signoff bench on ba8528b): 99.75% with 24 connections, two commands each, over 8000 net_clk cycles,
-       peak 36 of 36 data and 24 control entries; passes
+     - run (signoff bench on a0af0d1): 100.00% with 32 connections, two 8 KiB writes each of eight 1 KiB blocks
+       at any alignment in Last Segment lists at 0, 16, 32 and 48 bytes past a 64-byte boundary, every read after
+       1 us, over 8000 net_clk cycles, peak 36 of 36 data and 24 of 32 control entries; passes
    * - R2
      - A 4 KiB block at an address ending in 0x010 cut into 1024-byte reads needed 132 landing beats.
      - serious
@@ -210,5 +211,6 @@ Second review
      - 1 KiB blocks 512 bytes past a 1 KiB boundary took two tracker entries each.
      - serious
      - A read may start anywhere in a block and carry up to 1024 bytes, so each 1 KiB block takes one entry.
-     - workload with such blocks
-     - run (workload): blocks at 512-byte offsets take one entry each; the run's rate is that of R1
+     - workload, whose blocks start at 97 k mod 1024 bytes for k below 100 (none at 512)
+     - run (workload on a0af0d1): the run's rate is that of R1 (100.00%); no run now places blocks at 512-byte
+       offsets or counts entries per block, so the case stands untested

@@ -1,13 +1,14 @@
-# Timing repair on the built trees, one corner a session: setup and hold at SS,
-# then hold at FF and at TT. Three corners in one session made hold repair too
-# slow to finish at this size.
+# Timing repair on the built trees: setup and hold at SS, then hold at FF and at
+# TT, each with SS loaded beside it so that its hold cells leave setup at SS
+# whole. Three corners in one session made hold repair too slow to finish at
+# this size.
 
 source [pwd]/flow/common.tcl
 source $root/flow/settings/cts.tcl
 source $root/flow/settings/cts_repair.tcl
 source $root/flow/settings/place.tcl
 set corner $::env(SESSION_CORNER)
-read_stage $flow_dir/$::env(SESSION_INPUT).odb $corner
+read_stage $flow_dir/$::env(SESSION_INPUT).odb [lsort -unique [list SS $corner]]
 set_wire_rc -clock {*}$cts_wire_rc
 
 # The port budgets count from the built tree's mean arrival, so the SDC is read
@@ -47,12 +48,14 @@ if {$corner eq "SS" && $cts_setup_passes > 0} {
   slack_summary after_setup
 }
 
-# Hold. Delay cells are freed for this step alone, and setup may get worse,
-# since hold must close while setup is still far off.
+# Hold. Delay cells are freed for this step alone, and a hold cell must leave
+# setup at SS within its margin. With one corner a session and setup violations
+# allowed, run m0's FF session put 502 ps of hold cells on a path into the
+# command context memory's write data, which then missed setup at SS by 347 ps.
 unset_dont_use $hold_delay_cells
 set_dont_use [get_lib_cells $hold_barred_buffers]
 repair_hold_rounds $hold_rounds -hold_margin $hold_margin -max_passes $cts_hold_passes \
-  -max_buffer_percent $hold_buffer_pct -allow_setup_violations
+  -max_buffer_percent $hold_buffer_pct -setup_margin $hold_setup_margin
 unset_dont_use [get_lib_cells $hold_barred_buffers]
 set_dont_use $dont_use
 set_dont_use $hold_delay_cells

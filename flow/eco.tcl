@@ -1,5 +1,5 @@
 # ECO on the routed layout: slew, load and setup repair in the first session, hold
-# repair at one corner a session, on extracted parasitics, with the cells
+# repair at one corner a session (with SS beside it), on extracted parasitics, with the cells
 # already placed held where they stand; flow/eco_route.tcl then routes the nets
 # of new and moved cells again
 
@@ -10,7 +10,9 @@ source $root/flow/settings/place.tcl
 source $root/flow/settings/route.tcl
 source $root/flow/settings/detailed_route.tcl
 set corner $::env(SESSION_CORNER)
-read_stage $flow_dir/$::env(SESSION_INPUT).odb $corner
+# SS beside the session's corner, so that hold cells leave setup at SS whole,
+# as after the tree; the one SPEF serves both
+read_stage $flow_dir/$::env(SESSION_INPUT).odb [lsort -unique [list SS $corner]]
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 
@@ -126,7 +128,7 @@ if {$::env(SESSION_INPUT) eq "5_2_route" && $eco_setup_passes > 0} {
 unset_dont_use $hold_delay_cells
 set_dont_use [get_lib_cells $hold_barred_buffers]
 repair_hold_rounds $hold_rounds -hold_margin $hold_margin -max_passes $eco_hold_passes \
-  -max_buffer_percent $hold_buffer_pct -allow_setup_violations
+  -max_buffer_percent $hold_buffer_pct -setup_margin $hold_setup_margin
 unset_dont_use [get_lib_cells $hold_barred_buffers]
 set_dont_use $dont_use
 set_dont_use $hold_delay_cells

@@ -16,9 +16,12 @@ set cts_setup_buffer_pct 3
 # (TNS -2.7 ns), from -115.5 ps.
 set setup_sized_flops {*/SDFH*}
 set hold_margin 5
+# Setup slack at SS (ps) that hold cells must leave, in every session
+set hold_setup_margin 0
 set cts_hold_passes 10
-# Calls of repair_timing -hold, while each gains
-set hold_rounds 4
+# Calls of repair_timing -hold, while each gains: with setup at SS kept, trial
+# x2's FF session still gained 8 ps in its fourth
+set hold_rounds 6
 set hold_buffer_pct 10
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Plain buffers are barred while hold is repaired. With them free, every one of
