@@ -76,7 +76,7 @@ no entry bound in the constraints         FAIL              FAIL
 Before placement the worst AR entry path reads 407 ps and the R2T 108 ps (OpenSTA on a synthesized netlist). On
 run ``m0``'s tree database (the design before these fixes) the AR entry paths carried about 240 ps of hold cells
 that the post-tree hold repair had placed for shift-mode hold under scan_clk, and with the new bound they missed
-setup at SS by up to 325 ps; see the post-tree repair below.
+setup at SS by up to 325 ps (runs/r6_chain.rst).
 
 Unchecked
 ---------

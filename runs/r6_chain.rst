@@ -1,0 +1,65 @@
+Runs m0 and r6: the post-tree hold repair, and the layout of the mended RTL
+==========================================================================
+
+The build folder was empty again at the start of this session. Run m0 rebuilt main's flow of ``5ed17ee`` (the
+RTL and flow of run r5) from an empty folder at 8 threads, as a test bed for the back end while the four defects
+of the bench and crossings were mended (runs/teardown_walker_rate.rst). Run r6 is the mended RTL (``a0af0d1``)
+from an empty folder, with the post-tree repair of ``f916a53``.
+
+Run m0 and the post-tree hold repair
+------------------------------------
+
+Run m0 repeated run r5 exactly to the tree stage: placement -17.3 ps (TNS -354 ps) at SS, post-tree repair
+setup -20.2 ps and hold -0.5, +3.1 and +6.6 ps at SS, FF and TT. Placement took 19 minutes and the tree stage
+with its repair 50, on a machine shared only with the bench runs.
+
+Setup at SS had fallen from -20 ps after the tree to -82 ps at global route in run r5. A probe of setup at SS
+with placement estimates (``scripts/probes/hold_cells_on_setup_paths.tcl``, which also sums the delay of hold
+cells on the worst 300 paths) found the cause in the FF and TT sessions of the post-tree repair, which each load
+one corner and repair hold with ``-allow_setup_violations``: they cannot see setup at SS.
+
+=====================================  ===========  ===========  ================================
+database (SS, placement estimates)     setup WNS    setup TNS    paths with hold cells (of 1,697)
+=====================================  ===========  ===========  ================================
+m0 after the SS session (its summary)  -20.2 ps     -0.02 ns     not counted
+m0 after the FF and TT sessions        -347.2 ps    -34.5 ns     1,167, 117.6 ps each on average
+=====================================  ===========  ===========  ================================
+
+The worst path, into ``u_command_context.memory/wd_in[94]``, carried 502 ps of hold cells, none of which the SS
+session had placed. Three trials on run m0's SS-session database:
+
+* x1: the nets of SS's setup paths within 30 ps (3,784 nets) held from the FF and TT sessions' hold repair
+  (``set_dont_touch``). Setup at SS -346.8 ps, TNS -29.3 ns: the damaged paths had more slack than the guard.
+* x2: SS loaded beside FF (and TT), and ``-setup_margin 0`` in place of ``-allow_setup_violations``. After four
+  hold rounds at FF: hold -6.6 ps (TNS -11.8 ps) from -73.2 ps, setup at SS still -20.2 ps (TNS -0.50 ns), with
+  1,292 hold cells against run m0's 6,142; after legalization setup -30.4 ps and hold -6.4 ps. The FF session
+  took 35 minutes against 14.
+* x3: the same rule in the SS session too. SS hold repair ended at +5.0 ps with setup at 0.0 ps (run m0: -13.1
+  ps), and -0.4 ps setup and -0.5 ps hold after legalization (run m0: -20.2 and -0.5 ps).
+
+From ``f916a53`` every post-tree session, and every ECO hold session, repairs hold with SS loaded and keeps setup
+at SS (margin 0 ps), in up to six rounds. Hold that cannot be repaired without breaking setup at SS is left, and
+shows in the slack summary.
+
+The AR entry bound on run m0's tree
+-----------------------------------
+
+The AR FIFO's entry paths, bounded at 512 ps from ``2a967e1``, carried about 240 ps of hold cells on run m0's
+SS-session database, placed for shift-mode hold: under scan_clk the host tree's registers come about 160 ps
+after the AR entries, which sit early in the core tree. With the new bound those paths missed by up to 325 ps
+there. Under the rule above, a hold cell can no longer go on such a path's shared segments.
+
+Run r6
+------
+
+Synthesis of the mended RTL: 163,106 cells (150,882 logic, 42,407 flops), against 161,704 (149,561 and 41,934)
+for run m0. Placement at SS with ideal clocks: setup -57.8 ps (TNS -8.99 ns), against -17.3 ps (TNS -0.35 ns).
+The worst paths are new: the slot table's ``s3_order_length`` through its carry chain into the inline block
+memory's write data (-57.8 ps), and the AR entry paths under their new 512 ps bound (-35.2 ps, through the pick
+bit's fan-out to 76 selects).
+
+Sign-off's size group on this synthesis fails (``signoff run --only size``)::
+
+    fail cells: 1.5088e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+
+The mends added 1,321 logic cells; the row ``dervock_ntw:size:cells`` lists the miss.
