@@ -35,7 +35,17 @@ session had placed. Three trials on run m0's SS-session database:
   1,292 hold cells against run m0's 6,142; after legalization setup -30.4 ps and hold -6.4 ps. The FF session
   took 35 minutes against 14.
 * x3: the same rule in the SS session too. SS hold repair ended at +5.0 ps with setup at 0.0 ps (run m0: -13.1
-  ps), and -0.4 ps setup and -0.5 ps hold after legalization (run m0: -20.2 and -0.5 ps).
+  ps), and -0.4 ps setup and -0.5 ps hold after legalization (run m0: -20.2 and -0.5 ps). Its FF session (four
+  rounds, as before ``f916a53``) ended at hold -6.6 ps at FF with setup at SS -0.4 ps, and after legalization
+  -6.4 ps (TNS -12.8 ps) and -5.2 ps (TNS -28 ps):
+
+  ============================  ===================  ===================  ===================
+  after the FF session          run m0               trial x2             trial x3
+  ============================  ===================  ===================  ===================
+  setup at SS, legalized        -347.2 ps (probe)    -30.4 ps             -5.2 ps
+  hold at FF, legalized         +3.1 ps              -6.4 ps              -6.4 ps
+  hold cells placed at FF       6,142                1,292                not counted
+  ============================  ===================  ===================  ===================
 
 From ``f916a53`` every post-tree session, and every ECO hold session, repairs hold with SS loaded and keeps setup
 at SS (margin 0 ps), in up to six rounds. Hold that cannot be repaired without breaking setup at SS is left, and

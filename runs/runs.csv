@@ -77,3 +77,8 @@ r4,4_cts post-tree repair with 5033 gate clones (8b9cd76 tree settings; 8 thread
 r5,4_cts post-tree repair with leaf buffers amid their registers (ac4cd1a on run r4's placement; 8 threads),149561,not measured,-20.2,-25,-0.5 (SS) / +3.1 (FF) / +6.6 (TT),not run,not run,not measured,runs/r4_chain.rst
 r4,5_1_grt after repair_design and one setup pass (b9f3704 flow; 6 threads; SS global-route parasitics),149561,not measured,-103.8,-15594,-113.5 (SS),57,not run,not measured,runs/r4_chain.rst
 r5,5_1_grt after repair_design and one setup pass (ac4cd1a; 8 threads; SS global-route parasitics),149561,not measured,-82.3,-11510,-154.1 (SS),59,not run,not measured,runs/r4_chain.rst
+m0,3_place of 5ed17ee from an empty build folder (SS func ideal clocks; 8 threads),149561,not measured,-17.3,-354,-9.3 (ideal),not run,not run,not measured,runs/r6_chain.rst
+m0,4_cts post-tree repair of 5ed17ee (one corner a session; 8 threads),149561,not measured,-20.2,-25,-0.5 (SS) / +3.1 (FF) / +6.6 (TT),not run,not run,not measured,runs/r6_chain.rst
+m0,4_cts read at SS by scripts/probes/hold_cells_on_setup_paths.tcl after the FF and TT sessions (placement estimates),149561,not measured,-347.2,-34470,-3.3 (SS),not run,not run,not measured,runs/r6_chain.rst
+x3,4_2_repair_FF of f916a53's hold rule on run m0's tree (SS and FF loaded; 8 threads),149561,not measured,-5.2,-28,-6.4 (FF),not run,not run,not measured,runs/r6_chain.rst
+r6,3_place of a0af0d1 from an empty build folder (SS func ideal clocks; 8 threads),150882,not measured,-57.8,-8986,-9.4 (ideal),not run,not run,not measured,runs/r6_chain.rst
