@@ -129,6 +129,8 @@ The same 54 mutants were drawn as on ``04f03db``, and apart from mutant 1 each h
 28 and 92 remain, and the reasoning above still holds for both.
 
 The survivor shows a gap that is still open. Going by the connections that each run sends on, connections 9, 10,
-12, 13, 19, 20, 22, 23, 26, 29, 30, 33, 36, 37, 39, 40, 43, 59 and 60 carry no traffic in any run. A mutant
+12, 13, 19, 20, 22, 26, 29, 30, 33, 36, 37, 39, 40, 43, 59 and 60 carry no traffic in any run. A mutant
 confined to one of their per-connection bits, in the builder's SQ indices or the scheduler's lists, would survive
-in the same way.
+in the same way. A connection that carries traffic needs lists of several jobs whose heads are popped, too.
+Connection 23, which the workload leaves out, gets them in the review_capsule run, which queues there the five
+writes of review case R3 with an in-capsule size of 8 KiB.

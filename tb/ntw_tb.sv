@@ -938,18 +938,18 @@ module ntw_tb;
 
     // Each case starts as soon as its connections are enabled, while the next are brought up.
     bring_up(0, host::settings(0, 4096, 4096), 65536);
-    bring_up(1, host::settings(1, 4096, 8192), 65536);
+    bring_up(23, host::settings(23, 4096, 8192), 65536);
 
     // R3: two listed blocks go in the capsule, more go by R2T
     command = host::post_list_write(0, 2, 0);
     if (!command.in_capsule)
       fail("bench: two listed blocks within ICD_SIZE should go in the capsule");
     command = host::post_list_write(0, 4, 0);
-    command = host::post_list_write(1, 2, 512);
-    command = host::post_list_write(1, 4, 0);
-    command = host::post_list_write(1, 8, 16);
-    command = host::post_block_write(1, 8192, 0);
-    command = host::post_block_write(1, 4096, 4);
+    command = host::post_list_write(23, 2, 512);
+    command = host::post_list_write(23, 4, 0);
+    command = host::post_list_write(23, 8, 16);
+    command = host::post_block_write(23, 8192, 0);
+    command = host::post_block_write(23, 4096, 4);
 
     // second review, case 1: three listed blocks with a 4 KiB in-capsule size
     command = host::post_list_write(0, 3, 0);
