@@ -37,7 +37,8 @@ session had placed. Three trials on run m0's SS-session database:
 * x3: the same rule in the SS session too. SS hold repair ended at +5.0 ps with setup at 0.0 ps (run m0: -13.1
   ps), and -0.4 ps setup and -0.5 ps hold after legalization (run m0: -20.2 and -0.5 ps). Its FF session (four
   rounds, as before ``f916a53``) ended at hold -6.6 ps at FF with setup at SS -0.4 ps, and after legalization
-  -6.4 ps (TNS -12.8 ps) and -5.2 ps (TNS -28 ps):
+  -6.4 ps (TNS -12.8 ps) and -5.2 ps (TNS -28 ps); its TT session ended at hold +5.1 ps with setup at SS
+  unchanged:
 
   ============================  ===================  ===================  ===================
   after the FF session          run m0               trial x2             trial x3
