@@ -37,7 +37,7 @@ is [runs/runs.csv](runs/runs.csv).
 | 4 KiB H2CData PDU through the assembler | at most 131 cycles | 129 | bench run `rate` on `a0af0d1` |
 | PDU stream rate, 1 KiB blocks in lists, 1 us latency | at least 99% | 100.00 (32 connections, two 8 KiB writes each, lists at 0, 16, 32 and 48 bytes past 64) | bench run `workload` on `a0af0d1` |
 | coverage, lines and branches | at least 90% each | 98.86% and 96.61%, no exclusions | signoff coverage on `a0af0d1` |
-| mutants caught | 26 of 30 (all), 14 of 20 (control) | 28 of 30 and 18 of 20 | signoff mutants on `a0af0d1` |
+| mutants caught | 26 of 30 (all), 14 of 20 (control) | 28 of 30 and 19 of 20; survivors 4, 28 and 92 | signoff mutants on `8784b97` (the bench of `c713d88`) |
 | setup at SS, placed, ideal clocks | WNS within -45 ps | -57.8 ps, TNS -8.99 ns: missed (run `m0`, before the mends: -17.3 ps) | run `r6` |
 | starting utilization | 54% | 53.97% (299.754 x 214.110 um) | own check on run `r1`'s final layout |
 | SLVT share of cells | at most 32% | 11.50% | own check on run `r1`'s final layout |
@@ -79,9 +79,9 @@ Open:
   (sign-off's size group fails on run `r6`'s synthesis; pending row).
 * Global-route overflow (59 on run `r5`).
 * The hold-buffer share, until measured on a layout whose hold passes.
-* Mutant 103 (control), a pop of a job list with more than one job on connection 23, which no run now reaches
-  since the workload moved to the connections (37 i + 5) mod 64; mutants 28 (an SRAM write clock inverted) and
-  92 (a pop that reloads the head of the list it empties) change no output ([doc/testbench.rst](doc/testbench.rst)).
+* Mutant 4 (the slot table's descriptor-pending update, `pending_update_set && pending_one_hot[s]` inverted)
+  survives with no written reason yet; mutants 28 (an SRAM write clock inverted) and 92 (a pop that reloads the
+  head of the list it empties) change no output ([doc/testbench.rst](doc/testbench.rst)).
 * The bench's runs took 41 s together in sign-off on a loaded machine, above the 40 s that gate-level and mutant
   runs want.
 * Weaknesses found by reasoning or probes and not yet tested: an R2T for a WAIT slot of a connection's earlier
