@@ -52,6 +52,33 @@ lists           SQE fetch order, the push-to-pop sweep of a connection's list, f
                 SGL length error, walker fills behind a short window and behind a disable
 ==============  ===========================================================================================  ====
 
+Slots
+-----
+
+Host software takes the low byte of each CID from its list of free slots, in order, and a freed slot goes to the
+back of the list. Each run starts the list at a slot of its own, and the reset runs start it there again after
+their restart. The runs below then set up, retire and find free again every slot but seven, each in a run that
+ends by reading SLOT_BUSY as 0, so a fault that leaves one slot busy fails some run. The seven (117 in controls,
+216, 220 and 224 to 227 in errors) carry SQEs that the runs expect never to be set up: one rung on a disabled
+connection and those behind an SQE read error.
+
+==============  ==========  ===============================
+run             first slot  slots set up and freed
+==============  ==========  ===============================
+workload        0           0 to 91
+vectors         from file   1 to 10
+controls        92          92 to 131
+review_capsule  132         132 to 156
+review_window   157         157 to 159
+lists           160         160 to 211
+errors          212         212 to 231
+rate            232         232 to 239
+reset_reg       240         240 to 243
+reset_core      244         244 to 248 after the restart
+reset_net       248         248 to 251 after the restart
+reset_host      252         252 to 255 after the restart
+==============  ==========  ===============================
+
 Rate workload
 -------------
 

@@ -570,9 +570,7 @@ module ntw_tb;
     restart(4);
     for (int connection = 0; connection < 4; connection++)
       give_credit(connection, 65536);
-    host::free_slots.delete();
-    for (int slot = 0; slot < 256; slot++)
-      host::free_slots.push_back(slot);
+    host::free_every_slot();
     restart_traffic();
 
     // Connection 32 carries nothing before this, so its SQ index flops still hold their power-up values and read 0
@@ -640,9 +638,7 @@ module ntw_tb;
     registers::clear_counters();
     for (int connection = 0; connection < 4; connection++)
       give_credit(connection, 65536);
-    host::free_slots.delete();
-    for (int slot = 0; slot < 256; slot++)
-      host::free_slots.push_back(slot);
+    host::free_every_slot();
     restart_traffic();
     expect_end(0, "after host reset");
   endtask
@@ -682,9 +678,7 @@ module ntw_tb;
     registers::clear_counters();
     for (int connection = 0; connection < 4; connection++)
       give_credit(connection, 65536);
-    host::free_slots.delete();
-    for (int slot = 0; slot < 256; slot++)
-      host::free_slots.push_back(slot);
+    host::free_every_slot();
     restart_traffic();
     expect_end(0, "after net reset");
   endtask
@@ -1080,9 +1074,6 @@ module ntw_tb;
     realtime deadline;
     c.sq_entries = 63;
 
-    // slots from 160 up, next to those of the workload
-    repeat (160)
-      host::free_slots.push_back(host::free_slots.pop_front());
     bring_up(52, c, 0, 0);
     bring_up(34, host::settings(34, 4096, 131072), 65536);
 
@@ -1727,8 +1718,22 @@ module ntw_tb;
     end
     $display("test %s: core %.3f ns, host %.3f ns, net %.3f ns, reg %.3f ns", test, core_ns, host_ns, net_ns,
              reg_ns);
-    for (int slot = 0; slot < 256; slot++)
-      host::free_slots.push_back(slot);
+    // Each run takes its CIDs from a first slot of its own, and the reset runs start there again after the
+    // restart. The runs that end with SLOT_BUSY read as 0 then cover all 256 slots between them.
+    case (test)
+      "controls": host::first_slot = 92;
+      "review_capsule": host::first_slot = 132;
+      "review_window": host::first_slot = 157;
+      "lists": host::first_slot = 160;
+      "errors": host::first_slot = 212;
+      "rate": host::first_slot = 232;
+      "reset_reg": host::first_slot = 240;
+      "reset_core": host::first_slot = 244;
+      "reset_net": host::first_slot = 248;
+      "reset_host": host::first_slot = 252;
+      default: host::first_slot = 0;
+    endcase
+    host::free_every_slot();
     void'($value$plusargs("ready_pct=%d", ready_percent));
     fork
       forever #(core_ns / 2.0) core_clk = ~core_clk;

@@ -613,6 +613,7 @@ package ntw_tb_pkg;
   class host;
     static int sq_tail[64];
     static int free_slots[$];
+    static int first_slot;
     static int cid_high = 8'h31;
     static longint unsigned data_next = 64'h0000_0001_0000_0000;
     static longint unsigned list_next = 64'h0000_0000_4000_0000;
@@ -628,6 +629,13 @@ package ntw_tb_pkg;
       c.header_digest = header_digest;
       c.data_digest = data_digest;
       return c;
+    endfunction
+
+    // every slot free, handed out from the run's first slot on
+    static function void free_every_slot();
+      free_slots.delete();
+      for (int slot = 0; slot < 256; slot++)
+        free_slots.push_back((first_slot + slot) % 256);
     endfunction
 
     static function int allocate_cid();
