@@ -155,7 +155,15 @@ In signoff run ``mutants`` (``--only mutants``) on commit ``dd6f0d5`` the bench 
 The same 54 mutants were drawn as on ``04f03db``, and apart from mutant 1 each has the same verdict. Survivors
 28 and 92 remain, and the reasoning above still holds for both.
 
-The survivor shows a gap that is still open. Going by the connections that each run sends on, connections 9, 10,
+Survivor 4 of signoff run ``mutants`` on commit ``c713d88`` inverts the set term of one slot's descriptor-pending
+bit in the slot table (slot 244, as the mutated netlist shows). The bit is then set again in every cycle, so a
+fill no longer clears it. Every retire of slot 244 other than by a fill waits for a descriptor read that is not
+in flight, and the slot stays busy. No run set up slot 244 then. Now that each run takes its own slots (see
+`Slots`_), the reset_core run frees slot 244 after its restart and fails under the mutant at its end check
+("after core reset: SLOT_BUSY: register 0bc reads 00100000"). On commit ``dcaf6bc`` the bench catches 29 of 30
+and 19 of 20, and survivors 28 and 92 remain for the reasons above.
+
+Survivor 1 shows a gap that is still open. Going by the connections that each run sends on, connections 9, 10,
 12, 13, 19, 20, 22, 26, 29, 30, 33, 36, 37, 39, 40, 43, 59 and 60 carry no traffic in any run. A mutant
 confined to one of their per-connection bits, in the builder's SQ indices or the scheduler's lists, would survive
 in the same way. A connection that carries traffic needs lists of several jobs whose heads are popped, too.
