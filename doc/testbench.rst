@@ -52,6 +52,33 @@ lists           SQE fetch order, the push-to-pop sweep of a connection's list, f
                 SGL length error, walker fills behind a short window and behind a disable
 ==============  ===========================================================================================  ====
 
+Slots
+-----
+
+Host software takes the low byte of each CID from its list of free slots, in order, and a freed slot goes to the
+back of the list. Each run starts the list at a slot of its own, and the reset runs start it there again after
+their restart. The runs below then set up, retire and find free again every slot but seven, each in a run that
+ends by reading SLOT_BUSY as 0, so a fault that leaves one slot busy fails some run. The seven (117 in controls,
+216, 220 and 224 to 227 in errors) carry SQEs that the runs expect never to be set up: one rung on a disabled
+connection and those behind an SQE read error.
+
+==============  ==========  ===============================
+run             first slot  slots set up and freed
+==============  ==========  ===============================
+workload        0           0 to 91
+vectors         from file   1 to 10
+controls        92          92 to 131
+review_capsule  132         132 to 156
+review_window   157         157 to 159
+lists           160         160 to 211
+errors          212         212 to 231
+rate            232         232 to 239
+reset_reg       240         240 to 243
+reset_core      244         244 to 248 after the restart
+reset_net       248         248 to 251 after the restart
+reset_host      252         252 to 255 after the restart
+==============  ==========  ===============================
+
 Rate workload
 -------------
 
@@ -128,7 +155,15 @@ In signoff run ``mutants`` (``--only mutants``) on commit ``dd6f0d5`` the bench 
 The same 54 mutants were drawn as on ``04f03db``, and apart from mutant 1 each has the same verdict. Survivors
 28 and 92 remain, and the reasoning above still holds for both.
 
-The survivor shows a gap that is still open. Going by the connections that each run sends on, connections 9, 10,
+Survivor 4 of signoff run ``mutants`` on commit ``c713d88`` inverts the set term of one slot's descriptor-pending
+bit in the slot table (slot 244, as the mutated netlist shows). The bit is then set again in every cycle, so a
+fill no longer clears it. Every retire of slot 244 other than by a fill waits for a descriptor read that is not
+in flight, and the slot stays busy. No run set up slot 244 then. Now that each run takes its own slots (see
+`Slots`_), the reset_core run frees slot 244 after its restart and fails under the mutant at its end check
+("after core reset: SLOT_BUSY: register 0bc reads 00100000"). On commit ``dcaf6bc`` the bench catches 29 of 30
+and 19 of 20, and survivors 28 and 92 remain for the reasons above.
+
+Survivor 1 shows a gap that is still open. Going by the connections that each run sends on, connections 9, 10,
 12, 13, 19, 20, 22, 26, 29, 30, 33, 36, 37, 39, 40, 43, 59 and 60 carry no traffic in any run. A mutant
 confined to one of their per-connection bits, in the builder's SQ indices or the scheduler's lists, would survive
 in the same way. A connection that carries traffic needs lists of several jobs whose heads are popped, too.
