@@ -23,8 +23,8 @@ slack and electrical open ([runs/r1_chain.rst](runs/r1_chain.rst), excerpt in
 that missed (for example `dervock_ntw:slack:hold/func/*`), so an item that no row names fails sign-off; rows
 without a colon are the project's own checks.
 
-Figures come from these commits: the bench and coverage from `signoff run --only` on `a0af0d1` (this RTL, with
-the bench before its slot ranges and the review case on connection 23), mutants on `c39b9a0`; run `r6` from `a0af0d1` (synthesis to placement) and `f916a53`'s flow from the tree stage on;
+Figures come from these commits: the bench and coverage from `signoff run --only` on `a112389` (the RTL of
+`a0af0d1`), mutants on `c39b9a0` (the same sources); run `r6` from `a0af0d1` (synthesis to placement) and `f916a53`'s flow from the tree stage on;
 run `m0` and trials `x1` to `x3` from `5ed17ee` with the post-tree repair of `f916a53` for `x2` and `x3`; run
 `r1` from the flow of `0a086e4`, its sign-off from `cc4c148`; runs `r4` and `r5` as in their record
 ([runs/r4_chain.rst](runs/r4_chain.rst)). Older runs name their commits in their records; the records of runs
@@ -34,9 +34,9 @@ is [runs/runs.csv](runs/runs.csv).
 | target | limit | measured | from |
 |---|---|---|---|
 | synthesized logic cells | at most 150,000 (1.5 times the locked 100,000) | open: 150,882, buffers and ties aside (163,106 cells in all; 149,561 before the mends) | signoff size on run `r6`'s synthesis |
-| 4 KiB H2CData PDU through the assembler | at most 131 cycles | 129 | bench run `rate` on `a0af0d1` |
-| PDU stream rate, 1 KiB blocks in lists, 1 us latency | at least 99% | 100.00 (32 connections, two 8 KiB writes each, lists at 0, 16, 32 and 48 bytes past 64) | bench run `workload` on `a0af0d1` |
-| coverage, lines and branches | at least 90% each | 98.86% and 96.61%, no exclusions | signoff coverage on `a0af0d1` |
+| 4 KiB H2CData PDU through the assembler | at most 131 cycles | 129 | bench run `rate` on `a112389` |
+| PDU stream rate, 1 KiB blocks in lists, 1 us latency | at least 99% | 100.00 (32 connections, two 8 KiB writes each, lists at 0, 16, 32 and 48 bytes past 64) | bench run `workload` on `a112389` |
+| coverage, lines and branches | at least 90% each | 98.86% and 96.61%, no exclusions | signoff coverage on `a112389` |
 | mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20; survivors 28 and 92 | signoff mutants on `c39b9a0` |
 | setup at SS, placed, ideal clocks | WNS within -45 ps | -57.8 ps, TNS -8.99 ns: missed (run `m0`, before the mends: -17.3 ps) | run `r6` |
 | starting utilization | 54% | 53.97% (299.754 x 214.110 um) | own check on run `r1`'s final layout |
@@ -81,8 +81,6 @@ Open:
 * The hold-buffer share, until measured on a layout whose hold passes.
 * Two mutants survive, and neither changes an output ([doc/testbench.rst](doc/testbench.rst) gives the
   reasoning): an SRAM write clock inverted (28) and a pop that reloads the head of the list it empties (92).
-* The bench's runs took 41 s together in sign-off on a loaded machine, above the 40 s that gate-level and mutant
-  runs want.
 * Weaknesses found by reasoning or probes and not yet tested: an R2T for a WAIT slot of a connection's earlier
   life that arrives after its enable is taken in the new life; a capsule whose PLEN reaches 2^24 wraps in the
   slot table's 24-bit sum (the ICD_SIZE range now keeps every capsule below it); a connection context write in
