@@ -81,8 +81,10 @@ setup at SS by up to 325 ps (runs/r6_chain.rst).
 Unchecked
 ---------
 
-The bench's twelve runs took 41 s together in sign-off on a loaded machine, above the 40 s that gate-level and
-mutant runs want. The grant hold against a fill on the same slot is covered by an assertion in the unit benches
+The bench's twelve runs took 41 s together in sign-off on ``a0af0d1`` on a loaded machine, and 36.1 s on
+``a112389``. Two mutants that the new bench first let survive were caught by moving review case R3 to connection
+23 (103, a pop of a job list with jobs behind it) and by giving each run its own range of slots (4, slot 244's
+descriptor-pending bit): 29 of 30 and 19 of 20 on ``c39b9a0``. The grant hold against a fill on the same slot is covered by an assertion in the unit benches
 only, since sign-off builds the bench without assertions. An R2T for a WAIT slot of the earlier life that
 arrives after an enable is still taken in the new life. The Murphi pipeline model keeps the earlier fill rule and
 has not been run again.
