@@ -59,7 +59,8 @@ Python reference model, unit benches of every unit, the twelve top-level bench r
 mended defects ([doc/testbench.rst](doc/testbench.rst)), coverage, the utilization and SLVT share, the lockup
 crossings, the scan shift and reset simulations on run `r1`'s netlist, the project's own sign-off scripts (`make
 own-checks`, each seen to fail on a bad input by `make own-tests`), and CI with sign-off's lock, design, bench,
-coverage and mutants groups.
+coverage and mutants groups (a clean `.ci/run` with an empty HOME passed on `09bc7a1` in 29 minutes, on a
+machine shared with a layout run).
 
 Open:
 
