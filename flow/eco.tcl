@@ -12,7 +12,10 @@ source $root/flow/settings/detailed_route.tcl
 set corner $::env(SESSION_CORNER)
 # SS beside the session's corner, so that hold cells leave setup at SS whole,
 # as after the tree; the one SPEF serves both
-read_stage $flow_dir/$::env(SESSION_INPUT).odb [lsort -unique [list SS $corner]]
+# SS comes first, so that the repair's estimate of a hold cell's delay is SS's:
+# with FF first, run r6's FF session put about 300 ps (at SS) of hold cells on
+# R2T entry paths bounded at 400 ps
+read_stage $flow_dir/$::env(SESSION_INPUT).odb [lrange [list SS $corner] 0 [expr {$corner ne "SS"}]]
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 
