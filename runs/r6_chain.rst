@@ -74,3 +74,29 @@ Sign-off's size group on this synthesis fails (``signoff run --only size``)::
     fail cells: 1.5088e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
 
 The mends added 1,321 logic cells; the row ``dervock_ntw:size:cells`` lists the miss.
+
+Run r6's tree and post-tree repair (``f916a53``)
+------------------------------------------------
+
+Tree stage (SS, placement estimates): core latest register 493.5 ps, skew 74.6 ps; host 481.5 and 84.7 ps; net
+509.6 and 83.2 ps; reg 449.9 and 4.4 ps.
+
+=============  ==========================  ===========================  ===========================
+session        setup at SS after repair    hold after repair            after legalization
+=============  ==========================  ===========================  ===========================
+SS             -21.4 ps (TNS -0.70 ns)     +5.0 ps at SS                setup -20.9 ps, hold +2.3 ps
+FF (SS too)    -20.9 ps (TNS -1.16 ns)     +5.0 ps at FF                setup -142.0 ps (TNS -6.2 ns), hold +3.4 ps
+TT (SS too)    -142.0 ps                   +5.5 ps at TT                unchanged
+=============  ==========================  ===========================  ===========================
+
+Hold closed at all three corners with 1,652 hold cells at FF (against 6,142 in run m0), but legalization after
+the FF session took setup at SS from -20.9 to -142.0 ps. The probe on ``4_cts.odb`` finds the worst paths on
+the R2T FIFO's entries into its output registers, bounded at 400 ps without clock latency, each carrying about
+300 ps of hold cells (``u_net_port.r2t_fifo.g_output_register.even_data[60]``: -142.0 ps, 307 ps of hold
+cells). Before repair that path had 238 ps of setup slack and +6.4 ps of shift-mode hold at SS, so the cells
+were placed for hold at FF. The session had loaded its corners as ``lsort`` ordered them, FF first, and
+repair_timing estimates a hold cell's delay at the first corner, so it took the cells for about two fifths of
+their delay at SS; legalization then spread the chains of weak delay cells. From ``93bcfe1`` SS comes first.
+The conflict itself stays: shift-mode hold at FF on the R2T entry paths needs more delay than their 400 ps
+bound leaves, with the scan clock reaching the core's output registers about 105 ps after the net tree's
+entries (SS). Run r6 goes on with the flow of ``f916a53``.
