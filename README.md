@@ -24,7 +24,7 @@ that missed (for example `dervock_ntw:slack:hold/func/*`), so an item that no ro
 without a colon are the project's own checks.
 
 Figures come from these commits: the bench and coverage from `signoff run --only` on `a112389` (the RTL of
-`a0af0d1`), mutants on `c39b9a0` (the same sources); run `r6` from `a0af0d1` (synthesis to placement) and `f916a53`'s flow from the tree stage on;
+`a0af0d1`), mutants on `c39b9a0` (the same sources); run `r6` from `a0af0d1` (synthesis to placement) and `f916a53`'s flow from the tree stage on (main's flow has moved on to `93bcfe1`);
 run `m0` and trials `x1` to `x3` from `5ed17ee` with the post-tree repair of `f916a53` for `x2` and `x3`; run
 `r1` from the flow of `0a086e4`, its sign-off from `cc4c148`; runs `r4` and `r5` as in their record
 ([runs/r4_chain.rst](runs/r4_chain.rst)). Older runs name their commits in their records; the records of runs
@@ -39,10 +39,12 @@ is [runs/runs.csv](runs/runs.csv).
 | coverage, lines and branches | at least 90% each | 98.86% and 96.61%, no exclusions | signoff coverage on `a112389` |
 | mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20; survivors 28 and 92 | signoff mutants on `c39b9a0` |
 | setup at SS, placed, ideal clocks | WNS within -45 ps | -57.8 ps, TNS -8.99 ns: missed (run `m0`, before the mends: -17.3 ps) | run `r6` |
+| setup at SS after the tree, flow constraints | met | open: -142.0 ps, TNS -6.2 ns (-20.9 ps after the SS session; the FF session's hold cells on the R2T entry paths) | post-tree repair, run `r6` |
+| hold after the tree, SS, FF, TT | met | +2.3, +3.4 and +5.5 ps, with setup at SS kept by each hold repair | post-tree repair, run `r6` |
 | starting utilization | 54% | 53.97% (299.754 x 214.110 um) | own check on run `r1`'s final layout |
 | SLVT share of cells | at most 32% | 11.50% | own check on run `r1`'s final layout |
-| clock insertion at SS, core, host, net | under 350 ps | open: 534.5, 499.9 and 474.5 ps on run `r1`'s final layout; 485.0, 477.6 and 472.5 ps at run `r5`'s tree stage | own check, run `r1`; tree stage, run `r5` |
-| clock skew at SS | within 80 ps | open: core 181.0, host 87.1, net 54.3 ps on run `r1`'s final layout; 88.2, 90.6 and 59.2 ps at run `r5`'s tree stage | own check, run `r1`; tree stage, run `r5` |
+| clock insertion at SS, core, host, net | under 350 ps | open: 534.5, 499.9 and 474.5 ps on run `r1`'s final layout; 493.5, 481.5 and 509.6 ps at run `r6`'s tree stage | own check, run `r1`; tree stage, run `r6` |
+| clock skew at SS | within 80 ps | open: core 181.0, host 87.1, net 54.3 ps on run `r1`'s final layout; 74.6, 84.7 and 83.2 ps at run `r6`'s tree stage | own check, run `r1`; tree stage, run `r6` |
 | hold-buffer share of cell area, hold closed | under 10% | open: 2.79% on run `r1`'s final layout, whose hold fails in both modes at SS, TT and FF, so the cells that would close those endpoints are not counted | own check on run `r1`'s final layout |
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains | own check on run `r1`'s final layout |
 | scan shift through every chain | all 8 | 8 of 8 | own check on run `r1`'s final netlist |
@@ -72,7 +74,12 @@ Open:
   memory's write data and the AR entry paths under their 512 ps bound. On run `r1`'s layout sign-off found setup
   -175.2 ps at SS and hold misses in both modes; the ECO stage on the routed layout has not yet run to its end on
   any layout. Hold repair now keeps setup at SS (`f916a53`), which leaves hold that cannot be repaired without
-  breaking setup at SS for the ECO or sign-off to show.
+  breaking setup at SS for the ECO or sign-off to show. On run `r6` the FF session, which loaded FF ahead of SS
+  and so estimated its hold cells' delay at FF (mended in `93bcfe1`, after run `r6`'s tree stage), put about
+  300 ps of hold cells on the R2T entry paths, and setup at SS read -142.0 ps after legalization. Shift-mode
+  hold at FF on those paths needs more delay than their 400 ps bound leaves, so the crossing's mend and the
+  shift-mode hold conflict there; either the bound, the scan clock's skew between the net and core trees at
+  those registers, or a capture one cycle later has to change.
 * The clock trees miss 350 ps of insertion and the core and host trees 80 ps of skew (review row R9); run `r1`'s
   layout has 5,252 register clock pins over 60 ps at TT, which the tree stage since `ac4cd1a` brings to none on
   the probe of run `r5`'s tree (placement estimates; not yet routed).
