@@ -100,3 +100,13 @@ their delay at SS; legalization then spread the chains of weak delay cells. From
 The conflict itself stays: shift-mode hold at FF on the R2T entry paths needs more delay than their 400 ps
 bound leaves, with the scan clock reaching the core's output registers about 105 ps after the net tree's
 entries (SS). Run r6 goes on with the flow of ``f916a53``.
+
+Run r6's global route
+---------------------
+
+Global routing (``make 5_1_grt``, 8 threads, 00:04 to 00:43) left 4 overflow (1 on M2, 3 on M6) against 59 on
+run r5 and 19 on run r1, 2,555,172 um of wire, with 1,652 hold cells from the FF session against run r5's
+6,142. After its slew and load repair (277 buffers on 147 nets) and one setup pass over the worst 1% (1,938
+cells resized, 1,758 of them to another Vt), setup at SS on its parasitics reads -100.2 ps (TNS -2.35 ns) and
+hold -48.9 ps (run r5: -82.3 ps, -11.5 ns and -154.1 ps). The picture is ``runs/r6_global_route.png``.
+Detailed routing started at 00:43 at 14 threads.

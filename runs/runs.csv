@@ -82,3 +82,5 @@ m0,4_cts post-tree repair of 5ed17ee (one corner a session; 8 threads),149561,no
 m0,4_cts read at SS by scripts/probes/hold_cells_on_setup_paths.tcl after the FF and TT sessions (placement estimates),149561,not measured,-347.2,-34470,-3.3 (SS),not run,not run,not measured,runs/r6_chain.rst
 x3,4_2_repair_FF of f916a53's hold rule on run m0's tree (SS and FF loaded; 8 threads),149561,not measured,-5.2,-28,-6.4 (FF),not run,not run,not measured,runs/r6_chain.rst
 r6,3_place of a0af0d1 from an empty build folder (SS func ideal clocks; 8 threads),150882,not measured,-57.8,-8986,-9.4 (ideal),not run,not run,not measured,runs/r6_chain.rst
+r6,4_cts post-tree repair of f916a53 (SS loaded beside FF and TT; 8 threads),150882,not measured,-142.0,-6236,+2.3 (SS) / +3.4 (FF) / +5.5 (TT),not run,not run,not measured,runs/r6_chain.rst
+r6,5_1_grt after repair_design and one setup pass (f916a53; 8 threads; SS global-route parasitics),150882,not measured,-100.2,-2345,-48.9 (SS),4,not run,not measured,runs/r6_chain.rst

@@ -8,7 +8,7 @@ runs at 1.125 GHz, with the host (1.0 GHz), network (800 MHz) and register (200 
 and twelve SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Layout of run r1 after detailed routing (flow of 0a086e4, make from an empty build folder; the RTL before the four mends of a0af0d1): landing and PDU FIFO memories in the north row, slot memories on the south edge, context memory on the west edge, keep-out at the south-west](runs/r1_detailed_route.png)
+![Layout of run r6 after global routing (RTL of a0af0d1, flow of f916a53, make from an empty build folder): landing and PDU FIFO memories in the north row, slot memories on the south edge, context memory on the west edge, keep-out at the south-west](runs/r6_global_route.png)
 
 ## Status
 
@@ -16,7 +16,7 @@ and twelve SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the p
 connection's earlier life leaking into its next, one connection's descriptor fill stopping the segment walker,
 the stream rate with 1 KiB blocks in lists, and the margin of the R2T and AR crossings;
 [runs/teardown_walker_rate.rst](runs/teardown_walker_rate.rst)). Its bench, coverage and mutants have run; its
-layout (run `r6`, [runs/r6_chain.rst](runs/r6_chain.rst)) has been placed and has not reached sign-off. The last
+layout (run `r6`, [runs/r6_chain.rst](runs/r6_chain.rst)) has been routed globally and has not reached sign-off. The last
 complete sign-off is run `r1`'s, on the RTL before these mends: **SIGNOFF FAIL** on the clocks group, with
 slack and electrical open ([runs/r1_chain.rst](runs/r1_chain.rst), excerpt in
 [runs/r1_signoff.txt](runs/r1_signoff.txt)). Its misses stand in `signoff/pending`, each row keyed at the items
@@ -49,7 +49,8 @@ is [runs/runs.csv](runs/runs.csv).
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains | own check on run `r1`'s final layout |
 | scan shift through every chain | all 8 | 8 of 8 | own check on run `r1`'s final netlist |
 | control outputs known after reset | 0 unknown | 0 of 15 | own check on run `r1`'s final netlist |
-| global route overflow | none | open: 19 on run `r1`, 59 on run `r5` | runs `r1` and `r5` |
+| global route overflow | none | open: 4 (1 on M2, 3 on M6) on run `r6`, against 59 on run `r5` | run `r6` |
+| setup and hold at SS on global-route parasitics | met | open: -100.2 ps (TNS -2.35 ns) and -48.9 ps on run `r6` | run `r6` |
 | detailed routing | no violation | 0 on run `r1` | run `r1` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on run `r1` (clocks: 5,252 register clock pins over 60 ps at TT); setup in func -175.2 ps at SS; hold in func -60.1 to -87.6 ps and in shift to -137.9 ps; 1,046 slew pins at SS; DRC, LVS, routing, IR drop and power pass; power 146.6 mW | signoff on run `r1` (`cc4c148`) |
 
@@ -85,7 +86,7 @@ Open:
   the probe of run `r5`'s tree (placement estimates; not yet routed).
 * The cell ceiling: the mends took the synthesized netlist from 149,561 to 150,882 logic cells against 150,000
   (sign-off's size group fails on run `r6`'s synthesis; pending row).
-* Global-route overflow (59 on run `r5`).
+* Global-route overflow: 4 on run `r6`, with a quarter of run `r5`'s hold cells.
 * The hold-buffer share, until measured on a layout whose hold passes.
 * Two mutants survive, and neither changes an output ([doc/testbench.rst](doc/testbench.rst) gives the
   reasoning): an SRAM write clock inverted (28) and a pop that reloads the head of the list it empties (92).
