@@ -113,8 +113,9 @@ First review
        from their registers (``scripts/probes/clock_leaf_offsets.tcl``). Run r5 (``ac4cd1a``, such leaves
        placed amid their loads and split) has no register clock pin over 60 ps on placement estimates (worst
        46.5 ps), core 485.0 ps latest and 88.2 ps of skew, host 477.6 and 90.6 ps, net 472.5 and 59.2 ps; not
-       yet routed. Open, since every
-       tree misses 350 ps and the core tree misses 80 ps of skew in every run
+       yet routed. Run r6 (the RTL of ``a0af0d1``, the same tree stage, tree stage's estimate): core 493.5 ps
+       latest and 74.6 ps of skew, host 481.5 and 84.7 ps, net 509.6 and 83.2 ps. Open, since every tree misses
+       350 ps and the host or core tree misses 80 ps of skew in every run
    * - R10
      - The locked ceiling of 100,000 cells lets a far larger netlist pass.
      - none
