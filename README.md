@@ -98,7 +98,8 @@ Open:
   rated clocks), by a reading of the FIFOs' reset paths; the rate drops to 98.84% with reads answered after 1.05
   us and 96.61% after 1.1 us; a grant and a fill on the same slot meeting is covered by an assertion that only
   the unit benches run; the Murphi pipeline model keeps the earlier fill rule and was not run again (rumur is not
-  installed); block 512-byte offsets of review case 6 are no longer in any run.
+  installed); review case 6 (a 1 KiB block 512 bytes past a 1 KiB boundary takes one tracker entry) has no run
+  that counts the entries.
 * The AR entry paths had 97 ps of slack under their 512 ps bound before placement and miss it after placement
   (-35.2 ps on run `r6`).
 
