@@ -21,9 +21,10 @@ Runs
 The workload keeps every clock at its period and the 1 us host latency that the read tracker is sized for. The
 other runs take 100 ns of host latency, which keeps them short, except the rate run (500 ns), the host reset run
 (700 ns, for 16 data reads outstanding) and the cases below that set their own. The times below are simulated
-time on commit ``6b381da``, where the errors, controls, lists and workload runs fail, and the first three of them
-end after their failures. Together the runs took 121 us of simulated time, and 41.9 s in signoff run ``bench``
-(``--only design,bench``), which starts them side by side. A simulated microsecond costs about 0.34 s whatever
+time on commit ``6b381da``, on the RTL before the four mends, where the errors, controls, lists and workload runs
+fail and the first three of them end after their failures. On ``a112389`` (the mended RTL) the runs took 102 us
+of simulated time and 36.1 s in signoff run ``bench`` (``--only design,bench``), which starts them side by
+side. A simulated microsecond costs about 0.34 s whatever
 the traffic, because every clock edge evaluates the whole design. Most of the simulated time goes to register
 accesses, which take about 8 reg_clk cycles each, and to the workload's data.
 
