@@ -603,34 +603,22 @@ the pointers and the memory enables. The flop FIFOs (AR, doorbell, R2T and credi
 pointer in the same way, through one clock gate per entry, in every cycle that the FIFO is not full and its write
 side is out of reset. The R2T FIFO reads its head entry and the
 entry after it into registers of the core clock in every cycle, one from the even and one from the odd addresses,
-and the head pointer picks between the two. The R2T crossing therefore ends at these registers, and an R2T reaches
-the intake in the same cycle as it would straight from the FIFO's flops. The AR FIFO is read in the same way into
-registers of the host clock, so the host port works out the burst lengths and the 4 KiB split from flops, and a
-read request is presented on the AXI port in the same cycle as before.
+and the head pointer picks between the two. The R2T crossing therefore ends at these registers. The AR FIFO is read
+in the same way into registers of the host clock, so the host port works out the burst lengths and the 4 KiB split
+from flops.
 
-Because these output registers load in every cycle, the reader uses the sample taken on the edge where the write
-pointer's second synchronizer stage first shows the entry. That edge comes one read period after the first stage
-caught the pointer, so the entry's data has one read period plus the pointer's own delay to arrive. It also starts
-later than the pointer, because each entry is written through its own clock gate, and the two trees add their skew.
-The constraints therefore bound the paths from the entries to the output registers, without clock latency, at the
-reader's period less 488 ps, which is 400 ps for the R2T FIFO and 512 ps for the AR FIFO. The 488 ps are shared
-out as follows:
+Because these output registers load in every cycle, a sample taken on the edge where the synchronizer first shows
+an entry may catch the entry while it still changes. Each entry is written through its own clock gate, so its data
+starts later than the pointer, and the two clock trees add their skew. The write pointers of these two FIFOs
+therefore pass one more flop of the reading clock after their synchronizers, and the reader uses the sample taken
+one read cycle after the synchronizer first shows the entry. The entry's data then has two read periods plus the
+pointer's own delay to arrive, which costs one reading cycle in each of the two crossings (see `Core pipeline`_).
+For the R2T FIFO that is 1776 ps, which covers 90 ps of gate latency, 80 ps of skew in each tree, setup and the
+888 ps bound below with about 600 ps to spare. The AR FIFO reads in host_clk and has 224 ps more.
 
-=============================================  ==========
-share                                          ps
-=============================================  ==========
-latency of the entry's clock gate              90
-skew of the writing tree                       80
-skew of the reading tree                       80
-setup of the output register                   about 20
-left for gated net, skew above target, OCV     about 218
-=============================================  ==========
-
-The gate's latency is the 75 to 90 ps that run g1 measured for an ICGx4 over 24 registers.
-
-Every other crossing path, the Gray pointers included, is bounded at the smaller of the two periods. The other
-FIFOs use a word no earlier than one read cycle after the edge where the synchronized pointer first shows it, so
-their words have at least two read periods.
+Every crossing path, the Gray pointers and the FIFO words included, is bounded at the smaller of the two periods,
+without clock latency. The other FIFOs use a word no earlier than one read cycle after the edge where the
+synchronized pointer first shows it, so their words also have at least two read periods.
 
 Core pipeline
 -------------
@@ -677,11 +665,12 @@ cycle  step
 7      the tracker takes an entry for the registered read and writes it into the AR FIFO
 =====  ==============================================================================================
 
-At the ports, such an R2T raises host_axi_arvalid within 1 net_clk, 12 core_clk and 4 host_clk cycles, counted
-from the start of the net_clk cycle in which net_r2t takes it (15.9 ns at the rated clocks), when the intake's
-register, the AR FIFO and the AR output register are empty. The R2T FIFO's synchronizer and the intake's register
-start cycle 0 at the third core_clk edge after the net_clk edge, and the AR FIFO's synchronizer and the host port's
-output register raise host_axi_arvalid at the third host_clk edge after the core_clk edge that ends cycle 7. Each
+At the ports, such an R2T raises host_axi_arvalid within 1 net_clk, 13 core_clk and 5 host_clk cycles, counted
+from the start of the net_clk cycle in which net_r2t takes it (17.8 ns at the rated clocks), when the intake's
+register, the AR FIFO and the AR output register are empty. The R2T FIFO's synchronizer, its extra pointer flop and
+the intake's register start cycle 0 at the fourth core_clk edge after the net_clk edge, and the AR FIFO's
+synchronizer, its extra pointer flop and the host port's output register raise host_axi_arvalid at the fourth
+host_clk edge after the core_clk edge that ends cycle 7. Each
 crossing takes one cycle more when its synchronizer takes the pointer a cycle late.
 
 A job that joins a list that is not empty waits for the plan operation when it reaches the head.

@@ -116,6 +116,7 @@ module ntw_async_fifo #(
   logic [ADDRESS_WIDTH:0] read_binary;
   logic [ADDRESS_WIDTH:0] read_binary_following;
   logic [ADDRESS_WIDTH:0] write_gray_sync;
+  logic [ADDRESS_WIDTH:0] write_gray_shown;
   logic                   stored;
   logic                   advance;
 
@@ -128,7 +129,7 @@ module ntw_async_fifo #(
     .data_out(write_gray_sync)
   );
 
-  assign stored = read_gray != write_gray_sync;
+  assign stored = read_gray != write_gray_shown;
   assign read_binary_following = read_binary + 1'b1;
 
   // read_ready often arrives late from the consumer, so it only enables the
@@ -153,11 +154,20 @@ module ntw_async_fifo #(
     // The head entry and the one after it lie in different halves, even and odd addresses (DEPTH is 4 or
     // more). Each half is read in every cycle, at an index held in registers, into a register of the read
     // clock, and the head's lowest pointer bit picks between the two. The crossing therefore ends at these
-    // registers and read_valid comes no later than without them. The sample that the reader uses is taken on
-    // the edge where the second synchronizer stage first shows the entry, so the entry's data has one read
-    // period plus the pointer's delay, less the latency of its clock gate. The constraints therefore hold the
-    // paths from the entries to these registers well inside the read period. Indices and the pick are kept in
-    // one copy per 64 bits of the data.
+    // registers. Indices and the pick are kept in one copy per 64 bits of the data.
+    //
+    // These registers load in every cycle, so the synchronized write pointer goes through one more flop
+    // before it shows an entry. The sample that the reader uses is then taken one read cycle after the
+    // synchronizer first shows the entry, and the entry has two read periods less its clock gate's latency
+    // to arrive, which the crossing's clock-pair bound covers.
+    always_ff @(posedge read_clock) begin
+      if (read_reset) begin
+        write_gray_shown <= '0;
+      end else begin
+        write_gray_shown <= write_gray_sync;
+      end
+    end
+
     logic [ADDRESS_WIDTH:0]   following;
     logic [ADDRESS_WIDTH:0]   after_following;
     logic [ADDRESS_WIDTH-2:0] even_index [SLICES];
@@ -218,6 +228,8 @@ module ntw_async_fifo #(
     // Both registers and the pick also go out, so that a reader can work on both entries before the pick.
     assign read_shown_odd = shown_odd[0];
   end else begin : g_direct
+    assign write_gray_shown = write_gray_sync;
+
     // The read multiplexer is selected one-hot, with one copy of the select per 64 bits of the data, so
     // that no pointer flop drives the whole width.
     logic [DEPTH-1:0] read_select [SLICES];

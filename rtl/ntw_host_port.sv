@@ -69,9 +69,7 @@ module ntw_host_port
   // the tracker's candidates, and the pick is made on the host side, because
   // the tracker's pick of a data read comes late from the sequencer. The pick
   // selects have one copy per 16 bits, so the copy that feeds the burst
-  // arithmetic drives little else. The constraints name ar_fifo and hold its
-  // entry paths inside a host period, because the output registers sample an
-  // entry on the edge where the synchronized write pointer first shows it.
+  // arithmetic drives little else.
   ntw_async_fifo #(
     .WIDTH($bits(ar_pair_t)),
     .DEPTH(8),

@@ -73,9 +73,7 @@ module ntw_net_port
     .read_count (queued_count)
   );
 
-  // R2T and credit FIFOs, net to core. The constraints name r2t_fifo and hold its entry paths inside a core
-  // period, because its output registers sample an entry on the edge where the synchronized write pointer
-  // first shows it.
+  // R2T and credit FIFOs, net to core
   ntw_async_fifo #(
     .WIDTH($bits(r2t_t)),
     .DEPTH(4),

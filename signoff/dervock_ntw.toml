@@ -112,7 +112,7 @@ from = [
   "u_host_port.landing_fifo.g_sideband[*].entry_sideband",
   "u_host_port.doorbell_fifo.g_entry[*].value",
 ]
-reason = "The reader uses a word only from an entry that its synchronized write pointer (write_pointer_sync) shows as written. The writer changes only the entry at its own write pointer, which the reader cannot use yet, and stops while its synchronized read pointer shows the FIFO full. The landing FIFO's sideband and the doorbell FIFO's reader use only samples taken at least one core cycle after the edge where the synchronized pointer first shows the entry, at least two core cycles after it was written. The AR FIFO's output registers sample the head entry and the one after it in every host cycle, and the host side uses the sample taken on the edge where the synchronized pointer first shows the entry, one host cycle plus the pointer's delay after the write. The constraints hold the paths from the AR entries to these registers to 512 ps, so the entry has settled by then despite its clock gate's latency and the skew of both trees."
+reason = "The reader uses a word only from an entry that its synchronized write pointer (write_pointer_sync) shows as written. The writer changes only the entry at its own write pointer, which the reader cannot use yet, and stops while its synchronized read pointer shows the FIFO full. The landing FIFO's sideband and the doorbell FIFO's reader use only samples taken at least one core cycle after the edge where the synchronized pointer first shows the entry, at least two core cycles after it was written. The AR FIFO's output registers sample the head entry and the one after it in every host cycle, and its synchronized write pointer passes one more host flop before it shows an entry, so the host side also uses only samples taken at least one host cycle after the synchronizer first shows the entry, at least two host cycles after it was written."
 
 # Net port: Gray pointers of the PDU, R2T and credit FIFOs
 [[crossing]]
@@ -132,7 +132,7 @@ from = [
   "u_net_port.r2t_fifo.g_entry[*].value",
   "u_net_port.credit_fifo.g_entry[*].value",
 ]
-reason = "The reader uses a word only from an entry that its synchronized write pointer (write_pointer_sync) shows as written. The writer changes only the entry at its own write pointer, which the reader cannot use yet, and stops while its synchronized read pointer (head_pointer_sync or read_pointer_sync) shows the FIFO full. The PDU FIFO's sideband and the credit FIFO's reader use only samples taken at least one read cycle after the edge where the synchronized pointer first shows the entry, at least two read cycles after it was written. The R2T FIFO's output registers sample the head entry and the one after it in every core cycle, and the core side uses the sample taken on the edge where the synchronized pointer first shows the entry, one core cycle plus the pointer's delay after the write. The constraints hold the paths from the R2T entries to these registers to 400 ps, so the entry has settled by then despite its clock gate's latency and the skew of both trees."
+reason = "The reader uses a word only from an entry that its synchronized write pointer (write_pointer_sync) shows as written. The writer changes only the entry at its own write pointer, which the reader cannot use yet, and stops while its synchronized read pointer (head_pointer_sync or read_pointer_sync) shows the FIFO full. The PDU FIFO's sideband and the credit FIFO's reader use only samples taken at least one read cycle after the edge where the synchronized pointer first shows the entry, at least two read cycles after it was written. The R2T FIFO's output registers sample the head entry and the one after it in every core cycle, and its synchronized write pointer passes one more core flop before it shows an entry, so the core side also uses only samples taken at least one core cycle after the synchronizer first shows the entry, at least two core cycles after it was written."
 
 # Register port handshake
 [[crossing]]

@@ -369,8 +369,8 @@ module async_fifo_tb;
   async_fifo_crossing_bench #(.DEPTH(4), .WRITE_PERIOD(1.25), .READ_PERIOD(0.888), .BOUND("r2t_entry_bound_ps"),
     .SEED(11)) r2t_crossing (.done(done_r2t_crossing), .errors(errors_r2t_crossing));
 
-  // The AR FIFO, core_clk to host_clk. Its reader's period is 112 ps above the old bound, so the skew of both
-  // trees (80 ps each) is counted here to judge it.
+  // The AR FIFO, core_clk to host_clk. Its reader's period is 112 ps above the bound, so the skew of both trees
+  // (80 ps each) is counted here to judge it.
   async_fifo_crossing_bench #(.DEPTH(8), .PICK(1'b1), .WRITE_PERIOD(0.888), .READ_PERIOD(1.0), .TREE_SKEW(0.160),
     .BOUND("ar_entry_bound_ps"), .SEED(13)) ar_crossing (.done(done_ar_crossing), .errors(errors_ar_crossing));
 

@@ -366,7 +366,9 @@ module host_port_tb;
     for (int index = 0; index < 4; index++) begin
       add_entry(1'b0, 64'(64'h60000 + 1024 * index), 11'd512);
     end
-    while (ar_accepted < 2) @(posedge host_clock);
+    // This loop may see the count an edge late, and arready is drawn an edge ahead, so two more ARs can pass
+    // after it. Stopping after the first leaves one of the four held.
+    while (ar_accepted < 1) @(posedge host_clock);
     arready_chance = 0;
     #(20 * HOST_PERIOD);
     if (!host_axi_arvalid) begin

@@ -8,7 +8,7 @@ out="$root/build/ports/unit"
 mkdir -p "$out"
 cd "$root"
 
-for tool in iverilog vvp timeout; do
+for tool in iverilog vvp timeout tclsh; do
   command -v "$tool" >/dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 
@@ -24,17 +24,50 @@ sources[host_port]="rtl/ntw_pkg.sv tests/unit/ports/host_port_tb.sv rtl/ntw_sync
   rtl/ntw_sram_2c_128x64.sv rtl/models/fakeregfile_128x64.sv rtl/ntw_landing_fifo.sv rtl/ntw_host_port.sv"
 sources[reg_port]="tests/unit/ports/reg_port_tb.sv rtl/ntw_sync.sv rtl/ntw_reset_sync.sv rtl/ntw_reg_port.sv"
 
-# The crossing runs of async_fifo model the AR and R2T entry paths at the bounds that the constraints give them
+# The crossing runs of async_fifo model the AR and R2T entry paths at the bound that the constraints give them.
+# crossings.sdc is evaluated with stand-ins for the SDC commands, which print each clock-to-clock max delay.
+pair_bounds=$(tclsh /dev/stdin <<'TCL' 2>&1
+proc get_ports {args} { return $args }
+proc get_clocks {name} { return [list clock $name] }
+proc get_cells {args} { return [list cells $args] }
+proc set_clock_uncertainty {args} {}
+proc set_false_path {args} {}
+proc create_clock {args} {
+  set ::period([dict get [lrange $args 0 3] -name]) [dict get [lrange $args 0 3] -period]
+}
+proc get_property {object property} {
+  if {[lindex $object 0] ne "clock" || $property ne "period"} { error "unexpected get_property $object $property" }
+  return $::period([lindex $object 1])
+}
+proc set_max_delay {args} {
+  set from {}
+  set to {}
+  set value {}
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    switch -- [lindex $args $index] {
+      -ignore_clock_latency {}
+      -from { set from [lindex $args [incr index]] }
+      -to { set to [lindex $args [incr index]] }
+      default { set value [lindex $args $index] }
+    }
+  }
+  if {[lindex $from 0] eq "clock" && [lindex $to 0] eq "clock"} {
+    puts "[lindex $from 1] [lindex $to 1] $value"
+  }
+}
+source constraints/clocks.sdc
+source constraints/crossings.sdc
+TCL
+) || { echo "FAIL: constraints/crossings.sdc could not be evaluated: $pair_bounds"; exit 1; }
+
 declare -A plusargs
-for fifo in r2t:u_net_port.r2t_fifo ar:u_host_port.ar_fifo; do
-  name=${fifo%%:*}
-  cells=${fifo#*:}
-  bound=$(sed -n -E "s/^set_max_delay -ignore_clock_latency ([0-9]+) -from \[get_cells ${cells//./\\.}\.g_entry\*\.value\*\] .*/\1/p" \
-    constraints/crossings.sdc)
+for fifo in r2t:net_clk:core_clk ar:core_clk:host_clk; do
+  IFS=: read -r name from to <<<"$fifo"
+  bound=$(awk -v from="$from" -v to="$to" '$1 == from && $2 == to { print $3 }' <<<"$pair_bounds")
   if [[ "$bound" =~ ^[0-9]+$ ]]; then
     plusargs[async_fifo]+=" +${name}_entry_bound_ps=$bound"
   else
-    echo "no single entry bound for the $name FIFO in constraints/crossings.sdc"
+    echo "no single $from to $to bound in constraints/crossings.sdc"
   fi
 done
 
