@@ -10,7 +10,7 @@ source $root/flow/settings/place.tcl
 set corner $::env(SESSION_CORNER)
 # SS comes first, so that the repair's estimate of a hold cell's delay is SS's:
 # with FF first, run r6's FF session put about 300 ps (at SS) of hold cells on
-# R2T entry paths bounded at 400 ps
+# paths with about 240 ps of setup slack
 read_stage $flow_dir/$::env(SESSION_INPUT).odb [lrange [list SS $corner] 0 [expr {$corner ne "SS"}]]
 set_wire_rc -clock {*}$cts_wire_rc
 

@@ -14,7 +14,7 @@ set corner $::env(SESSION_CORNER)
 # as after the tree; the one SPEF serves both
 # SS comes first, so that the repair's estimate of a hold cell's delay is SS's:
 # with FF first, run r6's FF session put about 300 ps (at SS) of hold cells on
-# R2T entry paths bounded at 400 ps
+# paths with about 240 ps of setup slack
 read_stage $flow_dir/$::env(SESSION_INPUT).odb [lrange [list SS $corner] 0 [expr {$corner ne "SS"}]]
 set block [ord::get_db_block]
 set reports $flow_dir/reports
