@@ -1,12 +1,12 @@
 Connection teardown, the shared segment walker, the stream rate and the R2T crossing
 ====================================================================================
 
-Four defects were mended in the RTL and the constraints before run ``r6``: a connection's earlier life that leaked
+Four defects were mended in the RTL and the constraints: a connection's earlier life that leaked
 into its next one, one connection's descriptor fill that stopped the segment walker for every connection, a stream
 rate short of 99% with 1 KiB blocks in lists over 1 us of host latency, and the R2T and AR crossings, whose output
 registers sample an entry on the edge where the synchronized pointer first shows it. The bench cases were written
 from the interface's and the specification's rules and run on the RTL before the mends (``5ed17ee``) and after
-them (``a0af0d1``), with sign-off's bench (``signoff run --only design,bench``).
+them (``a0af0d1``, and ``f752b2e`` for the crossings), with sign-off's bench (``signoff run --only design,bench``).
 
 Connection teardown
 -------------------
@@ -58,25 +58,35 @@ after 1.1 us 96.61%, with the 16 walker reads and the 36 tracker entries both ne
 Crossings
 ---------
 
-The AR and R2T FIFOs' output registers load their head entries in every read cycle, and the reader uses the
-sample taken on the edge where the second synchronizer stage first shows the entry, so the entry has one read
-period plus the pointer's delay, less its clock gate's latency. Fix (``2a967e1``): the entry-to-output paths are
-bounded without clock latency at 400 ps (R2T, read in core_clk) and 512 ps (AR, read in host_clk); the pointers
-keep their bound. The async FIFO unit bench (``tests/unit/ports/run.sh async_fifo``) models the gate latency, the
-pointer delay and the entry path at the bound that the constraints give, 400 words one at a time:
+The AR and R2T FIFOs' output registers load their head entries in every read cycle, and the reader used the
+sample taken on the edge where the second synchronizer stage first shows the entry, so the entry had one read
+period plus the pointer's delay, less its clock gate's latency.
 
-========================================  ================  ================
-entry bound                               R2T run           AR run
-========================================  ================  ================
-400 and 512 ps                            0 stale, PASS     0 stale, PASS
-888 ps (the earlier bound)                25 of 400 stale   33 of 400 stale
-no entry bound in the constraints         FAIL              FAIL
-========================================  ================  ================
+The first fix (``2a967e1``) kept the RTL and bounded the entry-to-output paths without clock latency at 400 ps
+(R2T, read in core_clk) and 512 ps (AR, read in host_clk). Before placement the worst AR entry path read 407 ps
+and the R2T 108 ps (OpenSTA on a synthesized netlist). The layouts showed that those bounds conflict with hold
+in shift mode, where all four domains run on scan_clk: on run m0's tree the AR entry paths carried about 240 ps
+of hold cells for shift-mode hold, and on run r6's the R2T entry paths about 300 ps, missing the 400 ps bound by
+up to 142 ps (runs/r6_chain.rst).
 
-Before placement the worst AR entry path reads 407 ps and the R2T 108 ps (OpenSTA on a synthesized netlist). On
-run ``m0``'s tree database (the design before these fixes) the AR entry paths carried about 240 ps of hold cells
-that the post-tree hold repair had placed for shift-mode hold under scan_clk, and with the new bound they missed
-setup at SS by up to 325 ps (runs/r6_chain.rst).
+The fix that stands (``f752b2e``) takes the capture one read cycle later: in the configuration with output
+registers the synchronized write pointer passes one more read-clock flop before it shows an entry, so the entry
+has two read periods less its gate's latency, and the entry paths are bounded with the pointers by the
+clock-pair bound (888 ps). An R2T now raises host_axi_arvalid within 1 net_clk, 13 core_clk and 5 host_clk
+cycles (12 and 4 before). The async FIFO unit bench (``tests/unit/ports/run.sh async_fifo``) models 80 ps of
+gate latency, a 40 ps pointer path and the entry path at the bound that the constraints give (read from them),
+400 words one at a time:
+
+======================================================  ================  ================
+RTL, entry path at 888 ps                               R2T run           AR run (160 ps skew)
+======================================================  ================  ================
+sample on the second stage's edge (``b778c7f``)         25 of 400 stale   33 of 400 stale
+sample one read cycle later (``f752b2e``)               0 stale, PASS     0 stale, PASS
+======================================================  ================  ================
+
+With the first fix's bounds (400 and 512 ps) and the earlier RTL the same runs read no stale word, and with no
+bound in the constraints they failed; the bench now fails when the constraints give no single bound for the
+clock pair.
 
 Unchecked
 ---------

@@ -12,19 +12,21 @@ and twelve SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the p
 
 ## Status
 
-**The design is not signed off.** The RTL of `a0af0d1` mends four defects found after the first full pass (a
+**The design is not signed off.** The RTL of `f752b2e` mends four defects found after the first full pass (a
 connection's earlier life leaking into its next, one connection's descriptor fill stopping the segment walker,
 the stream rate with 1 KiB blocks in lists, and the margin of the R2T and AR crossings;
-[runs/teardown_walker_rate.rst](runs/teardown_walker_rate.rst)). Its bench, coverage and mutants have run; its
-layout (run `r6`, [runs/r6_chain.rst](runs/r6_chain.rst)) has been routed globally and has not reached sign-off. The last
+[runs/teardown_walker_rate.rst](runs/teardown_walker_rate.rst)). Its bench, coverage and mutants have run. Run
+`r6` ([runs/r6_chain.rst](runs/r6_chain.rst)) is the layout of `a0af0d1`, which mends the crossings by tighter
+bounds on their entry paths in place of `f752b2e`'s later capture; it has been routed globally and has not
+reached sign-off, and its crossings' entry paths show why the bounds were given up. The last
 complete sign-off is run `r1`'s, on the RTL before these mends: **SIGNOFF FAIL** on the clocks group, with
 slack and electrical open ([runs/r1_chain.rst](runs/r1_chain.rst), excerpt in
 [runs/r1_signoff.txt](runs/r1_signoff.txt)). Its misses stand in `signoff/pending`, each row keyed at the items
 that missed (for example `dervock_ntw:slack:hold/func/*`), so an item that no row names fails sign-off; rows
 without a colon are the project's own checks.
 
-Figures come from these commits: the bench and coverage from `signoff run --only` on `a112389` (the RTL of
-`a0af0d1`), mutants on `c39b9a0` (the same sources); run `r6` from `a0af0d1` (synthesis to placement) and `f916a53`'s flow from the tree stage on (main's flow has moved on to `93bcfe1`);
+Figures come from these commits: the bench and coverage from `signoff run --only` on `f752b2e`, mutants on
+`f44e59b` (the same sources); run `r6` from `a0af0d1` (synthesis to placement) and `f916a53`'s flow from the tree stage on (main's flow has moved on to `93bcfe1`);
 run `m0` and trials `x1` to `x3` from `5ed17ee` with the post-tree repair of `f916a53` for `x2` and `x3`; run
 `r1` from the flow of `0a086e4`, its sign-off from `cc4c148`; runs `r4` and `r5` as in their record
 ([runs/r4_chain.rst](runs/r4_chain.rst)). Older runs name their commits in their records; the records of runs
@@ -34,11 +36,11 @@ is [runs/runs.csv](runs/runs.csv).
 | target | limit | measured | from |
 |---|---|---|---|
 | synthesized logic cells | at most 150,000 (1.5 times the locked 100,000) | open: 150,882, buffers and ties aside (163,106 cells in all; 149,561 before the mends) | signoff size on run `r6`'s synthesis |
-| 4 KiB H2CData PDU through the assembler | at most 131 cycles | 129 | bench run `rate` on `a112389` |
-| PDU stream rate, 1 KiB blocks in lists, 1 us latency | at least 99% | 100.00 (32 connections, two 8 KiB writes each, lists at 0, 16, 32 and 48 bytes past 64) | bench run `workload` on `a112389` |
-| coverage, lines and branches | at least 90% each | 98.86% and 96.61%, no exclusions | signoff coverage on `a112389` |
+| 4 KiB H2CData PDU through the assembler | at most 131 cycles | 129 | bench run `rate` on `f752b2e` |
+| PDU stream rate, 1 KiB blocks in lists, 1 us latency | at least 99% | 100.00 (32 connections, two 8 KiB writes each, lists at 0, 16, 32 and 48 bytes past 64) | bench run `workload` on `f752b2e` |
+| coverage, lines and branches | at least 90% each | 98.86% and 96.61%, no exclusions | signoff coverage on `f752b2e` |
 | mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20; survivors 28 and 92 | signoff mutants on `c39b9a0` |
-| setup at SS, placed, ideal clocks | WNS within -45 ps | -57.8 ps, TNS -8.99 ns: missed (run `m0`, before the mends: -17.3 ps) | run `r6` |
+| setup at SS, placed, ideal clocks | WNS within -45 ps | -57.8 ps, TNS -8.99 ns: missed, with the AR entry bound of `a0af0d1` among the worst paths (run `m0`, before the mends: -17.3 ps) | run `r6` |
 | setup at SS after the tree, flow constraints | met | open: -142.0 ps, TNS -6.2 ns (-20.9 ps after the SS session; the FF session's hold cells on the R2T entry paths) | post-tree repair, run `r6` |
 | hold after the tree, SS, FF, TT | met | +2.3, +3.4 and +5.5 ps, with setup at SS kept by each hold repair | post-tree repair, run `r6` |
 | starting utilization | 54% | 53.97% (299.754 x 214.110 um) | own check on run `r1`'s final layout |
@@ -72,15 +74,15 @@ Open:
   an hour or more of global routing, about 1.5 hours of detailed routing at 14 threads, the ECO, fill and views,
   then five hours of sign-off), and the build folder has twice not survived from one session to the next.
 * Timing. Placement misses its goal after the mends (-57.8 ps): the slot table's new paths into the inline block
-  memory's write data and the AR entry paths under their 512 ps bound. On run `r1`'s layout sign-off found setup
+  memory's write data and the AR entry paths under `a0af0d1`'s 512 ps bound, since given up. On run `r1`'s layout sign-off found setup
   -175.2 ps at SS and hold misses in both modes; the ECO stage on the routed layout has not yet run to its end on
   any layout. Hold repair now keeps setup at SS (`f916a53`), which leaves hold that cannot be repaired without
   breaking setup at SS for the ECO or sign-off to show. On run `r6` the FF session, which loaded FF ahead of SS
   and so estimated its hold cells' delay at FF (mended in `93bcfe1`, after run `r6`'s tree stage), put about
-  300 ps of hold cells on the R2T entry paths, and setup at SS read -142.0 ps after legalization. Shift-mode
-  hold at FF on those paths needs more delay than their 400 ps bound leaves, so the crossing's mend and the
-  shift-mode hold conflict there; either the bound, the scan clock's skew between the net and core trees at
-  those registers, or a capture one cycle later has to change.
+  300 ps of hold cells on the R2T entry paths, and setup at SS read -142.0 ps after legalization against their
+  400 ps bound. Shift-mode hold at FF on those paths needs more delay than that bound left, so from `f752b2e`
+  the AR and R2T FIFOs take their samples one read cycle later and the entry paths share the clock-pair bound
+  (888 ps); no layout of that RTL has been made.
 * The clock trees miss 350 ps of insertion and the core and host trees 80 ps of skew (review row R9); run `r1`'s
   layout has 5,252 register clock pins over 60 ps at TT, which the tree stage since `ac4cd1a` brings to none on
   the probe of run `r5`'s tree (placement estimates; not yet routed).
@@ -100,8 +102,6 @@ Open:
   the unit benches run; the Murphi pipeline model keeps the earlier fill rule and was not run again (rumur is not
   installed); review case 6 (a 1 KiB block 512 bytes past a 1 KiB boundary takes one tracker entry) has no run
   that counts the entries.
-* The AR entry paths had 97 ps of slack under their 512 ps bound before placement and miss it after placement
-  (-35.2 ps on run `r6`).
 
 ## Using it
 
