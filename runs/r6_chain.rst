@@ -109,7 +109,16 @@ run r5 and 19 on run r1, 2,555,172 um of wire, with 1,652 hold cells from the FF
 6,142. After its slew and load repair (277 buffers on 147 nets) and one setup pass over the worst 1% (1,938
 cells resized, 1,758 of them to another Vt), setup at SS on its parasitics reads -100.2 ps (TNS -2.35 ns) and
 hold -48.9 ps (run r5: -82.3 ps, -11.5 ns and -154.1 ps). The picture is ``runs/r6_global_route.png``.
-Detailed routing started at 00:43 at 14 threads.
+Detailed routing started at 00:43 at 14 threads (``make 5_2_route``, about 34 GB):
+
+=========  ==========================  ==================  ==================
+iteration  run r6 violations           run r5              run r1
+=========  ==========================  ==================  ==================
+0          81,550                      87,659              78,922
+1          22,774                      25,360              18,908
+2          20,217                      24,502              17,850
+3          1,942                       not reached         1,741
+=========  ==========================  ==================  ==================
 
 From ``f752b2e`` the AR and R2T FIFOs take their samples one read cycle later, and their entry paths are no longer
 bounded apart from the pointers (runs/teardown_walker_rate.rst); run r6 keeps the RTL and constraints of

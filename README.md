@@ -39,7 +39,7 @@ is [runs/runs.csv](runs/runs.csv).
 | 4 KiB H2CData PDU through the assembler | at most 131 cycles | 129 | bench run `rate` on `f752b2e` |
 | PDU stream rate, 1 KiB blocks in lists, 1 us latency | at least 99% | 100.00 (32 connections, two 8 KiB writes each, lists at 0, 16, 32 and 48 bytes past 64) | bench run `workload` on `f752b2e` |
 | coverage, lines and branches | at least 90% each | 98.86% and 96.61%, no exclusions | signoff coverage on `f752b2e` |
-| mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20; survivors 28 and 92 | signoff mutants on `c39b9a0` |
+| mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20; survivors 28 and 92 | signoff mutants on `f44e59b` |
 | setup at SS, placed, ideal clocks | WNS within -45 ps | -57.8 ps, TNS -8.99 ns: missed, with the AR entry bound of `a0af0d1` among the worst paths (run `m0`, before the mends: -17.3 ps) | run `r6` |
 | setup at SS after the tree, flow constraints | met | open: -142.0 ps, TNS -6.2 ns (-20.9 ps after the SS session; the FF session's hold cells on the R2T entry paths) | post-tree repair, run `r6` |
 | hold after the tree, SS, FF, TT | met | +2.3, +3.4 and +5.5 ps, with setup at SS kept by each hold repair | post-tree repair, run `r6` |
