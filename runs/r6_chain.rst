@@ -118,7 +118,12 @@ iteration  run r6 violations           run r5              run r1
 1          22,774                      25,360              18,908
 2          20,217                      24,502              17,850
 3          1,942                       not reached         1,741
+last       0 after 14 iterations       not reached         0 after 15
 =========  ==========================  ==================  ==================
+
+Detailed routing ended clean at 01:54 (1 h 11 min), after 81,550, 22,774, 20,217, 1,942, 645, 269, 114, 55,
+50, 50, 28, 22, 22 and 0 violations; the picture is ``runs/r6_detailed_route.png``. The ECO stage (flow of
+``f916a53``) started at 01:54.
 
 From ``f752b2e`` the AR and R2T FIFOs take their samples one read cycle later, and their entry paths are no longer
 bounded apart from the pointers (runs/teardown_walker_rate.rst); run r6 keeps the RTL and constraints of

@@ -84,3 +84,4 @@ x3,4_2_repair_FF of f916a53's hold rule on run m0's tree (SS and FF loaded; 8 th
 r6,3_place of a0af0d1 from an empty build folder (SS func ideal clocks; 8 threads),150882,not measured,-57.8,-8986,-9.4 (ideal),not run,not run,not measured,runs/r6_chain.rst
 r6,4_cts post-tree repair of f916a53 (SS loaded beside FF and TT; 8 threads),150882,not measured,-142.0,-6236,+2.3 (SS) / +3.4 (FF) / +5.5 (TT),not run,not run,not measured,runs/r6_chain.rst
 r6,5_1_grt after repair_design and one setup pass (f916a53; 8 threads; SS global-route parasitics),150882,not measured,-100.2,-2345,-48.9 (SS),4,not run,not measured,runs/r6_chain.rst
+r6,5_2_route detailed routing (f916a53; 14 threads; 14 iterations in 1 h 11 min),150882,not measured,not measured,not measured,not measured,not run,0,not measured,runs/r6_chain.rst

@@ -8,7 +8,7 @@ runs at 1.125 GHz, with the host (1.0 GHz), network (800 MHz) and register (200 
 and twelve SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Layout of run r6 after global routing (RTL of a0af0d1, flow of f916a53, make from an empty build folder): landing and PDU FIFO memories in the north row, slot memories on the south edge, context memory on the west edge, keep-out at the south-west](runs/r6_global_route.png)
+![Layout of run r6 after detailed routing (RTL of a0af0d1, flow of f916a53, make from an empty build folder): landing and PDU FIFO memories in the north row, slot memories on the south edge, context memory on the west edge, keep-out at the south-west](runs/r6_detailed_route.png)
 
 ## Status
 
@@ -17,8 +17,8 @@ connection's earlier life leaking into its next, one connection's descriptor fil
 the stream rate with 1 KiB blocks in lists, and the margin of the R2T and AR crossings;
 [runs/teardown_walker_rate.rst](runs/teardown_walker_rate.rst)). Its bench, coverage and mutants have run. Run
 `r6` ([runs/r6_chain.rst](runs/r6_chain.rst)) is the layout of `a0af0d1`, which mends the crossings by tighter
-bounds on their entry paths in place of `f752b2e`'s later capture; it has been routed globally and has not
-reached sign-off, and its crossings' entry paths show why the bounds were given up. The last
+bounds on their entry paths in place of `f752b2e`'s later capture; it has been routed in detail with no violation and
+has not reached sign-off, and its crossings' entry paths show why the bounds were given up. The last
 complete sign-off is run `r1`'s, on the RTL before these mends: **SIGNOFF FAIL** on the clocks group, with
 slack and electrical open ([runs/r1_chain.rst](runs/r1_chain.rst), excerpt in
 [runs/r1_signoff.txt](runs/r1_signoff.txt)). Its misses stand in `signoff/pending`, each row keyed at the items
@@ -53,7 +53,7 @@ is [runs/runs.csv](runs/runs.csv).
 | control outputs known after reset | 0 unknown | 0 of 15 | own check on run `r1`'s final netlist |
 | global route overflow | none | open: 4 (1 on M2, 3 on M6) on run `r6`, against 59 on run `r5` | run `r6` |
 | setup and hold at SS on global-route parasitics | met | open: -100.2 ps (TNS -2.35 ns) and -48.9 ps on run `r6` | run `r6` |
-| detailed routing | no violation | 0 on run `r1` | run `r1` |
+| detailed routing | no violation | 0 after 14 iterations, 1 h 11 min at 14 threads (run `r1`: 0 after 15) | run `r6` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on run `r1` (clocks: 5,252 register clock pins over 60 ps at TT); setup in func -175.2 ps at SS; hold in func -60.1 to -87.6 ps and in shift to -137.9 ps; 1,046 slew pins at SS; DRC, LVS, routing, IR drop and power pass; power 146.6 mW | signoff on run `r1` (`cc4c148`) |
 
 ## What is closed and what is open
