@@ -128,3 +128,22 @@ Detailed routing ended clean at 01:54 (1 h 11 min), after 81,550, 22,774, 20,217
 From ``f752b2e`` the AR and R2T FIFOs take their samples one read cycle later, and their entry paths are no longer
 bounded apart from the pointers (runs/teardown_walker_rate.rst); run r6 keeps the RTL and constraints of
 ``a0af0d1``.
+
+Run r6's ECO (flow of ``f916a53``)
+----------------------------------
+
+On the extracted wires of the routed database, before any repair, setup at SS reads -194.3 ps (TNS -47.6 ns)
+and hold -32.4 ps. The 1,645 failing setup endpoints are mostly the scheduler's (job list heads 347, plan state
+83, list next values 80, plan lengths 58, eligibility 55) and the slot_busy outputs (226, from the R2T FIFO's
+read pointer), with the memories' write data (91) and the R2T entry paths (52); the worst path runs from
+``next_event[119]`` to ``u_issue_scheduler.g_plan[31].length_value[6]`` (a scratch STA session on
+``5_2_route.odb`` with its SPEF). The ECO's SS session:
+
+==========================  ============  =============  ==========
+step (SS, extracted)        setup WNS     setup TNS      hold WNS
+==========================  ============  =============  ==========
+before                      -194.3 ps     -47.6 ns       -32.4 ps
+after clock balance         -194.3 ps     -47.6 ns       -19.5 ps
+after repair_design         -148.0 ps     -42.7 ns       -19.5 ps
+after setup repair          -55.7 ps      -3.71 ns       -19.5 ps
+==========================  ============  =============  ==========
