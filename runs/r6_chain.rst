@@ -147,3 +147,9 @@ after clock balance         -194.3 ps     -47.6 ns       -19.5 ps
 after repair_design         -148.0 ps     -42.7 ns       -19.5 ps
 after setup repair          -55.7 ps      -3.71 ns       -19.5 ps
 ==========================  ============  =============  ==========
+
+The FF session (SS loaded beside FF, each on a SPEF extracted from its input) began at setup -53.3 ps at SS and
+hold -71.5 ps, and its hold repair reached +3.3 ps in five rounds (-35.6, -10.0, -6.4, -2.6, +3.3 ps). The TT
+session began at setup -23.2 ps at SS and hold +0.8 ps at TT. Nets that an earlier session added carry no wires
+in the next one's extraction, so these figures are estimates until the new nets are routed
+(``flow/eco_route.tcl``, from 02:55).
