@@ -153,3 +153,12 @@ hold -71.5 ps, and its hold repair reached +3.3 ps in five rounds (-35.6, -10.0,
 session began at setup -23.2 ps at SS and hold +0.8 ps at TT. Nets that an earlier session added carry no wires
 in the next one's extraction, so these figures are estimates until the new nets are routed
 (``flow/eco_route.tcl``, from 02:55).
+
+The sessions inserted 143 hold cells at SS and 945 at FF, moved 209 held cells to another footprint and 963 to
+another Vt, and left 1,296, 1,867 and 56 nets to route again (SS, FF, TT). The ECO's routing session
+(``flow/eco_route.tcl``) stopped in its first iteration on DRT-1231 at a scan flop's SE pin
+(``u_issue_scheduler.g_next_group[1].g_next[31].value[5]``), destroyed the wires of its net
+(``scan_enable_tree_0_287_y``) and routed again, as written. The second attempt's iterations left 85,970 and
+48,670 violations, about as many as the full detailed route's first two, so the router was reworking most of the
+block and not only the 3,219 nets; it had not finished when the session ended, so the ECO, fill, views and
+sign-off have not run on this layout.

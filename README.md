@@ -75,8 +75,10 @@ Open:
   then five hours of sign-off), and the build folder has twice not survived from one session to the next.
 * Timing. Placement misses its goal after the mends (-57.8 ps): the slot table's new paths into the inline block
   memory's write data and the AR entry paths under `a0af0d1`'s 512 ps bound, since given up. On run `r1`'s layout sign-off found setup
-  -175.2 ps at SS and hold misses in both modes; the ECO stage on the routed layout has not yet run to its end on
-  any layout. Hold repair now keeps setup at SS (`f916a53`), which leaves hold that cannot be repaired without
+  -175.2 ps at SS and hold misses in both modes. On run `r6`'s routed layout the ECO stage took setup at SS from
+  -194.3 to -55.7 ps and hold to +5.0 ps at SS and +3.3 ps at FF on extracted wires (estimates, with the new nets
+  unrouted), but its routing session, after one DRT-1231 retry, reworked most of the block (85,970 violations in
+  its first iteration) and did not finish in the session, so the ECO has not yet run to its end on any layout. Hold repair now keeps setup at SS (`f916a53`), which leaves hold that cannot be repaired without
   breaking setup at SS for the ECO or sign-off to show. On run `r6` the FF session, which loaded FF ahead of SS
   and so estimated its hold cells' delay at FF (mended in `93bcfe1`, after run `r6`'s tree stage), put about
   300 ps of hold cells on the R2T entry paths, and setup at SS read -142.0 ps after legalization against their
