@@ -53,11 +53,15 @@ hierarchy -check -top $top
 # nameless copy of the old register beside it. Keep the state as written.
 setattr -set fsm_encoding "\"none\"" $top/w:u_net_port.finish
 
-# Coarse and fine synthesis, flat, without the generic ABC pass. Parallel-prefix
-# carries: the slot table adds 24-bit offsets right behind a memory read.
+# Coarse and fine synthesis, flat, without the generic ABC pass. Kogge-Stone
+# carries only in the slot table, which adds 24-bit offsets right behind a
+# memory read, and in the register block's 32-bit counters; Brent-Kung
+# elsewhere. Kogge-Stone everywhere took 1,162 more logic cells on f752b2e
+# (151,006, over sign-off's ceiling) and placed no faster (-42.4 ps against
+# -40.1 at SS, runs r7 and y3).
 source $root/flow/synth_steps.tcl
 coarse_synthesis
-fine_synthesis kogge-stone
+fine_synthesis kogge-stone {t:$alu t:$lcu %u a:src=*ntw_slot_table.sv* a:src=*ntw_regs.sv* %u %i}
 
 # Registers are named after their output wires, so that equivalence and the
 # scan step can find them

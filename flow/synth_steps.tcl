@@ -26,10 +26,13 @@ proc coarse_synthesis {} {
   opt -purge -keepdc
 }
 
-# carry_map: a Yosys choice map for carry chains (kogge-stone, sklansky), or empty
-proc fine_synthesis {carry_map} {
+# carry_map: a Yosys choice map for carry chains (kogge-stone, sklansky), or
+# empty; carry_cells: the cells it maps, as a selection. The rest keep Yosys's
+# own Brent-Kung carries.
+proc fine_synthesis {carry_map {carry_cells *}} {
   if {$carry_map ne ""} {
-    techmap -map +/techmap.v -map +/choices/$carry_map.v
+    select -assert-min 1 {*}$carry_cells
+    techmap -map +/techmap.v -map +/choices/$carry_map.v {*}$carry_cells
     opt -fast -keepdc
   }
   opt -fast -full -keepdc
