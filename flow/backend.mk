@@ -12,8 +12,10 @@ grt_inputs := $(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/common.tcl flow/s
   flow/settings/cts_repair.tcl flow/settings/place.tcl flow/settings/route.tcl $(PLATFORM) $(SDC_FLOW)
 route_inputs := $(FLOW_DIR)/5_1_grt.odb flow/detailed_route.tcl flow/common.tcl flow/settings/route.tcl \
   flow/settings/detailed_route.tcl $(PLATFORM)
-eco_inputs := $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/common.tcl flow/settings/cts.tcl flow/settings/cts_repair.tcl \
+eco_inputs := $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_extract.tcl flow/clock_balance.tcl flow/common.tcl flow/settings/cts.tcl flow/settings/cts_repair.tcl \
   flow/settings/place.tcl flow/settings/route.tcl flow/settings/detailed_route.tcl $(PLATFORM) $(SDC_FLOW)
+eco_route_inputs := $(FLOW_DIR)/5_3_eco_TT.odb flow/eco_route.tcl flow/common.tcl flow/settings/route.tcl \
+  flow/settings/detailed_route.tcl $(PLATFORM) $(SDC_FLOW)
 final_inputs := $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl flow/gds.py flow/common.tcl flow/settings/finish.tcl $(PLATFORM)
 views_inputs := $(FLOW_DIR)/6_final.odb flow/views.tcl flow/common.tcl $(PLATFORM) $(SDC_FLOW)
 
@@ -22,6 +24,7 @@ $(eval $(call stage_key,cts,$(cts_inputs),,$(FLOW_DIR)/4_1_cts.odb))
 $(eval $(call stage_key,grt,$(grt_inputs),,$(FLOW_DIR)/4_cts.odb))
 $(eval $(call stage_key,route,$(route_inputs),,$(FLOW_DIR)/5_1_grt.odb))
 $(eval $(call stage_key,eco,$(eco_inputs),,$(FLOW_DIR)/5_2_route.odb))
+$(eval $(call stage_key,eco_route,$(eco_route_inputs),,$(FLOW_DIR)/5_3_eco_TT.odb))
 $(eval $(call stage_key,final,$(final_inputs),,$(FLOW_DIR)/5_3_eco.odb))
 $(eval $(call stage_key,views,$(views_inputs),$(DESIGN_TOP),$(FLOW_DIR)/6_final.gds))
 
@@ -72,8 +75,8 @@ $(FLOW_DIR)/5_2_route.odb: $(KEY_DIR)/route.key
 	grep -h 'violation' $(FLOW_DIR)/reports/5_2_route_drc.rpt | tail -n 1 || true
 
 # ECO on the routed layout, one corner a session: slew, load and setup, then
-# hold; then the new nets' detailed routing in a session of its own. The final
-# layout reads its database.
+# hold; then the new nets' detailed routing, a stage of its own, so that it can
+# start again from the sessions' database. The final layout reads its database.
 # Each session reads the SPEF that a session of flow/eco_extract.tcl wrote from
 # its input database.
 define eco_session
@@ -82,12 +85,22 @@ $(call logged,SESSION_CORNER=$(1) SESSION_INPUT=$(2) SESSION_OUTPUT=$(3) $(OPENR
 mv $(FLOW_DIR)/$(3).odb.tmp $(FLOW_DIR)/$(3).odb
 endef
 
-$(FLOW_DIR)/5_3_eco.odb: $(KEY_DIR)/eco.key
+$(FLOW_DIR)/5_3_eco_TT.odb: $(KEY_DIR)/eco.key
 	rm -f $(FLOW_DIR)/reports/5_3_eco_slack.txt
 	$(call eco_session,SS,5_2_route,5_3_eco_SS)
 	$(call eco_session,FF,5_3_eco_SS,5_3_eco_FF)
 	$(call eco_session,TT,5_3_eco_FF,5_3_eco_TT)
-	$(call logged,$(OPENROAD) flow/eco_route.tcl,5_3_eco_route.log)
+
+# An attempt that ends with status 3 has listed a net for the next one
+# (DRT-1231, flow/eco_route.tcl); four attempts at most
+$(FLOW_DIR)/5_3_eco.odb: $(KEY_DIR)/eco_route.key
+	rm -f $(FLOW_DIR)/5_3_eco_route_nets.txt $(LOG_DIR)/5_3_eco_route_*.log
+	for attempt in 1 2 3 4; do \
+	  $(OPENROAD) flow/eco_route.tcl > $(LOG_DIR)/5_3_eco_route.log 2>&1; status=$$?; \
+	  cp $(LOG_DIR)/5_3_eco_route.log $(LOG_DIR)/5_3_eco_route_$$attempt.log; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { tail -n 40 $(LOG_DIR)/5_3_eco_route.log; exit 1; }
 	mv $@.tmp $@
 
 $(FLOW_DIR)/6_final.odb: $(KEY_DIR)/final.key
