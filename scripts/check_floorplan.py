@@ -53,8 +53,11 @@ def check(condition, message):
         failures.append(message)
 
 
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+# Boxes lie on the database grid and the keep-out is a fraction of the die, so a
+# shared edge can differ by rounding (a row at 60.102 um, 0.2 x 300.510 = 60.102000000000004)
+def overlaps(a, b, rounding=1e-6):
+    return (a[0] < b[2] - rounding and b[0] < a[2] - rounding and
+            a[1] < b[3] - rounding and b[1] < a[3] - rounding)
 
 
 def rect(box, dbu):
