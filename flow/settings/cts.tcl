@@ -5,16 +5,23 @@
 # and 0.21 fF. M5's 19 ohm and 0.17 fF had the tree 22 ps early on average. The
 # core trunk, routed on M7, reads about 20 ps late with these values. Leaf nets
 # are estimated with the signal values, as the router gives them the signal
-# layers. Tree buffers are SLVT: with 869 clock gates the core tree is about
-# twelve buffers deep.
+# layers.
 set cts_wire_rc {-resistance 0.0324 -capacitance 0.212}
-set cts_buffers {BUFx12_ASAP7_75t_SL}
-set cts_root_buffer BUFx12_ASAP7_75t_SL
+
+# Tree buffers are BUFx12f SLVT. A core register sits eight tree buffers below
+# the root, and at the tree's loads BUFx12f takes about 6 ps less than BUFx12
+# (SS Liberty) for 1.1 fF more at its input. On run r8's placement the change
+# took the core tree's latest register at the tree stage from 474.8 to 435.9 ps.
+set cts_buffers {BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
 
 # Hand-placed buffers (core root, trunks, scan clock) use masters that are not
-# in cts_buffers, since the tree builder skips a net that already holds one of its own
-set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_repeater_spacing 140.0
+# in cts_buffers, since the tree builder skips a net that already holds one of its own.
+# The core trunk runs 124 um from the mux at the south edge to the die centre.
+# Its buffers are SLVT with a repeater midway: in run r8 a single 124 um span
+# left 149 ps of slew at the centre buffer, which then took 40 ps.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_repeater_spacing 70.0
 set delay_buffer BUFx4_ASAP7_75t_L
 # A first guess at one delay buffer's gain, above the 24 ps measured at SS
 set delay_step 30.0
