@@ -135,11 +135,12 @@ proc walk {domain clock port} {
       set below [dict replace $here $kind \
         [list [expr {[lindex [dict get $here $kind] 0] + $cell}] [lindex [dict get $here $kind] 1]]]
       lappend pending [list [$output getNet] $out $out_at $kind $level $below]
-      dict set cells $out [list $kind $level $cell]
+      set area [expr {[$master getWidth] * [$master getHeight] / double($::dbu) / $::dbu}]
+      dict set cells $out [list $kind $level $cell $area]
     }
     if {$driver ne $port} {
-      lassign [dict get $cells $driver] kind level cell
-      lappend nets [list $kind $level $fanout $cell $wire_max $slew_max [half_perimeter $net]]
+      lassign [dict get $cells $driver] kind level cell area
+      lappend nets [list $kind $level $fanout $cell $wire_max $slew_max [half_perimeter $net] $area]
     }
   }
 }
@@ -252,6 +253,22 @@ foreach {domain clock} $domains {
     puts $channel [format "%-8s %5d %6d %8.1f %8d %9.1f %9.1f %9.1f %9.1f %9.1f" {*}$key $cells [mean $fanouts] \
       [tcl::mathfunc::max {*}$fanouts] [mean $delays] [mean $wires] [tcl::mathfunc::max {*}$wires] \
       [tcl::mathfunc::max {*}$slews] [mean $spans]]
+  }
+
+  # Cells and area by kind
+  puts $channel ""
+  set counts {}
+  set areas {}
+  foreach entry $nets {
+    set kind [lindex $entry 0]
+    if {![dict exists $counts $kind]} {
+      dict set areas $kind 0.0
+    }
+    dict incr counts $kind
+    dict set areas $kind [expr {[dict get $areas $kind] + [lindex $entry 7]}]
+  }
+  foreach kind [dict keys $counts] {
+    puts $channel [format "%-8s %6d cells %9.2f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
   }
   puts $channel ""
   flush $channel
