@@ -13,6 +13,32 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 repair_tie_fanout -separation 5 [join $tie_high /]
 repair_tie_fanout -separation 5 [join $tie_low /]
 
+# Partial blockages over the channels between the slot memories on the south
+# edge, for global placement (detailed placement and repair ignore soft ones).
+# Over a memory only M6 runs east and west, and in run r8 the placer drew 1,618
+# of the scheduler's cells between them, whose nets then overflowed global
+# routing 20,463 times there (M4 and M6). At 45% the channels held 20% cells
+# and none of the scheduler's (trial on run r8's scan swap database).
+set block [ord::get_db_block]
+set core_bottom [[$block getCoreArea] yMin]
+set south_row {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] - $core_bottom < [$block getDbUnitsPerMicron]} {
+    lappend south_row [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set south_row [lsort -integer -index 0 $south_row]
+if {[llength $south_row] < 2} {
+  error "expected a row of memories on the south edge, found [llength $south_row]"
+}
+foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
+  set channel [odb::dbBlockage_create $block [lindex $left 1] $core_bottom [lindex $right 0] \
+    [expr {min([lindex $left 2], [lindex $right 2])}]]
+  $channel setSoft
+  $channel setMaxDensity $south_channel_density
+}
+
 # Timing-driven mode is off: at 190,000 cells its rebuffering pass needed about an hour per overflow point
 # (17,900 of 179,584 pins in six minutes). Placement repairs timing after the scan step instead.
 global_placement -routability_driven -density $place_density \

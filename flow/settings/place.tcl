@@ -6,6 +6,9 @@
 # twins are swapped in before placement, so the placer sees their size.
 set place_density 0.62
 set place_padding 1
+# Largest share of the channels between the south memories that global
+# placement may fill (percent)
+set south_channel_density 45
 
 # Scan: chain count, balance, lockup latch and the flops swapped for scan twins
 set scan_chains 8
