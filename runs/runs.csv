@@ -85,3 +85,10 @@ r6,3_place of a0af0d1 from an empty build folder (SS func ideal clocks; 8 thread
 r6,4_cts post-tree repair of f916a53 (SS loaded beside FF and TT; 8 threads),150882,not measured,-142.0,-6236,+2.3 (SS) / +3.4 (FF) / +5.5 (TT),not run,not run,not measured,runs/r6_chain.rst
 r6,5_1_grt after repair_design and one setup pass (f916a53; 8 threads; SS global-route parasitics),150882,not measured,-100.2,-2345,-48.9 (SS),4,not run,not measured,runs/r6_chain.rst
 r6,5_2_route detailed routing (f916a53; 14 threads; 14 iterations in 1 h 11 min),150882,not measured,not measured,not measured,not measured,not run,0,not measured,runs/r6_chain.rst
+r7,3_place of f752b2e with Kogge-Stone carries everywhere (SS func ideal clocks; 8 threads),151006,not measured,-42.4,-3266,-9.3 (ideal),not run,not run,not measured,runs/r8_chain.rst
+y1,3_place of f752b2e with Brent-Kung carries everywhere (SS func ideal clocks; 6 threads),149968,not measured,-67.3,-6410,not measured,not run,not run,not measured,runs/r8_chain.rst
+y3,3_place of f752b2e with Kogge-Stone carries in the slot table and register block (SS func ideal clocks; 6 threads),149844,not measured,-40.1,-1417,not measured,not run,not run,not measured,runs/r8_chain.rst
+r8,3_place of f752b2e with the carries of 41a0af3 from an empty build folder (SS func ideal clocks; 8 threads),149844,not measured,-40.1,-1417,-9.3 (ideal),6391 (probe),not run,37019,runs/r8_chain.rst
+r8,4_cts post-tree repair of 41a0af3 (SS loaded first beside FF and TT; 8 threads),149844,not measured,-95.2,-1446,+0.8 (SS) / -17.1 (FF) / +4.7 (TT),not run,not run,not measured,runs/r8_chain.rst
+r8,5_1_grt congestion iterations (b7a5c6a; 8 threads; stopped before its repair),149844,not measured,not measured,not measured,not measured,20463,not run,not measured,runs/r8_chain.rst
+r9,3_place of b8af1fa on run r8's synthesis and floorplan (SS func ideal clocks; 8 threads),149844,not measured,-71.3,-3840,-9.3 (ideal),0 (probe),not run,36993,runs/r8_chain.rst

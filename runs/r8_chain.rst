@@ -1,0 +1,127 @@
+Runs r7 and r8: carries for the cell ceiling, and the layout of the mended RTL
+==============================================================================
+
+The build folder survived this time, with run r6's databases. Runs r7 and r8 are the RTL of ``f752b2e`` (the four
+mends, with the crossings' later capture) from an empty folder at 8 threads. Run r7 kept the Kogge-Stone carries
+everywhere and was stopped in its post-tree repair once run r8's synthesis was chosen. Run r8 is the flow of
+``41a0af3`` to the tree stage and of ``b7a5c6a`` from there on.
+
+Synthesis against the cell ceiling
+----------------------------------
+
+Run r7 synthesized to 151,006 logic cells (163,420 cells, 42,414 flops), over sign-off's ceiling of 150,000.
+Synthesis had built every carry chain as a Kogge-Stone prefix tree since run p1, for the slot table's 24-bit
+offsets behind a memory read. Trials on the same RTL, changing only the carry map (``make synth``, logic cells as
+sign-off counts them):
+
+=====  ======================================  ===========  =======================================
+run    carries                                 logic cells  placement at SS (ideal clocks)
+=====  ======================================  ===========  =======================================
+r7     Kogge-Stone everywhere                  151,006      -42.4 ps, TNS -3.27 ns
+y1     Brent-Kung everywhere (Yosys default)   149,968      -67.3 ps, TNS -6.41 ns
+y2     Kogge-Stone in the slot table only      150,891      not run
+y3     Kogge-Stone in the slot table and the   149,844      -40.1 ps, TNS -1.42 ns
+       register block, Brent-Kung elsewhere
+=====  ======================================  ===========  =======================================
+
+Han-Carlson and Sklansky everywhere gave 150,387 and 150,532. Trial y1's worst paths were the slot table's
+offsets into the inline and context memories and the register block's 32-bit counters (``h2c_count``, -53.8
+ps). Trial y2 shows how loosely the count follows the carries: ABC's mapping moves by several hundred cells with
+small changes in its input. Trial y3 is in the flow from ``41a0af3``, and sign-off's size group passes on run
+r8's synthesis (the same netlist)::
+
+    PASS  size         2 of 2 items passed, 38 s
+    cells: 1.4984e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+
+The margin is 156 cells. An RTL alternative was tried as well: the enable's wait on a count of granted PDUs
+instead of the 32-entry list of their connections gave 149,493 logic cells with Kogge-Stone carries everywhere,
+and its bench, unit benches and coverage passed. It makes an enable wait for every PDU in flight on any
+connection, which couples connections again, so it was not taken.
+
+Run r7 to its post-tree repair
+------------------------------
+
+Placement -42.4 ps (TNS -3.27 ns) at SS: ``granted_reads`` into the read sequencer's queue, the inline memory's
+read into the slot table's split ends, and ``head_event`` into the scheduler's eligibility. The tree stage gave
+core 476.6 ps latest and 68.2 ps skew, host 454.0 and 57.4, net 466.8 and 73.1, reg 453.5 and 3.6 (SS, placement
+estimates). The SS session's setup repair reached -7.8 ps (TNS -91 ps), against run r6's -21.4; the run was
+stopped in its hold repair.
+
+The ECO's routing on run r6
+---------------------------
+
+Trial z1 took run r6's last ECO session database (``5_3_eco_TT.odb``) and cleared the guides of the 182,986 nets
+that kept their wires, so that only the 5,719 nets without wires had guides. Track assignment then handled 90,021
+wires against 1,971,601 with every guide kept, but the first iteration still reached 45,352 violations at 90% (16
+minutes at 6 threads) and stopped on DRT-1231 at the same pin as run r6's first attempt
+(``u_issue_scheduler.g_next_group[1].g_next[31].value[5]``, SE, net ``scan_enable_tree_0_287_y``). That flop and
+its neighbours stand exactly as in the routed database, and its net kept its wires in the ECO. The retry stays,
+but from ``b7a5c6a`` each attempt starts from the sessions' database in a session of its own, with the nets that
+earlier attempts listed stripped of their wires, and the route is a make stage of its own.
+
+Run r8
+------
+
+=====================  ==================================================================================
+stage                  result
+=====================  ==================================================================================
+synthesis              161,938 cells, 149,844 logic, 42,414 flops
+placement              -40.1 ps, TNS -1.42 ns at SS with ideal clocks (goal -45 ps): met
+tree (SS estimates)    core 474.8 ps latest, 66.5 ps skew; host 472.4 and 87.2; net 467.7 and 67.4;
+                       reg 448.3 and 2.6
+=====================  ==================================================================================
+
+Post-tree repair (``make 4_cts``, 05:10 to 06:05), each session with SS loaded first:
+
+=============  ==========================  ===========================  =================================
+session        setup at SS after repair    hold after repair            after legalization
+=============  ==========================  ===========================  =================================
+SS             -65.0 ps (TNS -0.65 ns)     +5.0 ps at SS (1,599 cells)  setup -59.5 ps, hold +0.8 ps
+FF (SS too)    -58.0 ps (TNS -1.00 ns)     +5.0 ps at FF (213 cells)    setup -95.2 ps (TNS -1.44 ns),
+                                                                        hold -17.1 ps at FF
+TT (SS too)    -95.2 ps                    +5.1 ps at TT                setup -95.2 ps, hold +4.7 ps
+=============  ==========================  ===========================  =================================
+
+The SS-first order of ``93bcfe1`` kept the FF session's hold cells off the setup paths: the probe
+(``scripts/probes/hold_cells_on_setup_paths.tcl`` on ``4_cts.odb``) finds no hold cell on the nine worst paths,
+and 86.8 ps of hold cells on average on the 914 of 1,697 paths that have any. The worst paths end at the
+scheduler's ``refill_value`` (-95.2 ps): ``refill_high[13]`` (SDFHx1, 205 ps output slew) drives four BUFx2 in
+a row, each over ten loads at 110 to 150 ps of slew, 360 ps before the first gate of the compare. The same path
+read -54.9 ps after the SS session; the FF session's cells and its legalization added 2 to 3 fF at each node,
+and 40 ps in all. The setup pass after the tree sizes only the worst 5% of endpoints once (1,055 cells, 942 of
+them Vt swaps), and did not reach this fan-out tree. Hold at FF is left at -17.1 ps for global route and the ECO.
+
+Run r8's global route, and the channels between the south memories
+-------------------------------------------------------------------
+
+Global routing (``make 5_1_grt``, from 06:05) ended its congestion iterations with 20,463 overflow (M2 1,500,
+M4 11,368, M6 7,390; 50.3% of the resources used, against 44.5% and 4 overflow on run r6) and 2,865,335 um of
+wire (run r6: 2,555,172). ``scripts/probes/congestion_bins.py`` put almost all of it at x 75 to 150 um, y 0 to 50
+um, in 25 um bins::
+
+      x_um   y_um  overflow  horizontal  vertical
+       125      0      6523        6523         0
+       100      0      5786        5786         0
+       100     25      2676        2673         3
+       125     25      2424        2419         5
+
+That is the two channels between the slot memories on the south edge (command context, inline A and inline B,
+each 16.7 um wide and 84 um tall, 15 um apart) and the memories themselves, over which only M6 runs east and west.
+The run was stopped there. The global-route probe (``scripts/probes/global_route_probe.tcl``) on the stage
+databases:
+
+======================================  ================  ===============
+database                                resources used    overflow
+======================================  ================  ===============
+run r6, ``3_place.odb``                 39.9%             0
+run r8, ``3_1_global_place.odb``        34.2%             200
+run r8, ``3_place.odb``                 46.2%             6,391
+======================================  ================  ===============
+
+Counted by instance name in the box x 80 to 150 um, y 0 to 50 um, run r8's global placement had put 1,618 of the
+scheduler's cells there (its list and group registers), and its placement 2,163; run r6 had none there, and its
+read sequencer instead. The scan chains, stitched by location, and the placement's repair then added the
+demand that overflowed. From ``b8af1fa`` global placement sees soft blockages of 45% over the two channels: a
+trial on run r8's scan swap database left 20% of each channel's area in cells and no scheduler cell in them.
+Run r9 is that flow from run r8's synthesis.
+

@@ -15,45 +15,46 @@ and twelve SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the p
 **The design is not signed off.** The RTL of `f752b2e` mends four defects found after the first full pass (a
 connection's earlier life leaking into its next, one connection's descriptor fill stopping the segment walker,
 the stream rate with 1 KiB blocks in lists, and the margin of the R2T and AR crossings;
-[runs/teardown_walker_rate.rst](runs/teardown_walker_rate.rst)). Its bench, coverage and mutants have run. Run
-`r6` ([runs/r6_chain.rst](runs/r6_chain.rst)) is the layout of `a0af0d1`, which mends the crossings by tighter
-bounds on their entry paths in place of `f752b2e`'s later capture; it has been routed in detail with no violation and
-has not reached sign-off, and its crossings' entry paths show why the bounds were given up. The last
-complete sign-off is run `r1`'s, on the RTL before these mends: **SIGNOFF FAIL** on the clocks group, with
+[runs/teardown_walker_rate.rst](runs/teardown_walker_rate.rst)). Its bench, coverage and mutants have run, and
+sign-off's size group passes on its synthesis. Its layout is run `r9` ([runs/r8_chain.rst](runs/r8_chain.rst)),
+under way: run `r8` of the same RTL was stopped at global route with 20,463 overflow between the south memories,
+and run `r9` adds partial blockages there. No layout of this RTL has reached detailed routing or sign-off. The
+last complete sign-off is run `r1`'s, on the RTL before the mends: **SIGNOFF FAIL** on the clocks group, with
 slack and electrical open ([runs/r1_chain.rst](runs/r1_chain.rst), excerpt in
 [runs/r1_signoff.txt](runs/r1_signoff.txt)). Its misses stand in `signoff/pending`, each row keyed at the items
 that missed (for example `dervock_ntw:slack:hold/func/*`), so an item that no row names fails sign-off; rows
 without a colon are the project's own checks.
 
 Figures come from these commits: the bench and coverage from `signoff run --only` on `f752b2e`, mutants on
-`f44e59b` (the same sources); run `r6` from `a0af0d1` (synthesis to placement) and `f916a53`'s flow from the tree stage on (main's flow has moved on to `93bcfe1`);
-run `m0` and trials `x1` to `x3` from `5ed17ee` with the post-tree repair of `f916a53` for `x2` and `x3`; run
-`r1` from the flow of `0a086e4`, its sign-off from `cc4c148`; runs `r4` and `r5` as in their record
-([runs/r4_chain.rst](runs/r4_chain.rst)). Older runs name their commits in their records; the records of runs
-`p2` to `p5` and `f1` name commits of an earlier history that this repository does not hold. One table of runs
-is [runs/runs.csv](runs/runs.csv).
+`f44e59b` (the same sources), and CI's lock, design, bench, coverage and mutants groups on `3295df0`; runs `r8`
+and `r9` from the RTL of `f752b2e`, run `r8` with the flow of `41a0af3` to the tree stage and `b7a5c6a` after,
+run `r9` with the flow of `b8af1fa` (main's flow) from global placement on run `r8`'s synthesis and floorplan;
+run `r7` and trials `y1` to `y3` from `f752b2e` with the carries their record names; run `r6` from `a0af0d1` with
+`f916a53`'s flow from the tree stage on; run `r1` from the flow of `0a086e4`, its sign-off from `cc4c148`; runs
+`r4` and `r5` as in their record ([runs/r4_chain.rst](runs/r4_chain.rst)). Older runs name their commits in
+their records; the records of runs `p2` to `p5` and `f1` name commits of an earlier history that this repository
+does not hold. One table of runs is [runs/runs.csv](runs/runs.csv).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| synthesized logic cells | at most 150,000 (1.5 times the locked 100,000) | open: 150,882, buffers and ties aside (163,106 cells in all; 149,561 before the mends) | signoff size on run `r6`'s synthesis |
+| synthesized logic cells | at most 150,000 (1.5 times the locked 100,000) | 149,844, buffers and ties aside (161,938 cells in all; 151,006 with Kogge-Stone carries everywhere) | signoff size on run `r8`'s synthesis |
 | 4 KiB H2CData PDU through the assembler | at most 131 cycles | 129 | bench run `rate` on `f752b2e` |
 | PDU stream rate, 1 KiB blocks in lists, 1 us latency | at least 99% | 100.00 (32 connections, two 8 KiB writes each, lists at 0, 16, 32 and 48 bytes past 64) | bench run `workload` on `f752b2e` |
 | coverage, lines and branches | at least 90% each | 98.86% and 96.61%, no exclusions | signoff coverage on `f752b2e` |
 | mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20; survivors 28 and 92 | signoff mutants on `f44e59b` |
-| setup at SS, placed, ideal clocks | WNS within -45 ps | -57.8 ps, TNS -8.99 ns: missed, with the AR entry bound of `a0af0d1` among the worst paths (run `m0`, before the mends: -17.3 ps) | run `r6` |
-| setup at SS after the tree, flow constraints | met | open: -142.0 ps, TNS -6.2 ns (-20.9 ps after the SS session; the FF session's hold cells on the R2T entry paths) | post-tree repair, run `r6` |
-| hold after the tree, SS, FF, TT | met | +2.3, +3.4 and +5.5 ps, with setup at SS kept by each hold repair | post-tree repair, run `r6` |
-| starting utilization | 54% | 53.97% (299.754 x 214.110 um) | own check on run `r1`'s final layout |
+| setup at SS, placed, ideal clocks | WNS within -45 ps | open: -71.3 ps, TNS -3.84 ns on run `r9` (the slot table's paths, with its channel logic spread by the blockages); -40.1 ps, TNS -1.42 ns on run `r8` | runs `r9` and `r8` |
+| global route overflow | none | 0 on run `r9`'s placement (probe); open: 20,463 on run `r8` | global-route probe, run `r9`; stage, run `r8` |
+| setup at SS after the tree, flow constraints | met | open: -95.2 ps, TNS -1.44 ns on run `r8` (the scheduler's `refill_value`, behind a fan-out tree of BUFx2) | post-tree repair, run `r8` |
+| hold after the tree, SS, FF, TT | met | open: +0.8, -17.1 and +4.7 ps on run `r8` (the FF session's legalization) | post-tree repair, run `r8` |
+| starting utilization | 54% | 53.98% (300.510 x 214.650 um) | CI floorplan check on `3295df0` |
 | SLVT share of cells | at most 32% | 11.50% | own check on run `r1`'s final layout |
-| clock insertion at SS, core, host, net | under 350 ps | open: 534.5, 499.9 and 474.5 ps on run `r1`'s final layout; 493.5, 481.5 and 509.6 ps at run `r6`'s tree stage | own check, run `r1`; tree stage, run `r6` |
-| clock skew at SS | within 80 ps | open: core 181.0, host 87.1, net 54.3 ps on run `r1`'s final layout; 74.6, 84.7 and 83.2 ps at run `r6`'s tree stage | own check, run `r1`; tree stage, run `r6` |
+| clock insertion at SS, core, host, net | under 350 ps | open: 534.5, 499.9 and 474.5 ps on run `r1`'s final layout; 474.8, 472.4 and 467.7 ps at run `r8`'s tree stage, 418.9, 409.7 and 427.2 ps with the tree settings of `3ade6f9` on the same placement | own check, run `r1`; tree stage, run `r8`; tree-stage trial on run `r8`'s placement ([runs/r8_tree_probe.rst](runs/r8_tree_probe.rst)) |
+| clock skew at SS | within 80 ps | open: core 181.0, host 87.1, net 54.3 ps on run `r1`'s final layout; 66.5, 87.2 and 67.4 ps at run `r8`'s tree stage, 77.9, 68.1 and 68.1 ps with `3ade6f9` | own check, run `r1`; tree stage, run `r8`; tree-stage trial |
 | hold-buffer share of cell area, hold closed | under 10% | open: 2.79% on run `r1`'s final layout, whose hold fails in both modes at SS, TT and FF, so the cells that would close those endpoints are not counted | own check on run `r1`'s final layout |
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains | own check on run `r1`'s final layout |
 | scan shift through every chain | all 8 | 8 of 8 | own check on run `r1`'s final netlist |
 | control outputs known after reset | 0 unknown | 0 of 15 | own check on run `r1`'s final netlist |
-| global route overflow | none | open: 4 (1 on M2, 3 on M6) on run `r6`, against 59 on run `r5` | run `r6` |
-| setup and hold at SS on global-route parasitics | met | open: -100.2 ps (TNS -2.35 ns) and -48.9 ps on run `r6` | run `r6` |
-| detailed routing | no violation | 0 after 14 iterations, 1 h 11 min at 14 threads (run `r1`: 0 after 15) | run `r6` |
+| detailed routing | no violation | 0 after 14 iterations on run `r6` (1 h 11 min at 14 threads); not reached on the mended RTL | run `r6` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on run `r1` (clocks: 5,252 register clock pins over 60 ps at TT); setup in func -175.2 ps at SS; hold in func -60.1 to -87.6 ps and in shift to -137.9 ps; 1,046 slew pins at SS; DRC, LVS, routing, IR drop and power pass; power 146.6 mW | signoff on run `r1` (`cc4c148`) |
 
 ## What is closed and what is open
@@ -61,36 +62,30 @@ is [runs/runs.csv](runs/runs.csv).
 Closed: the specification and interface, the review table ([doc/design_review.rst](doc/design_review.rst)), two
 Murphi models with no errors on the design they describe ([doc/model_checking.rst](doc/model_checking.rst)), the
 Python reference model, unit benches of every unit, the twelve top-level bench runs with the cases of the four
-mended defects ([doc/testbench.rst](doc/testbench.rst)), coverage, the utilization and SLVT share, the lockup
-crossings, the scan shift and reset simulations on run `r1`'s netlist, the project's own sign-off scripts (`make
-own-checks`, each seen to fail on a bad input by `make own-tests`), and CI with sign-off's lock, design, bench,
-coverage and mutants groups (a clean `.ci/run` with an empty HOME passed on `09bc7a1` in 29 minutes, on a
-machine shared with a layout run).
+mended defects ([doc/testbench.rst](doc/testbench.rst)), coverage, the cell ceiling, the utilization and SLVT
+share, the lockup crossings, the scan shift and reset simulations on run `r1`'s netlist, the project's own
+sign-off scripts (`make own-checks`, each seen to fail on a bad input by `make own-tests`), and CI with
+sign-off's lock, design, bench, coverage and mutants groups (a clean `.ci/run` with an empty HOME passed on
+`3295df0`, on a machine shared with a layout run).
 
 Open:
 
-* Sign-off of the mended RTL. Run `r6` is its first layout. The full chain and sign-off take longer than one
-  working session (about 19 minutes to placement, 50 to the repaired trees at 8 threads on an unshared machine,
-  an hour or more of global routing, about 1.5 hours of detailed routing at 14 threads, the ECO, fill and views,
-  then five hours of sign-off), and the build folder has twice not survived from one session to the next.
-* Timing. Placement misses its goal after the mends (-57.8 ps): the slot table's new paths into the inline block
-  memory's write data and the AR entry paths under `a0af0d1`'s 512 ps bound, since given up. On run `r1`'s layout sign-off found setup
-  -175.2 ps at SS and hold misses in both modes. On run `r6`'s routed layout the ECO stage took setup at SS from
-  -194.3 to -55.7 ps and hold to +5.0 ps at SS and +3.3 ps at FF on extracted wires (estimates, with the new nets
-  unrouted), but its routing session, after one DRT-1231 retry, reworked most of the block (85,970 violations in
-  its first iteration) and did not finish in the session, so the ECO has not yet run to its end on any layout. Hold repair now keeps setup at SS (`f916a53`), which leaves hold that cannot be repaired without
-  breaking setup at SS for the ECO or sign-off to show. On run `r6` the FF session, which loaded FF ahead of SS
-  and so estimated its hold cells' delay at FF (mended in `93bcfe1`, after run `r6`'s tree stage), put about
-  300 ps of hold cells on the R2T entry paths, and setup at SS read -142.0 ps after legalization against their
-  400 ps bound. Shift-mode hold at FF on those paths needs more delay than that bound left, so from `f752b2e`
-  the AR and R2T FIFOs take their samples one read cycle later and the entry paths share the clock-pair bound
-  (888 ps); no layout of that RTL has been made.
-* The clock trees miss 350 ps of insertion and the core and host trees 80 ps of skew (review row R9); run `r1`'s
-  layout has 5,252 register clock pins over 60 ps at TT, which the tree stage since `ac4cd1a` brings to none on
-  the probe of run `r5`'s tree (placement estimates; not yet routed).
-* The cell ceiling: the mends took the synthesized netlist from 149,561 to 150,882 logic cells against 150,000
-  (sign-off's size group fails on run `r6`'s synthesis; pending row).
-* Global-route overflow: 4 on run `r6`, with a quarter of run `r5`'s hold cells.
+* Sign-off of the mended RTL. The chain and sign-off take longer than one working session (about 20 minutes to
+  placement and an hour to the repaired trees at 8 threads, 40 minutes of global routing, over an hour of
+  detailed routing at 14 threads, two hours of ECO sessions and ECO routing, fill and views, then five hours of
+  sign-off). Every stage is keyed by the content of its inputs, so a surviving build folder resumes at the stage
+  that changed; the ECO's routing is a stage of its own from `b7a5c6a`.
+* Timing. Placement misses its goal on run `r9` (-71.3 ps), which traded the slot table's channel logic for
+  routability; after the tree, setup at SS read -95.2 ps on run `r8`, on a fan-out tree of BUFx2 that the
+  post-tree setup pass (the worst 5% of endpoints, once) does not reach, and the FF session's legalization left
+  hold at FF at -17.1 ps. On run `r1`'s layout sign-off found setup -175.2 ps at SS and hold misses in both
+  modes; on run `r6`'s routed layout the ECO took setup at SS from -194.3 to -55.7 ps on extracted wires.
+* The clock trees miss 350 ps of insertion on every functional tree; the host tree missed 80 ps of skew at run
+  `r8`'s tree stage. The tree settings of `3ade6f9` (BUFx12f tree buffers, an SLVT core trunk with a repeater
+  midway) gave 418.9 ps on run `r8`'s placement and are in run `r9`; the trunk's wire on M7 and the tree's
+  depth (eight buffers) are what remains ([runs/r8_tree_probe.rst](runs/r8_tree_probe.rst)).
+* The ECO's routing: on run `r6` one DRT-1231 retry inherited the failed attempt's partial routing and reworked
+  most of the block; from `b7a5c6a` each attempt starts from the sessions' database. Not yet run.
 * The hold-buffer share, until measured on a layout whose hold passes.
 * Two mutants survive, and neither changes an output ([doc/testbench.rst](doc/testbench.rst) gives the
   reasoning): an SRAM write clock inverted (28) and a pop that reloads the head of the list it empties (92).
@@ -103,7 +98,9 @@ Open:
   us and 96.61% after 1.1 us; a grant and a fill on the same slot meeting is covered by an assertion that only
   the unit benches run; the Murphi pipeline model keeps the earlier fill rule and was not run again (rumur is not
   installed); review case 6 (a 1 KiB block 512 bytes past a 1 KiB boundary takes one tracker entry) has no run
-  that counts the entries.
+  that counts the entries; the cell count has 156 cells of margin, and ABC's mapping moved by several hundred
+  cells with one equivalent line of RTL; the floorplan's keep-out obstructions end 1 nm past the rows' edge
+  (a floating-point ceiling in `flow/floorplan.py`, left so that main rebuilds run `r8`'s floorplan).
 
 ## Using it
 
