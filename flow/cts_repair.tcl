@@ -25,6 +25,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set reports $flow_dir/reports
+
+# Cells placed before this session's repair, with their widths
+set block [ord::get_db_block]
+set widths [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set widths [$inst getName] [[$inst getMaster] getWidth]
+  }
+}
 proc slack_summary {label} {
   global reports corner
   set channel [open $reports/4_cts_slack.txt a]
@@ -66,10 +75,27 @@ slack_summary after_hold
 
 # Hold buffers crowd some regions (17,109 at FF in run f1, where 21 flops of the
 # capsule builder found no site within the default reach): those get a wider one
+# Only the new cells and those resized to another width are legalized; the rest
+# stay put. On run r8 the FF session's legalization, with every cell free,
+# took setup at SS from -58.0 to -95.2 ps and hold at FF from +5.0 to -17.1 ps;
+# with the placed cells held (trial on run r8's SS session database) it gave
+# -57.4 and +0.9 ps.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $widths $name] && [dict get $widths $name] == [[$inst getMaster] getWidth]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 set_placement_padding -global -left $place_padding -right $place_padding
 if {[catch {detailed_placement} message]} {
   puts "legalization again with a wider reach: $message"
   detailed_placement -max_displacement $wide_displacement
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 optimize_mirroring
 check_placement -verbose

@@ -125,3 +125,40 @@ demand that overflowed. From ``b8af1fa`` global placement sees soft blockages of
 trial on run r8's scan swap database left 20% of each channel's area in cells and no scheduler cell in them.
 Run r9 is that flow from run r8's synthesis.
 
+
+Run r9
+------
+
+Run r9 is the flow of ``b8af1fa`` (channel blockages, and the tree settings of ``3ade6f9``) from global placement
+on run r8's synthesis, floorplan and power grid, at 8 threads.
+
+============================  ===================================================================================
+stage                         result
+============================  ===================================================================================
+placement                     -71.3 ps, TNS -3.84 ns at SS (ideal clocks); the slot table's paths (``s3_kind`` into
+                              ``fetch_wanted_valid``, the split and order ends), whose channel logic the blockages
+                              spread; global-route probe 0 overflow, 40.5% of the resources used
+tree (SS estimates)           core 443.9 ps latest, 391.9 mean, 90.8 skew; host 414.3, 380.2, 72.5; net 422.0,
+                              396.4, 51.8; reg 395.9, 393.5, 6.2
+post-tree, SS session         setup -67.1 ps after its setup pass, -64.2 legalized; hold +2.2 ps
+post-tree, FF session         hold -14.6 ps at FF after six rounds (setup at SS kept), -14.9 legalized; setup -64.8
+post-tree, TT session         hold +5.1 ps at TT; setup -64.8 ps (TNS -3.33 ns)
+============================  ===================================================================================
+
+The tree settings that gave 77.9 ps of core skew on run r8's placement gave 90.8 ps on run r9's, over the
+80 ps limit at the tree stage.
+
+Legalization after the post-tree hold repair
+--------------------------------------------
+
+Trial l1 ran run r8's FF session again on its SS session's database, with every cell that was placed before the
+session held while the session's new cells were legalized (``LOCKED`` around ``detailed_placement``; the first
+legalization left one hold cell unplaced and the wider reach placed it, at most 20.4 um away):
+
+==========================  =========================  =========================
+FF session (run r8)         every cell free            placed cells held
+==========================  =========================  =========================
+setup at SS after hold      -58.0 ps                   -58.0 ps
+setup at SS legalized       -95.2 ps (TNS -1.44 ns)    -57.4 ps (TNS -1.04 ns)
+hold at FF legalized        -17.1 ps                   +0.9 ps
+==========================  =========================  =========================
