@@ -143,6 +143,10 @@ tree (SS estimates)           core 443.9 ps latest, 391.9 mean, 90.8 skew; host 
 post-tree, SS session         setup -67.1 ps after its setup pass, -64.2 legalized; hold +2.2 ps
 post-tree, FF session         hold -14.6 ps at FF after six rounds (setup at SS kept), -14.9 legalized; setup -64.8
 post-tree, TT session         hold +5.1 ps at TT; setup -64.8 ps (TNS -3.33 ns)
+global route                  23 overflow (M2 2, M4 13, M6 8), 46.4% of the resources, 2,633,676 um; after its
+                              slew and load repair (580 buffers on 266 nets) and one setup pass (1,916 cells
+                              resized, 1,727 of them to another Vt): setup -154.0 ps (TNS -6.14 ns), hold
+                              -39.7 ps at SS on its parasitics; picture ``runs/r9_global_route.png``
 ============================  ===================================================================================
 
 The tree settings that gave 77.9 ps of core skew on run r8's placement gave 90.8 ps on run r9's, over the
@@ -162,3 +166,6 @@ setup at SS after hold      -58.0 ps                   -58.0 ps
 setup at SS legalized       -95.2 ps (TNS -1.44 ns)    -57.4 ps (TNS -1.04 ns)
 hold at FF legalized        -17.1 ps                   +0.9 ps
 ==========================  =========================  =========================
+
+Detailed routing of run r9 started at 09:00 at 14 threads (``make 5_2_route``), with setup not near its goal:
+the ECO on the routed layout is the stage that repairs it, as on run r6.

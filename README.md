@@ -8,7 +8,7 @@ runs at 1.125 GHz, with the host (1.0 GHz), network (800 MHz) and register (200 
 and twelve SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Layout of run r6 after detailed routing (RTL of a0af0d1, flow of f916a53, make from an empty build folder): landing and PDU FIFO memories in the north row, slot memories on the south edge, context memory on the west edge, keep-out at the south-west](runs/r6_detailed_route.png)
+![Run r9 after global routing (RTL of f752b2e, flow of b8af1fa from run r8's synthesis): landing and PDU FIFO memories in the north row, slot memories on the south edge with the sparse channels between them, context memory on the west edge, keep-out at the south-west](runs/r9_global_route.png)
 
 ## Status
 
@@ -18,7 +18,8 @@ the stream rate with 1 KiB blocks in lists, and the margin of the R2T and AR cro
 [runs/teardown_walker_rate.rst](runs/teardown_walker_rate.rst)). Its bench, coverage and mutants have run, and
 sign-off's size group passes on its synthesis. Its layout is run `r9` ([runs/r8_chain.rst](runs/r8_chain.rst)),
 under way: run `r8` of the same RTL was stopped at global route with 20,463 overflow between the south memories,
-and run `r9` adds partial blockages there. No layout of this RTL has reached detailed routing or sign-off. The
+and run `r9`, with partial blockages there, routed globally with 23 overflow and setup at SS of -154.0 ps, and
+went on to detailed routing. No layout of this RTL has reached the ECO or sign-off. The
 last complete sign-off is run `r1`'s, on the RTL before the mends: **SIGNOFF FAIL** on the clocks group, with
 slack and electrical open ([runs/r1_chain.rst](runs/r1_chain.rst), excerpt in
 [runs/r1_signoff.txt](runs/r1_signoff.txt)). Its misses stand in `signoff/pending`, each row keyed at the items
@@ -28,7 +29,7 @@ without a colon are the project's own checks.
 Figures come from these commits: the bench and coverage from `signoff run --only` on `f752b2e`, mutants on
 `f44e59b` (the same sources), and CI's lock, design, bench, coverage and mutants groups on `3295df0`; runs `r8`
 and `r9` from the RTL of `f752b2e`, run `r8` with the flow of `41a0af3` to the tree stage and `b7a5c6a` after,
-run `r9` with the flow of `b8af1fa` (main's flow) from global placement on run `r8`'s synthesis and floorplan;
+run `r9` with the flow of `b8af1fa` from global placement on run `r8`'s synthesis and floorplan;
 run `r7` and trials `y1` to `y3` from `f752b2e` with the carries their record names; run `r6` from `a0af0d1` with
 `f916a53`'s flow from the tree stage on; run `r1` from the flow of `0a086e4`, its sign-off from `cc4c148`; runs
 `r4` and `r5` as in their record ([runs/r4_chain.rst](runs/r4_chain.rst)). Older runs name their commits in
@@ -43,13 +44,14 @@ does not hold. One table of runs is [runs/runs.csv](runs/runs.csv).
 | coverage, lines and branches | at least 90% each | 98.86% and 96.61%, no exclusions | signoff coverage on `f752b2e` |
 | mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20; survivors 28 and 92 | signoff mutants on `f44e59b` |
 | setup at SS, placed, ideal clocks | WNS within -45 ps | open: -71.3 ps, TNS -3.84 ns on run `r9` (the slot table's paths, with its channel logic spread by the blockages); -40.1 ps, TNS -1.42 ns on run `r8` | runs `r9` and `r8` |
-| global route overflow | none | 0 on run `r9`'s placement (probe); open: 20,463 on run `r8` | global-route probe, run `r9`; stage, run `r8` |
-| setup at SS after the tree, flow constraints | met | open: -95.2 ps, TNS -1.44 ns on run `r8` (the scheduler's `refill_value`, behind a fan-out tree of BUFx2) | post-tree repair, run `r8` |
-| hold after the tree, SS, FF, TT | met | open: +0.8, -17.1 and +4.7 ps on run `r8` (the FF session's legalization) | post-tree repair, run `r8` |
+| global route overflow | none | open: 23 on run `r9` (M2 2, M4 13, M6 8); 20,463 on run `r8` | runs `r9` and `r8` |
+| setup and hold at SS on global-route parasitics | met | open: -154.0 ps (TNS -6.14 ns) and -39.7 ps on run `r9` | run `r9` |
+| setup at SS after the tree, flow constraints | met | open: -64.8 ps, TNS -3.33 ns on run `r9`; -95.2 ps on run `r8` (the scheduler's `refill_value`, behind a fan-out tree of BUFx2) | post-tree repair, runs `r9` and `r8` |
+| hold after the tree, SS, FF, TT | met | open: +2.2, -14.9 and +5.1 ps on run `r9`; +0.8, -17.1 and +4.7 ps on run `r8` (the FF session's legalization, held cells from `ab5e62d`) | post-tree repair, runs `r9` and `r8` |
 | starting utilization | 54% | 53.98% (300.510 x 214.650 um) | CI floorplan check on `3295df0` |
 | SLVT share of cells | at most 32% | 11.50% | own check on run `r1`'s final layout |
-| clock insertion at SS, core, host, net | under 350 ps | open: 534.5, 499.9 and 474.5 ps on run `r1`'s final layout; 474.8, 472.4 and 467.7 ps at run `r8`'s tree stage, 418.9, 409.7 and 427.2 ps with the tree settings of `3ade6f9` on the same placement | own check, run `r1`; tree stage, run `r8`; tree-stage trial on run `r8`'s placement ([runs/r8_tree_probe.rst](runs/r8_tree_probe.rst)) |
-| clock skew at SS | within 80 ps | open: core 181.0, host 87.1, net 54.3 ps on run `r1`'s final layout; 66.5, 87.2 and 67.4 ps at run `r8`'s tree stage, 77.9, 68.1 and 68.1 ps with `3ade6f9` | own check, run `r1`; tree stage, run `r8`; tree-stage trial |
+| clock insertion at SS, core, host, net | under 350 ps | open: 534.5, 499.9 and 474.5 ps on run `r1`'s final layout; 474.8, 472.4 and 467.7 ps at run `r8`'s tree stage, 443.9, 414.3 and 422.0 ps at run `r9`'s, 418.9, 409.7 and 427.2 ps with the tree settings of `3ade6f9` on the same placement | own check, run `r1`; tree stage, run `r8`; tree-stage trial on run `r8`'s placement ([runs/r8_tree_probe.rst](runs/r8_tree_probe.rst)) |
+| clock skew at SS | within 80 ps | open: core 181.0, host 87.1, net 54.3 ps on run `r1`'s final layout; 66.5, 87.2 and 67.4 ps at run `r8`'s tree stage, 90.8, 72.5 and 51.8 ps at run `r9`'s, 77.9, 68.1 and 68.1 ps with `3ade6f9` | own check, run `r1`; tree stage, run `r8`; tree-stage trial |
 | hold-buffer share of cell area, hold closed | under 10% | open: 2.79% on run `r1`'s final layout, whose hold fails in both modes at SS, TT and FF, so the cells that would close those endpoints are not counted | own check on run `r1`'s final layout |
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains | own check on run `r1`'s final layout |
 | scan shift through every chain | all 8 | 8 of 8 | own check on run `r1`'s final netlist |
@@ -76,14 +78,16 @@ Open:
   sign-off). Every stage is keyed by the content of its inputs, so a surviving build folder resumes at the stage
   that changed; the ECO's routing is a stage of its own from `b7a5c6a`.
 * Timing. Placement misses its goal on run `r9` (-71.3 ps), which traded the slot table's channel logic for
-  routability; after the tree, setup at SS read -95.2 ps on run `r8`, on a fan-out tree of BUFx2 that the
-  post-tree setup pass (the worst 5% of endpoints, once) does not reach, and the FF session's legalization left
-  hold at FF at -17.1 ps. On run `r1`'s layout sign-off found setup -175.2 ps at SS and hold misses in both
+  routability, and its global route reads -154.0 ps at SS; after the tree, setup at SS read -95.2 ps on run `r8`,
+  on a fan-out tree of BUFx2 that the post-tree setup pass (the worst 5% of endpoints, once) does not reach, and
+  the FF session's legalization left hold at FF at -17.1 ps (from `ab5e62d` the cells placed before a session
+  stay put: -59.4 and +0.9 ps on the same database; not yet in a run). On run `r1`'s layout sign-off found setup -175.2 ps at SS and hold misses in both
   modes; on run `r6`'s routed layout the ECO took setup at SS from -194.3 to -55.7 ps on extracted wires.
 * The clock trees miss 350 ps of insertion on every functional tree; the host tree missed 80 ps of skew at run
-  `r8`'s tree stage. The tree settings of `3ade6f9` (BUFx12f tree buffers, an SLVT core trunk with a repeater
-  midway) gave 418.9 ps on run `r8`'s placement and are in run `r9`; the trunk's wire on M7 and the tree's
-  depth (eight buffers) are what remains ([runs/r8_tree_probe.rst](runs/r8_tree_probe.rst)).
+  `r8`'s tree stage and the core tree at run `r9`'s (90.8 ps). The tree settings of `3ade6f9` (BUFx12f tree
+  buffers, an SLVT core trunk with a repeater midway) gave 418.9 ps on run `r8`'s placement and 443.9 ps on run
+  `r9`'s; the trunk's wire on M7 and the tree's depth (eight buffers) are what remains
+  ([runs/r8_tree_probe.rst](runs/r8_tree_probe.rst)).
 * The ECO's routing: on run `r6` one DRT-1231 retry inherited the failed attempt's partial routing and reworked
   most of the block; from `b7a5c6a` each attempt starts from the sessions' database. Not yet run.
 * The hold-buffer share, until measured on a layout whose hold passes.
