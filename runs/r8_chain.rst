@@ -168,4 +168,5 @@ hold at FF legalized        -17.1 ps                   +0.9 ps
 ==========================  =========================  =========================
 
 Detailed routing of run r9 started at 09:00 at 14 threads (``make 5_2_route``), with setup not near its goal:
-the ECO on the routed layout is the stage that repairs it, as on run r6.
+the ECO on the routed layout is the stage that repairs it, as on run r6. Its first iteration, on a machine shared
+with a CI run, left 94,103 violations (run r6: 81,550) in 18 minutes.

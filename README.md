@@ -27,7 +27,7 @@ that missed (for example `dervock_ntw:slack:hold/func/*`), so an item that no ro
 without a colon are the project's own checks.
 
 Figures come from these commits: the bench and coverage from `signoff run --only` on `f752b2e`, mutants on
-`f44e59b` (the same sources), and CI's lock, design, bench, coverage and mutants groups on `3295df0`; runs `r8`
+`f44e59b` (the same sources), and CI's lock, design, bench, coverage and mutants groups on `5036076`; runs `r8`
 and `r9` from the RTL of `f752b2e`, run `r8` with the flow of `41a0af3` to the tree stage and `b7a5c6a` after,
 run `r9` with the flow of `b8af1fa` from global placement on run `r8`'s synthesis and floorplan;
 run `r7` and trials `y1` to `y3` from `f752b2e` with the carries their record names; run `r6` from `a0af0d1` with
@@ -68,7 +68,7 @@ mended defects ([doc/testbench.rst](doc/testbench.rst)), coverage, the cell ceil
 share, the lockup crossings, the scan shift and reset simulations on run `r1`'s netlist, the project's own
 sign-off scripts (`make own-checks`, each seen to fail on a bad input by `make own-tests`), and CI with
 sign-off's lock, design, bench, coverage and mutants groups (a clean `.ci/run` with an empty HOME passed on
-`3295df0`, on a machine shared with a layout run).
+`5036076`, on a machine shared with a layout run).
 
 Open:
 
