@@ -169,4 +169,18 @@ hold at FF legalized        -17.1 ps                   +0.9 ps
 
 Detailed routing of run r9 started at 09:00 at 14 threads (``make 5_2_route``), with setup not near its goal:
 the ECO on the routed layout is the stage that repairs it, as on run r6. Its first iteration, on a machine shared
-with a CI run, left 94,103 violations (run r6: 81,550) in 18 minutes.
+with a CI run, left 94,103 violations (run r6: 81,550) in 18 minutes. It ended at 10:24 after all 16 iterations with
+27 violations left, where run r6 ended clean after 14:
+
+=========  ===============================================================================================
+run        violations after each iteration
+=========  ===============================================================================================
+r9         94,103, 30,448, 30,166, 4,780, 2,241, 1,472, 925, 753, 460, 287, 100, 60, 39, 29, 29, 27
+r6         81,550, 22,774, 20,217, 1,942, 645, 269, 114, 55, 50, 50, 28, 22, 22, 0
+=========  ===============================================================================================
+
+The 27 (14 metal spacing, 7 end-of-line keep-out, 5 shorts, 1 end-of-line spacing, on M2 to M4) lie in two
+patches, 22 at x 150 to 190 um, y 120 to 140 um, north-east of the die centre, and 8 at x 240 to 260 um, y 20
+to 30 um; their cause has not been read. The picture is ``runs/r9_detailed_route.png``. The ECO's sessions
+started at 10:24 (``make build/flow_r9/5_3_eco_TT.odb``). Its routing, a stage of its own, runs the detailed
+router on this database again; whether that clears the 27 has not been seen.

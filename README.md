@@ -8,7 +8,7 @@ runs at 1.125 GHz, with the host (1.0 GHz), network (800 MHz) and register (200 
 and twelve SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Run r9 after global routing (RTL of f752b2e, flow of b8af1fa from run r8's synthesis): landing and PDU FIFO memories in the north row, slot memories on the south edge with the sparse channels between them, context memory on the west edge, keep-out at the south-west](runs/r9_global_route.png)
+![Run r9 after detailed routing (RTL of f752b2e, flow of b8af1fa from run r8's synthesis; 27 violations left): landing and PDU FIFO memories in the north row, slot memories on the south edge with the sparse channels between them, context memory on the west edge, keep-out at the south-west](runs/r9_detailed_route.png)
 
 ## Status
 
@@ -18,8 +18,8 @@ the stream rate with 1 KiB blocks in lists, and the margin of the R2T and AR cro
 [runs/teardown_walker_rate.rst](runs/teardown_walker_rate.rst)). Its bench, coverage and mutants have run, and
 sign-off's size group passes on its synthesis. Its layout is run `r9` ([runs/r8_chain.rst](runs/r8_chain.rst)),
 under way: run `r8` of the same RTL was stopped at global route with 20,463 overflow between the south memories,
-and run `r9`, with partial blockages there, routed globally with 23 overflow and setup at SS of -154.0 ps, and
-went on to detailed routing. No layout of this RTL has reached the ECO or sign-off. The
+and run `r9`, with partial blockages there, routed globally with 23 overflow and setup at SS of -154.0 ps;
+its detailed routing ended with 27 violations, and its ECO began. No layout of this RTL has reached sign-off. The
 last complete sign-off is run `r1`'s, on the RTL before the mends: **SIGNOFF FAIL** on the clocks group, with
 slack and electrical open ([runs/r1_chain.rst](runs/r1_chain.rst), excerpt in
 [runs/r1_signoff.txt](runs/r1_signoff.txt)). Its misses stand in `signoff/pending`, each row keyed at the items
@@ -56,7 +56,7 @@ does not hold. One table of runs is [runs/runs.csv](runs/runs.csv).
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains | own check on run `r1`'s final layout |
 | scan shift through every chain | all 8 | 8 of 8 | own check on run `r1`'s final netlist |
 | control outputs known after reset | 0 unknown | 0 of 15 | own check on run `r1`'s final netlist |
-| detailed routing | no violation | 0 after 14 iterations on run `r6` (1 h 11 min at 14 threads); not reached on the mended RTL | run `r6` |
+| detailed routing | no violation | open: 27 after 16 iterations on run `r9` (1 h 12 min at 14 threads); 0 after 14 on run `r6` | runs `r9` and `r6` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on run `r1` (clocks: 5,252 register clock pins over 60 ps at TT); setup in func -175.2 ps at SS; hold in func -60.1 to -87.6 ps and in shift to -137.9 ps; 1,046 slew pins at SS; DRC, LVS, routing, IR drop and power pass; power 146.6 mW | signoff on run `r1` (`cc4c148`) |
 
 ## What is closed and what is open
