@@ -184,3 +184,17 @@ patches, 22 at x 150 to 190 um, y 120 to 140 um, north-east of the die centre, a
 to 30 um; their cause has not been read. The picture is ``runs/r9_detailed_route.png``. The ECO's sessions
 started at 10:24 (``make build/flow_r9/5_3_eco_TT.odb``). Its routing, a stage of its own, runs the detailed
 router on this database again; whether that clears the 27 has not been seen.
+
+The ECO's SS session on run r9's extracted wires (``5_3_eco_slack.txt``):
+
+==========================  ============  =============  ==========
+step (SS, extracted)        setup WNS     setup TNS      hold WNS
+==========================  ============  =============  ==========
+before                      -292.5 ps     -81.6 ns       -41.4 ps
+after clock balance         -292.5 ps     -81.6 ns       -22.0 ps
+after repair_design         -292.5 ps     -77.9 ns       -22.0 ps
+after setup repair          -78.7 ps      -10.4 ns       -22.0 ps
+==========================  ============  =============  ==========
+
+Setup on the routed wires is twice as far off as run r6's (-194.3 ps, TNS -47.6 ns) and ends 23 ps further off
+after the same repair. The FF session started at 10:48.

@@ -96,3 +96,4 @@ r9,4_cts post-tree repair of b8af1fa (SS loaded first beside FF and TT; 8 thread
 r9,5_1_grt after repair_design and one setup pass (b8af1fa; 8 threads; SS global-route parasitics),149844,not measured,-154.0,-6141,-39.7 (SS),23,not run,not measured,runs/r8_chain.rst
 l1,4_2_repair_FF of run r8 with the placed cells held in legalization (SS and FF loaded; 6 threads),149844,not measured,-57.4,-1041,+0.9 (FF),not run,not run,not measured,runs/r8_chain.rst
 r9,5_2_route detailed routing (b8af1fa; 14 threads; 16 iterations in 1 h 12 min),149844,not measured,not measured,not measured,not measured,not run,27,not measured,runs/r8_chain.rst
+r9,5_3_eco SS session on extracted wires after setup repair (b8af1fa; 14 threads),149844,not measured,-78.7,-10405,-22.0 (SS),not run,27 (before the ECO route),not measured,runs/r8_chain.rst
