@@ -196,5 +196,10 @@ after repair_design         -292.5 ps     -77.9 ns       -22.0 ps
 after setup repair          -78.7 ps      -10.4 ns       -22.0 ps
 ==========================  ============  =============  ==========
 
-Setup on the routed wires is twice as far off as run r6's (-194.3 ps, TNS -47.6 ns) and ends 23 ps further off
-after the same repair. The FF session started at 10:48.
+Setup on the routed wires is far further off than run r6's (-194.3 ps, TNS -47.6 ns) and ends 23 ps further off
+after the same repair. The SS session added 373 buffers (slew and load) and 62 hold cells (hold -1.5 ps at SS),
+resized 286 held cells to another footprint and 953 to another Vt, and left 1,598 nets to route. The FF session
+began at setup -26.8 ps at SS and hold -82.1 ps at FF (on a SPEF extracted from its input, where the SS session's
+new nets have no wires) and ended its two hold rounds at -7.6 ps at FF with 949 hold cells (1,889 nets to route);
+the TT session began at hold -8.4 ps at TT and ended at -8.4 ps with 2 hold cells. The sessions ended at 11:15 and
+saved ``5_3_eco_TT.odb``; the ECO's routing stage, fill, views and sign-off have not run.

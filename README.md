@@ -19,8 +19,8 @@ the stream rate with 1 KiB blocks in lists, and the margin of the R2T and AR cro
 sign-off's size group passes on its synthesis. Its layout is run `r9` ([runs/r8_chain.rst](runs/r8_chain.rst)),
 under way: run `r8` of the same RTL was stopped at global route with 20,463 overflow between the south memories,
 and run `r9`, with partial blockages there, routed globally with 23 overflow and setup at SS of -154.0 ps;
-its detailed routing ended with 27 violations, and its ECO's SS session took setup at SS on extracted wires
-from -292.5 to -78.7 ps. No layout of this RTL has reached sign-off. The
+its detailed routing ended with 27 violations, and its ECO sessions took setup at SS on extracted wires from
+-292.5 to -78.7 ps and hold to -7.6 ps at FF; the ECO's routing stage has not run. No layout of this RTL has reached sign-off. The
 last complete sign-off is run `r1`'s, on the RTL before the mends: **SIGNOFF FAIL** on the clocks group, with
 slack and electrical open ([runs/r1_chain.rst](runs/r1_chain.rst), excerpt in
 [runs/r1_signoff.txt](runs/r1_signoff.txt)). Its misses stand in `signoff/pending`, each row keyed at the items
