@@ -40,6 +40,21 @@ foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
   $channel setMaxDensity $south_channel_density
 }
 
+# A partial blockage over the south-east strip, for global placement. The
+# scheduler's window read (one-hot read_select over the 64 connections' windows
+# of 24 bits, an AND-OR of some 1,000 cells) draws nets from the whole scheduler,
+# and the placer's congestion estimate, which spreads each net over its box,
+# does not see the spot it makes. In run r14 it packed into x 220 to 230 um,
+# y 10 to 25 um against the south edge: 542 cells, 653 of their 1,387 nets over
+# 30 um of half-perimeter, and 1,700 of the detailed route's 2,105 violations.
+# Held to the strip's density, the read moved north into open core, and the
+# stage's global route of run r15c had no overflow (runs/r15_window_read.rst).
+set window_strip [odb::dbBlockage_create $block [expr {$window_strip_x * [$block getDbUnitsPerMicron]}] \
+  $core_bottom [[$block getCoreArea] xMax] \
+  [expr {$window_strip_top * [$block getDbUnitsPerMicron]}]]
+$window_strip setSoft
+$window_strip setMaxDensity $window_strip_density
+
 # Timing-driven mode is off: at 190,000 cells its rebuffering pass needed about an hour per overflow point
 # (17,900 of 179,584 pins in six minutes). Placement repairs timing after the scan step instead.
 global_placement -routability_driven -density $place_density \

@@ -16,6 +16,13 @@ set global_place_padding 0
 # placement may fill (percent)
 set south_channel_density 45
 
+# Partial blockage over the south-east strip where the scheduler's window read
+# packed in run r14, from the core's south edge up: its west and north edges
+# (um), and the share of it that global placement may fill (percent)
+set window_strip_x 195
+set window_strip_top 45
+set window_strip_density 50
+
 # Scan: chain count, balance, lockup latch and the flops swapped for scan twins
 set scan_chains 8
 set scan_balance_pct 10
