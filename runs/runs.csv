@@ -119,3 +119,13 @@ e17a,5_3_eco SS session of run r9's 5_2_route on extracted wires and placement e
 e17a,5_3_eco FF session after e17a's SS session (3348449; 4 threads),not measured,not measured,-29.2,-2003,+3.1 (FF),not run,not run,not measured,runs/e17_eco_trials.rst
 e17b,5_4_repair sessions on run r9's 5_3_eco (SS slew and hold; FF and TT hold; 3348449; 4 threads),not measured,not measured,-205.7 (TT session),-52384,+5.0 (SS) / +5.0 (FF) / +7.9 (TT),not run,routing not finished,not measured,runs/e17_eco_trials.rst
 r14,5_2_route detailed route (6758699; 14 threads; 16 iterations; 1,743 of the violations at x 200-250 y 0-25),150549,not measured,not measured,not measured,not measured,not run,2105,not measured,runs/r11_tree_congestion.rst
+r15a,3_place after repair (SS func ideal clocks; aa6fb8c; 4 threads); global-route probe (2 iterations),150549,not measured,-31.6,-1836,not run,790,not run,not measured,runs/r15_window_read.rst
+r15a,4_1_cts tree; global-route probe (2 iterations),150549,not measured,not run,not run,not run,772,not run,not measured,runs/r15_window_read.rst
+r15a,4_cts after post-tree repair (SS setup; hold SS/FF/TT +2.2/-22.0/+5.9; 5 threads),150549,not measured,-35.8,-1209,+2.2 (SS),not run,not run,not measured,runs/r15_window_read.rst
+r15a,5_1_grt global route and repair (5 threads; SS on scaled global-route RC),150549,not measured,-129.6,-22560,+9.1 (SS),22,not run,not measured,runs/r15_window_read.rst
+r15b,3_place after repair (SS func ideal clocks; 73ea6df; 4 threads); global-route probe (2 iterations),150549,not measured,-37.9,-2092,not run,4365,not run,not measured,runs/r15_window_read.rst
+r15c,3_place after repair (SS func ideal clocks; a16aecb; 4 threads); global-route probe (2 iterations),150549,not measured,-87.1,-6482,not run,563,not run,not measured,runs/r15_window_read.rst
+r15c,4_1_cts tree; global-route probe (2 iterations),150549,not measured,not run,not run,not run,506,not run,not measured,runs/r15_window_read.rst
+r15c,4_cts after post-tree repair (SS setup; hold SS/FF/TT +2.8/+3.4/+5.3; 5 threads),150549,not measured,-34.0,-209,+2.8 (SS),not run,not run,not measured,runs/r15_window_read.rst
+r15c,5_1_grt global route and repair (5 threads; SS on scaled global-route RC),150549,not measured,-176.3,-46844,-5.8 (SS),0,not run,not measured,runs/r15_window_read.rst
+r15d,3_place after repair (SS func ideal clocks; 98c7f75; 4 threads); global-route probe of its 4_1_cts tree (2 iterations),150549,not measured,-37.2,-3066,not run,781,not run,not measured,runs/r15_window_read.rst

@@ -1,0 +1,71 @@
+Runs r15a to r15d: the scheduler's window read on the south edge
+=================================================================
+
+Run r14's detailed routing left 2,105 violations, 1,743 of them in x 200 to 250 um, y 0 to 25 um. Counted in 5 um
+bins, 1,700 of these lie in one patch of 10 by 15 um, x 220 to 230 um, y 10 to 25 um. These runs read that patch
+and tried three placements against it, each judged by global-route probes (two congestion iterations, the
+stage's layer adjustments) of its placed and tree-stage databases, as in runs r11 to r14.
+
+Cause
+-----
+
+The patch holds 542 cells with 3,569 signal pins in 150 um2 (49% of its area in cells): 203 OAI22x1, 120 OA22x2,
+70 OR4x1, 35 AND4x1 and 25 AO33x2, and 11 flops. Their fan-in, traced back to registers, is the scheduler's
+``read_select`` and the 64 connections' ``g_window[*].window_value`` registers, and their fan-out ends at the
+scheduler's ``add_window``, the top level's ``selected_window`` and the slot table's ``r2t_window``: the patch is
+the scheduler's window read, the AND-OR of one-hot ``read_select`` over 64 windows of 24 bits. Of the 1,387 nets
+on the patch's pins, 653 have a half-perimeter over 30 um: the read draws the window registers' nets from the
+whole scheduler into one spot, and the router's end-of-line keep-outs, shorts and spacings on M2 and M4 there are
+those nets reaching the cells' pins. The stage's global route saw the spot (256 congestion entries, all in x 200
+to 250 um, y 0 to 100 um), but placement's routability mode, which estimates congestion from each net's box, did
+not: it reverted to its least congested iteration without reaching its target and inflated the design by 8.6%
+overall.
+
+Global placement ignores ``set_placement_padding`` (a trial on run r14's scan swap database: the placed cell
+area stayed 29,849 um2 with three sites of padding an instance, and rose to 45,044 um2 with the placer's own
+``-pad_left 3 -pad_right 3``, which apply to every instance), so the read's cells cannot be padded alone.
+
+Trials
+------
+
+All four use run r14's synthesis and floorplan (RTL of ``f06cea9``) and main's flow of ``49f5d77`` with one
+change each, four threads a run to the tree stage, five for the post-tree repair and the stage's global
+route, 14 for detailed routing. Long-net pins: the most pins of nets over 30 um half-perimeter in one 10 um bin
+of the placed database (run r9: 601).
+
+======  ====================================================  ========  =========  ======  ==============
+run     change                                                placed    tree       place   long-net pins
+                                                              probe     probe      WNS ps
+======  ====================================================  ========  =========  ======  ==============
+r14     none (``6758699``)                                    3,928     3,245      -90.5   804
+r15a    placement's routability mode estimates congestion     790       772        -31.6   796
+        by global routing (``-routability_use_grt``)
+r15b    padded global placement (one site) at 0.80            4,365     not run    -37.9   736
+r15c    partial blockage (50%) over x 195 um to the east      563       506        -87.1   690
+        edge, y up to 45 um
+r15d    r15a and r15c together                                not run   781        -37.2   794
+======  ====================================================  ========  =========  ======  ==============
+
+The probes read the databases as the stages left them, before any repair. Run r15b packed the read against the
+south edge as run r14 did and was stopped in its tree stage. In run r15c the read moved north of the strip, to y
+50 to 60 um in open core, where its nets can leave on every side. In run r15a it stayed on the south edge at x 190
+to 250 um, y 10 to 20 um; in run r15d it moved to y 50 to 60 um as in run r15c, and its long-net pins gathered at y
+120 um as well. Runs r15a and r15c went on
+through the post-tree repair and the stage's global route (five threads):
+
+================================================  ==================  ==================
+                                                  r15a                r15c
+================================================  ==================  ==================
+post-tree setup at SS, ps (TNS, ns)               -35.8 (-1.21)       -34.0 (-0.21)
+post-tree hold at SS, FF, TT, ps                  +2.2, -22.0, +5.9   +2.8, +3.4, +5.3
+stage global route overflow                       22 (M2 3, M4 19)    0
+global route wire, um                             2,375,729           2,445,251
+setup at SS after the stage's repair, ps (TNS)    -129.6 (-22.6 ns)   -176.3 (-46.8 ns)
+hold at SS after the stage's repair, ps           +9.1                -5.8
+================================================  ==================  ==================
+
+Setup after the stage's repair is read on the global routes with each layer's capacitance scaled to extraction,
+as in run r14 (-226.2 ps). Run r15c goes on to detailed routing: it is the one without overflow, and its read
+sits in open core, where run r15a's sits where run r14's patch was; the setup it gives up to run r15a is left to
+the ECO stage. The placement change of run r15c is main's from ``a0b4537`` (the same blockage, with its
+geometry in ``flow/settings/place.tcl``).
