@@ -37,6 +37,19 @@ foreach net [$block getNets] {
   }
 }
 puts "wires destroyed ahead of routing: $destroyed nets"
+# The core trunk and H-tree are routed again on the default rule. On the tree
+# stage's wide rule (double width and spacing on M4 to M7) run r15c's detailed
+# route left 255 of its 309 violations as 'Rect Only' on those nets, on M4 and
+# M5: the kit's M2 to M7 are rect-only layers, and a double-width wire meeting
+# a default-width via or pin shape makes a notch that the router cannot remove.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "nets taken off their non-default rule: $ruled"
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
