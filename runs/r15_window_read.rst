@@ -21,9 +21,15 @@ to 250 um, y 0 to 100 um), but placement's routability mode, which estimates con
 not: it reverted to its least congested iteration without reaching its target and inflated the design by 8.6%
 overall.
 
-Global placement ignores ``set_placement_padding`` (a trial on run r14's scan swap database: the placed cell
-area stayed 29,849 um2 with three sites of padding an instance, and rose to 45,044 um2 with the placer's own
-``-pad_left 3 -pad_right 3``, which apply to every instance), so the read's cells cannot be padded alone.
+Global placement ignores ``set_placement_padding`` (``scripts/probes/placement_padding.tcl`` on run r14's scan
+swap database: the placed cell area stayed 29,849 um2 with three sites of padding an instance, and rose to 45,044
+um2 with the placer's own ``-pad_left 3 -pad_right 3``, which apply to every instance), so the read's cells cannot
+be padded alone.
+
+The patch's cells were counted by ``scripts/probes/patch_cells.tcl`` and their registers traced by
+``scripts/probes/patch_registers.tcl`` on run r14's ``5_2_route.odb`` (box 220 10 230 25); the read's cells in
+each placement by ``scripts/probes/window_read_cone.tcl``, and the long-net pins below by
+``scripts/probes/long_net_pins.tcl``.
 
 Trials
 ------
@@ -69,3 +75,29 @@ as in run r14 (-226.2 ps). Run r15c goes on to detailed routing: it is the one w
 sits in open core, where run r15a's sits where run r14's patch was; the setup it gives up to run r15a is left to
 the ECO stage. The placement change of run r15c is main's from ``a0b4537`` (the same blockage, with its
 geometry in ``flow/settings/place.tcl``).
+
+Run r15c's detailed routing
+---------------------------
+
+Detailed routing (14 threads, 1 h 36 min, 37.5 GB at its peak) ended with 309 violations after 16 iterations
+(run r14: 2,105; run r9: 27). The router's counts after each iteration, from its log:
+
+=========  ==========================================================================================
+run        violations after iterations 0, 1, 2, ...
+=========  ==========================================================================================
+r15c       90,509, 29,677, 28,935, 6,906, 3,554, 2,496, 1,656, 1,263, 955, 805, 591, 536, 456, 397, 323, 309
+=========  ==========================================================================================
+
+Of the 309, 255 are 'Rect Only' on M4 and M5, every one on a net of the tree stage's wide rule (the core
+trunk and H-tree, double width and spacing on M4 to M7): 171 on the ``clock_core_tree_5_*`` nets, 45 on
+``clock_core_tree_3_*``, 18 on ``clock_core_tree_2_*``, 9 on ``clock_core_tree_1_*`` and 12 on two unnamed nets of
+the trunk. The kit's technology LEF makes M2 to M7 rect-only
+layers, and a double-width wire that meets a default-width via or pin shape leaves a notch; run r14's route had
+228 of them. The other 54 (28 metal spacings, 11 shorts, 9 end-of-line keep-outs, 3 end-of-line spacings and 3 cut
+spacings) lie mostly in x 225 to 275 um, y 50 to 75 um (43), where the window read now sits. From ``cfe1293`` the
+ECO's routing, which routes the whole block again, takes those 52 nets off the wide rule first; the tree stage
+still puts them on it. The route's picture is ``runs/r15c_detailed_route.png``: the blockage's strip in the
+south-east is the sparser area.
+
+Fill and GDS followed from the detailed route (``FINAL_INPUT=5_2_route``, without the ECO stage), and sign-off
+ran on that layout in five partial runs side by side from ``b9fbea0`` (runs/r15c_signoff.txt).

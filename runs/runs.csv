@@ -129,3 +129,4 @@ r15c,4_1_cts tree; global-route probe (2 iterations),150549,not measured,not run
 r15c,4_cts after post-tree repair (SS setup; hold SS/FF/TT +2.8/+3.4/+5.3; 5 threads),150549,not measured,-34.0,-209,+2.8 (SS),not run,not run,not measured,runs/r15_window_read.rst
 r15c,5_1_grt global route and repair (5 threads; SS on scaled global-route RC),150549,not measured,-176.3,-46844,-5.8 (SS),0,not run,not measured,runs/r15_window_read.rst
 r15d,3_place after repair (SS func ideal clocks; 98c7f75; 4 threads); global-route probe of its 4_1_cts tree (2 iterations),150549,not measured,-37.2,-3066,not run,781,not run,not measured,runs/r15_window_read.rst
+r15c,5_2_route detailed route (a16aecb; 14 threads; 16 iterations; 255 Rect Only on the wide-rule tree nets),150549,not measured,not measured,not measured,not measured,not run,309,not measured,runs/r15_window_read.rst

@@ -8,7 +8,7 @@ runs at 1.125 GHz, with the host (1.0 GHz), network (800 MHz) and register (200 
 and twelve SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Run r14 after detailed routing (RTL of f06cea9, flow of 6758699; 2,105 violations, 1,743 of them at x 200 to 250 um on the south edge): landing and PDU FIFO memories in the north row, slot memories on the south edge with the sparse channels between them, context memory on the west edge, keep-out at the south-west](runs/r14_detailed_route.png)
+![Run r15c after detailed routing (RTL of f06cea9, flow of a16aecb; 309 violations, 255 of them notches on the wide-rule clock nets): landing and PDU FIFO memories in the north row, slot memories on the south edge with the sparse channels between them, context memory on the west edge, keep-out at the south-west, the half-filled strip of the window read's blockage in the south-east](runs/r15c_detailed_route.png)
 
 ## Status
 
@@ -20,17 +20,22 @@ specification's own workload, by a limit of four capsules in flight in the sched
 meets a core reset, which the register port no longer does again after it;
 [runs/capsule_limit_reg_reset.rst](runs/capsule_limit_reg_reset.rst)). The bench passes on `f06cea9`; its flow
 synthesis has 150,549 logic cells, over sign-off's ceiling of 150,000 (a pending row). Run `r10` of `f06cea9` (flow of `6c4e1cd`)
-overflowed global routing by 2,190 on the south edge after its tree stage, where its placement had put the
-scheduler's next-pointer table and the tree stage then added about 500 clock gate clones and 100 tree buffers
-among its registers ([runs/r11_tree_congestion.rst](runs/r11_tree_congestion.rst)). From `f5f5671` global
-placement clones the clock gates itself and places without padding at a target of 0.70, so that routability
-inflation has room: run `r14` (RTL of `f06cea9`) routes globally with 127 overflow (run `r9`: 23), with setup at
-SS of -51.7 ps (TNS -0.15 ns) after the post-tree repair and -226.2 ps (TNS -65.1 ns) on the global routes after
-their repair, and hold +2.5 ps. Run `r14`'s detailed routing ended with 2,105 violations after 16 iterations (run `r9`: 27),
-1,743 of them (453 shorts) in one patch on the south edge at x 200 to 250 um, where the tree-stage probe had
-left the most congestion; fill and GDS followed (without the ECO stage, `FINAL_INPUT=5_2_route`), and of sign-off only
-lock, structure, equiv, crossings, gatesim, placement and grid (pass), size (the ceiling) and LVS (131 shorts)
-reported in time ([runs/r14_signoff.txt](runs/r14_signoff.txt)).
+overflowed global routing by 2,190 on the south edge after its tree stage, among clock gate clones that the tree
+stage had added to the scheduler's next-pointer table; from `f5f5671` global placement clones the clock gates
+itself and places without padding ([runs/r11_tree_congestion.rst](runs/r11_tree_congestion.rst)). Run `r14` of
+that flow routed with 2,105 violations, 1,700 of them in one 10 by 15 um patch on the south edge where placement
+had packed the scheduler's window read, an AND-OR of one-hot `read_select` over 64 windows of 24 bits (653 of the
+patch's 1,387 nets over 30 um of half-perimeter), which the placer's congestion estimate did not see. From
+`a0b4537` global placement holds a south-east strip (x 195 um to the east edge, y up to 45 um) to 50%, and the
+read moves into open core ([runs/r15_window_read.rst](runs/r15_window_read.rst)). Run `r15c` (RTL of `f06cea9`,
+that placement from `a16aecb`) routes globally with no overflow (run `r14`: 127), with setup at SS of -34.0 ps (TNS
+-0.21 ns) and hold +2.8, +3.4 and +5.3 ps at SS, FF and TT after the post-tree repair, and -176.3 ps (TNS -46.8
+ns) and hold -5.8 ps at SS on the global routes after their repair. Its detailed routing ended with 309
+violations after 16 iterations (1 h 36 min at 14 threads): 255 are 'Rect Only' notches on M4 and M5 of the 52
+clock nets on the tree stage's wide rule (the kit's M2 to M7 are rect-only layers; from `cfe1293` the ECO's
+routing takes those nets off the rule), and 43 of the other 54 lie where the window read now sits. Fill and GDS
+followed without the ECO stage (`FINAL_INPUT=5_2_route`), and sign-off ran on that layout in five partial runs
+side by side: SIGNOFF_SUMMARY ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)).
 
 The last finished layout is run `r9`, of the RTL of `f752b2e` ([runs/r8_chain.rst](runs/r8_chain.rst)): routed
 globally with 23 overflow, detailed routing with 27 violations left, ECO sessions that took setup at SS on
@@ -55,7 +60,7 @@ before the mends: **SIGNOFF FAIL** on the clocks group, with slack and electrica
 `signoff/pending` are keyed at the items that missed (for example `dervock_ntw:slack:hold/func/*`), so an item
 that no row names fails sign-off; rows without a colon are the project's own checks.
 
-Figures come from these commits: run `r14` from the RTL of `f06cea9` with the flow of `6758699` (main's from `f5f5671`), and runs `r10` to `r13` as their record names; trials `e17a` and `e17b` on run `r9`'s databases with the commits their record names; the bench on `f06cea9` (`signoff run --only design,bench`), its synthesis on
+Figures come from these commits: run `r15c` from the RTL of `f06cea9` with the flow of `a16aecb` (main's placement from `a0b4537`; four threads to the tree stage, five for the post-tree repair and global route, 14 for detailed routing), its sign-off from `b9fbea0`, and runs `r15a`, `r15b` and `r15d` as their record names; run `r14` from the RTL of `f06cea9` with the flow of `6758699` (main's from `f5f5671`), and runs `r10` to `r13` as their record names; trials `e17a` and `e17b` on run `r9`'s databases with the commits their record names; the bench on `f06cea9` (`signoff run --only design,bench`), its synthesis on
 `f06cea9` with the flow of `146bd1a`; CI's lock, design, bench, coverage and mutants groups on `c07b6ae` (the RTL
 and bench of `f06cea9`); the tree trials of [runs/t16_tree_trials.rst](runs/t16_tree_trials.rst) and the
 parasitics probe of [runs/c16_parasitics_correlation.rst](runs/c16_parasitics_correlation.rst) on run `r9`'s
@@ -76,20 +81,20 @@ does not hold. One table of runs is [runs/runs.csv](runs/runs.csv).
 | PDU stream rate, 1 KiB blocks in lists, 1 us latency | at least 99% | 100.00 with the bench's seed 4 (98.51 before the capsule limit); 99.52 to 100 over seeds 1 to 40 on the rate branch (`45da597`), where two fell below 99 before it | bench run `workload` on `f06cea9`; a copy of the run on the branch |
 | coverage, lines and branches | at least 90% each | 98.86% and 96.85%, no exclusions | signoff coverage in CI on `5ae2c85` (and `c07b6ae`) |
 | mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20; survivors 28 and 92 | signoff mutants in CI on `5ae2c85` (and `c07b6ae`) |
-| setup at SS, placed, ideal clocks | WNS within -45 ps | open: -90.5 ps, TNS -2.28 ns on run `r14`; -57.2 ps, TNS -4.82 ns on run `r10`; -71.3 ps, TNS -3.84 ns on run `r9` (the slot table's paths, with its channel logic spread by the blockages); -40.1 ps, TNS -1.42 ns on run `r8` | runs `r14`, `r10`, `r9` and `r8` |
-| global route overflow | none | open: 127 on run `r14` (M2 50, M4 41, M6 36); 2,190 on run `r10` (M4 904, M6 624, M2 602, at x 125 to 200 um on the south edge); 23 on run `r9` (M2 2, M4 13, M6 8); 20,463 on run `r8` | runs `r14`, `r10`, `r9` and `r8` |
-| setup and hold at SS on global-route parasitics | met | open: -226.2 ps (TNS -65.1 ns) and +2.5 ps on run `r14`, with each layer's capacitance scaled to extraction; -154.0 ps (TNS -6.14 ns) and -39.7 ps on run `r9`, with the platform's | runs `r14` and `r9` |
-| setup at SS after the tree, flow constraints | met | open: -51.7 ps, TNS -0.15 ns on run `r14`; -16.3 ps, TNS -0.41 ns on run `r10`; -64.8 ps, TNS -3.33 ns on run `r9`; -95.2 ps on run `r8` (the scheduler's `refill_value`, behind a fan-out tree of BUFx2) | post-tree repair, runs `r14`, `r10`, `r9` and `r8` |
-| hold after the tree, SS, FF, TT | met | met on run `r14`: +2.5, +2.3 and +5.1 ps, and on run `r10`: +0.4, +1.2 and +7.9 ps; open on run `r9`: +2.2, -14.9 and +5.1 ps | post-tree repair, runs `r14`, `r10` and `r9` |
+| setup at SS, placed, ideal clocks | WNS within -45 ps | open: -87.1 ps, TNS -6.48 ns on run `r15c` (-31.6 ps, TNS -1.84 ns on trial `r15a`); -90.5 ps, TNS -2.28 ns on run `r14`; -57.2 ps, TNS -4.82 ns on run `r10`; -71.3 ps, TNS -3.84 ns on run `r9` (the slot table's paths, with its channel logic spread by the blockages); -40.1 ps, TNS -1.42 ns on run `r8` | runs `r15c`, `r14`, `r10`, `r9` and `r8` |
+| global route overflow | none | met on run `r15c`: 0; 127 on run `r14` (M2 50, M4 41, M6 36); 2,190 on run `r10` (M4 904, M6 624, M2 602, at x 125 to 200 um on the south edge); 23 on run `r9` (M2 2, M4 13, M6 8); 20,463 on run `r8` | runs `r14`, `r10`, `r9` and `r8` |
+| setup and hold at SS on global-route parasitics | met | open: -176.3 ps (TNS -46.8 ns) and -5.8 ps on run `r15c`, -226.2 ps (TNS -65.1 ns) and +2.5 ps on run `r14`, with each layer's capacitance scaled to extraction; -154.0 ps (TNS -6.14 ns) and -39.7 ps on run `r9`, with the platform's | runs `r15c`, `r14` and `r9` |
+| setup at SS after the tree, flow constraints | met | open: -34.0 ps, TNS -0.21 ns on run `r15c`; -51.7 ps, TNS -0.15 ns on run `r14`; -16.3 ps, TNS -0.41 ns on run `r10`; -64.8 ps, TNS -3.33 ns on run `r9`; -95.2 ps on run `r8` (the scheduler's `refill_value`, behind a fan-out tree of BUFx2) | post-tree repair, runs `r15c`, `r14`, `r10`, `r9` and `r8` |
+| hold after the tree, SS, FF, TT | met | met on run `r15c`: +2.8, +3.4 and +5.3 ps, on run `r14`: +2.5, +2.3 and +5.1 ps, and on run `r10`: +0.4, +1.2 and +7.9 ps; open on run `r9`: +2.2, -14.9 and +5.1 ps | post-tree repair, runs `r15c`, `r14`, `r10` and `r9` |
 | starting utilization | 54% | 53.98% (300.510 x 214.650 um) | CI floorplan check on `3295df0` |
 | SLVT share of cells | at most 32% | 11.50% | own check on run `r1`'s final layout |
-| clock insertion at SS, core, host, net | under 350 ps | open: 363.4, 374.0 and 366.9 ps at run `r14`'s tree stage (hand-built core tree) and 362.6, 370.6 and 355.4 ps at run `r10`'s; 534.5, 499.9 and 474.5 ps on run `r1`'s final layout; 474.8, 472.4 and 467.7 ps at run `r8`'s tree stage, 443.9, 414.3 and 422.0 ps at run `r9`'s, 418.9, 409.7 and 427.2 ps with the tree settings of `3ade6f9` on the same placement; 365.0, 378.1 and 360.0 ps with the hand-built core tree of `c090ef1` (trial t7) on run `r9`'s placement | own check, run `r1`; tree stage, runs `r14`, `r10` and `r8`; tree-stage trial on run `r8`'s placement ([runs/r8_tree_probe.rst](runs/r8_tree_probe.rst), [runs/t16_tree_trials.rst](runs/t16_tree_trials.rst)) |
-| clock skew at SS | within 80 ps | open: core 64.0, host 83.6, net 60.5 ps at run `r14`'s tree stage; core 181.0, host 87.1, net 54.3 ps on run `r1`'s final layout; 66.5, 87.2 and 67.4 ps at run `r8`'s tree stage, 90.8, 72.5 and 51.8 ps at run `r9`'s, 77.9, 68.1 and 68.1 ps with `3ade6f9`; 57.7, 75.2 and 51.8 ps with trial t7 | own check, run `r1`; tree stage, runs `r14`, `r10` and `r8`; tree-stage trial |
+| clock insertion at SS, core, host, net | under 350 ps | open: 360.4, 375.4 and 360.4 ps at run `r15c`'s tree stage and 363.4, 374.0 and 366.9 ps at run `r14`'s (hand-built core tree) and 362.6, 370.6 and 355.4 ps at run `r10`'s; 534.5, 499.9 and 474.5 ps on run `r1`'s final layout; 474.8, 472.4 and 467.7 ps at run `r8`'s tree stage, 443.9, 414.3 and 422.0 ps at run `r9`'s, 418.9, 409.7 and 427.2 ps with the tree settings of `3ade6f9` on the same placement; 365.0, 378.1 and 360.0 ps with the hand-built core tree of `c090ef1` (trial t7) on run `r9`'s placement | own check, run `r1`; tree stage, runs `r15c`, `r14`, `r10` and `r8`; tree-stage trial on run `r8`'s placement ([runs/r8_tree_probe.rst](runs/r8_tree_probe.rst), [runs/t16_tree_trials.rst](runs/t16_tree_trials.rst)) |
+| clock skew at SS | within 80 ps | open: core 59.1, host 56.1, net 47.4 ps at run `r15c`'s tree stage (met there); core 64.0, host 83.6, net 60.5 ps at run `r14`'s; core 181.0, host 87.1, net 54.3 ps on run `r1`'s final layout; 66.5, 87.2 and 67.4 ps at run `r8`'s tree stage, 90.8, 72.5 and 51.8 ps at run `r9`'s, 77.9, 68.1 and 68.1 ps with `3ade6f9`; 57.7, 75.2 and 51.8 ps with trial t7 | own check, run `r1`; tree stage, runs `r15c`, `r14`, `r10` and `r8`; tree-stage trial |
 | hold-buffer share of cell area, hold closed | under 10% | open: 2.79% on run `r1`'s final layout, whose hold fails in both modes at SS, TT and FF, so the cells that would close those endpoints are not counted | own check on run `r1`'s final layout |
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains | own check on run `r1`'s final layout |
 | scan shift through every chain | all 8 | 8 of 8 | own check on run `r1`'s final netlist |
 | control outputs known after reset | 0 unknown | 0 of 15 | own check on run `r1`'s final netlist |
-| detailed routing | no violation | open: 2,105 on run `r14` (1,743 at x 200 to 250 um, y 0 to 25 um; 16 iterations); 29 after the ECO's routing of run `r9` (16 iterations, a fresh global route of 29 overflow ahead of it); 27 after run `r9`'s detailed routing; 0 after 14 on run `r6` | runs `r14`, `r9` and `r6` |
+| detailed routing | no violation | open: 309 on run `r15c` (255 'Rect Only' notches on the wide-rule clock nets, 43 of the rest at x 225 to 275 um, y 50 to 75 um; 16 iterations); 2,105 on run `r14` (1,743 at x 200 to 250 um, y 0 to 25 um; 16 iterations); 29 after the ECO's routing of run `r9` (16 iterations, a fresh global route of 29 overflow ahead of it); 27 after run `r9`'s detailed routing; 0 after 14 on run `r6` | runs `r15c`, `r14`, `r9` and `r6` |
 | sign-off | SIGNOFF PASS | open: run `r14` in part (partial runs stopped unfinished): lock, structure, equiv, crossings, gatesim, placement and grid pass, LVS finds 131 shorts, size misses the ceiling ([runs/r14_signoff.txt](runs/r14_signoff.txt)); run `r9` in four partial runs: 17 groups pass; routing, LVS and DRC fail on the route's last violations (6 shorts); setup at SS -272.3 ps (an input port behind two hold cells), hold to -51.5 ps, 1,708 slew pins and 20 unbuffered ports; clock-pin slew at TT over 60 ps on 17 pins; power 159.1 mW, wire 2,266,600 um. Run `r1`: SIGNOFF FAIL (clocks: 5,252 register clock pins over 60 ps at TT) | signoff on run `r9` (`0d7c5fd`) and run `r1` (`cc4c148`) |
 
 ## What is closed and what is open
