@@ -130,3 +130,5 @@ r15c,4_cts after post-tree repair (SS setup; hold SS/FF/TT +2.8/+3.4/+5.3; 5 thr
 r15c,5_1_grt global route and repair (5 threads; SS on scaled global-route RC),150549,not measured,-176.3,-46844,-5.8 (SS),0,not run,not measured,runs/r15_window_read.rst
 r15d,3_place after repair (SS func ideal clocks; 98c7f75; 4 threads); global-route probe of its 4_1_cts tree (2 iterations),150549,not measured,-37.2,-3066,not run,781,not run,not measured,runs/r15_window_read.rst
 r15c,5_2_route detailed route (a16aecb; 14 threads; 16 iterations; 255 Rect Only on the wide-rule tree nets),150549,not measured,not measured,not measured,not measured,not run,309,not measured,runs/r15_window_read.rst
+r15c,6_final from 5_2_route; sign-off in five partial runs (b9fbea0): setup SS -143.8 ps (1061 endpoints); hold -16.2 ps; 833 slew pins; routing 309 rules incl. 11 shorts; LVS 9 shorts; power 162.6 mW,150549,not measured,-143.8,-31620,-16.2 (FF),not run,309,31766,runs/r15c_signoff.txt
+r15c,5_3_eco sessions SS/FF/TT on the detailed route's extracted wires (784a112; 4 threads),not measured,not measured,-66.6,-756,+5.0 (FF),not run,not run,not measured,runs/r15_window_read.rst

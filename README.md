@@ -35,7 +35,7 @@ violations after 16 iterations (1 h 36 min at 14 threads): 255 are 'Rect Only' n
 clock nets on the tree stage's wide rule (the kit's M2 to M7 are rect-only layers; from `cfe1293` the ECO's
 routing takes those nets off the rule), and 43 of the other 54 lie where the window read now sits. Fill and GDS
 followed without the ECO stage (`FINAL_INPUT=5_2_route`), and sign-off ran on that layout in five partial runs
-side by side: SIGNOFF_SUMMARY ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)).
+side by side: lock, design, bench, goals, record, structure, equiv, crossings, gatesim, rtl, placement, grid, macros, power (162.6 mW), IR drop, parasitics and corners pass; size misses the cell ceiling; slack misses setup at SS by 143.8 ps (1,061 endpoints) and hold by up to 16.1 ps in func and 16.2 ps in shift; electrical fails on 833 slew pins at SS and two unbuffered input ports; routing (255 notches, 11 shorts, 43 other violations), LVS (9 shorts) and DRC (width and bend rules on M4 to M7 and two spacings, on 137 of 682 windows) miss; clocks misses only the register clock-pin slew at TT, on 2 of 42,424 pins (90.1 ps against 60), and constrained, exceptions and sdc pass ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)).
 
 The last finished layout is run `r9`, of the RTL of `f752b2e` ([runs/r8_chain.rst](runs/r8_chain.rst)): routed
 globally with 23 overflow, detailed routing with 27 violations left, ECO sessions that took setup at SS on
@@ -79,23 +79,23 @@ does not hold. One table of runs is [runs/runs.csv](runs/runs.csv).
 | synthesized logic cells | about 50,000; at most 150,000 (1.5 times the locked 100,000) | missed: 150,549, buffers and ties aside (162,538 cells in all), three times the estimate and 549 over the ceiling, mostly state kept per connection and per slot in flops and the multiplexers that read it ([specification, Sizes and margins, Cell count](doc/spec.rst)); 149,844 on `f752b2e` | signoff size on the synthesis of `f06cea9` (pending row) |
 | 4 KiB H2CData PDU through the assembler | at most 131 cycles | 129 | bench run `rate` on `f06cea9` |
 | PDU stream rate, 1 KiB blocks in lists, 1 us latency | at least 99% | 100.00 with the bench's seed 4 (98.51 before the capsule limit); 99.52 to 100 over seeds 1 to 40 on the rate branch (`45da597`), where two fell below 99 before it | bench run `workload` on `f06cea9`; a copy of the run on the branch |
-| coverage, lines and branches | at least 90% each | 98.86% and 96.85%, no exclusions | signoff coverage in CI on `5ae2c85` (and `c07b6ae`) |
-| mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20; survivors 28 and 92 | signoff mutants in CI on `5ae2c85` (and `c07b6ae`) |
+| coverage, lines and branches | at least 90% each | 98.86% and 96.85%, no exclusions | signoff coverage in CI on `5ae2c85` (and `c07b6ae`); passed again in CI on `a0b4537`, the same RTL and bench |
+| mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20; survivors 28 and 92 | signoff mutants in CI on `5ae2c85` (and `c07b6ae`); survivors 28 and 92 again in CI on `a0b4537` |
 | setup at SS, placed, ideal clocks | WNS within -45 ps | open: -87.1 ps, TNS -6.48 ns on run `r15c` (-31.6 ps, TNS -1.84 ns on trial `r15a`); -90.5 ps, TNS -2.28 ns on run `r14`; -57.2 ps, TNS -4.82 ns on run `r10`; -71.3 ps, TNS -3.84 ns on run `r9` (the slot table's paths, with its channel logic spread by the blockages); -40.1 ps, TNS -1.42 ns on run `r8` | runs `r15c`, `r14`, `r10`, `r9` and `r8` |
 | global route overflow | none | met on run `r15c`: 0; 127 on run `r14` (M2 50, M4 41, M6 36); 2,190 on run `r10` (M4 904, M6 624, M2 602, at x 125 to 200 um on the south edge); 23 on run `r9` (M2 2, M4 13, M6 8); 20,463 on run `r8` | runs `r14`, `r10`, `r9` and `r8` |
 | setup and hold at SS on global-route parasitics | met | open: -176.3 ps (TNS -46.8 ns) and -5.8 ps on run `r15c`, -226.2 ps (TNS -65.1 ns) and +2.5 ps on run `r14`, with each layer's capacitance scaled to extraction; -154.0 ps (TNS -6.14 ns) and -39.7 ps on run `r9`, with the platform's | runs `r15c`, `r14` and `r9` |
 | setup at SS after the tree, flow constraints | met | open: -34.0 ps, TNS -0.21 ns on run `r15c`; -51.7 ps, TNS -0.15 ns on run `r14`; -16.3 ps, TNS -0.41 ns on run `r10`; -64.8 ps, TNS -3.33 ns on run `r9`; -95.2 ps on run `r8` (the scheduler's `refill_value`, behind a fan-out tree of BUFx2) | post-tree repair, runs `r15c`, `r14`, `r10`, `r9` and `r8` |
 | hold after the tree, SS, FF, TT | met | met on run `r15c`: +2.8, +3.4 and +5.3 ps, on run `r14`: +2.5, +2.3 and +5.1 ps, and on run `r10`: +0.4, +1.2 and +7.9 ps; open on run `r9`: +2.2, -14.9 and +5.1 ps | post-tree repair, runs `r15c`, `r14`, `r10` and `r9` |
 | starting utilization | 54% | 53.98% (300.510 x 214.650 um) | CI floorplan check on `3295df0` |
-| SLVT share of cells | at most 32% | 11.50% | own check on run `r1`'s final layout |
-| clock insertion at SS, core, host, net | under 350 ps | open: 360.4, 375.4 and 360.4 ps at run `r15c`'s tree stage and 363.4, 374.0 and 366.9 ps at run `r14`'s (hand-built core tree) and 362.6, 370.6 and 355.4 ps at run `r10`'s; 534.5, 499.9 and 474.5 ps on run `r1`'s final layout; 474.8, 472.4 and 467.7 ps at run `r8`'s tree stage, 443.9, 414.3 and 422.0 ps at run `r9`'s, 418.9, 409.7 and 427.2 ps with the tree settings of `3ade6f9` on the same placement; 365.0, 378.1 and 360.0 ps with the hand-built core tree of `c090ef1` (trial t7) on run `r9`'s placement | own check, run `r1`; tree stage, runs `r15c`, `r14`, `r10` and `r8`; tree-stage trial on run `r8`'s placement ([runs/r8_tree_probe.rst](runs/r8_tree_probe.rst), [runs/t16_tree_trials.rst](runs/t16_tree_trials.rst)) |
-| clock skew at SS | within 80 ps | open: core 59.1, host 56.1, net 47.4 ps at run `r15c`'s tree stage (met there); core 64.0, host 83.6, net 60.5 ps at run `r14`'s; core 181.0, host 87.1, net 54.3 ps on run `r1`'s final layout; 66.5, 87.2 and 67.4 ps at run `r8`'s tree stage, 90.8, 72.5 and 51.8 ps at run `r9`'s, 77.9, 68.1 and 68.1 ps with `3ade6f9`; 57.7, 75.2 and 51.8 ps with trial t7 | own check, run `r1`; tree stage, runs `r15c`, `r14`, `r10` and `r8`; tree-stage trial |
-| hold-buffer share of cell area, hold closed | under 10% | open: 2.79% on run `r1`'s final layout, whose hold fails in both modes at SS, TT and FF, so the cells that would close those endpoints are not counted | own check on run `r1`'s final layout |
-| lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains | own check on run `r1`'s final layout |
-| scan shift through every chain | all 8 | 8 of 8 | own check on run `r1`'s final netlist |
-| control outputs known after reset | 0 unknown | 0 of 15 | own check on run `r1`'s final netlist |
+| SLVT share of cells | at most 32% | 15.38% on run `r15c`'s final layout; 11.50% on run `r1`'s | own check on runs `r15c` and `r1` |
+| clock insertion at SS, core, host, net | under 350 ps | open: 363.5, 353.6 and 380.9 ps on run `r15c`'s final layout (the net side's latest is an SRAM clock pin; its registers' mean is 320.1 ps); 360.4, 375.4 and 360.4 ps at run `r15c`'s tree stage and 363.4, 374.0 and 366.9 ps at run `r14`'s (hand-built core tree) and 362.6, 370.6 and 355.4 ps at run `r10`'s; 534.5, 499.9 and 474.5 ps on run `r1`'s final layout; 474.8, 472.4 and 467.7 ps at run `r8`'s tree stage, 443.9, 414.3 and 422.0 ps at run `r9`'s, 418.9, 409.7 and 427.2 ps with the tree settings of `3ade6f9` on the same placement; 365.0, 378.1 and 360.0 ps with the hand-built core tree of `c090ef1` (trial t7) on run `r9`'s placement | own check, runs `r15c` and `r1`; tree stage, runs `r15c`, `r14`, `r10` and `r8`; tree-stage trial on run `r8`'s placement ([runs/r8_tree_probe.rst](runs/r8_tree_probe.rst), [runs/t16_tree_trials.rst](runs/t16_tree_trials.rst)) |
+| clock skew at SS | within 80 ps | met on run `r15c`'s final layout: core 76.3, host 51.7, net 54.3 ps; 59.1, 56.1 and 47.4 ps at its tree stage; core 64.0, host 83.6, net 60.5 ps at run `r14`'s; core 181.0, host 87.1, net 54.3 ps on run `r1`'s final layout; 66.5, 87.2 and 67.4 ps at run `r8`'s tree stage, 90.8, 72.5 and 51.8 ps at run `r9`'s, 77.9, 68.1 and 68.1 ps with `3ade6f9`; 57.7, 75.2 and 51.8 ps with trial t7 | own check, runs `r15c` and `r1`; tree stage, runs `r15c`, `r14`, `r10` and `r8`; tree-stage trial |
+| hold-buffer share of cell area, hold closed | under 10% | open: 1.26% on run `r15c`'s final layout, whose hold still misses by up to 16.2 ps at FF (no ECO stage); 2.79% on run `r1`'s final layout, whose hold fails in both modes at SS, TT and FF, so the cells that would close those endpoints are not counted | own check on runs `r15c` and `r1` |
+| lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains | own check on runs `r15c` and `r1` |
+| scan shift through every chain | all 8 | 8 of 8 | own check on the final netlists of runs `r15c` and `r1` |
+| control outputs known after reset | 0 unknown | 0 of 15 | own check on the final netlists of runs `r15c` and `r1` |
 | detailed routing | no violation | open: 309 on run `r15c` (255 'Rect Only' notches on the wide-rule clock nets, 43 of the rest at x 225 to 275 um, y 50 to 75 um; 16 iterations); 2,105 on run `r14` (1,743 at x 200 to 250 um, y 0 to 25 um; 16 iterations); 29 after the ECO's routing of run `r9` (16 iterations, a fresh global route of 29 overflow ahead of it); 27 after run `r9`'s detailed routing; 0 after 14 on run `r6` | runs `r15c`, `r14`, `r9` and `r6` |
-| sign-off | SIGNOFF PASS | open: run `r14` in part (partial runs stopped unfinished): lock, structure, equiv, crossings, gatesim, placement and grid pass, LVS finds 131 shorts, size misses the ceiling ([runs/r14_signoff.txt](runs/r14_signoff.txt)); run `r9` in four partial runs: 17 groups pass; routing, LVS and DRC fail on the route's last violations (6 shorts); setup at SS -272.3 ps (an input port behind two hold cells), hold to -51.5 ps, 1,708 slew pins and 20 unbuffered ports; clock-pin slew at TT over 60 ps on 17 pins; power 159.1 mW, wire 2,266,600 um. Run `r1`: SIGNOFF FAIL (clocks: 5,252 register clock pins over 60 ps at TT) | signoff on run `r9` (`0d7c5fd`) and run `r1` (`cc4c148`) |
+| sign-off | SIGNOFF PASS | open: run `r15c` in five partial runs (every group but coverage and mutants, which passed in CI on `a0b4537`; no whole run; layout without the ECO stage): 25 groups pass or do not apply; size, slack (setup at SS -143.8 ps, hold to -16.2 ps), electrical (833 slew pins, 2 unbuffered ports), routing, LVS (9 shorts) and DRC miss, and clocks misses the clock-pin slew at TT on 2 of 42,424 pins (90.1 ps) ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)); run `r14` in part (partial runs stopped unfinished): lock, structure, equiv, crossings, gatesim, placement and grid pass, LVS finds 131 shorts, size misses the ceiling ([runs/r14_signoff.txt](runs/r14_signoff.txt)); run `r9` in four partial runs: 17 groups pass; routing, LVS and DRC fail on the route's last violations (6 shorts); setup at SS -272.3 ps (an input port behind two hold cells), hold to -51.5 ps, 1,708 slew pins and 20 unbuffered ports; clock-pin slew at TT over 60 ps on 17 pins; power 159.1 mW, wire 2,266,600 um. Run `r1`: SIGNOFF FAIL (clocks: 5,252 register clock pins over 60 ps at TT) | signoff on run `r15c` (`b9fbea0`), run `r9` (`0d7c5fd`) and run `r1` (`cc4c148`) |
 
 ## What is closed and what is open
 
@@ -103,26 +103,40 @@ Closed: the specification and interface, the review table ([doc/design_review.rs
 Murphi models with no errors on the design they describe ([doc/model_checking.rst](doc/model_checking.rst)), the
 Python reference model, unit benches of every unit, the twelve top-level bench runs with the cases of the six
 mended defects ([doc/testbench.rst](doc/testbench.rst)), coverage, the utilization and SLVT
-share, the lockup crossings, the scan shift and reset simulations on run `r1`'s netlist, the project's own
+share, the lockup crossings, the scan shift and reset simulations on the netlists of runs `r15c` and `r1`, the clock skew on run `r15c`'s final layout, the project's own
 sign-off scripts (`make own-checks`, each seen to fail on a bad input by `make own-tests`), and CI with
-sign-off's lock, design, bench, coverage and mutants groups (a clean `.ci/run` with an empty HOME passed on
-`5ae2c85`, on a machine shared with a layout run).
+sign-off's lock, design, bench, coverage and mutants groups and the flow's placement checks (a clean `.ci/run`
+with an empty HOME passed on `a0b4537` in 55 minutes, on a machine shared with a detailed route, and on
+`5ae2c85` before it).
 
 Open:
 
 * The cell ceiling: 150,549 logic cells in the synthesis of `f06cea9`, 549 over (a pending row).
-* Sign-off of the mended RTL. Run `r14` of `f06cea9` is routed in detail with 2,105 violations, and only part of
-  its sign-off ran (timing, electrical, routing, DRC, power and IR drop did not report); it leaves out the ECO stage, so its hold, slew and setup on extracted wires are
-  unrepaired. A whole chain takes about 20 minutes to placement, 40
-  minutes to the repaired trees at 6 threads, 40 minutes of global routing, an hour and a half of detailed routing
+* Sign-off of the mended RTL. Run `r15c` of `f06cea9` went through sign-off in five partial runs side by side
+  (every group but coverage and mutants, which passed in CI on `a0b4537`; no whole run), on its final layout made from the detailed route without the ECO stage, so
+  its hold, slew and setup on extracted wires are unrepaired: setup at SS -143.8 ps, hold to -16.2 ps, 833 slew pins at SS, two input ports (net_r2t_ready, net_win_ready) without a buffer, 11 routing and 9 LVS shorts where the window read sits, the wide rule's notches in routing and its widths and bends in DRC, the cell ceiling and the clock-pin slew at TT on 2 pins miss
+  ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)). Its ECO sessions (09:35 to 10:21 UTC) ended at setup at SS
+  -66.6 ps (TNS -0.76 ns) and hold +5.5, +5.0 and +5.1 ps at SS, FF and TT, with 59 slew pins, on the route's
+  extracted wires with their new nets estimated; the ECO's routing, which takes the wide-rule clock nets off the
+  rule, was still to run when these figures were written, and the ECO's layout has no sign-off. A whole chain takes about 20 minutes to placement, 40
+  minutes to the repaired trees at 5 threads, 40 minutes of global routing, an hour and a half of detailed routing
   at 14 threads, two hours of ECO sessions and ECO routing, fill and views, then five hours of sign-off in one
-  run or about two in four partial runs side by side. Every stage is keyed by the content of its inputs, so a
+  run or about two in partial runs side by side. Every stage is keyed by the content of its inputs, so a
   surviving build folder resumes at the stage that changed.
-* Congestion and placement. Unpadded global placement spreads the scheduler over most of the die's width (x 19
-  to 281 um on run `r14`, against 161 to 287 um on run `r10`), and setup at SS on run `r14`'s global routes reads
-  -226.2 ps; the paths have not been read. The scheduler's next table and its clock gate clones remain the densest
-  logic in the block, and run `r14`'s routing left 1,743 violations in one patch at x 200 to 250 um, y 0 to 25
-  um, whose nets and cells have not been read ([runs/r11_tree_congestion.rst](runs/r11_tree_congestion.rst)).
+* Congestion and placement. The scheduler's window read (an AND-OR of one-hot `read_select` over 64 windows of
+  24 bits) draws long nets into one spot that the placer's congestion estimate does not see. The blockage of
+  `a0b4537` is fitted to where run `r14` put the read; it moved the read into open core at x 190 to 270 um, y 50
+  to 60 um, and 43 of run `r15c`'s 54 route violations besides the clock notches, its 11 routing shorts and its
+  9 LVS shorts lie there. Another netlist may put the read elsewhere. Trial `r15a` (the placer's routability mode
+  estimating by global routing) routed globally with 22 overflow and read 47 ps better setup on the global routes,
+  but left the read on the south edge ([runs/r15_window_read.rst](runs/r15_window_read.rst)). The tree stage
+  still puts the core trunk and H-tree on a wide rule whose double widths leave notches on the kit's rect-only
+  layers, and whose widths the deck's W.3 rules on M4 to M7 very likely flag too (those markers have not been
+  read against the nets); only the ECO's routing takes the rule off. On run `r14`'s global routes the
+  worst setup paths at SS were the slot table's `record` to `granted_reads` (about 20 levels, an XOR2x2 on 43 fF
+  at 244 ps of slew) and the scheduler's `head_here` to `refill_high` (a BUFx2 of fanout 10 at 365 ps), read by
+  a probe of the stage's database (`scripts/probes/global_route_paths.tcl`); run `r15c`'s paths at global route
+  have not been read.
 * Timing. Placement misses its goal on run `r9` (-71.3 ps), which traded the slot table's channel logic for
   routability, and its global route reads -154.0 ps at SS; after the tree, setup at SS read -95.2 ps on run `r8`,
   on a fan-out tree of BUFx2 that the post-tree setup pass (the worst 5% of endpoints, once) does not reach, and
@@ -137,8 +151,9 @@ Open:
   buffers, an SLVT core trunk with a repeater midway) gave 418.9 ps on run `r8`'s placement and 443.9 ps on run
   `r9`'s. From `c090ef1` the core tree is built by hand (an H-tree from the die centre on a double-width rule,
   taps of BUFx24, SLVT clock muxes): 365.0, 378.1 and 360.0 ps and 57.7, 75.2 and 51.8 ps of skew at the tree
-  stage on run `r9`'s placement, still over 350 ps, and not yet routed or repaired, so whether the wide rule
-  survives routing and repair is unknown ([runs/t16_tree_trials.rst](runs/t16_tree_trials.rst)).
+  stage on run `r9`'s placement, still over 350 ps. Routed on run `r15c`, the wide rule left 255 'Rect Only'
+  notches on its nets, so from `cfe1293` the ECO's routing takes it off; the final layout's skew is within 80 ps
+  on every functional tree, and its insertion is 363.5, 353.6 and 380.9 ps ([runs/t16_tree_trials.rst](runs/t16_tree_trials.rst)).
 * The ECO's routing: from `146bd1a` the stage routes the block again globally and in detail, since on runs `r6`
   and `r9` the incremental route stopped on DRT-1231 and on run `r9` a detailed route of every net on the
   sessions' guides did not converge. On run `r9` it left 29 violations after 16 iterations, and hold at TT on its
