@@ -60,7 +60,7 @@ before the mends: **SIGNOFF FAIL** on the clocks group, with slack and electrica
 `signoff/pending` are keyed at the items that missed (for example `dervock_ntw:slack:hold/func/*`), so an item
 that no row names fails sign-off; rows without a colon are the project's own checks.
 
-Figures come from these commits: run `r15c` from the RTL of `f06cea9` with the flow of `a16aecb` (main's placement from `a0b4537`; four threads to the tree stage, five for the post-tree repair and global route, 14 for detailed routing), its sign-off from `b9fbea0`, and runs `r15a`, `r15b` and `r15d` as their record names; run `r14` from the RTL of `f06cea9` with the flow of `6758699` (main's from `f5f5671`), and runs `r10` to `r13` as their record names; trials `e17a` and `e17b` on run `r9`'s databases with the commits their record names; the bench on `f06cea9` (`signoff run --only design,bench`), its synthesis on
+Figures come from these commits: run `r15c` from the RTL of `f06cea9` with the flow of `a16aecb` (main's placement from `a0b4537`; four threads to the tree stage, five for the post-tree repair and global route, 14 for detailed routing), its sign-off from `b9fbea0`, its views and own checks with the scripts of `cfe1293`, and runs `r15a`, `r15b` and `r15d` as their record names; run `r14` from the RTL of `f06cea9` with the flow of `6758699` (main's from `f5f5671`), and runs `r10` to `r13` as their record names; trials `e17a` and `e17b` on run `r9`'s databases with the commits their record names; the bench on `f06cea9` (`signoff run --only design,bench`), its synthesis on
 `f06cea9` with the flow of `146bd1a`; CI's lock, design, bench, coverage and mutants groups on `c07b6ae` (the RTL
 and bench of `f06cea9`); the tree trials of [runs/t16_tree_trials.rst](runs/t16_tree_trials.rst) and the
 parasitics probe of [runs/c16_parasitics_correlation.rst](runs/c16_parasitics_correlation.rst) on run `r9`'s
