@@ -106,7 +106,7 @@ Sign-off of run r15c's final layout (five partial runs, ``runs/r15c_signoff.txt`
 record, structure, equiv, crossings, gatesim, rtl, placement, grid, macros, power (162.6 mW), IR drop,
 parasitics, corners, constrained, exceptions and sdc pass. Setup at SS misses by 143.8 ps (1,061 endpoints, the
 scheduler's ``enabled_local`` to ``plan_state``) and hold by up to 16.1 ps in func and 16.2 ps in shift; 833 pins
-are over the slew limit at SS; two input ports have no buffer; routing finds the 255 notches, 11 shorts and 43
+are over the slew limit at SS; two output ports (net_r2t_ready, net_win_ready) share their driver with the net port's logic, with no buffer; routing finds the 255 notches, 11 shorts and 43
 other violations, LVS 9 shorts and DRC the wide rule's widths and bends and two spacings at the read; clocks
 misses the clock-pin slew at TT on 2 of 42,424 pins (90.1 ps); size misses the cell ceiling. The ECO stage's
 sessions (from ``784a112``, four threads, 09:35 to 10:21 UTC) then ended at setup at SS -66.6 ps (TNS -0.76 ns),

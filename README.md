@@ -35,7 +35,7 @@ violations after 16 iterations (1 h 36 min at 14 threads): 255 are 'Rect Only' n
 clock nets on the tree stage's wide rule (the kit's M2 to M7 are rect-only layers; from `cfe1293` the ECO's
 routing takes those nets off the rule), and 43 of the other 54 lie where the window read now sits. Fill and GDS
 followed without the ECO stage (`FINAL_INPUT=5_2_route`), and sign-off ran on that layout in five partial runs
-side by side: lock, design, bench, goals, record, structure, equiv, crossings, gatesim, rtl, placement, grid, macros, power (162.6 mW), IR drop, parasitics and corners pass; size misses the cell ceiling; slack misses setup at SS by 143.8 ps (1,061 endpoints) and hold by up to 16.1 ps in func and 16.2 ps in shift; electrical fails on 833 slew pins at SS and two unbuffered input ports; routing (255 notches, 11 shorts, 43 other violations), LVS (9 shorts) and DRC (width and bend rules on M4 to M7 and two spacings, on 137 of 682 windows) miss; clocks misses only the register clock-pin slew at TT, on 2 of 42,424 pins (90.1 ps against 60), and constrained, exceptions and sdc pass ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)).
+side by side: lock, design, bench, goals, record, structure, equiv, crossings, gatesim, rtl, placement, grid, macros, power (162.6 mW), IR drop, parasitics and corners pass; size misses the cell ceiling; slack misses setup at SS by 143.8 ps (1,061 endpoints) and hold by up to 16.1 ps in func and 16.2 ps in shift; electrical fails on 833 slew pins at SS and two output ports read inside the block with no buffer; routing (255 notches, 11 shorts, 43 other violations), LVS (9 shorts) and DRC (width and bend rules on M4 to M7 and two spacings, on 137 of 682 windows) miss; clocks misses only the register clock-pin slew at TT, on 2 of 42,424 pins (90.1 ps against 60), and constrained, exceptions and sdc pass ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)).
 
 The last finished layout is run `r9`, of the RTL of `f752b2e` ([runs/r8_chain.rst](runs/r8_chain.rst)): routed
 globally with 23 overflow, detailed routing with 27 violations left, ECO sessions that took setup at SS on
@@ -114,7 +114,7 @@ Open:
 * The cell ceiling: 150,549 logic cells in the synthesis of `f06cea9`, 549 over (a pending row).
 * Sign-off of the mended RTL. Run `r15c` of `f06cea9` went through sign-off in five partial runs side by side
   (every group but coverage and mutants, which passed in CI on `a0b4537`; no whole run), on its final layout made from the detailed route without the ECO stage, so
-  its hold, slew and setup on extracted wires are unrepaired: setup at SS -143.8 ps, hold to -16.2 ps, 833 slew pins at SS, two input ports (net_r2t_ready, net_win_ready) without a buffer, 11 routing and 9 LVS shorts where the window read sits, the wide rule's notches in routing and its widths and bends in DRC, the cell ceiling and the clock-pin slew at TT on 2 pins miss
+  its hold, slew and setup on extracted wires are unrepaired: setup at SS -143.8 ps, hold to -16.2 ps, 833 slew pins at SS, two output ports (net_r2t_ready, net_win_ready) whose driver also feeds internal logic with no buffer, 11 routing and 9 LVS shorts where the window read sits, the wide rule's notches in routing and its widths and bends in DRC, the cell ceiling and the clock-pin slew at TT on 2 pins miss
   ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)). Its ECO sessions (09:35 to 10:21 UTC) ended at setup at SS
   -66.6 ps (TNS -0.76 ns) and hold +5.5, +5.0 and +5.1 ps at SS, FF and TT, with 59 slew pins, on the route's
   extracted wires with their new nets estimated; the ECO's routing, which takes the wide-rule clock nets off the
