@@ -112,3 +112,20 @@ misses the clock-pin slew at TT on 2 of 42,424 pins (90.1 ps); size misses the c
 sessions (from ``784a112``, four threads, 09:35 to 10:21 UTC) then ended at setup at SS -66.6 ps (TNS -0.76 ns),
 hold +5.5, +5.0 and +5.1 ps in the SS, FF and TT sessions and 59 slew pins on the route's extracted wires, with
 their new nets estimated; the ECO's routing followed after sign-off, and its layout has no sign-off yet.
+
+Run r15c's ECO routing
+----------------------
+
+The ECO's routing (``784a112``, 14 threads; the whole block routed again after taking the 52 wide-rule clock nets
+off the rule) read 16 overflow in its global route (M4 5, M5 1, M6 8, M7 2) and ended its detailed route with no
+violation after 15 iterations, in 59 minutes (37.9 GB at its peak). Its counts after each iteration:
+
+=========  ==========================================================================================
+run        violations after iterations 0, 1, 2, ...
+=========  ==========================================================================================
+r15c ECO   84,535, 24,325, 22,678, 3,654, 1,544, 880, 489, 324, 176, 145, 55, 38, 28, 28, 0
+=========  ==========================================================================================
+
+On the routed layout's extracted wires at TT, setup reads +42.3 ps and hold -30.7 ps (TNS -0.93 ns): the routing
+rerouted every net after the sessions' last hold repair, as on run r9 (-8.4 to -23.6 ps there). The routed repair
+stage (``5_4_repair``) has not run on it. Fill and GDS followed from the ECO's layout (``FINAL_INPUT=5_3_eco``; picture ``runs/r15c_eco_final.png``), and sign-off's routing, LVS, DRC, slack and electrical groups started on it at 12:07 UTC.

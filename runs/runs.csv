@@ -132,3 +132,4 @@ r15d,3_place after repair (SS func ideal clocks; 98c7f75; 4 threads); global-rou
 r15c,5_2_route detailed route (a16aecb; 14 threads; 16 iterations; 255 Rect Only on the wide-rule tree nets),150549,not measured,not measured,not measured,not measured,not run,309,not measured,runs/r15_window_read.rst
 r15c,6_final from 5_2_route; sign-off in five partial runs (b9fbea0): setup SS -143.8 ps (1061 endpoints); hold -16.2 ps; 833 slew pins; routing 309 rules incl. 11 shorts; LVS 9 shorts; power 162.6 mW,150549,not measured,-143.8,-31620,-16.2 (FF),not run,309,31766,runs/r15c_signoff.txt
 r15c,5_3_eco sessions SS/FF/TT on the detailed route's extracted wires (784a112; 4 threads),not measured,not measured,-66.6,-756,+5.0 (FF),not run,not run,not measured,runs/r15_window_read.rst
+r15c,5_3_eco ECO routing: whole block again with the wide rule taken off (784a112; 14 threads; 15 iterations; TT on extracted wires),150549,not measured,+42.3 (TT),0,-30.7 (TT),16,0,not measured,runs/r15_window_read.rst

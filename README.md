@@ -94,7 +94,7 @@ does not hold. One table of runs is [runs/runs.csv](runs/runs.csv).
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains | own check on runs `r15c` and `r1` |
 | scan shift through every chain | all 8 | 8 of 8 | own check on the final netlists of runs `r15c` and `r1` |
 | control outputs known after reset | 0 unknown | 0 of 15 | own check on the final netlists of runs `r15c` and `r1` |
-| detailed routing | no violation | open: 309 on run `r15c` (255 'Rect Only' notches on the wide-rule clock nets, 43 of the rest at x 225 to 275 um, y 50 to 75 um; 16 iterations); 2,105 on run `r14` (1,743 at x 200 to 250 um, y 0 to 25 um; 16 iterations); 29 after the ECO's routing of run `r9` (16 iterations, a fresh global route of 29 overflow ahead of it); 27 after run `r9`'s detailed routing; 0 after 14 on run `r6` | runs `r15c`, `r14`, `r9` and `r6` |
+| detailed routing | no violation | met by run `r15c`'s ECO routing: 0 after 15 iterations (the wide rule taken off), with hold at TT -30.7 ps on its wires; 309 after run `r15c`'s detailed routing (255 'Rect Only' notches on the wide-rule clock nets, 43 of the rest at x 225 to 275 um, y 50 to 75 um; 16 iterations); 2,105 on run `r14` (1,743 at x 200 to 250 um, y 0 to 25 um; 16 iterations); 29 after the ECO's routing of run `r9` (16 iterations, a fresh global route of 29 overflow ahead of it); 27 after run `r9`'s detailed routing; 0 after 14 on run `r6` | runs `r15c`, `r14`, `r9` and `r6` |
 | sign-off | SIGNOFF PASS | open: run `r15c` in five partial runs (every group but coverage and mutants, which passed in CI on `a0b4537`; no whole run; layout without the ECO stage): 25 groups pass or do not apply; size, slack (setup at SS -143.8 ps, hold to -16.2 ps), electrical (833 slew pins, 2 unbuffered ports), routing, LVS (9 shorts) and DRC miss, and clocks misses the clock-pin slew at TT on 2 of 42,424 pins (90.1 ps) ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)); run `r14` in part (partial runs stopped unfinished): lock, structure, equiv, crossings, gatesim, placement and grid pass, LVS finds 131 shorts, size misses the ceiling ([runs/r14_signoff.txt](runs/r14_signoff.txt)); run `r9` in four partial runs: 17 groups pass; routing, LVS and DRC fail on the route's last violations (6 shorts); setup at SS -272.3 ps (an input port behind two hold cells), hold to -51.5 ps, 1,708 slew pins and 20 unbuffered ports; clock-pin slew at TT over 60 ps on 17 pins; power 159.1 mW, wire 2,266,600 um. Run `r1`: SIGNOFF FAIL (clocks: 5,252 register clock pins over 60 ps at TT) | signoff on run `r15c` (`b9fbea0`), run `r9` (`0d7c5fd`) and run `r1` (`cc4c148`) |
 
 ## What is closed and what is open
@@ -117,8 +117,11 @@ Open:
   its hold, slew and setup on extracted wires are unrepaired: setup at SS -143.8 ps, hold to -16.2 ps, 833 slew pins at SS, two output ports (net_r2t_ready, net_win_ready) whose driver also feeds internal logic with no buffer, 11 routing and 9 LVS shorts where the window read sits, the wide rule's notches in routing and its widths and bends in DRC, the cell ceiling and the clock-pin slew at TT on 2 pins miss
   ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)). Its ECO sessions (09:35 to 10:21 UTC) ended at setup at SS
   -66.6 ps (TNS -0.76 ns) and hold +5.5, +5.0 and +5.1 ps at SS, FF and TT, with 59 slew pins, on the route's
-  extracted wires with their new nets estimated; the ECO's routing, which takes the wide-rule clock nets off the
-  rule, was still to run when these figures were written, and the ECO's layout has no sign-off. A whole chain takes about 20 minutes to placement, 40
+  extracted wires with their new nets estimated. The ECO's routing, which takes the wide-rule clock nets off the
+  rule and routes the whole block again, ended with no violation after 15 iterations (59 minutes at 14 threads),
+  at TT setup +42.3 ps and hold -30.7 ps (TNS -0.93 ns) on its extracted wires, since it rerouted every net after
+  the last hold repair; the routed repair stage has not run on it, and the ECO's layout has had no whole sign-off
+  (runs/r15_window_read.rst). A whole chain takes about 20 minutes to placement, 40
   minutes to the repaired trees at 5 threads, 40 minutes of global routing, an hour and a half of detailed routing
   at 14 threads, two hours of ECO sessions and ECO routing, fill and views, then five hours of sign-off in one
   run or about two in partial runs side by side. Every stage is keyed by the content of its inputs, so a
