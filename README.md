@@ -35,7 +35,12 @@ violations after 16 iterations (1 h 36 min at 14 threads): 255 are 'Rect Only' n
 clock nets on the tree stage's wide rule (the kit's M2 to M7 are rect-only layers; from `cfe1293` the ECO's
 routing takes those nets off the rule), and 43 of the other 54 lie where the window read now sits. Fill and GDS
 followed without the ECO stage (`FINAL_INPUT=5_2_route`), and sign-off ran on that layout in five partial runs
-side by side: lock, design, bench, goals, record, structure, equiv, crossings, gatesim, rtl, placement, grid, macros, power (162.6 mW), IR drop, parasitics and corners pass; size misses the cell ceiling; slack misses setup at SS by 143.8 ps (1,061 endpoints) and hold by up to 16.1 ps in func and 16.2 ps in shift; electrical fails on 833 slew pins at SS and two output ports read inside the block with no buffer; routing (255 notches, 11 shorts, 43 other violations), LVS (9 shorts) and DRC (width and bend rules on M4 to M7 and two spacings, on 137 of 682 windows) miss; clocks misses only the register clock-pin slew at TT, on 2 of 42,424 pins (90.1 ps against 60), and constrained, exceptions and sdc pass ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)).
+side by side: lock, design, bench, goals, record, structure, equiv, crossings, gatesim, rtl, placement, grid, macros, power (162.6 mW), IR drop, parasitics and corners pass; size misses the cell ceiling; slack misses setup at SS by 143.8 ps (1,061 endpoints) and hold by up to 16.1 ps in func and 16.2 ps in shift; electrical fails on 833 slew pins at SS and two output ports read inside the block with no buffer; routing (255 notches, 11 shorts, 43 other violations), LVS (9 shorts) and DRC (width and bend rules on M4 to M7 and two spacings, on 137 of 682 windows) miss; clocks misses only the register clock-pin slew at TT, on 2 of 42,424 pins (90.1 ps against 60), and constrained, exceptions and sdc pass ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)). The ECO stage then
+repaired that layout and routed the whole block again with the wide rule taken off: no violation after 15
+iterations, at TT setup +42.3 ps and hold -30.7 ps on its extracted wires. On its final layout (`FINAL_INPUT=5_3_eco`,
+main's default) sign-off's routing, LVS and DRC (137 of 682 windows) find nothing but their now-empty pending
+rows, which are removed ([runs/r15c_eco_signoff.txt](runs/r15c_eco_signoff.txt)); its slack and electrical
+groups had not reported when this was written, and its other groups have not run.
 
 The last finished layout is run `r9`, of the RTL of `f752b2e` ([runs/r8_chain.rst](runs/r8_chain.rst)): routed
 globally with 23 overflow, detailed routing with 27 violations left, ECO sessions that took setup at SS on
@@ -95,7 +100,7 @@ does not hold. One table of runs is [runs/runs.csv](runs/runs.csv).
 | scan shift through every chain | all 8 | 8 of 8 | own check on the final netlists of runs `r15c` and `r1` |
 | control outputs known after reset | 0 unknown | 0 of 15 | own check on the final netlists of runs `r15c` and `r1` |
 | detailed routing | no violation | met by run `r15c`'s ECO routing: 0 after 15 iterations (the wide rule taken off), with hold at TT -30.7 ps on its wires; 309 after run `r15c`'s detailed routing (255 'Rect Only' notches on the wide-rule clock nets, 43 of the rest at x 225 to 275 um, y 50 to 75 um; 16 iterations); 2,105 on run `r14` (1,743 at x 200 to 250 um, y 0 to 25 um; 16 iterations); 29 after the ECO's routing of run `r9` (16 iterations, a fresh global route of 29 overflow ahead of it); 27 after run `r9`'s detailed routing; 0 after 14 on run `r6` | runs `r15c`, `r14`, `r9` and `r6` |
-| sign-off | SIGNOFF PASS | open: run `r15c` in five partial runs (every group but coverage and mutants, which passed in CI on `a0b4537`; no whole run; layout without the ECO stage): 25 groups pass or do not apply; size, slack (setup at SS -143.8 ps, hold to -16.2 ps), electrical (833 slew pins, 2 unbuffered ports), routing, LVS (9 shorts) and DRC miss, and clocks misses the clock-pin slew at TT on 2 of 42,424 pins (90.1 ps) ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)); run `r14` in part (partial runs stopped unfinished): lock, structure, equiv, crossings, gatesim, placement and grid pass, LVS finds 131 shorts, size misses the ceiling ([runs/r14_signoff.txt](runs/r14_signoff.txt)); run `r9` in four partial runs: 17 groups pass; routing, LVS and DRC fail on the route's last violations (6 shorts); setup at SS -272.3 ps (an input port behind two hold cells), hold to -51.5 ps, 1,708 slew pins and 20 unbuffered ports; clock-pin slew at TT over 60 ps on 17 pins; power 159.1 mW, wire 2,266,600 um. Run `r1`: SIGNOFF FAIL (clocks: 5,252 register clock pins over 60 ps at TT) | signoff on run `r15c` (`b9fbea0`), run `r9` (`0d7c5fd`) and run `r1` (`cc4c148`) |
+| sign-off | SIGNOFF PASS | open: run `r15c` in five partial runs (every group but coverage and mutants, which passed in CI on `a0b4537`; no whole run; layout without the ECO stage): 25 groups pass or do not apply; size, slack (setup at SS -143.8 ps, hold to -16.2 ps), electrical (833 slew pins, 2 unbuffered ports), routing, LVS (9 shorts) and DRC miss (and pass on its ECO layout, [runs/r15c_eco_signoff.txt](runs/r15c_eco_signoff.txt)), and clocks misses the clock-pin slew at TT on 2 of 42,424 pins (90.1 ps) ([runs/r15c_signoff.txt](runs/r15c_signoff.txt)); run `r14` in part (partial runs stopped unfinished): lock, structure, equiv, crossings, gatesim, placement and grid pass, LVS finds 131 shorts, size misses the ceiling ([runs/r14_signoff.txt](runs/r14_signoff.txt)); run `r9` in four partial runs: 17 groups pass; routing, LVS and DRC fail on the route's last violations (6 shorts); setup at SS -272.3 ps (an input port behind two hold cells), hold to -51.5 ps, 1,708 slew pins and 20 unbuffered ports; clock-pin slew at TT over 60 ps on 17 pins; power 159.1 mW, wire 2,266,600 um. Run `r1`: SIGNOFF FAIL (clocks: 5,252 register clock pins over 60 ps at TT) | signoff on run `r15c` (`b9fbea0`), run `r9` (`0d7c5fd`) and run `r1` (`cc4c148`) |
 
 ## What is closed and what is open
 
@@ -120,8 +125,9 @@ Open:
   extracted wires with their new nets estimated. The ECO's routing, which takes the wide-rule clock nets off the
   rule and routes the whole block again, ended with no violation after 15 iterations (59 minutes at 14 threads),
   at TT setup +42.3 ps and hold -30.7 ps (TNS -0.93 ns) on its extracted wires, since it rerouted every net after
-  the last hold repair; the routed repair stage has not run on it, and the ECO's layout has had no whole sign-off
-  (runs/r15_window_read.rst). A whole chain takes about 20 minutes to placement, 40
+  the last hold repair; the routed repair stage has not run on it. On the ECO's layout sign-off's routing, LVS and
+  DRC pass but for their emptied pending rows; its other groups have not finished
+  ([runs/r15c_eco_signoff.txt](runs/r15c_eco_signoff.txt)). A whole chain takes about 20 minutes to placement, 40
   minutes to the repaired trees at 5 threads, 40 minutes of global routing, an hour and a half of detailed routing
   at 14 threads, two hours of ECO sessions and ECO routing, fill and views, then five hours of sign-off in one
   run or about two in partial runs side by side. Every stage is keyed by the content of its inputs, so a
