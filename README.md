@@ -39,8 +39,9 @@ side by side: lock, design, bench, goals, record, structure, equiv, crossings, g
 repaired that layout and routed the whole block again with the wide rule taken off: no violation after 15
 iterations, at TT setup +42.3 ps and hold -30.7 ps on its extracted wires. On its final layout (`FINAL_INPUT=5_3_eco`,
 main's default) sign-off's routing, LVS and DRC (137 of 682 windows) find nothing but their now-empty pending
-rows, which are removed ([runs/r15c_eco_signoff.txt](runs/r15c_eco_signoff.txt)); its slack and electrical
-groups had not reported when this was written, and its other groups have not run.
+rows, which are removed ([runs/r15c_eco_signoff.txt](runs/r15c_eco_signoff.txt)); there slack misses setup at SS
+by 213.4 ps (810 endpoints, into a PDU FIFO memory) and hold by up to 38.2 ps at FF, and electrical finds 543
+slew pins at SS and one hold cell's load over the limit; its other groups have not run.
 
 The last finished layout is run `r9`, of the RTL of `f752b2e` ([runs/r8_chain.rst](runs/r8_chain.rst)): routed
 globally with 23 overflow, detailed routing with 27 violations left, ECO sessions that took setup at SS on
