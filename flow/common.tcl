@@ -77,6 +77,29 @@ proc buffer_input_ports {} {
   puts "input ports behind a buffer: $held"
 }
 
+# An output port driven by a logic gate that also feeds the block's own logic
+# gets a buffer of its own, since sign-off wants a buffer at every port. Ports
+# driven by a register, a buffer or an inverter are left as they are.
+proc buffer_shared_outputs {} {
+  global port_buffer_cell
+  set buffered 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    if {[$net getITermCount] < 2} continue
+    set master [[[$net getFirstOutput] getInst] getMaster]
+    if {[$master isSequential] || [regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    set name [$bterm getName]
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins [list [get_ports $name]] \
+      -buffer_name port_buffer_$name
+    if {[[$bterm getNet] getITermCount] != 1} {
+      error "output port $name: no buffer between its driver and the port"
+    }
+    incr buffered
+  }
+  puts "output ports given a buffer: $buffered"
+}
+
 # Placement estimates for the nets that extraction left without parasitics,
 # and for each net that the repair makes or rewires later. Without a source of
 # its own, the repair times those nets as bare pins: on run r9 the ECO's SS and

@@ -44,6 +44,7 @@ proc slack_summary {label} {
 slack_summary before_repair
 
 buffer_input_ports
+buffer_shared_outputs
 
 # Slew, load and fanout at SS first: the cloned clock gates left their enable
 # nets with loads spread over the die

@@ -97,6 +97,7 @@ global_route -start_incremental
 # after a resizer command: est::estimate_parasitic_net crashed (signal 11, in
 # computeAverageCutResistance) in run r9's 5_3_eco_FF trial, where none had run.
 buffer_input_ports
+buffer_shared_outputs
 foreach inst [$block getInsts] {
   if {![dict exists $existing [$inst getName]]} {
     unroute_nets $inst
