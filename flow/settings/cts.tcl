@@ -49,9 +49,10 @@ set core_leaf_buffer {gate BUFx16f_ASAP7_75t_SL register BUFx4_ASAP7_75t_SL}
 # many ps of the latest tap
 set core_tap_balance 1
 set core_tap_spread 30.0
-# Rule of the trunk and H-tree nets, double width and spacing (empty: the
-# default rule)
-set core_wide_rule {-width {M1 *2 M4:M7 *2} -spacing {M4:M7 *2}}
+# Rule of the trunk and H-tree nets (empty: the default rule). A wide rule
+# such as {-width {M1 *2 M4:M7 *2} -spacing {M4:M7 *2}} leaves notches on M4
+# and M5 that the kit's rect-only layers forbid (run r15c).
+set core_wide_rule {}
 
 # Clock gates are sized up before the tree, and the tree builder groups them
 # (as its macro sinks) into clusters of this size and diameter (um)
