@@ -139,7 +139,7 @@ flow-clean:
 # ---------------------------------------------------------------------------
 # Verification
 
-.PHONY: ci bench model unit-tests model-tests
+.PHONY: ci bench model unit-tests model-tests rate-draws
 
 # The landing checks: sign-off's lock, design, bench, coverage and mutants groups, the
 # model's tests, and the flow through the scan step with its checks and the early run
@@ -159,6 +159,10 @@ unit-tests:
 	bash tests/unit/datapath/run.sh
 	bash tests/unit/control_a/run.sh
 	bash tests/unit/control_b/run.sh
+
+# The workload's stream rate over many address draws, outside CI
+rate-draws:
+	python3 tests/rate/draws.py
 
 # Murphi models, outside CI (apt package rumur)
 model:

@@ -101,7 +101,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +connections=32 +outstanding=2 +address_seed=4",
+      "+test=workload +connections=32 +outstanding=2 +mix=eight_blocks +placement=regions +address_seed=1 +period_ns=0.889",
       "+test=rate +clocks_at_core +host_latency_ns=500",
       "+test=reset_core",
       "+test=reset_host",

@@ -307,10 +307,23 @@ module ntw_tb;
   // simulator and under every +verilator+seed.
   int address_seed = 1;
   longint unsigned address_state;
+  string write_mix = "eight_blocks";
+  string placement = "pages";
+  longint unsigned region_next[4];
 
   function automatic int draw(int range);
     address_state = address_state * 64'd6364136223846793005 + 64'd1442695040888963407;
     return int'((address_state >> 33) % 64'(range));
+  endfunction
+
+  // The next allocation of a random region starts 64 to 222 bytes past the end of the region's last one, moved
+  // up to the first address that lies offset bytes past a multiple of alignment.
+  function automatic longint unsigned region_allocate(int length, int alignment, int offset);
+    int region = draw(4);
+    longint unsigned address = region_next[region] + 64'(64 + draw(159));
+    address += 64'((offset - int'(address % 64'(alignment)) + alignment) % alignment);
+    region_next[region] = address + 64'(length);
+    return address;
   endfunction
 
   task automatic run_workload();
@@ -331,14 +344,30 @@ module ntw_tb;
     void'($value$plusargs("warm_ns=%d", warm_ns));
     void'($value$plusargs("window_cycles=%d", window));
     void'($value$plusargs("address_seed=%d", address_seed));
+    void'($value$plusargs("mix=%s", write_mix));
+    void'($value$plusargs("placement=%s", placement));
     address_state = 64'(address_seed);
+    if (write_mix != "eight_blocks" && write_mix != "four_blocks" && write_mix != "one_block"
+        || placement != "pages" && placement != "regions" && placement != "list_aligned" && placement != "block_512")
+    begin
+      fail($sformatf("workload: unknown mix %s or placement %s", write_mix, placement));
+      return;
+    end
+
+    // Each region starts at a random byte of a page. With blocks 512 bytes past a 1 KiB boundary, this decides
+    // which regions have blocks that cross a page. The pages placement draws nothing here, so that its seeds
+    // keep their draws.
+    for (int region = 0; region < 4; region++)
+      region_next[region] = 64'h0000_0002_0000_0000 + 64'(region) * 64'h1000_0000
+                            + (placement == "pages" ? 0 : 64'(draw(4096)));
+    $display("workload: mix %s, placement %s, address seed %0d", write_mix, placement, address_seed);
 
     // Connections (37 i + 5) mod 64 lie over the whole range. Every connection is enabled before any gets credit
     // or a write, so that all start together, and the rate window opens warm_ns after the start.
     for (int index = 0; index < connections_used; index++)
       used.push_back((37 * index + 5) % 64);
     foreach (used[index])
-      bring_up(used[index], host::settings(used[index], 4096, 0), 0);
+      bring_up(used[index], host::settings(used[index], 4096, write_mix == "four_blocks" ? 4096 : 0), 0);
     registers::write(REG_TRACKER_STATUS, 0);
     started = $realtime;
     refill = 1;
@@ -429,17 +458,46 @@ module ntw_tb;
       fail($sformatf("workload: net rate %.2f%%, below 99%%", rate));
   endtask
 
-  // An 8 KiB write of eight 1 KiB blocks, each at a random byte address in a page of its own, listed in one
-  // Last Segment list 16 bytes past a random 32-byte boundary. A list may cross into the next page, so the
-  // list after it starts a page further on.
-  task automatic workload_command(int connection);
-    descriptor_t entries[$];
+  // A data block where the placement puts it. The pages placement gives each block a page of its own.
+  function automatic longint unsigned workload_block(int length);
+    case (placement)
+      "pages": return host::data_block(length, draw(4096));
+      "block_512": return region_allocate(length, 1024, 512);
+      default: return region_allocate(length, 1, 0);
+    endcase
+  endfunction
+
+  // A Last Segment list where the placement puts it. An 8 KiB write's list of 128 bytes starts 16 bytes past a
+  // 32-byte boundary, a 4 KiB write's list of 64 bytes at any 16-byte position. In the pages placement a list
+  // may cross into the next page, so the list after it starts a page further on.
+  function automatic descriptor_t workload_list(descriptor_t entries[$]);
+    int alignment = write_mix == "four_blocks" ? 16 : 32;
+    int offset = write_mix == "four_blocks" ? 0 : 16;
     descriptor_t list;
-    for (int index = 0; index < 8; index++)
-      entries.push_back(host::data_descriptor(host::data_block(1024, draw(4096)), 1024));
-    list = host::write_list(entries, 8'h30, 32 * draw(128) + 16);
+    if (placement == "list_aligned") begin
+      alignment = 32;
+      offset = 0;
+    end
+    if (placement != "pages")
+      return host::write_list_at(entries, 8'h30, region_allocate(16 * entries.size(), alignment, offset));
+    list = host::write_list(entries, 8'h30, alignment * draw(4096 / alignment) + offset);
     host::list_next += 64'h1000;
-    void'(host::post_command(connection, host::allocate_cid(), 8192, list));
+    return list;
+  endfunction
+
+  // one write of the run's mix
+  task automatic workload_command(int connection);
+    int length = write_mix == "four_blocks" ? 4096 : 8192;
+    descriptor_t entries[$];
+    descriptor_t sgl1;
+    if (write_mix == "one_block") begin
+      sgl1 = host::data_descriptor(workload_block(length), length);
+    end else begin
+      for (int index = 0; index < length / 1024; index++)
+        entries.push_back(host::data_descriptor(workload_block(1024), 1024));
+      sgl1 = workload_list(entries);
+    end
+    void'(host::post_command(connection, host::allocate_cid(), length, sgl1));
   endtask
 
   task automatic run_rate();

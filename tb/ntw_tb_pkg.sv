@@ -663,15 +663,21 @@ package ntw_tb_pkg;
       return d;
     endfunction
 
-    static function descriptor_t write_list(descriptor_t entries[$], byte unsigned identifier, int list_offset = 0);
+    static function descriptor_t write_list_at(descriptor_t entries[$], byte unsigned identifier,
+                                                  longint unsigned address);
       descriptor_t d;
       buffer_c raw = new;
       foreach (entries[index])
         model::pack_descriptor(raw, entries[index]);
-      d.address = list_next + 64'(list_offset);
+      d.address = address;
       d.length = raw.bytes.size();
       d.identifier = identifier;
       model::write_bytes(d.address, raw);
+      return d;
+    endfunction
+
+    static function descriptor_t write_list(descriptor_t entries[$], byte unsigned identifier, int list_offset = 0);
+      descriptor_t d = write_list_at(entries, identifier, list_next + 64'(list_offset));
       list_next += 64'h1000;
       return d;
     endfunction
