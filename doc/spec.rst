@@ -469,8 +469,8 @@ The H2C job of a FAILED slot leaves its list at the head without a PDU. The caps
 issued, without data, so that every SQE becomes a capsule and the SQ head moves on. The target's R2Ts for the
 command are then dropped, and the command ends by the target's time-out and a SLOT_RELEASE.
 
-A connection is eligible when it is enabled, its head plan is ready, its window is at least the plan's PLEN, the
-walker is not offering a fill for its head slot, and its plan is not a capsule held back by the capsule limit below.
+A connection is eligible when it is enabled, its head plan is ready, its window is at least the plan's PLEN and the
+walker is not offering a fill for its head slot.
 The grant picks the eligible connection next after the last winner, round robin over 64, and moves the winner's
 plan to granted in the same cycle. Eligibility is one register per connection, loaded from the plan state as the
 table's reports leave it, the compare, the enable bit and the compare of the offered fill's slot with the head
@@ -481,18 +481,6 @@ at the end of the third cycle after the grant, as `Window credit`_ states. A gra
 sequencer can take a new PDU and the assembler's job queue has room. The R2T operation reads its connection's
 window in its first cycle, and takes it as not fitting while a decrement of that connection is in the window unit
 or the unit clears every window after an abort.
-
-Capsules share the PDU jobs under a limit. A capsule holds a job and a data tracker entry for a whole host latency,
-until its SQE comes back from the host, and without in-capsule data it carries only 76 bytes. When several writes
-end close together, their successors' capsules would be granted in a burst and leave too few H2CData PDUs in flight
-to cover the latency. The scheduler therefore counts the capsules in its list of PDUs in flight (described below),
-and while four or more are counted and the read sequencer had no room in the cycle before, every connection whose
-head plan is a capsule is left out of the eligibility. The place that frees next then goes to an H2CData PDU. While
-the sequencer has room nothing competes for it, so capsules are granted without a limit, and a burst of capsules on
-an otherwise idle engine is not slowed. The hold is registered twice on its way to the grant, so a capsule granted
-just before it takes effect can bring the count to five. The count stops at zero and starts again from zero
-whenever the list is empty, because after a host abort a PDU of the old list can be written against a new entry of
-the other kind.
 
 The slot table sends the connection of each push, plan result and next plan both as a number and decoded to one bit
 per connection, and with a push also the mask of the connections numbered below it, all from its own registers.
@@ -506,14 +494,14 @@ connection therefore drains one plan operation per job, and a grant made in the 
 last PDU of the connection.
 
 An enable waits for the connection's earlier life to leave. The register file disables the connection at the start
-of the command, and the scheduler reports the connection drained once its job list is empty and none of its PDUs
-is on the way to the PDU FIFO. For this the scheduler lists the connection of every PDU from the cycle after its
-grant until the assembler has written the PDU's last beat, 32 entries in grant order, which is also the order the
-assembler writes them. A grant waits while 28 are listed, a number the sequencer and the assembler do not let the
-list reach. The last grant of the connection can come a cycle after the disable, and a setup or R2T of the cycle
-of the disable pushes its job four cycles later, so the scheduler looks at both lists from the sixth cycle after
-the disable. Only then does the enable reset the SQ indices and the window, so a capsule of the earlier life can
-no longer move the new life's head.
+of the command, and the scheduler reports the connection drained once its job list is empty and none of its PDUs is
+on the way to the PDU FIFO. For this the scheduler lists the connection of every PDU from the cycle after its grant
+until the assembler has written the PDU's last beat, 40 entries in grant order, which is also the order the
+assembler writes them. A grant waits while 36 are listed, a number the sequencer and the assembler do not let the
+list reach, because their 26 jobs and the few PDUs inside the assembler's pipeline stay below it. The last grant of
+the connection can come a cycle after the disable, and a setup or R2T of the cycle of the disable pushes its job
+four cycles later, so the scheduler looks at both lists from the sixth cycle after the disable. Only then does the
+enable reset the SQ indices and the window, so a capsule of the earlier life can no longer move the new life's head.
 
 Read sequencer
 ~~~~~~~~~~~~~~
@@ -529,7 +517,7 @@ port splits a read that crosses a 4 KiB boundary into two bursts.
 Read tracker
 ~~~~~~~~~~~~
 
-Data reads take an entry of the data tracker (READ_TRACKER_DEPTH entries, 32 by default) and control reads an
+Data reads take an entry of the data tracker (READ_TRACKER_DEPTH entries, 44 by default) and control reads an
 entry of the control queue (32). A read is issued only when its queue has an entry free. Each queue is in issue
 order, because the host returns each ID in order. Returning beats are steered by their ID: ID 0 to the assembler,
 with the valid byte range of each beat, and ID 1 to the builder or walker that issued the read. An entry is freed
@@ -749,42 +737,50 @@ aligned address unless it ends its block. The assembler takes one landing beat a
 with at most two cycles between PDUs, so the PDU leaves the assembler within 131 cycles. With CPDA of 23 or more,
 PDO is 96 or 128, and the PDU takes 132 or 133 beats.
 
-Read tracker depth. At 25.6 GB/s and 1 us of host latency, 25,600 bytes are in flight. A data read carries up to
-1024 bytes, and with 1 KiB blocks at any alignment one read covers one block, so 32 entries hold 32 KiB and cover
-the latency with 25% to spare. With 1 KiB blocks that are not 32-byte aligned, each block still needs one read,
-because a read may start anywhere and touch 33 beats. A 4 KiB block is read as four or five reads. Control reads
-use their own queue.
+Jobs and data reads in flight. Every PDU holds a job (of the sequencer's two and the assembler's JOB_QUEUE_DEPTH)
+from its grant until the assembler starts it, and each of its reads holds a data tracker entry from its issue until
+its last beat has been steered. With 1 us of host latency both last about 1.2 us at full rate. A data read carries
+at most 1024 bytes, so a 1 KiB block at any alignment takes one read, and the part of a longer block that one PDU
+carries takes one read per KiB and one more unless it starts on a 32-byte boundary. A capsule takes a job and an
+entry as well, because its SQE is read again on ID 0, while it carries only 76 bytes. The demand at the full
+25.6 GB/s therefore depends on the write, which also sends a capsule of three beats:
 
-Descriptor reads. With 1 KiB blocks, two blocks are known per slot, so an H2CData PDU carries at most 2 KiB and
-uses up both blocks, and the walker reads the next two in one read. An 8 KiB write in one list therefore takes four
-descriptor reads, one SQE read, a capsule and four H2CData PDUs of 65 beats, 263 stream beats in all, so the full
-stream carries 3.04 writes, 24.3 blocks and 12.2 descriptor reads per microsecond. A control read waits behind the
-data beats in the landing FIFO, which the host fills faster than the stream drains it, so at full rate a walker read
-lives for about 1.13 us from its issue to its fill with 1 us of host latency. The walker's 16 reads then carry
-28 blocks per microsecond, 16% above the 24.3 needed, but only if every read brings two descriptors, which is why a
-pair is read at any 16-byte position. The control queue holds the walker's 16 reads and up to eight SQE reads in
-its 32 entries, and eight SQE buffers allow eight commands per microsecond of host latency.
+=============================  ==================  ============  ===========  ===========  ==============
+write                          H2CData PDUs        stream beats  writes / us  jobs in use  entries in use
+=============================  ==================  ============  ===========  ===========  ==============
+4 KiB in four 1 KiB blocks     two of 2 KiB        133           6.0          21.6         36.1
+8 KiB in eight 1 KiB blocks    four of 2 KiB       263           3.04         18.2         32.9
+8 KiB in one Data Block        two of 4 KiB        261           3.07         11.0         40.5
+=============================  ==================  ============  ===========  ===========  ==============
 
-PDU jobs. A granted PDU holds an entry of the sequencer's two-job queue or of the assembler's job queue until the
-assembler starts it, so the jobs in flight must cover the data that the tracker keeps in flight. With 1 KiB blocks
-an H2CData PDU carries 2 KiB in two tracker entries, and a capsule, whose SQE is read again, takes a job and an
-entry for as long while it carries 76 bytes. Averaged over an 8 KiB write (four H2CData PDUs and a capsule) a job
-carries 1,651 bytes, and the assembler's 20 jobs with the sequencer's two cover about 36 KiB, as the 36 data
-tracker entries do. Capsules come in bursts, though, when several writes end close together. The scheduler grants
-a capsule beyond the fourth only when the sequencer has had room for a cycle (see `Issue scheduler`_), so a place
-that frees while H2CData PDUs wait goes to them. In a burst the capsules then hold four or five jobs, and the other
-17 jobs cover 34 KiB and the other 31 tracker entries 31 KiB, both above the 25,600 bytes of the latency. At 3.04
-writes per microsecond and about 1.2 us from grant to write, 3.6 capsules are in flight on average, so the limit
-holds a capsule back only in a burst.
+The first row sets the jobs, so the assembler holds 24 and the sequencer two, 26 in all, 20% over the 21.6 in use.
+The last row sets the data tracker, because each 4 KiB PDU at an unaligned address takes five reads and the SQE a
+sixth. READ_TRACKER_DEPTH is 44, within the 24 to 48 that the requirements accept, 9% over the 40.5 entries of that
+row and 22% over the 36.1 of the first. The margins are there for bursts of capsules, which come when several writes
+end close together, 8 to 12 in a microsecond for 4 KiB writes against six on average. Control reads use their own
+queue. More jobs or entries than this do not raise the rate further. The extra data only waits in the landing FIFO,
+each descriptor read waits behind it, and the walker's reads then live longer, which costs the walker the margin
+that the next paragraph derives.
+
+Descriptor reads. With 1 KiB blocks, two blocks are known per slot, so an H2CData PDU carries at most 2 KiB and uses
+up both blocks, and the walker reads the next two in one read. An 8 KiB write in one list therefore takes four
+descriptor reads, so the full stream carries 24.3 blocks and 12.2 descriptor reads per microsecond (12.0 for 4 KiB
+writes). A control read waits behind the data beats in the landing FIFO, which the host fills faster than the stream
+drains it, so at full rate a walker read lives for about 1.13 us from its issue to its fill. The walker's 16 reads
+then carry 28 blocks per microsecond, 16% above the 24.3 needed, but only if every read brings two descriptors,
+which is why a pair is read at any 16-byte position. The control queue holds the walker's 16 reads and up to eight
+SQE reads in its 32 entries, and eight SQE buffers allow eight commands per microsecond of host latency.
 
 Workload. The stream holds full rate on 32 connections (HD and DD on, CPDA 0, MAXH2CDATA 4096, ICD_SIZE 0, window
 1 MiB), each keeping two 8 KiB writes outstanding, each write in eight 1 KiB blocks at any host alignment listed by
 one Last Segment list of 128 bytes at any 16-byte position, with every host read of either ID answered after 1 us
-and the target asking for each whole write at once. At this rate the walker's reads and the data tracker's
-entries are both nearly always in use, so the margin over 1 us of host latency is only a few percent. The stream
-still dips in single microseconds, most deeply when all 16 walker reads are out and 20 or more slots wait for
-descriptors, because grants then pause and the stream drains a latency later. Over 16 us these dips cost up to 1%
-of the rate, most when the lists start on 32-byte boundaries.
+and the target asking for each whole write at once. It holds as well for the other two rows above, 4 KiB writes in
+four 1 KiB blocks with ICD_SIZE 4096 (the 64-byte list sends them by R2T) and 8 KiB writes in one Data Block. Over
+16 us the stream carries at least 99% of the line rate, and 99.4% in the lowest draw, at every placement that the
+testbench draws: a page for each block, or blocks and lists packed 64 to 222 bytes apart, with the lists on 32-byte
+boundaries or 16 bytes past them and the blocks at any byte or 512 bytes past a 1 KiB boundary. Most draws give
+100%. The walker's reads stay the tightest resource of the 8 KiB list mix, so when many lists start close together
+the stream still dips to about 90% in a single microsecond.
 
 Landing FIFO. 128 beats (4 KiB) absorb the host's burst of one read while the assembler waits for the PDU FIFO.
 
@@ -793,24 +789,22 @@ PDU FIFO. 64 beats (2 KiB) absorb the difference between the core and net rates 
 Slots and window. Each command's slot is held from its SQE until its data has been issued. At 25.6 GB/s with 8 KiB
 writes, 3.2 commands complete per microsecond, so 256 slots cover target round trips of up to about 80 us.
 
-Cell count. The estimate was about 50,000 cells. The first synthesis of the full design (run p1) gave 179,279
-logic cells and 36,165 flops, far above it. After the timing rounds, which replaced per-connection arithmetic by
-shared units and wide encoded selects by one-hot ones, flow synthesis gives 146,226 logic cells and 39,851 flops
-(run p3c). Most of the excess is state kept per connection and per slot in flops
-(job lists, plans, windows and their compares, SQ indices and the configuration copies), the 64-way multiplexers
-that read it, and the assembler's 256-bit pipeline. READ_TRACKER_DEPTH is 36, not the 24 that would come nearest
-the estimate, because at 32 entries the tracker was full in the workload and the stream rate fell below 99%. At 40,
-the fourth timing round synthesized to 150,023 logic cells, just over the ceiling of 1.5 times the planned cells.
-36 entries keep 36 KiB in flight, 44% over the 25,600 bytes of the latency, and the workload still runs at full
-rate. The fifth round, which sends the scheduler its report connections decoded and so replaces the 64-way
-multiplexers of the list state by AND-OR trees, gives 148,670 logic cells and 41,903 flops at 36 entries. The
-sixth round adds registered carries, compare parts and copies for timing and keeps MAXH2CDATA as bits 17 to 2 in
-its per-connection copy. It gives 149,541 logic cells and 41,937 flops (run p6d). The connection teardown, the fill hold and 20
-assembler jobs took that to 151,006 (run r7). Synthesis now builds Kogge-Stone carries only in the slot table and the
-register block, and Brent-Kung carries elsewhere, which gave 149,844 logic cells and 42,414 flops (run r8) and
-places no slower. The scheduler's capsule limit and the register port's flag for an access that a core reset meets
-take that to 150,549 logic cells and 42,421 flops, 549 over the ceiling, which is a miss. The design is neither
-padded nor cut to reach the estimate.
+Cell count. The estimate was about 50,000 cells. The first synthesis of the full design (run p1) gave 179,279 logic
+cells and 36,165 flops, far above it. After the timing rounds, which replaced per-connection arithmetic by shared
+units and wide encoded selects by one-hot ones, flow synthesis gives 146,226 logic cells and 39,851 flops (run p3c).
+Most of the excess is state kept per connection and per slot in flops (job lists, plans, windows and their compares,
+SQ indices and the configuration copies), the 64-way multiplexers that read it, and the assembler's 256-bit
+pipeline. The ceiling is 1.5 times the planned cells, 150,000. READ_TRACKER_DEPTH is 44, not the 24 that would come
+nearest the estimate, because capsules and unaligned 4 KiB PDUs need that many entries (see the jobs and data reads
+in flight above). The fifth round, which sends the scheduler its report connections decoded and so replaces the
+64-way multiplexers of the list state by AND-OR trees, gives 148,670 logic cells and 41,903 flops at 36 entries. The
+sixth round adds registered carries, compare parts and copies for timing and keeps MAXH2CDATA as bits 17 to 2 in its
+per-connection copy. It gives 149,541 logic cells and 41,937 flops (run p6d). The connection teardown, the fill hold
+and 20 assembler jobs took that to 151,006 (run r7). Synthesis now builds Kogge-Stone carries only in the slot table
+and the register block, and Brent-Kung carries elsewhere, which gave 149,844 logic cells and 42,414 flops (run r8)
+and places no slower. The register port's flag for an access that a core reset meets, 44 data tracker entries, 24
+assembler jobs and a list of 40 PDUs in flight take that to 151,524 logic cells and 43,129 flops, 1,524 over the
+ceiling, which is a miss. The design is neither padded nor cut to reach the estimate.
 
 Floorplan and clocking
 ----------------------

@@ -2,7 +2,7 @@
 module dervock_ntw
   import ntw_pkg::*;
 #(
-  parameter int READ_TRACKER_DEPTH = 36
+  parameter int READ_TRACKER_DEPTH = 44
 ) (
   // clocks and resets
   input  logic         core_clk,
@@ -732,7 +732,6 @@ module dervock_ntw
     .sequencer_can_take(sequencer_can_take),
     .grant(grant),
     .pdu_written(capsule_sent || h2c_sent),
-    .capsule_written(capsule_sent),
     .drain_start(disable_valid),
     .drain_connection(disable_connection),
     .drained(drained),

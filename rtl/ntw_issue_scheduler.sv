@@ -57,9 +57,8 @@ module ntw_issue_scheduler
   input  logic                         sequencer_can_take,
   output logic                         grant,
 
-  // PDUs and capsules written whole into the PDU FIFO, and the wait of an enable for the connection's earlier life
+  // PDUs written whole into the PDU FIFO, and the wait of an enable for the connection's earlier life
   input  logic                         pdu_written,
-  input  logic                         capsule_written,
   input  logic                         drain_start,
   input  logic [5:0]                   drain_connection,
   output logic                         drained,
@@ -714,11 +713,6 @@ module ntw_issue_scheduler
     end
   end
 
-  logic capsules_held;
-  logic [CONNECTIONS-1:0] capsule_hold;
-
-  assign capsule_hold = capsules_held ? plan_capsule : '0;
-
   always_ff @(posedge clock) begin
     if (reset || abort) begin
       for (int c = 0; c < CONNECTIONS; c++) begin
@@ -814,14 +808,18 @@ module ntw_issue_scheduler
   // order the assembler writes them. Each is recorded from the issue request in the cycle after its grant, so the
   // grant's late select drives no entry. The grant waits while the list is nearly full, which the sequencer and
   // assembler never let it reach.
-  localparam int FLIGHT_DEPTH = 32;
+  localparam int FLIGHT_DEPTH = 40;
 
   logic [5:0] flight_connection [FLIGHT_DEPTH];
   logic [FLIGHT_DEPTH-1:0] flight_valid;
-  logic [4:0] flight_write;
-  logic [4:0] flight_read;
+  logic [5:0] flight_write;
+  logic [5:0] flight_read;
   logic [5:0] flight_count;
   logic flight_pop;
+
+  function automatic logic [5:0] flight_next(input logic [5:0] pointer);
+    return (pointer == 6'(FLIGHT_DEPTH - 1)) ? '0 : pointer + 6'd1;
+  endfunction
 
   // After a host abort the assembler may still finish PDUs that the abort took off the list.
   assign flight_pop = pdu_written && flight_valid[flight_read];
@@ -835,20 +833,20 @@ module ntw_issue_scheduler
       flight_room <= 1'b1;
     end else begin
       for (int e = 0; e < FLIGHT_DEPTH; e++) begin
-        if (decrement_valid && flight_write == 5'(e)) begin
+        if (decrement_valid && flight_write == 6'(e)) begin
           flight_valid[e] <= 1'b1;
-        end else if (flight_pop && flight_read == 5'(e)) begin
+        end else if (flight_pop && flight_read == 6'(e)) begin
           flight_valid[e] <= 1'b0;
         end
       end
       if (decrement_valid) begin
-        flight_write <= flight_write + 5'd1;
+        flight_write <= flight_next(flight_write);
       end
       if (flight_pop) begin
-        flight_read <= flight_read + 5'd1;
+        flight_read <= flight_next(flight_read);
       end
       flight_count <= flight_count + 6'(decrement_valid) - 6'(flight_pop);
-      flight_room <= flight_count < 6'd28;
+      flight_room <= flight_count < 6'(FLIGHT_DEPTH - 4);
     end
   end
 
@@ -857,7 +855,7 @@ module ntw_issue_scheduler
 
     ntw_clock_gate u_flight_gate (
       .clock(clock),
-      .enable(decrement_valid && flight_write == 5'(e)),
+      .enable(decrement_valid && flight_write == 6'(e)),
       .test_enable(scan_enable),
       .gated_clock(flight_clock)
     );
@@ -869,26 +867,6 @@ module ntw_issue_scheduler
     end
 
     assign flight_connection[e] = value;
-  end
-
-  // Capsules in the list. A capsule holds a job place and a data tracker entry for a whole host latency while it
-  // carries 76 bytes, so a burst of capsule grants would take the places that the H2CData PDUs need to cover the
-  // latency. While the sequencer has no room, the grants compete for it, and capsules are then kept out of the
-  // grant once CAPSULE_LIMIT of them are in the list. After a host abort, a PDU of the old list can pop a new entry
-  // of the other kind, so the count stops at zero and starts again from zero whenever the list is empty.
-  localparam int CAPSULE_LIMIT = 4;
-
-  logic [4:0] capsule_count;
-
-  always_ff @(posedge clock) begin
-    if (reset || abort) begin
-      capsule_count <= '0;
-      capsules_held <= 1'b0;
-    end else begin
-      capsule_count <= (flight_count == '0 ? 5'd0 : capsule_count) + 5'(decrement_valid && issue_capsule)
-                     - 5'(flight_pop && capsule_written && capsule_count != '0);
-      capsules_held <= capsule_count >= 5'(CAPSULE_LIMIT) && !sequencer_can_take;
-    end
   end
 
   // The enable disables its connection first. Its last grant can come a cycle after the disable and enters the
@@ -1215,9 +1193,7 @@ module ntw_issue_scheduler
                             || (add_lower && add_select[c])
                             || (write_lower && write_select[c]);
 
-    // A capsule held back by the capsule limit is kept out here as well, where the three eligibility registers
-    // share the gate.
-    assign fits[c] = !window_clear && covers && !incoming[c] && !decrement_pending && !capsule_hold[c];
+    assign fits[c] = !window_clear && covers && !incoming[c] && !decrement_pending;
   end
 
   // The R2T operation reads its connection's window directly. A decrement in any step, or the clear after an
