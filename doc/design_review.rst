@@ -25,11 +25,12 @@ First review
      - serious
      - Data reads use ID 0 and the data tracker alone; SQE and descriptor reads use ID 1 and a 32-entry control
        queue. One descriptor read refills both inline blocks of a slot.
-     - workload (FIGURE net_rate_pct, peak tracker occupancy by kind from TRACKER_STATUS)
-     - run (signoff bench on 4de5cfc): 100.00% with 32 connections started together, two 8 KiB writes each of
-       eight 1 KiB blocks at random byte addresses in Last Segment lists 16 bytes past a random 32-byte boundary,
-       every read after 1 us, over 12800 net_clk cycles 8 us after the start, peak 36 of 36 data and 24 of 32
-       control entries; passes with address seed 1. Seeds 1 to 8 give 98.51% to 100.00%, below 99% with seed 4
+     - workload (FIGURE net_rate_pct, peak tracker occupancy by kind from TRACKER_STATUS); rate draws script
+       (``make rate-draws``) over 48 draws of mix and placement
+     - run (signoff bench on 654cfb6, RTL of c997d37): 98.77%, fails, with 32 connections started together, two
+       8 KiB writes each of eight 1 KiB blocks packed in four address regions with their lists, every read after
+       1 us, core_clk at 0.889 ns, over 12800 net_clk cycles 8 us after the start. Rate draws on the same commit:
+       21 of 48 below 99%, of them 9 of 30 with the specification's mix (98.48% to 100.00%)
    * - R2
      - A 4 KiB block at an address ending in 0x010 cut into 1024-byte reads needed 132 landing beats.
      - serious
@@ -210,16 +211,18 @@ Second review
      - A capsule with more than two blocks held the sequencer for a host latency, cutting the rate to 4.1 GB/s.
      - serious
      - Such writes go without in-capsule data and are sent by R2T (see R3), so the sequencer never waits.
-     - review cases, 4 KiB writes over four 1 KiB blocks with ICD_SIZE 4096
-     - run (review_capsule): passes, every H2CData PDU of the connection without an idle cycle
+     - review cases, 4 KiB writes over four 1 KiB blocks with ICD_SIZE 4096; rate draws of the four_blocks mix
+       (32 connections, two such writes each, 1 us host latency)
+     - run (review_capsule): passes, every H2CData PDU of the connection without an idle cycle. Rate draws on
+       654cfb6 (RTL of c997d37): 10 of 12 below 99% (95.77% to 99.36%), fails
    * - 6
      - 1 KiB blocks 512 bytes past a 1 KiB boundary took two tracker entries each.
      - serious
      - A read may start anywhere in a block and carry up to 1024 bytes, so each 1 KiB block takes one entry.
      - review cases, 1 KiB blocks from buffers at 0x200 and 0xA00 past a 4 KiB page, in the capsule and by R2T,
-       with the data bursts of each block counted at the host memory
+       with the data bursts of each block counted at the host memory; rate draws in the block_512 placement
      - run (review_capsule on c197716): passes, 10 blocks read in 13 bursts, one per block and two for each of
        the three blocks that cross a 4 KiB page, every word once, and the connection's four H2CData PDUs without
-       an idle cycle. The run counts bursts at the AXI port, not tracker entries, and no run measures the stream
-       rate at 1 us of host latency with blocks at 512-byte offsets (the workload draws its block addresses at
-       random)
+       an idle cycle. The run counts bursts at the AXI port, not tracker entries. Rate draws on 654cfb6
+       (RTL of c997d37) with every block 512 bytes past a 1 KiB boundary at 1 us of host latency: 6 of 6 at or
+       above 99% (99.34% to 99.84%)

@@ -21,7 +21,7 @@ Runs
 The workload keeps every clock at its period and the 1 us host latency that the read tracker is sized for. The
 other runs take 100 ns of host latency, which keeps them short, except the rate run (500 ns), the host reset run
 (700 ns, for 16 data reads outstanding) and the cases below that set their own. The times below are simulated
-time on commit ``4de5cfc``, where the runs took 115.0 us in all and 36.2 s of processor time (rtl_simulation_s)
+time on commit ``654cfb6``, where the runs took 122.5 us in all and 38.6 s of processor time (rtl_simulation_s)
 in signoff run ``bench`` (``--only design,bench``), which starts them side by side. A simulated microsecond costs
 about 0.33 s whatever the traffic, because every clock edge evaluates the whole design. Most of the simulated time
 goes to register accesses, which take about 8 reg_clk cycles each, and to the workload's data.
@@ -29,8 +29,9 @@ goes to register accesses, which take about 8 reg_clk cycles each, and to the wo
 ==============  ===========================================================================================  ====
 run             contents                                                                                     us
 ==============  ===========================================================================================  ====
-workload        the rate workload below; FIGURE net_rate_pct; every open slot released at the end; the       35.2
-                tracker's peaks against PARAMETERS
+workload        the rate workload below in the region placement, seed 1, core_clk at 0.889 ns;               36.2
+                FIGURE net_rate_pct; every open slot released at the end; the tracker's peaks against
+                PARAMETERS
 rate            host_clk and net_clk at the core period; FIGURE h2c_pdu_cycles over 16 H2CData PDUs of       6.3
                 4 KiB at four alignments; a burst of 16 R2Ts into the R2T FIFO
 reset_core      core reset at beat 50 of a 129-beat PDU, a doorbell and a credit in the first cycle after     12.8
@@ -65,7 +66,7 @@ connection and those behind an SQE read error.
 ==============  ==========  ===============================
 run             first slot  slots set up and freed
 ==============  ==========  ===============================
-workload        0           0 to 116
+workload        0           0 to 122
 vectors         from file   1 to 10
 controls        92          92 to 131
 review_capsule  132         132 to 158
@@ -83,28 +84,106 @@ Rate workload
 -------------
 
 The workload run measures the stream rate on the workload of the rate requirement. 32 connections, numbered
-(37 i + 5) mod 64, each have HD and DD on, CPDA 0, MAXH2CDATA 4096, ICD_SIZE 0 and 1 MiB of window that the
-target returns as PDUs leave. Software enables every connection first and then gives all of them their credit and
-two 8 KiB writes at the same moment, so that every connection starts together. Each connection keeps two writes
-outstanding, and the next is posted and rung within two host_clk cycles of the target taking the last H2CData PDU
-of one. A write has eight 1 KiB blocks, each at a random byte address in a page of its own, and one 128-byte Last
-Segment list that starts 16 bytes past a random 32-byte boundary (it may cross into the next page). Host memory
-answers every read 1 us after its address handshake. The target sends an R2T for the whole write as soon as it has
-taken the capsule, and net_pdu_ready stays high. The rate is the share of net_clk cycles with a beat taken, over
-12800 cycles (16 us) that start 8 us after the writes. The run fails below 99%, and it also prints the lowest share
-in any one microsecond of the window.
+(37 i + 5) mod 64, each have HD and DD on, CPDA 0, MAXH2CDATA 4096 and 1 MiB of window that the target returns as
+PDUs leave. Software enables every connection first and then gives all of them their credit and two writes at the
+same moment, so that every connection starts together. Each connection keeps two writes outstanding, and the next
+is posted and rung within two host_clk cycles of the target taking the last H2CData PDU of one. Host memory
+answers every read with its first beat 1 us after the address handshake, in order per ID and one beat per host_clk
+cycle, with the beats of the two IDs interleaved when both are due, and host_axi_arready stays high. The target
+sends one R2T for the whole write as soon as it has taken the capsule, and net_pdu_ready stays high. The rate is
+the share of net_clk cycles with a beat taken, over 12800 cycles (16 us) that start 8 us after the writes. The run
+fails below 99%, and it also prints the lowest share in any one microsecond of the window.
+
+``+mix`` chooses the writes:
+
+============  ======  =======================================  ========
+mix           length  data                                     ICD_SIZE
+============  ======  =======================================  ========
+eight_blocks  8 KiB   eight 1 KiB blocks, 128-byte list        0
+four_blocks   4 KiB   four 1 KiB blocks, 64-byte list          4096
+one_block     8 KiB   one Data Block in SGL1                   0
+============  ======  =======================================  ========
+
+The default, eight_blocks, is the Workload of the specification. Each list is one Last Segment list. A four_blocks
+write goes by R2T although it fits ICD_SIZE, because its data lies in more than two blocks.
+
+``+placement`` chooses where blocks and lists lie in host memory:
+
+============  ==========================================  ============================================
+placement     blocks                                      lists
+============  ==========================================  ============================================
+pages         a page each, at a random byte               a page each, as in regions
+regions       packed in four regions, at any byte         packed in four regions, 16 bytes past a
+                                                          32-byte boundary (four_blocks: at any
+                                                          16-byte position)
+list_aligned  as in regions                               as in regions, on a 32-byte boundary
+block_512     as in regions, 512 bytes past a 1 KiB       as in regions
+              boundary
+============  ==========================================  ============================================
+
+The default, pages, gives every block and list a 4 KiB page of its own, and a list may cross into the next page.
+In the other placements every allocation, block or list, goes to one of four regions at random, and each region
+starts at a random byte of a page. An allocation starts at the first address with its alignment that lies at
+least 64 to 222 bytes (drawn each time) past the end of the region's last allocation. Blocks and lists of
+different writes then sit close together and often cross a page.
 
 The addresses come from a generator of the bench's own, seeded by ``+address_seed`` (1 unless given), so a run
-repeats exactly under any simulator seed. A run measures one draw. The rate varies from draw to draw because the
-stream dips when several writes end close together and their successors' capsules are granted in a burst, so a
-shortfall that only some draws show can pass with one seed. The bench's run takes seed 4, a draw that falls to
-98.51% without the scheduler's capsule limit (Issue scheduler in the specification). ``+warm_ns`` and ``+window_cycles`` move the
-window's start and change its length.
+repeats exactly under any simulator seed. A run measures one draw. The stream dips in single microseconds when
+several writes start their lists close together or several capsules leave in a burst, so the rate varies from
+draw to draw and a shortfall that only some draws show can pass with one seed. The rate also moves with the core
+period. The sign-off run's draw gives 100.00% at 0.888 ns and 98.77% at 0.889 ns on commit ``654cfb6``, so the
+phase of core_clk against the other clocks acts as part of the draw. Sign-off's run takes the specification's mix
+in the region placement with seed 1, and sets core_clk to 0.889 ns (``+period_ns``), the rated 1.125 GHz rounded
+up, while the other runs keep 0.888 ns. ``+warm_ns`` and ``+window_cycles`` move the window's start and change its
+length.
 
 The engine holds about 20 us of this workload, so the run does not drain it. The target stops sending R2Ts,
 software waits until every command whose capsule has not left shows its slot busy, releases every open slot, and
 waits until the stream has been quiet for the host latency and 200 ns, since a PDU granted before its release can
 still leave that late. The run then makes the usual end checks.
+
+Rate draws
+----------
+
+``tests/rate/draws.py`` (``make rate-draws``, outside CI) builds the bench once with Verilator and runs the
+workload run over 48 draws, four at a time, with core_clk at 0.889 ns:
+
+============  ============  =======  ==========================================================================
+mix           placement     seeds    what it covers
+============  ============  =======  ==========================================================================
+four_blocks   regions       1 to 12  4 KiB writes by R2T, which send a capsule for every 4 KiB of data
+eight_blocks  regions       1 to 12  the Workload of the specification with blocks and lists packed close
+eight_blocks  list_aligned  1 to 6   the same with every list on a 32-byte boundary
+eight_blocks  block_512     1 to 6   the same with every block 512 bytes past a 1 KiB boundary
+eight_blocks  pages         1 to 6   the placement of the earlier workload runs
+one_block     regions       1 to 6   writes that need no descriptor read
+============  ============  =======  ==========================================================================
+
+The script prints one line per draw (mix, placement, seed, rate, lowest microsecond, verdict, wall time) and a
+summary per mix and placement. It fails when a draw is below 99%, when a run fails for any other reason or ends
+without its verdict, or when a figure is missing. Arguments of the form ``MIX:PLACEMENT:SEED`` run other draws,
+``--core-ns`` sets the core period and ``--bench`` takes a bench that is already built. The build uses the memory
+models in ``rtl/models`` and the unit benches' models of fakeram_256x128 and of the clock gate, because the kit's
+model of the memory ORs write data into the word and its clock gate keeps its latch in a table that Verilator
+does not run.
+
+On commit ``654cfb6`` (the RTL of ``c997d37``) 21 of the 48 draws are below 99%. The build took about a minute and
+each draw 7 to 12 s of wall time, 108 s for all 48.
+
+============  ============  =====  =========  ==========  ===========
+mix           placement     draws  below 99%  lowest (%)  highest (%)
+============  ============  =====  =========  ==========  ===========
+four_blocks   regions       12     10         95.77       99.36
+eight_blocks  regions       12     3          98.77       100.00
+eight_blocks  list_aligned  6      3          98.48       99.92
+eight_blocks  block_512     6      0          99.34       99.84
+eight_blocks  pages         6      3          98.79       99.90
+one_block     regions       6      2          98.83       100.00
+============  ============  =====  =========  ==========  ===========
+
+The lowest single microsecond of a draw falls to 67.75% (four_blocks, seed 10). With core_clk at 0.888 ns the
+same build gives 11 draws below 99%, all of them four_blocks, and no draw of the specification's mix below 99% over
+seeds 1 to 44 in the region placement.
 
 Connection lifetime and walker cases
 ------------------------------------
