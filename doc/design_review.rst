@@ -27,10 +27,10 @@ First review
        queue. One descriptor read refills both inline blocks of a slot.
      - workload (FIGURE net_rate_pct, peak tracker occupancy by kind from TRACKER_STATUS); rate draws script
        (``make rate-draws``) over 48 draws of mix and placement
-     - run (signoff bench on 654cfb6, RTL of c997d37): 98.77%, fails, with 32 connections started together, two
-       8 KiB writes each of eight 1 KiB blocks packed in four address regions with their lists, every read after
-       1 us, core_clk at 0.889 ns, over 12800 net_clk cycles 8 us after the start. Rate draws on the same commit:
-       21 of 48 below 99%, of them 9 of 30 with the specification's mix (98.48% to 100.00%)
+     - run (signoff bench on 15baaf6): 100.00% with 32 connections started together, two 8 KiB writes each of
+       eight 1 KiB blocks packed in four address regions with their lists, every read after 1 us, core_clk at
+       0.889 ns, over 12800 net_clk cycles 8 us after the start, peak 44 of 44 data and 24 of 32 control entries;
+       passes. Rate draws on the same commit: 48 of 48 at or above 99% (99.38% to 100.00%)
    * - R2
      - A 4 KiB block at an address ending in 0x010 cut into 1024-byte reads needed 132 landing beats.
      - serious
@@ -214,7 +214,7 @@ Second review
      - review cases, 4 KiB writes over four 1 KiB blocks with ICD_SIZE 4096; rate draws of the four_blocks mix
        (32 connections, two such writes each, 1 us host latency)
      - run (review_capsule): passes, every H2CData PDU of the connection without an idle cycle. Rate draws on
-       654cfb6 (RTL of c997d37): 10 of 12 below 99% (95.77% to 99.36%), fails
+       15baaf6: 100.00% in 12 of 12
    * - 6
      - 1 KiB blocks 512 bytes past a 1 KiB boundary took two tracker entries each.
      - serious
@@ -223,6 +223,6 @@ Second review
        with the data bursts of each block counted at the host memory; rate draws in the block_512 placement
      - run (review_capsule on c197716): passes, 10 blocks read in 13 bursts, one per block and two for each of
        the three blocks that cross a 4 KiB page, every word once, and the connection's four H2CData PDUs without
-       an idle cycle. The run counts bursts at the AXI port, not tracker entries. Rate draws on 654cfb6
-       (RTL of c997d37) with every block 512 bytes past a 1 KiB boundary at 1 us of host latency: 6 of 6 at or
-       above 99% (99.34% to 99.84%)
+       an idle cycle. The run counts bursts at the AXI port, not tracker entries. Rate draws on 15baaf6
+       with every block 512 bytes past a 1 KiB boundary at 1 us of host latency: 6 of 6 at or above 99% (99.68%
+       to 100.00%)

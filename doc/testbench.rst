@@ -21,15 +21,17 @@ Runs
 The workload keeps every clock at its period and the 1 us host latency that the read tracker is sized for. The
 other runs take 100 ns of host latency, which keeps them short, except the rate run (500 ns), the host reset run
 (700 ns, for 16 data reads outstanding) and the cases below that set their own. The times below are simulated
-time on commit ``654cfb6``, where the runs took 122.5 us in all and 38.6 s of processor time (rtl_simulation_s)
-in signoff run ``bench`` (``--only design,bench``), which starts them side by side. A simulated microsecond costs
+time on commit ``15baaf6``, where the runs took 122.7 us in all. In signoff run ``bench`` (``--only design,bench``),
+which starts them side by side, they took 38.6 s of processor time (rtl_simulation_s) on commit ``654cfb6`` and
+45.4 s on ``15baaf6`` while the machine was busy with layout runs. Run in pairs under the same load, the twelve
+runs take 3% longer on the RTL of ``15baaf6`` than on that of ``654cfb6``. A simulated microsecond costs
 about 0.33 s whatever the traffic, because every clock edge evaluates the whole design. Most of the simulated time
 goes to register accesses, which take about 8 reg_clk cycles each, and to the workload's data.
 
 ==============  ===========================================================================================  ====
 run             contents                                                                                     us
 ==============  ===========================================================================================  ====
-workload        the rate workload below in the region placement, seed 1, core_clk at 0.889 ns;               36.2
+workload        the rate workload below in the region placement, seed 1, core_clk at 0.889 ns;               36.4
                 FIGURE net_rate_pct; every open slot released at the end; the tracker's peaks against
                 PARAMETERS
 rate            host_clk and net_clk at the core period; FIGURE h2c_pdu_cycles over 16 H2CData PDUs of       6.3
@@ -66,7 +68,7 @@ connection and those behind an SQE read error.
 ==============  ==========  ===============================
 run             first slot  slots set up and freed
 ==============  ==========  ===============================
-workload        0           0 to 122
+workload        0           0 to 115
 vectors         from file   1 to 10
 controls        92          92 to 131
 review_capsule  132         132 to 158
@@ -131,8 +133,8 @@ The addresses come from a generator of the bench's own, seeded by ``+address_see
 repeats exactly under any simulator seed. A run measures one draw. The stream dips in single microseconds when
 several writes start their lists close together or several capsules leave in a burst, so the rate varies from
 draw to draw and a shortfall that only some draws show can pass with one seed. The rate also moves with the core
-period. The sign-off run's draw gives 100.00% at 0.888 ns and 98.77% at 0.889 ns on commit ``654cfb6``, so the
-phase of core_clk against the other clocks acts as part of the draw. Sign-off's run takes the specification's mix
+period. On the RTL of ``654cfb6`` the sign-off run's draw gave 100.00% at 0.888 ns and 98.77% at 0.889 ns, so
+the phase of core_clk against the other clocks acts as part of the draw. Sign-off's run takes the specification's mix
 in the region placement with seed 1, and sets core_clk to 0.889 ns (``+period_ns``), the rated 1.125 GHz rounded
 up, while the other runs keep 0.888 ns. ``+warm_ns`` and ``+window_cycles`` move the window's start and change its
 length.
@@ -167,23 +169,24 @@ models in ``rtl/models`` and the unit benches' models of fakeram_256x128 and of 
 model of the memory ORs write data into the word and its clock gate keeps its latch in a table that Verilator
 does not run.
 
-On commit ``654cfb6`` (the RTL of ``c997d37``) 21 of the 48 draws are below 99%. The build took about a minute and
-each draw 7 to 12 s of wall time, 108 s for all 48.
+On commit ``15baaf6`` every draw is at or above 99%. The build took about a minute and each draw 7 to 10 s of
+wall time, 102 s for all 48.
 
 ============  ============  =====  =========  ==========  ===========
 mix           placement     draws  below 99%  lowest (%)  highest (%)
 ============  ============  =====  =========  ==========  ===========
-four_blocks   regions       12     10         95.77       99.36
-eight_blocks  regions       12     3          98.77       100.00
-eight_blocks  list_aligned  6      3          98.48       99.92
-eight_blocks  block_512     6      0          99.34       99.84
-eight_blocks  pages         6      3          98.79       99.90
-one_block     regions       6      2          98.83       100.00
+four_blocks   regions       12     0          100.00      100.00
+eight_blocks  regions       12     0          99.38       100.00
+eight_blocks  list_aligned  6      0          99.89       100.00
+eight_blocks  block_512     6      0          99.68       100.00
+eight_blocks  pages         6      0          99.66       100.00
+one_block     regions       6      0          100.00      100.00
 ============  ============  =====  =========  ==========  ===========
 
-The lowest single microsecond of a draw falls to 67.75% (four_blocks, seed 10). With core_clk at 0.888 ns the
-same build gives 11 draws below 99%, all of them four_blocks, and no draw of the specification's mix below 99% over
-seeds 1 to 44 in the region placement.
+The lowest single microsecond of a draw is 90.12% (eight_blocks in the region placement, seed 10). With core_clk at
+0.888 ns every draw is at or above 99% as well (lowest 99.61%). On the RTL of ``654cfb6`` the same draws found 21
+of 48 below 99%, among them 10 of the 12 four_blocks draws (lowest 95.77%) and 9 of the 30 draws of the
+specification's mix (lowest 98.48%).
 
 Connection lifetime and walker cases
 ------------------------------------
