@@ -120,14 +120,16 @@ First review
    * - R10
      - The locked ceiling of 100,000 cells lets a far larger netlist pass.
      - none
-     - No change, the figure is a ceiling. READ_TRACKER_DEPTH is set to come nearest 50,000 cells.
+     - No change, the figure is a ceiling. READ_TRACKER_DEPTH and the assembler's jobs are set by the stream rate
+       (Specification, Sizes and margins), not to come nearest 50,000 cells.
      - synthesis cell count in runs/
      - run d1: 149,561 logic cells with array names kept through synthesis; runs p5 and b1: 148,670 logic cells at READ_TRACKER_DEPTH 36 (181,548 at the start of the timing rounds), under
        the 150,000 ceiling and far above 50,000. The fourth timing round gave 150,023 at depth 40, so the depth
        went to 36 (run p4). Run r6 (the four mends of ``a0af0d1``): 150,882, over the ceiling. Run r8 (RTL of
        ``f752b2e``, Kogge-Stone carries only in the slot table and register block): 149,844. Flow synthesis of
-       ``f06cea9`` (the capsule limit and the register port's core-reset flag): 150,549, and sign-off's size group
-       fails, under a pending row
+       ``f06cea9`` (the capsule limit and the register port's core-reset flag): 150,549. Flow synthesis of
+       ``42d1071`` (44 data tracker entries and 24 assembler jobs for the stream rate, no capsule limit): 151,524,
+       and sign-off's size group fails, under a pending row
    * - R11
      - With scan_en held at 1 the flow saw no clock through the ICGs, so gated chain hops got no hold repair.
      - serious

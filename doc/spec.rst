@@ -739,11 +739,11 @@ PDO is 96 or 128, and the PDU takes 132 or 133 beats.
 
 Jobs and data reads in flight. Every PDU holds a job (of the sequencer's two and the assembler's JOB_QUEUE_DEPTH)
 from its grant until the assembler starts it, and each of its reads holds a data tracker entry from its issue until
-its last beat has been steered. With 1 us of host latency both last about 1.2 us at full rate. A data read carries
-at most 1024 bytes, so a 1 KiB block at any alignment takes one read, and the part of a longer block that one PDU
-carries takes one read per KiB and one more unless it starts on a 32-byte boundary. A capsule takes a job and an
-entry as well, because its SQE is read again on ID 0, while it carries only 76 bytes. The demand at the full
-25.6 GB/s therefore depends on the write, which also sends a capsule of three beats:
+its last beat has been steered. With 1 us of host latency both last about 1.2 us, and longer while data waits in the
+landing FIFO. A data read carries at most 1024 bytes, so a 1 KiB block at any alignment takes one read, and the part
+of a longer block that one PDU carries takes one read per KiB and one more unless it starts on a 32-byte boundary. A
+capsule takes a job and an entry as well, because its SQE is read again on ID 0, while it carries only 76 bytes. The
+demand at the full 25.6 GB/s therefore depends on the write, which also sends a capsule of three beats:
 
 =============================  ==================  ============  ===========  ===========  ==============
 write                          H2CData PDUs        stream beats  writes / us  jobs in use  entries in use
