@@ -27,10 +27,10 @@ First review
        queue. One descriptor read refills both inline blocks of a slot.
      - workload (FIGURE net_rate_pct, peak tracker occupancy by kind from TRACKER_STATUS); rate draws script
        (``make rate-draws``) over 48 draws of mix and placement
-     - run (signoff bench on 654cfb6, RTL of c997d37): 98.77%, fails, with 32 connections started together, two
-       8 KiB writes each of eight 1 KiB blocks packed in four address regions with their lists, every read after
-       1 us, core_clk at 0.889 ns, over 12800 net_clk cycles 8 us after the start. Rate draws on the same commit:
-       21 of 48 below 99%, of them 9 of 30 with the specification's mix (98.48% to 100.00%)
+     - run (signoff bench on 15baaf6): 100.00% with 32 connections started together, two 8 KiB writes each of
+       eight 1 KiB blocks packed in four address regions with their lists, every read after 1 us, core_clk at
+       0.889 ns, over 12800 net_clk cycles 8 us after the start, peak 44 of 44 data and 24 of 32 control entries;
+       passes. Rate draws on the same commit: 48 of 48 at or above 99% (99.38% to 100.00%)
    * - R2
      - A 4 KiB block at an address ending in 0x010 cut into 1024-byte reads needed 132 landing beats.
      - serious
@@ -121,14 +121,16 @@ First review
    * - R10
      - The locked ceiling of 100,000 cells lets a far larger netlist pass.
      - none
-     - No change, the figure is a ceiling. READ_TRACKER_DEPTH is set to come nearest 50,000 cells.
+     - No change, the figure is a ceiling. READ_TRACKER_DEPTH and the assembler's jobs are set by the stream rate
+       (Specification, Sizes and margins), not to come nearest 50,000 cells.
      - synthesis cell count in runs/
      - run d1: 149,561 logic cells with array names kept through synthesis; runs p5 and b1: 148,670 logic cells at READ_TRACKER_DEPTH 36 (181,548 at the start of the timing rounds), under
        the 150,000 ceiling and far above 50,000. The fourth timing round gave 150,023 at depth 40, so the depth
        went to 36 (run p4). Run r6 (the four mends of ``a0af0d1``): 150,882, over the ceiling. Run r8 (RTL of
        ``f752b2e``, Kogge-Stone carries only in the slot table and register block): 149,844. Flow synthesis of
-       ``f06cea9`` (the capsule limit and the register port's core-reset flag): 150,549, and sign-off's size group
-       fails, under a pending row
+       ``f06cea9`` (the capsule limit and the register port's core-reset flag): 150,549. Flow synthesis of
+       ``42d1071`` (44 data tracker entries and 24 assembler jobs for the stream rate, no capsule limit): 151,524,
+       and sign-off's size group fails, under a pending row
    * - R11
      - With scan_en held at 1 the flow saw no clock through the ICGs, so gated chain hops got no hold repair.
      - serious
@@ -214,7 +216,7 @@ Second review
      - review cases, 4 KiB writes over four 1 KiB blocks with ICD_SIZE 4096; rate draws of the four_blocks mix
        (32 connections, two such writes each, 1 us host latency)
      - run (review_capsule): passes, every H2CData PDU of the connection without an idle cycle. Rate draws on
-       654cfb6 (RTL of c997d37): 10 of 12 below 99% (95.77% to 99.36%), fails
+       15baaf6: 100.00% in 12 of 12
    * - 6
      - 1 KiB blocks 512 bytes past a 1 KiB boundary took two tracker entries each.
      - serious
@@ -223,6 +225,6 @@ Second review
        with the data bursts of each block counted at the host memory; rate draws in the block_512 placement
      - run (review_capsule on c197716): passes, 10 blocks read in 13 bursts, one per block and two for each of
        the three blocks that cross a 4 KiB page, every word once, and the connection's four H2CData PDUs without
-       an idle cycle. The run counts bursts at the AXI port, not tracker entries. Rate draws on 654cfb6
-       (RTL of c997d37) with every block 512 bytes past a 1 KiB boundary at 1 us of host latency: 6 of 6 at or
-       above 99% (99.34% to 99.84%)
+       an idle cycle. The run counts bursts at the AXI port, not tracker entries. Rate draws on 15baaf6
+       with every block 512 bytes past a 1 KiB boundary at 1 us of host latency: 6 of 6 at or above 99% (99.68%
+       to 100.00%)
