@@ -238,7 +238,7 @@ module ntw_tb;
     realtime deadline = $realtime + limit_us * 1000.0;
     while (commands_open() != 0 || r2t_queue.size() != 0 || credit_queue.size() != 0 || u_target.in_pdu
            || doorbell_queue.size() != 0) begin
-      wait_ns(20);
+      @(posedge net_clk);
       if ($realtime > deadline) begin
         fail($sformatf("%s: %0d commands still open after %0d us", what, commands_open(), limit_us));
         for (int slot = 0; slot < 256; slot++)
@@ -254,7 +254,7 @@ module ntw_tb;
   task automatic wait_received(int count, int limit_us, string what);
     realtime deadline = $realtime + limit_us * 1000.0;
     while (u_target.pdus_received < count) begin
-      wait_ns(50);
+      @(posedge net_clk);
       if ($realtime > deadline) begin
         fail($sformatf("%s: %0d PDUs received after %0d us, waiting for %0d", what, u_target.pdus_received,
                        limit_us, count));
@@ -273,22 +273,22 @@ module ntw_tb;
   // ------------------------------------------------------------------
   // resets
 
+  // a reset of every domain must wait for the pulses that the slowest neighbour needs
+  localparam int RESET_NS = 60;
+
+  // Every run starts with a register access, which the register port holds until its own reset has ended.
   task automatic reset_all();
     core_rst_n = 1'b0;
     host_rst_n = 1'b0;
     net_rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    wait_ns(100);
+    wait_ns(RESET_NS);
     @(negedge reg_clk);
     core_rst_n = 1'b1;
     host_rst_n = 1'b1;
     net_rst_n = 1'b1;
     reg_rst_n = 1'b1;
-    wait_ns(50);
   endtask
-
-  // a reset of every domain must wait for the pulses that the slowest neighbour needs
-  localparam int RESET_NS = 60;
 
   // restart after an abort: software re-enables, the TCP engine's first credit sets the window
   task automatic restart(int count);
@@ -333,6 +333,7 @@ module ntw_tb;
     int window = 12800;
     int used[$];
     command_c open[$];
+    command_c queued[$];
     bit [31:0] tracker;
     bit [31:0] parameters;
     realtime started;
@@ -382,7 +383,7 @@ module ntw_tb;
         opened = $realtime;
         u_target.window_request = window;
         while (!u_target.window_done)
-          wait_ns(20);
+          @(posedge net_clk);
       end
       begin
         while (!u_target.window_done) begin
@@ -397,30 +398,43 @@ module ntw_tb;
     registers::read(REG_PARAMETERS, parameters);
     registers::read(REG_TRACKER_STATUS, tracker);
 
+    // the end at the short host latency
+    u_memory.latency_ns = 100.0;
+
     // The engine holds about 20 us of this workload, so rather than drain it software releases every open slot.
-    // The target sends no more R2Ts, and the releases wait until every command whose capsule has not yet left
-    // shows its slot busy, which means that its SQE has been set up.
+    // The target sends no more R2Ts. A command whose capsule has left holds its slot, so it is released at once.
+    // The others are released once SLOT_BUSY shows their slots, which means that their SQEs have been set up,
+    // and the releases before them give those SQE reads time to return.
     for (int slot = 0; slot < 256; slot++)
       if (slots[slot] != null) begin
         slots[slot].r2t_hold = 1;
         open.push_back(slots[slot]);
       end
+    foreach (open[index])
+      if (open[index].state == STATE_CAPSULE)
+        queued.push_back(open[index]);
+      else
+        registers::write(REG_SLOT_RELEASE, open[index].cid & 255);
     deadline = $realtime + 3000.0;
     for (int word = 0; word < 8; word++) begin
       bit [31:0] busy;
       bit [31:0] wanted;
-      do begin
-        registers::read(REG_SLOT_BUSY + 10'(4 * word), busy);
+      forever begin
         wanted = 0;
-        foreach (open[index])
-          if ((open[index].cid & 255) / 32 == word && open[index].state == STATE_CAPSULE)
-            wanted[open[index].cid % 32] = 1;
-      end while ((busy & wanted) != wanted && $realtime < deadline);
+        foreach (queued[index])
+          if ((queued[index].cid & 255) / 32 == word && queued[index].state == STATE_CAPSULE)
+            wanted[queued[index].cid % 32] = 1;
+        if (wanted == 0)
+          break;
+        registers::read(REG_SLOT_BUSY + 10'(4 * word), busy);
+        if ((busy & wanted) == wanted || $realtime > deadline)
+          break;
+      end
       if ((busy & wanted) != wanted)
         fail($sformatf("workload end: SLOT_BUSY%0d reads %08h, open commands in %08h", word, busy, wanted));
     end
-    foreach (open[index])
-      registers::write(REG_SLOT_RELEASE, open[index].cid & 255);
+    foreach (queued[index])
+      registers::write(REG_SLOT_RELEASE, queued[index].cid & 255);
     deadline = $realtime + 3000.0;
     for (int word = 0; word < 8; word++) begin
       bit [31:0] busy;
@@ -431,7 +445,7 @@ module ntw_tb;
         fail($sformatf("workload end: SLOT_BUSY%0d reads %08h after the releases", word, busy));
     end
     // A PDU granted before its release, or a capsule waiting for its SQE's second read, can still leave a
-    // host latency after the slot reads free
+    // host latency after the slot reads free. Reads issued in the window returned long before.
     wait_stream_idle(int'(u_memory.latency_ns) + 200, 4);
     foreach (open[index])
       if (slots[open[index].cid & 255] == open[index])
@@ -520,7 +534,8 @@ module ntw_tb;
       fail($sformatf("rate: %0d H2CData PDUs, expected 16", h2c_received));
     $display("FIGURE h2c_pdu_cycles %0d", u_target.max_h2c_4k_cycles);
 
-    // the R2T burst again with net_clk as fast as the core
+    // the R2T burst again with net_clk as fast as the core, which needs no long host latency
+    u_memory.latency_ns = 100.0;
     r2t_burst(1, "rate: R2T burst");
     registers::expect_value(REG_BAD_R2T_COUNT, bad_r2t_sent, '1, "rate: BAD_R2T_COUNT");
   endtask
@@ -608,7 +623,7 @@ module ntw_tb;
     for (int connection = 1; connection < 64; connection++)
       ring_doorbell(connection, 1);
     while (doorbell_queue.size() != 0)
-      wait_ns(20);
+      @(posedge host_clk);
     wait_stream_idle(300, 5);
     if (cut_pdus_seen != 1)
       fail($sformatf("core reset: %0d PDUs finished as abandoned, expected 1", cut_pdus_seen));
@@ -630,14 +645,6 @@ module ntw_tb;
       registers::expect_value(REG_CONN_SQ_HEAD, 0, '1, $sformatf("core reset: CONN_SQ_HEAD of %0d", connection));
       registers::expect_value(REG_CONN_SQ_TAIL, 0, '1, $sformatf("core reset: CONN_SQ_TAIL of %0d", connection));
     end
-    for (int connection = 0; connection < 4; connection++) begin
-      bit [255:0] word = context_word(connections[connection]);
-      registers::command(connection, COMMAND_READ_CONTEXT);
-      for (int index = 0; index < 8; index++) begin
-        registers::expect_value(REG_CONTEXT_DATA + 10'(4 * index), word[32 * index +: 32], '1, "core reset: context kept");
-        registers::context_shadow[index] = word[32 * index +: 32];
-      end
-    end
 
     // restart
     restart(4);
@@ -651,6 +658,16 @@ module ntw_tb;
     bring_up(32, host::settings(32, 4096, 4096), 65536);
     registers::expect_value(REG_CONN_SQ_HEAD, 0, '1, "first enable after core reset: CONN_SQ_HEAD of 32");
     void'(host::post_command(32, host::allocate_cid(), 0, host::data_descriptor(0, 0)));
+
+    // Contexts kept through the reset, read while the restart runs. An enable never writes the context word.
+    for (int connection = 0; connection < 4; connection++) begin
+      bit [255:0] word = context_word(connections[connection]);
+      registers::command(connection, COMMAND_READ_CONTEXT);
+      for (int index = 0; index < 8; index++) begin
+        registers::expect_value(REG_CONTEXT_DATA + 10'(4 * index), word[32 * index +: 32], '1, "core reset: context kept");
+        registers::context_shadow[index] = word[32 * index +: 32];
+      end
+    end
     expect_end(0, "after core reset");
     registers::select(32);
     registers::expect_value(REG_CONN_SQ_HEAD, 32'h0001_0001, '1, "after core reset: CONN_SQ_HEAD of 32");
@@ -1022,7 +1039,7 @@ module ntw_tb;
   task automatic drain_one(command_c command, int limit_us);
     realtime deadline = $realtime + limit_us * 1000.0;
     while (slots[command.cid & 255] == command) begin
-      wait_ns(50);
+      @(posedge net_clk);
       if ($realtime > deadline) begin
         fail($sformatf("CID %04h not complete after %0d us", command.cid, limit_us));
         return;
@@ -1033,7 +1050,7 @@ module ntw_tb;
   task automatic wait_state(command_c command, slot_state_t state, int limit_us);
     realtime deadline = $realtime + limit_us * 1000.0;
     while (command.state != state) begin
-      wait_ns(20);
+      @(posedge net_clk);
       if ($realtime > deadline) begin
         fail($sformatf("CID %04h not in %s after %0d us", command.cid, state.name(), limit_us));
         return;
@@ -1176,7 +1193,7 @@ module ntw_tb;
     bring_up(5, host::settings(5, 4096, 0), 65536);
     deadline = $realtime + 20000.0;
     while (u_target.received_per_connection[4] - r5_before < 3 && $realtime < deadline)
-      wait_ns(50);
+      @(posedge net_clk);
     wait_ns(600);
     if (u_target.received_per_connection[4] - r5_before != 3)
       fail($sformatf("R5: %0d capsules left on 228 bytes of credit, expected 3",
@@ -1267,6 +1284,7 @@ module ntw_tb;
 
   task automatic run_lists();
     connection_t c = host::settings(52, 4096, 0);
+    connection_t short_window = host::settings(50, 4096, 0);
     command_c commands[$];
     command_c failed;
     descriptor_t entries[$];
@@ -1289,6 +1307,13 @@ module ntw_tb;
     ring_doorbell(52, host::sq_tail[52]);
     ring_doorbell(34, host::sq_tail[34]);
     give_credit(52, commands.size() * capsule_length(c, 0));
+
+    // connections of the later cases, brought up while the SQE reads go on
+    bring_up(16, host::settings(16, 4096, 0), 0, 0);
+    bring_up(50, short_window, capsule_length(short_window, 0) + h2c_length(short_window, 4096), 0);
+    bring_up(53, host::settings(53, 4096, 0), 1 << 20);
+    bring_up(56, host::settings(56, 4096, 0), 1 << 20);
+    bring_up(57, host::settings(57, 4096, 0), 1 << 20);
     foreach (commands[index]) begin
       wait_state(commands[index], STATE_WAIT, 3);
       if (failures != 0)
@@ -1315,14 +1340,13 @@ module ntw_tb;
 
     // Four capsules of connection 16 wait for window, so its list holds four jobs and the pops of the first two
     // take the slot after the new head from the next table.
-    bring_up(16, host::settings(16, 4096, 0), 0, 0);
     sqe_reads.delete();
     sqe_watch = 1;
     for (int index = 0; index < 4; index++)
       void'(host::post_command(16, host::allocate_cid(), 0, host::data_descriptor(0, 0)));
     deadline = $realtime + 3000.0;
     while (sqe_reads.size() < 4 && $realtime < deadline)
-      wait_ns(20);
+      @(posedge host_clk);
     sqe_watch = 0;
     if (sqe_reads.size() != 4)
       fail($sformatf("lists: %0d SQE reads of connection 16, expected 4", sqe_reads.size()));
@@ -1373,7 +1397,7 @@ module ntw_tb;
   task automatic wait_connection_pdus(int connection, int count, int limit_us, string what);
     realtime deadline = $realtime + limit_us * 1000.0;
     while (u_target.received_per_connection[connection] < count) begin
-      wait_ns(20);
+      @(posedge net_clk);
       if ($realtime > deadline) begin
         fail($sformatf("%s: %0d PDUs on connection %0d after %0d us, waiting for %0d", what,
                        u_target.received_per_connection[connection], connection, limit_us, count));
@@ -1391,7 +1415,7 @@ module ntw_tb;
     writes[1] = host::post_command(connection, host::allocate_cid(), 5000, host::block_list(5, 1000, 0));
     while ((slots[writes[0].cid & 255] == writes[0] || slots[writes[1].cid & 255] == writes[1])
            && $realtime < deadline)
-      wait_ns(50);
+      @(posedge net_clk);
     foreach (writes[index])
       if (slots[writes[index].cid & 255] == writes[index])
         fail($sformatf("%s: connection %0d's write by %s (CID %04h) not complete after 4 us", what, connection,
@@ -1401,12 +1425,9 @@ module ntw_tb;
   // Connection A has credit for its capsule and one 4 KiB H2CData PDU of a 60,000-byte write over twenty blocks,
   // so after that PDU its next plan is ready and not granted while the walker fills its next block.
   task automatic fill_behind_window(int waiting, int other);
-    connection_t c = host::settings(waiting, 4096, 0);
     command_c command;
     u_memory.latency_ns = 60.0;
     u_memory.control_latency_ns = 400.0;
-    bring_up(waiting, c, capsule_length(c, 0) + h2c_length(c, 4096), 0);
-    bring_up(other, host::settings(other, 4096, 0), 1 << 20);
     command = host::post_command(waiting, host::allocate_cid(), 60000, host::block_list(20, 3000, 0));
     wait_connection_pdus(waiting, 2, 5, "fill behind a short window");
 
@@ -1436,8 +1457,6 @@ module ntw_tb;
     realtime deadline;
     u_memory.latency_ns = 60.0;
     u_memory.control_latency_ns = 400.0;
-    foreach (disabled[index])
-      bring_up(disabled[index], host::settings(disabled[index], 4096, 0), 1 << 20);
     foreach (disabled[index]) begin
       list = host::block_list(64, 700, 0, 16);
       watched_list[index] = list.address;
@@ -1522,6 +1541,9 @@ module ntw_tb;
     end
     drain(5, what);
   endtask
+
+  localparam int TEARDOWN_CONNECTION = 47;
+  connection_t teardown_context;
 
   task automatic run_controls();
     // connections spread over the 64: in-capsule writes, releases, saturation, disable
@@ -1613,6 +1635,12 @@ module ntw_tb;
       void'(host::post_command(round == 0 ? DISABLE_CONNECTION : CAPSULE_CONNECTION, host::allocate_cid(), 9728,
                                host::write_list(entries, 8'h30)));
     end
+
+    // The teardown's connection is brought up while these run. A window of 160 bytes takes the capsule of its
+    // write by R2T (76) and the one with 4 bytes in it (84).
+    teardown_context = host::settings(TEARDOWN_CONNECTION, 4096, 4096);
+    bring_up(TEARDOWN_CONNECTION, teardown_context, capsule_length(teardown_context, 0)
+             + capsule_length(teardown_context, 4), 0);
     drain(10, "lists of unequal blocks");
 
     // SGL errors: a bad SGL1 type and a zero-length block in a short list found by the builder, a zero-length
@@ -1680,15 +1708,12 @@ module ntw_tb;
   // Software disables it and releases the three slots, which must become free. One CID is reused on another
   // connection, and after the enable only the new life's SQEs are sent.
   task automatic teardown(int other);
-    localparam int CONNECTION = 47;
+    localparam int CONNECTION = TEARDOWN_CONNECTION;
     localparam int LIFE_ENDS_US = 2;
-    connection_t c = host::settings(CONNECTION, 4096, 4096);
     command_c commands[4];
     command_c reused[2];
     int received_before;
 
-    // A window of 160 bytes takes the capsule of the write by R2T (76) and the one with 4 bytes in it (84)
-    bring_up(CONNECTION, c, capsule_length(c, 0) + capsule_length(c, 4), 0);
     commands[0] = host::post_block_write(CONNECTION, 5000, 0, 0, 1);
     commands[1] = host::post_block_write(CONNECTION, 4, 0);
     commands[2] = host::post_block_write(CONNECTION, 10, 0);
