@@ -290,13 +290,17 @@ module ntw_tb;
     reg_rst_n = 1'b1;
   endtask
 
-  // restart after an abort: software re-enables, the TCP engine's first credit sets the window
-  task automatic restart(int count);
+  // Restart after an abort: software re-enables, and the TCP engine's first credit sets the window. Each
+  // connection then sends one shorter write, by R2T, while the next is enabled.
+  task automatic restart();
     registers::write(REG_ERROR_STATUS, 32'h7F);
-    for (int connection = 0; connection < count; connection++) begin
+    host::free_every_slot();
+    for (int connection = 0; connection < 4; connection++) begin
       registers::command(connection, COMMAND_ENABLE);
       host::sq_tail[connection] = 0;
       credit_return[connection] = 1;
+      give_credit(connection, 65536);
+      reset_write(connection, 8192, 3);
     end
   endtask
 
@@ -554,11 +558,6 @@ module ntw_tb;
         reset_write(connection, block_length, list_blocks);
   endtask
 
-  // After a restart one shorter write per connection, each by R2T, shows that every connection runs again.
-  task automatic restart_traffic();
-    reset_traffic(1, 8192, 3);
-  endtask
-
   // until no PDU has been on the stream for the given time
   task automatic wait_stream_idle(int quiet_ns, int limit_us);
     realtime deadline = $realtime + limit_us * 1000.0;
@@ -647,11 +646,7 @@ module ntw_tb;
     end
 
     // restart
-    restart(4);
-    for (int connection = 0; connection < 4; connection++)
-      give_credit(connection, 65536);
-    host::free_every_slot();
-    restart_traffic();
+    restart();
 
     // Connection 32 carries nothing before this, so its SQ index flops still hold their power-up values and read 0
     // only through the zero bits that the reset and the enable set. Its first fetch must leave the fetch index at 1.
@@ -807,12 +802,8 @@ module ntw_tb;
     for (int connection = 0; connection < 4; connection++)
       registers::expect_window(connection, 0, "host reset");
 
-    restart(4);
     registers::clear_counters();
-    for (int connection = 0; connection < 4; connection++)
-      give_credit(connection, 65536);
-    host::free_every_slot();
-    restart_traffic();
+    restart();
     expect_end(0, "after host reset");
   endtask
 
@@ -829,16 +820,16 @@ module ntw_tb;
     @(negedge net_clk);
     net_rst_n = 1'b0;
     abort_target();
-    wait_ns(100);
+    wait_ns(RESET_NS / 2);
     registers::read(REG_BAD_R2T_COUNT, bad_before);
-    wait_ns(100);
+    wait_ns(RESET_NS / 2);
 
     // a stale R2T and a credit in the first net cycle after it
     @(negedge net_clk);
     net_rst_n = 1'b1;
     send_r2t(waiting.connection, model::r2t_header(waiting.cid, 16'hBEEF, 0, 1024));
     give_credit(1, 1000);
-    wait_ns(300);
+    wait_ns(150);
 
     registers::expect_value(REG_ERROR_STATUS, 32'h48, 32'h1FF, "net reset: ERROR_STATUS");
     registers::expect_value(REG_BAD_R2T_COUNT, bad_before + 1, '1, "net reset: BAD_R2T_COUNT");
@@ -847,12 +838,8 @@ module ntw_tb;
     for (int connection = 0; connection < 4; connection++)
       registers::expect_window(connection, 0, "net reset");
 
-    restart(4);
     registers::clear_counters();
-    for (int connection = 0; connection < 4; connection++)
-      give_credit(connection, 65536);
-    host::free_every_slot();
-    restart_traffic();
+    restart();
     expect_end(0, "after net reset");
   endtask
 
@@ -1082,7 +1069,11 @@ module ntw_tb;
       command.state = STATE_FAILED;
       send_checked_r2t(connection, model::r2t_header(command.cid, 9, 2048, 2048), 0);
     end
-    wait_ns(300);
+
+    // the R2T dropped while the slot is FAILED, a few cycles after the TCP engine passes it
+    while (r2t_queue.size() != 0)
+      @(posedge net_clk);
+    wait_ns(100);
     registers::write(REG_ERROR_STATUS, 1 << ERROR_DESCRIPTOR_READ);
     error_words.delete();
 
@@ -1679,7 +1670,7 @@ module ntw_tb;
     command = host::post_list_write(RELEASE_CONNECTION, 4, 0, 0, 0, 1);
     wait_slot_busy(command.cid & 255, "CAPSULE release");
     registers::write(REG_SLOT_RELEASE, command.cid & 255);
-    wait_ns(300);
+    wait_ns(100);
     expect_slot_busy(command.cid & 255, "CAPSULE release: slot busy until its capsule leaves");
     give_credit(RELEASE_CONNECTION, capsule_length(connections[RELEASE_CONNECTION], 0));
     wait_state(command, STATE_WAIT, 10);
@@ -1695,7 +1686,7 @@ module ntw_tb;
     registers::wait_slot_free(command.cid & 255, 5, "ACTIVE release");
     slots[command.cid & 255] = null;
     give_credit(RELEASE_CONNECTION, 8192);
-    wait_ns(400);
+    wait_ns(200);
     registers::expect_window(RELEASE_CONNECTION, 8192, "ACTIVE release: window untouched");
 
     teardown(CAPSULE_CONNECTION);
