@@ -439,9 +439,16 @@ module ntw_tb;
     end
     foreach (queued[index])
       registers::write(REG_SLOT_RELEASE, queued[index].cid & 255);
+    // words without a released slot are left to the end checks
     deadline = $realtime + 3000.0;
     for (int word = 0; word < 8; word++) begin
       bit [31:0] busy;
+      bit released = 0;
+      foreach (open[index])
+        if ((open[index].cid & 255) / 32 == word)
+          released = 1;
+      if (!released)
+        continue;
       do
         registers::read(REG_SLOT_BUSY + 10'(4 * word), busy);
       while (busy != 0 && $realtime < deadline);
