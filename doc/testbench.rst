@@ -18,40 +18,42 @@ for the workload), at least twice its usual length, so a run that hangs under a 
 Runs
 ----
 
-The workload keeps every clock at its period and the 1 us host latency that the read tracker is sized for. The
-other runs take 100 ns of host latency, which keeps them short, except the rate run (500 ns), the host reset run
-(700 ns, for 16 data reads outstanding) and the cases below that set their own. The times below are simulated
-time on commit ``15baaf6``, where the runs took 122.7 us in all. In signoff run ``bench`` (``--only design,bench``),
-which starts them side by side, they took 38.6 s of processor time (rtl_simulation_s) on commit ``654cfb6`` and
-45.4 s on ``15baaf6`` while the machine was busy with layout runs. Run in pairs under the same load, the twelve
-runs take 3% longer on the RTL of ``15baaf6`` than on that of ``654cfb6``. A simulated microsecond costs
-about 0.33 s whatever the traffic, because every clock edge evaluates the whole design. Most of the simulated time
-goes to register accesses, which take about 8 reg_clk cycles each, and to the workload's data.
+The workload keeps every clock at its period and, until its rate window closes, the 1 us host latency that the
+read tracker is sized for. The other runs take 100 ns of host latency, which keeps them short, except the rate run
+(500 ns while it measures), the host reset run (700 ns, for 16 data reads outstanding) and the cases below that set
+their own. The times below are simulated time on commit ``b3f20d8``, where the runs took 113.9 us in all, against
+122.7 us on ``823319d``. In signoff run ``bench`` (``--only design,bench``), which starts them side by side, they
+took 34.8 s of processor time (rtl_simulation_s) on ``b3f20d8`` and 44.6 s on ``823319d``, both while the machine
+was busy with layout runs. Run in pairs under the same load, the twelve runs take 3% longer on the RTL of
+``15baaf6`` than on that of ``654cfb6``. A simulated microsecond costs about 0.33 s whatever the traffic, because
+every clock edge evaluates the whole design. Most of the simulated time goes to register accesses, which take about
+32 ns (6.5 reg_clk cycles) each, and to the workload's data. Waits for a PDU or for a state of the bench's model
+poll at every net_clk edge.
 
 ==============  ===========================================================================================  ====
 run             contents                                                                                     us
 ==============  ===========================================================================================  ====
-workload        the rate workload below in the region placement, seed 1, core_clk at 0.889 ns;               36.4
+workload        the rate workload below in the region placement, seed 1, core_clk at 0.889 ns;               33.7
                 FIGURE net_rate_pct; every open slot released at the end; the tracker's peaks against
                 PARAMETERS
-rate            host_clk and net_clk at the core period; FIGURE h2c_pdu_cycles over 16 H2CData PDUs of       6.3
+rate            host_clk and net_clk at the core period; FIGURE h2c_pdu_cycles over 16 H2CData PDUs of       5.0
                 4 KiB at four alignments; a burst of 16 R2Ts into the R2T FIFO
-reset_core      core reset at beat 50 of a 129-beat PDU, a doorbell and a credit in the first cycle after     12.8
+reset_core      core reset at beat 50 of a 129-beat PDU, a doorbell and a credit in the first cycle after     12.0
                 it; registers and SQ indices cleared and contexts kept; restart; connection 32 enabled for
                 the first time and one capsule sent on it; 16 core resets that meet a connection command
                 (`Connection commands in a core reset`_)
-reset_host      host reset with 16 data reads outstanding, an R2T during the abort and a stale one after;    5.5
+reset_host      host reset with 16 data reads outstanding, an R2T during the abort and a stale one after;    5.2
                 restart
-reset_net       net reset in a PDU, a stale R2T and a credit in the first net cycle after it; restart        4.9
-reset_reg       reg reset with a read in flight, a read in the first reg cycle after it                      3.1
-errors          SLVERR and DECERR on data, SQE and descriptor reads; the restart after an SQE read error;    9.5
+reset_net       net reset in a PDU, a stale R2T and a credit in the first net cycle after it; restart        4.1
+reset_reg       reg reset with a read in flight, a read in the first reg cycle after it                      3.0
+errors          SLVERR and DECERR on data, SQE and descriptor reads; the restart after an SQE read error;    8.9
                 bad R2Ts; 70% ready on the PDU stream
-review_capsule  review cases R3 and R5 and the second review's cases 1, 2, 3, 5 and 6; PDO past 64 bytes     6.4
-review_window   review case R4: a 128 KiB PDU on a pool of exactly the minimum window                        7.4
-vectors         the reference model's stimulus and PDUs                                                      6.2
-controls        credit FIFO full, SQ wrap, window saturation, R2T burst, disable, SGL errors, releases, a    10.5
+review_capsule  review cases R3 and R5 and the second review's cases 1, 2, 3, 5 and 6; PDO past 64 bytes     6.3
+review_window   review case R4: a 128 KiB PDU on a pool of exactly the minimum window                        7.3
+vectors         the reference model's stimulus and PDUs                                                      6.0
+controls        credit FIFO full, SQ wrap, window saturation, R2T burst, disable, SGL errors, releases, a     9.7
                 teardown
-lists           SQE fetch order, the push-to-pop sweep of a connection's list, four queued capsules, an      13.7
+lists           SQE fetch order, the push-to-pop sweep of a connection's list, four queued capsules, an      12.7
                 SGL length error, walker fills behind a short window and behind a disable
 ==============  ===========================================================================================  ====
 
@@ -139,10 +141,12 @@ in the region placement with seed 1, and sets core_clk to 0.889 ns (``+period_ns
 up, while the other runs keep 0.888 ns. ``+warm_ns`` and ``+window_cycles`` move the window's start and change its
 length.
 
-The engine holds about 20 us of this workload, so the run does not drain it. The target stops sending R2Ts,
-software waits until every command whose capsule has not left shows its slot busy, releases every open slot, and
-waits until the stream has been quiet for the host latency and 200 ns, since a PDU granted before its release can
-still leave that late. The run then makes the usual end checks.
+The engine holds about 20 us of this workload, so the run does not drain it. Once the window has closed, host
+memory answers after 100 ns and the target stops sending R2Ts. Software releases the slot of every command whose
+capsule has left at once, and that of every other open command once SLOT_BUSY shows it, which means that its SQE
+has been set up. It then waits until the stream has been quiet for 300 ns, since a PDU granted before its release
+can still leave a host latency later, and makes the usual end checks. The reads issued in the window have returned
+by then, because the releases take about 2 us.
 
 Rate draws
 ----------
