@@ -283,7 +283,8 @@ fill no longer clears it. Every retire of slot 244 other than by a fill waits fo
 in flight, and the slot stays busy. No run set up slot 244 then. Now that each run takes its own slots (see
 `Slots`_), the reset_core run frees slot 244 after its restart and fails under the mutant at its end check
 ("after core reset: SLOT_BUSY: register 0bc reads 00100000"). On commit ``dcaf6bc`` the bench catches 29 of 30
-and 19 of 20, and survivors 28 and 92 remain for the reasons above.
+and 19 of 20, and survivors 28 and 92 remain for the reasons above. With the shorter runs of ``1fdf9ab`` the result
+is the same (``--only design,bench,coverage,mutants``), and the runs cover 98.86% of lines and 96.85% of branches.
 
 Survivor 1 shows a gap that is still open. Going by the connections that each run sends on, connections 9, 10,
 12, 13, 19, 20, 22, 26, 29, 30, 33, 36, 37, 39, 40, 43, 59 and 60 carry no traffic in any run. A mutant
