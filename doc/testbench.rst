@@ -190,7 +190,9 @@ one_block     regions       6      0          100.00      100.00
 The lowest single microsecond of a draw is 90.12% (eight_blocks in the region placement, seed 10). With core_clk at
 0.888 ns every draw is at or above 99% as well (lowest 99.61%). On the RTL of ``654cfb6`` the same draws found 21
 of 48 below 99%, among them 10 of the 12 four_blocks draws (lowest 95.77%) and 9 of the 30 draws of the
-specification's mix (lowest 98.48%).
+specification's mix (lowest 98.48%). On commit ``ef03f9d``, whose runs start 90 ns sooner
+after the resets and so meet the clocks at other phases, every draw is at or above 99% as well (lowest 99.73%,
+eight_blocks in the block_512 placement), and the lowest single microsecond is 95.75%.
 
 Connection lifetime and walker cases
 ------------------------------------
