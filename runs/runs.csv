@@ -118,7 +118,7 @@ r14,5_1_grt global route and repair (f5f5671; 6 threads; SS on scaled global-rou
 e17a,5_3_eco SS session of run r9's 5_2_route on extracted wires and placement estimates for new nets (a0ebc14; 4 threads),not measured,not measured,-32.7,-1575,+5.3 (SS),not run,not run,not measured,runs/e17_eco_trials.rst
 e17a,5_3_eco FF session after e17a's SS session (3348449; 4 threads),not measured,not measured,-29.2,-2003,+3.1 (FF),not run,not run,not measured,runs/e17_eco_trials.rst
 e17b,5_4_repair sessions on run r9's 5_3_eco (SS slew and hold; FF and TT hold; 3348449; 4 threads),not measured,not measured,-205.7 (TT session),-52384,+5.0 (SS) / +5.0 (FF) / +7.9 (TT),not run,routing not finished,not measured,runs/e17_eco_trials.rst
-r14,5_2_route detailed route (6758699; 14 threads; 16 iterations; 1,743 of the violations at x 200-250 y 0-25),150549,not measured,not measured,not measured,not measured,not run,2105,not measured,runs/r11_tree_congestion.rst
+r14,5_2_route detailed route (6758699; 14 threads; 16 iterations; 1743 of the violations at x 200-250 y 0-25),150549,not measured,not measured,not measured,not measured,not run,2105,not measured,runs/r11_tree_congestion.rst
 r15a,3_place after repair (SS func ideal clocks; aa6fb8c; 4 threads); global-route probe (2 iterations),150549,not measured,-31.6,-1836,not run,790,not run,not measured,runs/r15_window_read.rst
 r15a,4_1_cts tree; global-route probe (2 iterations),150549,not measured,not run,not run,not run,772,not run,not measured,runs/r15_window_read.rst
 r15a,4_cts after post-tree repair (SS setup; hold SS/FF/TT +2.2/-22.0/+5.9; 5 threads),150549,not measured,-35.8,-1209,+2.2 (SS),not run,not run,not measured,runs/r15_window_read.rst
@@ -133,3 +133,11 @@ r15c,5_2_route detailed route (a16aecb; 14 threads; 16 iterations; 255 Rect Only
 r15c,6_final from 5_2_route; sign-off in five partial runs (b9fbea0): setup SS -143.8 ps (1061 endpoints); hold -16.2 ps; 833 slew pins; routing 309 rules incl. 11 shorts; LVS 9 shorts; power 162.6 mW,150549,not measured,-143.8,-31620,-16.2 (FF),not run,309,31766,runs/r15c_signoff.txt
 r15c,5_3_eco sessions SS/FF/TT on the detailed route's extracted wires (784a112; 4 threads),not measured,not measured,-66.6,-756,+5.0 (FF),not run,not run,not measured,runs/r15_window_read.rst
 r15c,5_3_eco ECO routing: whole block again with the wide rule taken off (784a112; 14 threads; 15 iterations; TT on extracted wires),150549,not measured,+42.3 (TT),0,-30.7 (TT),16,0,not measured,runs/r15_window_read.rst
+r15c,5_4_repair routed repair on the ECO layout (sessions SS/FF/TT 4 threads; routing of 1645 touched nets at 8 threads in 3 attempts and 13 iterations; scripts 92a2b65; TT on extracted wires),not measured,not measured,-154.5 (TT),-1814,+10.3 (TT),not run,0,not measured,runs/r16_rate_mend.rst
+t19,4_1_cts tree on run r15c's placement with the trunk and H-tree on the default rule (784a112 with core_wide_rule empty; 4 threads): core insertion 407.9 ps max skew 63.1 ps,150549,not measured,not run,not run,not run,not run,not run,not measured,runs/r16_rate_mend.rst
+r16,3_place after repair (SS func ideal clocks; RTL 42d1071 flow aea473e at 2bc4b5d; 4 threads),151524,61 (cells and macros over the core),-30.8,-2428,-9.4 (SS; not repaired),not run,not run,38958,runs/r16_rate_mend.rst
+r16,4_1_cts tree (default rule; insertion core/host/net 408.5/429.6/484.4 ps; skew 61.1/59.9/123.8 ps),151524,not measured,not run,not run,not run,not run,not run,not measured,runs/r16_rate_mend.rst
+r16,4_cts after post-tree repair (setup at SS from the TT session; hold SS/FF/TT +3.4/-0.5/+5.4; 5 threads),151524,not measured,-1.7,-8,-0.5 (FF),not run,not run,not measured,runs/r16_rate_mend.rst
+r16,5_1_grt global route and its repair (SS; 5 threads; detailed routing not started),151524,not measured,-120.7,-61450,-18.4 (SS),38,not run,not measured,runs/r16_rate_mend.rst
+t21,4_1_cts tree on run r16's placement with far host and net clock gates moved to their nearest leaf (branch t21; 4 threads): net skew 93.9 ps and host 87.7 ps (run r16: 123.8 and 59.9),151524,not measured,not run,not run,not run,not run,not run,not measured,runs/r16_rate_mend.rst
+t20,3_place from run r16's scan database with signal wires estimated at the global route's mean layer RC (branch t20; 4 threads),151524,not measured,-105.6,-6528,-9.3 (SS; not repaired),not run,not run,not measured,runs/r16_rate_mend.rst
