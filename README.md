@@ -60,7 +60,7 @@ their commits in their records, and [runs/runs.csv](runs/runs.csv) is the table 
 | PDU stream rate, 1 KiB blocks, 1 us host latency | at least 99% | 100.00% in the bench's workload run (specification's mix, packed placement, seed 1, core_clk at 0.889 ns); no draw below 99% in 158 draws on `42d1071` (lowest 99.38%) and 48 on `ef03f9d` (lowest 99.73%) over three mixes and four placements | bench run `workload`; `make rate-draws` |
 | coverage, lines and branches | at least 90% each | 98.86% and 96.85%, no exclusions | signoff coverage in CI |
 | mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20; survivors 28 and 92 | signoff mutants in CI |
-| bench runs together | under 40 s | 39.4 s in CI; 34.8 s alone on `b3f20d8`, and 42.8 s there beside coverage and mutant builds | signoff bench |
+| bench runs together | under 40 s | open on a loaded machine: 46.4 s in CI on `93ccecc` beside a global route, 39.4 s in CI on `550b25d`, 34.8 s alone on `b3f20d8` | signoff bench |
 | setup at SS, placed, ideal clocks | WNS within -45 ps | met on run `r16`: -30.8 ps, TNS -2.43 ns (run `r15c`: -87.1 ps) | run `r16` placement |
 | global route overflow | none | open: 38 on run `r16` (17 on M4, 21 on M6, in two spots at x 244 to 261 um, y 108 to 113 um); 0 on run `r15c` | run `r16` |
 | setup after the tree, hold at SS, FF, TT | met | open by 0.5 ps: setup at SS -1.7 ps (TNS -7.5 ps), hold +3.4, -0.5 and +5.4 ps at SS, FF and TT on run `r16` (run `r15c`: -34.0 ps, hold +2.8, +3.4 and +5.3 ps) | run `r16` post-tree repair |
@@ -84,7 +84,8 @@ Python reference model, unit benches of every unit, the twelve top-level bench r
 crossings, the scan shift and reset simulations on run `r15c`'s netlist, the project's own sign-off scripts (`make
 own-checks`, each seen to fail on a bad input by `make own-tests`), and CI with sign-off's lock, design, bench,
 coverage and mutants groups and the flow's placement checks (a clean `.ci/run` under `env -i` with an empty HOME
-passed on `550b25d` in 25 minutes).
+passed on `550b25d` and on `93ccecc`, in 25
+minutes each).
 
 Open:
 
