@@ -84,8 +84,7 @@ Python reference model, unit benches of every unit, the twelve top-level bench r
 crossings, the scan shift and reset simulations on run `r15c`'s netlist, the project's own sign-off scripts (`make
 own-checks`, each seen to fail on a bad input by `make own-tests`), and CI with sign-off's lock, design, bench,
 coverage and mutants groups and the flow's placement checks (a clean `.ci/run` under `env -i` with an empty HOME
-passed on `550b25d` and on `93ccecc`, in 25
-minutes each).
+passed on `550b25d` and on `93ccecc`, in 25 minutes each).
 
 Open:
 
