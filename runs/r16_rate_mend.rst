@@ -116,7 +116,9 @@ tree stage's estimate, against a mean of 400 ps. The host and net trees are buil
 clustered that clone with the southern gates, and the tree stage does not yet move a sink to its nearest leaf.
 
 The stage's global route ended with 38 overflow (17 on M4 and 21 on M6, one track a GCell, reported in two spots
-at x 244 to 261 um, y 108 to 113 um), against none on run r15c. On the global routes setup at SS read -303.0 ps
+at x 244 to 261 um, y 108 to 113 um), against none on run r15c. The 3,066 cells in x 235 to 270 um, y 100 to
+120 um are XOR-heavy (274 XOR2x2, 335 OA22x2, 71 XNOR2x2) and include 247 of the scheduler's registers; the
+logic cells were not traced to their module. On the global routes setup at SS read -303.0 ps
 (TNS -160.0 ns, 3,309 endpoints) before the stage's repair, about as on run r15c (-313.6 ps), and the repair
 took it to -120.7 ps (TNS -61.4 ns; run r15c: -176.3 ps), with hold at SS -18.4 ps. Detailed routing was not
 started, since the global route still overflows and setup is 120 ps short. A probe of the tree database on the
@@ -151,4 +153,8 @@ estimated before routing at the global route's mean layer RC, weighted by run r1
 ohm and 0.203 fF per um, against the kit's 0.0323 and 0.173), on branch ``t20``, to see whether repairs on
 estimates closer to the routes leave less for the global route's repair. Placement then reads -105.6 ps (TNS
 -6.53 ns) against run r16's -30.8 ps, and the SS session of the tree repair -48.5 ps (run r16: -3.2 ps), since
-the same repair now sees longer delays. Its global route had not finished when this record was written.
+the same repair now sees longer delays. The tree repair ended at -47.0 ps (TNS -0.26 ns) with hold at +3.4,
+-0.6 and +7.1 ps. Its global route overflows by 37 (18 on M6, 15 on M4), and before the stage's repair it reads
+-285.6 ps (TNS -137.7 ns, 2,109 endpoints) against run r16's -303.0 ps (TNS -160.0 ns, 3,309 endpoints): the
+pessimistic estimate moves some of the repair ahead of routing, but the global route still finds most of the
+gap. The stage's repair had not finished when this record was written.

@@ -30,8 +30,8 @@ short. The worst paths there are the scheduler's eligibility and grant nets, whi
 routes before the stage's repair. Two trials from its placement are in
 its record ([runs/r16_rate_mend.rst](runs/r16_rate_mend.rst)): trial `t21` moves far host
 and net clock gates to their nearest leaf (net skew 93.9 ps, but host 87.7 ps, so not taken), and trial `t20`
-estimates signal wires before routing at the global route's mean layer RC; t20's global route had not finished at
-this commit.
+estimates signal wires before routing at the global route's mean layer RC, which reads -285.6 ps (TNS -137.7 ns)
+on its global routes before their repair against run `r16`'s -303.0 ps (TNS -160.0 ns).
 
 The last layout through sign-off is run `r15c`, of the RTL before the mend (`f06cea9`). Sign-off of its final layout
 from the detailed route (five partial runs, every group but coverage and mutants) passed 25 groups and missed slack
