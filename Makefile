@@ -150,8 +150,10 @@ ci: model-tests
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
 
+# PYTHON: the interpreter that has pytest (.ci/run chooses it)
+PYTHON ?= python3
 model-tests:
-	python3 -m pytest -q tests/model
+	$(PYTHON) -m pytest -q tests/model
 
 # Unit benches of each area, outside CI
 unit-tests:

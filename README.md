@@ -130,11 +130,12 @@ Verilog, KLayout, Python 3 with pytest, and `signoff`, the machine's sign-off co
 for its checks. The ASAP7 platform files are read where ORFS installs them ($FLOW_HOME). Only a run that ends in
 SIGNOFF PASS counts as signed off.
 
-The test command, which `.ci/run` calls:
+The test command, which `.ci/run` calls after installing pytest for `python3` (by pip, or where pip may not
+install into it, Debian's python3-pytest for the system Python, which then runs the tests):
 
     make ci
 
-It runs the model's pytest tests, `signoff run signoff/dervock_ntw.toml --only lock,design,bench,coverage,mutants`, and the flow
+It runs the model's pytest tests (`PYTHON`, `python3` by default), `signoff run signoff/dervock_ntw.toml --only lock,design,bench,coverage,mutants`, and the flow
 through global placement and scan stitching with its landing checks, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed database. Other targets:
 
