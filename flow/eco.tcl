@@ -248,11 +248,10 @@ check_placement -verbose
 # in a process of its own.
 global_connect
 save_stage $::env(SESSION_OUTPUT)
-# These figures are estimates throughout, and read hold some 100 ps worse than
-# extraction does (run g1's ECO trial: -98.5 ps here at SS after a repair to
-# +5.1 ps on extraction)
-foreach {layer resistance capacitance} $grt_layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
-estimate_parasitics -global_routing
-slack_summary "after (global-route parasitics)"
+# The session's closing figures, on the parasitics that it holds: the input's
+# extracted wires, and placement estimates on every net without wires (each
+# net of a new, moved or rebalanced cell lost its wires above). None comes
+# from the global router: in an incremental session it holds routes for the
+# nets it rerouted alone, and none where the session changed no net.
+estimate_unrouted_nets
+slack_summary "after (extracted, estimates on nets without wires)"
