@@ -142,3 +142,8 @@ r16,5_1_grt global route and its repair (SS; 5 threads; detailed routing not sta
 t21,4_1_cts tree on run r16's placement with far host and net clock gates moved to their nearest leaf (branch t21; 4 threads): net skew 93.9 ps and host 87.7 ps (run r16: 123.8 and 59.9),151524,not measured,not run,not run,not run,not run,not run,not measured,runs/r16_rate_mend.rst
 t20,3_place from run r16's scan database with signal wires estimated at the global route's mean layer RC (branch t20; 4 threads),151524,not measured,-105.6,-6528,-9.3 (SS; not repaired),not run,not run,not measured,runs/r16_rate_mend.rst
 t20,5_1_grt global route before the stage's repair (signal wire RC of the global route before routing; post-tree -47.0 ps with hold +3.4/-0.6/+7.1; 5 threads; the repair unfinished at this record),151524,not measured,-285.6,-137738,not measured,37,not run,not measured,runs/r16_rate_mend.rst
+r17,3_place after repair (SS func ideal clocks; make signoff from an empty build folder on c2a9010 and db37ab4; 8 threads),151524,not measured,-30.8,-2428,not measured,not run,not run,not measured,runs/r17_chain.rst
+r17,4_cts after post-tree repair (tree as run r16; hold SS/FF/TT +3.4/-0.5/+5.4; 8 threads),151524,not measured,-1.7,-8,-0.5 (FF),not run,not run,not measured,runs/r17_chain.rst
+r17,5_1_grt global route and its repair (SS; 8 threads),151524,not measured,-120.7,-61450,-18.4 (SS),38,not run,not measured,runs/r17_chain.rst
+r17,5_2_route detailed route (15 iterations; 8 threads),151524,not measured,not measured,not measured,not measured,not run,67,not measured,runs/r17_chain.rst
+r17,5_3_eco sessions SS/FF/TT on extracted wires with placement estimates on nets without wires (db37ab4; 8 threads),151524,not measured,-9.8 (SS and TT in the TT session; -31.1 after the SS session),-22,+5.0 (FF),not run,not run,not measured,runs/r17_chain.rst

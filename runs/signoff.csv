@@ -11,6 +11,6 @@ dervock_ntw,max_delays_ns,20.138
 dervock_ntw,period_ns,0.888
 dervock_ntw,power_mw,146.578
 dervock_ntw,setup_slack_ns,-0.17524
-dervock_ntw,synth_cells,161704
+dervock_ntw,synth_cells,163819
 dervock_ntw,timed_endpoints,219326
 dervock_ntw,wire_length_um,2.04957e+06

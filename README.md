@@ -19,19 +19,27 @@ and the rate draws (`make rate-draws`) reach at least 99% in every draw, where 2
 RTL before it ([runs/r16_rate_mend.rst](runs/r16_rate_mend.rst)). Its flow synthesis has 151,524 logic cells, over
 sign-off's ceiling of 150,000.
 
-No layout of this RTL has reached sign-off. Run `r16` (RTL of `42d1071`, flow of `aea473e`, which builds the core
-trunk and H-tree on the default rule and buffers the two output ports whose driver feeds the block's logic) is laid
-out step by step: placement meets its setup goal for the first time since run `r8` (-30.8 ps, TNS -2.43 ns), the
-post-tree repair leaves setup at SS at -1.7 ps and hold at +3.4, -0.5 and +5.4 ps at SS, FF and TT, and the global
-route overflows by 38 (17 on M4, 21 on M6) with setup at SS at -120.7 ps (TNS -61.4 ns) and hold at -18.4 ps after
-its repair. Detailed routing has not started, because the route overflows and setup on the global routes is 120 ps
-short. The worst paths there are the scheduler's eligibility and grant nets, which cross the block and carry 14 to
-26 fF on the global routes: the repaired trees read -1.7 ps on placement estimates and -303.0 ps on the global
-routes before the stage's repair. Two trials from its placement are in
-its record ([runs/r16_rate_mend.rst](runs/r16_rate_mend.rst)): trial `t21` moves far host
-and net clock gates to their nearest leaf (net skew 93.9 ps, but host 87.7 ps, so not taken), and trial `t20`
-estimates signal wires before routing at the global route's mean layer RC, which reads -285.6 ps (TNS -137.7 ns)
-on its global routes before their repair against run `r16`'s -303.0 ps (TNS -160.0 ns).
+No layout of this RTL has reached sign-off. Run `r17` is `make signoff` on this commit's flow from an empty
+build folder, at the Makefile's eight threads ([runs/r17_chain.rst](runs/r17_chain.rst)). Its stages to the global
+route give run `r16`'s figures: placement -30.8 ps (TNS -2.43 ns), which meets its setup goal; the post-tree repair
+leaves setup at SS at -1.7 ps and hold at +3.4, -0.5 and +5.4 ps at SS, FF and TT; the global route overflows by 38
+(17 on M4, 21 on M6) with setup at SS at -120.7 ps (TNS -61.4 ns) and hold at -18.4 ps after its repair. The
+detailed route ends with 67 violations after 15 iterations. The ECO stage's sessions, on the extracted wires, take
+setup at SS to -31.1 ps and close hold at each corner (+5.1, +5.0 and +6.7 ps on their own figures). The ECO's
+routing of the whole block read 48 overflow in its global route, and its detailed route was still running when
+this was written, so this commit's final layout, views and sign-off have not been reached here. On run `r16`'s
+global routes the worst paths are the scheduler's eligibility and grant nets, which cross the block and carry 14
+to 26 fF.
+Two trials from run `r16`'s placement are in its record ([runs/r16_rate_mend.rst](runs/r16_rate_mend.rst)): trial
+`t21` moves far host and net clock gates to their nearest leaf (net skew 93.9 ps, but host 87.7 ps, so not taken),
+and trial `t20` estimates signal wires before routing at the global route's mean layer RC, which reads -285.6 ps
+(TNS -137.7 ns) on its global routes before their repair against run `r16`'s -303.0 ps (TNS -160.0 ns).
+
+`make signoff` stopped on `c2a9010` in the ECO stage's TT session (`Error: eco.tcl, 257 map::at`), which changed no
+net and then estimated parasitics from incremental global routes that it did not hold. From `db37ab4` each
+session takes its closing figures as it takes its opening ones, on its input's extracted wires with placement
+estimates on nets without wires; on run `r17`'s database the old script stopped there with the same error and the
+new one ran through. `.ci/run` installs pytest into the `python3` that runs the model's tests.
 
 The last layout through sign-off is run `r15c`, of the RTL before the mend (`f06cea9`). Sign-off of its final layout
 from the detailed route (five partial runs, every group but coverage and mutants) passed 25 groups and missed slack
@@ -45,13 +53,19 @@ sign-off followed ([runs/r16_rate_mend.rst](runs/r16_rate_mend.rst)). The rows o
 `r15c`'s figures (the cell count is run `r16`'s), each keyed at the item that missed, so an item that no row names
 fails sign-off; rows without a colon are the project's own checks.
 
-Figures come from these commits: the bench, coverage and mutants from CI on `550b25d`; the rate draws on `42d1071`
+Figures come from these commits: the bench, coverage and mutants from CI on `550b25d` (the bench, coverage and
+mutants groups passed again in CI on `6d4568e`); run `r17` from `c2a9010` to its placement and `db37ab4` from
+there (the same inputs up to the ECO stage), eight threads; the rate draws on `42d1071`
 (RTL) with the bench of `654cfb6` and on `ef03f9d`; flow synthesis and run `r16` from `2bc4b5d` (RTL of `42d1071`,
 flow of `aea473e`; four threads to the tree stage, five for the post-tree repair and global route); trial `t19` from
 `784a112` with the tree rule left empty, trials `t20` and `t21` from branches `t20` (`9608285`) and `t21`
 (`fa6f94e`) on run `r16`'s databases; run `r15c` from the RTL of `f06cea9` with the flow of `a16aecb`, its sign-off
 from `b9fbea0`, its ECO layout's from `e5df4af`, its routed repair with the scripts of `92a2b65`. Older runs name
-their commits in their records, and [runs/runs.csv](runs/runs.csv) is the table of runs.
+their commits in their records, and [runs/runs.csv](runs/runs.csv) is the table of runs. `runs/signoff.csv`, which
+sign-off's record group compares a run with, holds the figures that sign-off recorded on run `r1`'s layout (`b1d9f20`)
+but for the cell count and the two bench figures, which run `r17`'s partial sign-off renewed on this RTL; a
+sign-off of a new layout is compared with run `r1`'s area, power, wire length, endpoint and slack figures until a
+whole run renews them.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -62,7 +76,7 @@ their commits in their records, and [runs/runs.csv](runs/runs.csv) is the table 
 | mutants caught | 26 of 30 (all), 14 of 20 (control) | 29 of 30 and 19 of 20; survivors 28 and 92 | signoff mutants in CI |
 | bench runs together | under 40 s | open on a loaded machine: 46.4 s in CI on `93ccecc` beside a global route, 39.4 s in CI on `550b25d`, 34.8 s alone on `b3f20d8` | signoff bench |
 | setup at SS, placed, ideal clocks | WNS within -45 ps | met on run `r16`: -30.8 ps, TNS -2.43 ns (run `r15c`: -87.1 ps) | run `r16` placement |
-| global route overflow | none | open: 38 on run `r16` (17 on M4, 21 on M6, in two spots at x 244 to 261 um, y 108 to 113 um); 0 on run `r15c` | run `r16` |
+| global route overflow | none | open: 38 on runs `r16` and `r17` (17 on M4, 21 on M6, in two spots at x 244 to 261 um, y 108 to 113 um), 48 in run `r17`'s ECO routing; 0 on run `r15c` | runs `r16`, `r17` |
 | setup after the tree, hold at SS, FF, TT | met | open by 0.5 ps: setup at SS -1.7 ps (TNS -7.5 ps), hold +3.4, -0.5 and +5.4 ps at SS, FF and TT on run `r16` (run `r15c`: -34.0 ps, hold +2.8, +3.4 and +5.3 ps) | run `r16` post-tree repair |
 | clock insertion at SS, core, host, net | under 350 ps | missed: 408.5, 429.6 and 484.4 ps at run `r16`'s tree stage on the default rule; 363.5, 353.6 and 380.9 ps on run `r15c`'s final layout (wide rule) | tree stage of run `r16`; own check on run `r15c` |
 | clock skew at SS | within 80 ps | core 61.1 and host 59.9 ps, net missed at 123.8 ps at run `r16`'s tree stage (one leaf buffer on 51 fF and a clock gate clone behind a wire buffer); met on run `r15c`'s final layout (76.3, 51.7, 54.3 ps) | tree stage of run `r16`; own check on run `r15c` |
@@ -72,8 +86,8 @@ their commits in their records, and [runs/runs.csv](runs/runs.csv) is the table 
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains | own check on run `r15c` |
 | scan shift through every chain | all 8 | 8 of 8 | own check on run `r15c`'s final netlist |
 | control outputs known after reset | 0 unknown | 0 of 15 | own check on run `r15c`'s final netlist |
-| detailed routing | no violation | met on run `r15c`'s ECO routing (0 after 15 iterations) and its routed repair (0 after 13); 309 after its detailed routing on the wide rule | run `r15c` |
-| sign-off | SIGNOFF PASS | open: run `r15c` in partial runs, as above | signoff on run `r15c` |
+| detailed routing | no violation | open: 67 after 15 iterations on run `r17` (its ECO routing unfinished here); met on run `r15c`'s ECO routing (0 after 15 iterations) and its routed repair (0 after 13) | runs `r17`, `r15c` |
+| sign-off | SIGNOFF PASS | open: run `r17` (this commit's `make signoff`) reached the ECO's routing, not sign-off; run `r15c` (RTL before the mend) in partial runs, as above | `make signoff` on run `r17`; signoff on run `r15c` |
 
 ## What is closed and what is open
 
@@ -84,14 +98,17 @@ Python reference model, unit benches of every unit, the twelve top-level bench r
 crossings, the scan shift and reset simulations on run `r15c`'s netlist, the project's own sign-off scripts (`make
 own-checks`, each seen to fail on a bad input by `make own-tests`), and CI with sign-off's lock, design, bench,
 coverage and mutants groups and the flow's placement checks (a clean `.ci/run` under `env -i` with an empty HOME
-passed on `550b25d` and on `93ccecc`, in 25 minutes each).
+passed on `550b25d` and on `93ccecc`, in 25 minutes each, and on `6d4568e` in 21 minutes with pyenv's `python3`
+first on PATH, into which it installed pytest by pip).
 
 Open:
 
-* A layout of the mended RTL through sign-off. Run `r16` has reached the global route (38 overflow, setup at SS
-  -120.7 ps). A whole chain takes about 20 minutes to placement, 55 minutes to the repaired trees, an hour of
-  global routing, an hour and a half of detailed routing at 14 threads, two hours of ECO sessions and routing, then
-  about two hours of sign-off in partial runs side by side. Every stage is keyed by the content of its inputs, so a
+* A layout of the mended RTL through sign-off, and a whole `make signoff` on this commit. Run `r17` reached the
+  ECO's routing here (its global route: 48 overflow). At eight threads its chain took 21 minutes to placement, 47
+  minutes to the repaired trees, 45 minutes of global routing, 1 hour 47 minutes of detailed routing and 41
+  minutes of ECO sessions; the ECO's routing, the final layout and the views follow, then sign-off, which took
+  about five hours as one run on run `r1`'s layout and about two hours in partial runs side by side on run
+  `r15c`'s. Every stage is keyed by the content of its inputs, so a
   surviving build folder resumes at the stage that changed.
 * The cell ceiling: 151,524 logic cells, 1,524 over.
 * Closure after routing. The ECO's routing reroutes the whole block after the sessions' hold repair, and on run
