@@ -21,6 +21,8 @@ post-tree repair       14:52 to 15:27   setup at SS -1.7 ps (TNS -7.5 ps); hold 
 global route           15:27 to 16:12   38 overflow; setup at SS -120.7 ps (TNS -61.4 ns), hold -18.4 ps after repair
 detailed route         16:12 to 17:59   67 violations after 15 iterations; no antenna violation
 ECO sessions           17:59 to 18:40   SS, FF and TT sessions, each after an extraction of its input
+ECO routing            18:40 to 20:22   48 overflow; 65 violations after 15 iterations; TT setup +116.3, hold -32.0 ps
+final layout           20:22 to 20:27   fill, DEF, GDS
 =====================  ===============  ===========================================================================
 
 Every figure up to the global route equals run r16's, which ran these stages at four and five threads: the
@@ -58,11 +60,15 @@ script of ``db37ab4``, which takes its closing figures on the session's own para
 closing figures as opened; ``runs/r17_signoff.txt``). The detailed route's last report line, ``violation type: Cut Short``, is also the
 one that ``make signoff`` printed on that commit.
 
-Then the ECO's routing (``flow/eco_route.tcl``, from 18:40): every signal wire taken off (184,167 nets) and the
-block routed again. Its global route read 48 overflow (32 on M4, 1 on M5, 15 on M6); its detailed route was
-running when this record was written, so the final layout, the views and sign-off had not been reached. A whole
-sign-off of a layout of this size took about five hours in run r1 and about two hours in partial runs side by
-side in run r15c.
+Then the ECO's routing (``flow/eco_route.tcl``, 18:40 to 20:22): every signal wire taken off (184,167 nets) and
+the block routed again. Its global route read 48 overflow (32 on M4, 1 on M5, 15 on M6); its detailed route ended
+with 65 violations after 15 iterations (``reports/5_3_eco_drc.rpt``: 24 end-of-line keep-out, 21 metal spacing,
+10 shorts, 7 end-of-line spacing, 3 cut spacing). On its extracted wires at TT (``reports/5_3_eco_route_slack.txt``)
+setup passes by 116.3 ps and hold misses by 32.0 ps (TNS -1.33 ns); as on run r15c, the whole block is routed
+again after the sessions' hold repair. The final layout (fill and GDS, ``6_final``) followed at 20:27 and the views
+after it; sign-off's whole run had not reported when this was recorded.
+
+.. image:: r17_final.png
 
 Sign-off's groups that need no layout ran beside the chain on its synthesis (``signoff run --only
 lock,size,structure,equiv,crossings,gatesim,rtl,frozen,design,bench,rebuilt,levels,goals,faults,record --record

@@ -147,3 +147,4 @@ r17,4_cts after post-tree repair (tree as run r16; hold SS/FF/TT +3.4/-0.5/+5.4;
 r17,5_1_grt global route and its repair (SS; 8 threads),151524,not measured,-120.7,-61450,-18.4 (SS),38,not run,not measured,runs/r17_chain.rst
 r17,5_2_route detailed route (15 iterations; 8 threads),151524,not measured,not measured,not measured,not measured,not run,67,not measured,runs/r17_chain.rst
 r17,5_3_eco sessions SS/FF/TT on extracted wires with placement estimates on nets without wires (db37ab4; 8 threads),151524,not measured,-9.8 (SS and TT in the TT session; -31.1 after the SS session),-22,+5.0 (FF),not run,not run,not measured,runs/r17_chain.rst
+r17,5_3_eco ECO routing: whole block again (db37ab4; 8 threads; 15 iterations; TT on extracted wires),151524,not measured,+116.3 (TT),0,-32.0 (TT),48,65,not measured,runs/r17_chain.rst

@@ -8,7 +8,7 @@ runs at 1.125 GHz, with the host (1.0 GHz), network (800 MHz) and register (200 
 and twelve SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Run r16 after global routing (RTL of 42d1071, flow of aea473e; 38 overflow): landing and PDU FIFO memories in the north row, slot memories on the south edge, context memory on the west edge above the keep-out at the south-west, the half-filled strip of the window read's blockage in the south-east](runs/r16_global_route.png)
+![Run r17 after detailed routing (make signoff on this commit, RTL of 42d1071; 67 violations): landing and PDU FIFO memories in the north row, slot memories on the south edge, context memory on the west edge above the keep-out at the south-west, the half-filled strip of the window read's blockage in the south-east](runs/r17_detailed_route.png)
 
 ## Status
 
@@ -26,8 +26,10 @@ leaves setup at SS at -1.7 ps and hold at +3.4, -0.5 and +5.4 ps at SS, FF and T
 (17 on M4, 21 on M6) with setup at SS at -120.7 ps (TNS -61.4 ns) and hold at -18.4 ps after its repair. The
 detailed route ends with 67 violations after 15 iterations. The ECO stage's sessions, on the extracted wires, take
 setup at SS to -31.1 ps and close hold at each corner (+5.1, +5.0 and +6.7 ps on their own figures). The ECO's
-routing of the whole block read 48 overflow in its global route, and its detailed route was still running when
-this was written, so this commit's final layout, views and sign-off have not been reached here. On run `r16`'s
+routing of the whole block read 48 overflow in its global route and ended its detailed route with 65 violations
+after 15 iterations (10 of them shorts); on its extracted wires at TT setup passes by 116.3 ps and hold misses by
+32.0 ps. The final layout was built from it; its views and sign-off were still to come when this was written, so
+this commit has no sign-off. On run `r16`'s
 global routes the worst paths are the scheduler's eligibility and grant nets, which cross the block and carry 14
 to 26 fF.
 Two trials from run `r16`'s placement are in its record ([runs/r16_rate_mend.rst](runs/r16_rate_mend.rst)): trial
@@ -86,8 +88,8 @@ whole run renews them.
 | lockup crossings | one per chain at most, DLLx1 | 3 in 8 chains | own check on run `r15c` |
 | scan shift through every chain | all 8 | 8 of 8 | own check on run `r15c`'s final netlist |
 | control outputs known after reset | 0 unknown | 0 of 15 | own check on run `r15c`'s final netlist |
-| detailed routing | no violation | open: 67 after 15 iterations on run `r17` (its ECO routing unfinished here); met on run `r15c`'s ECO routing (0 after 15 iterations) and its routed repair (0 after 13) | runs `r17`, `r15c` |
-| sign-off | SIGNOFF PASS | open: run `r17` (this commit's `make signoff`) reached the ECO's routing, not sign-off; run `r15c` (RTL before the mend) in partial runs, as above | `make signoff` on run `r17`; signoff on run `r15c` |
+| detailed routing | no violation | open: 65 after 15 iterations in run `r17`'s ECO routing, its final layout's (67 in its detailed route); met on run `r15c`'s ECO routing (0 after 15 iterations) and its routed repair (0 after 13) | runs `r17`, `r15c` |
+| sign-off | SIGNOFF PASS | open: run `r17` (this commit's `make signoff`) reached its final layout and views, not sign-off; run `r15c` (RTL before the mend) in partial runs, as above | `make signoff` on run `r17`; signoff on run `r15c` |
 
 ## What is closed and what is open
 
@@ -103,10 +105,10 @@ first on PATH, into which it installed pytest by pip).
 
 Open:
 
-* A layout of the mended RTL through sign-off, and a whole `make signoff` on this commit. Run `r17` reached the
-  ECO's routing here (its global route: 48 overflow). At eight threads its chain took 21 minutes to placement, 47
-  minutes to the repaired trees, 45 minutes of global routing, 1 hour 47 minutes of detailed routing and 41
-  minutes of ECO sessions; the ECO's routing, the final layout and the views follow, then sign-off, which took
+* A layout of the mended RTL through sign-off, and a whole `make signoff` on this commit. Run `r17` reached its
+  final layout here (65 routing violations, hold at TT -32.0 ps). At eight threads its chain took 21 minutes to
+  placement, 47 minutes to the repaired trees, 45 minutes of global routing, 1 hour 47 minutes of detailed
+  routing, 41 minutes of ECO sessions and 1 hour 42 minutes of the ECO's routing; the views follow, then sign-off, which took
   about five hours as one run on run `r1`'s layout and about two hours in partial runs side by side on run
   `r15c`'s. Every stage is keyed by the content of its inputs, so a
   surviving build folder resumes at the stage that changed.
