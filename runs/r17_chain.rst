@@ -66,7 +66,13 @@ with 65 violations after 15 iterations (``reports/5_3_eco_drc.rpt``: 24 end-of-l
 10 shorts, 7 end-of-line spacing, 3 cut spacing). On its extracted wires at TT (``reports/5_3_eco_route_slack.txt``)
 setup passes by 116.3 ps and hold misses by 32.0 ps (TNS -1.33 ns); as on run r15c, the whole block is routed
 again after the sessions' hold repair. The final layout (fill and GDS, ``6_final``) followed at 20:27 and the views
-after it; sign-off's whole run had not reported when this was recorded.
+after it, by 20:39. Sign-off's whole run (``make signoff``'s own, with ``--record``) started then; by 21:28 it
+had passed lock, structure, bench, design, coverage, equiv, crossings, gatesim (24 of 24 on the final netlist),
+mutants, placement, rtl, grid and power, left size open under its row, and failed LVS (7 shorts, among them VDD
+to one signal net and VSS to another) and DRC (11 markers in the deck's sampled windows: M4 bends and spacing, M5
+and V4 spacing, all near x 250 to 261 um, y 53 to 58 um, where the routing's shorts are). Routing, electrical,
+slack, clocks and the other timing groups had not reported, and no verdict or record had been written
+(``runs/r17_signoff.txt``).
 
 .. image:: r17_final.png
 

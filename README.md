@@ -28,8 +28,10 @@ detailed route ends with 67 violations after 15 iterations. The ECO stage's sess
 setup at SS to -31.1 ps and close hold at each corner (+5.1, +5.0 and +6.7 ps on their own figures). The ECO's
 routing of the whole block read 48 overflow in its global route and ended its detailed route with 65 violations
 after 15 iterations (10 of them shorts); on its extracted wires at TT setup passes by 116.3 ps and hold misses by
-32.0 ps. The final layout was built from it; its views and sign-off were still to come when this was written, so
-this commit has no sign-off. On run `r16`'s
+32.0 ps. Sign-off of the final layout had, when this was written, passed 13 groups (gate-level simulation,
+equivalence, crossings and placement among them), left the cell count open and failed LVS (7 shorts) and DRC (11
+markers near x 250 to 261 um, y 53 to 58 um); its timing groups had not reported, so this commit has no sign-off
+verdict ([runs/r17_signoff.txt](runs/r17_signoff.txt)). On run `r16`'s
 global routes the worst paths are the scheduler's eligibility and grant nets, which cross the block and carry 14
 to 26 fF.
 Two trials from run `r16`'s placement are in its record ([runs/r16_rate_mend.rst](runs/r16_rate_mend.rst)): trial
@@ -89,7 +91,7 @@ whole run renews them.
 | scan shift through every chain | all 8 | 8 of 8 | own check on run `r15c`'s final netlist |
 | control outputs known after reset | 0 unknown | 0 of 15 | own check on run `r15c`'s final netlist |
 | detailed routing | no violation | open: 65 after 15 iterations in run `r17`'s ECO routing, its final layout's (67 in its detailed route); met on run `r15c`'s ECO routing (0 after 15 iterations) and its routed repair (0 after 13) | runs `r17`, `r15c` |
-| sign-off | SIGNOFF PASS | open: run `r17` (this commit's `make signoff`) reached its final layout and views, not sign-off; run `r15c` (RTL before the mend) in partial runs, as above | `make signoff` on run `r17`; signoff on run `r15c` |
+| sign-off | SIGNOFF PASS | open: run `r17` (this commit's `make signoff`): 13 groups passed, LVS (7 shorts) and DRC (11 markers) failed, size open, timing groups not reported here; run `r15c` (RTL before the mend) in partial runs, as above | `make signoff` on run `r17`; signoff on run `r15c` |
 
 ## What is closed and what is open
 
